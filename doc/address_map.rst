@@ -1,0 +1,107 @@
+Sepiolite-ENC address map
+=========================
+
+Ten macros hold the encoder's memories. Each 256x32 macro is a
+``sky130_sram_1kbyte_1rw1r_32x256_8`` behind ``sram_256x32`` and the pyramid
+is a ``sky130_sram_1kbyte_1rw1r_8x1024_8`` behind ``sram_1024x8``. Port 0
+only writes and port 1 only reads. In the tables, ``x`` and ``y`` are a
+coefficient's column and row in the 32x32 tile, and ``h`` is the tile-buffer
+half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logical address
+     - Instance
+     - Word
+     - Bits
+   * - coefficient ``(x, y)`` of half ``h``
+     - ``u_tb0`` to ``u_tb3``: number ``2h + (((x >> 1) ^ y) & 1)``
+     - ``8y + (x >> 2)``
+     - 15:0 for even ``x``, 31:16 for odd ``x``; sign-magnitude
+   * - ``Q2`` slot ``i`` (0 to 255)
+     - ``u_sq0``
+     - ``i``
+     - 31:0
+   * - ``Q4`` slot ``i`` (0 to 63)
+     - ``u_sq1``
+     - ``i``
+     - 13:0
+   * - ``Q8`` slot ``i`` (0 to 15)
+     - ``u_sq1``
+     - ``64 + i``
+     - 13:0
+   * - ``Q16`` slot ``i`` (0 to 3)
+     - ``u_sq1``
+     - ``80 + i``
+     - 13:0
+   * - LSP entry ``i`` (0 to 511)
+     - ``u_sl0``
+     - ``i >> 1``
+     - 9:0 for even ``i``, 25:16 for odd ``i``
+   * - LSP entry ``i`` (512 to 1,023)
+     - ``u_sl1``
+     - ``(i - 512) >> 1``
+     - 9:0 for even ``i``, 25:16 for odd ``i``
+   * - 2x2 nodes of 4x4 node ``(x4, y4)`` of half ``h``, pair ``j``
+     - ``u_py``
+     - ``512h + 2(8 y4 + x4) + j``
+     - 3:0 quadrant ``2j``, 7:4 quadrant ``2j + 1``
+   * - record word ``w`` of output slot ``r`` (0 to 3)
+     - ``u_of``
+     - ``64r + w``
+     - 31:0; word 0 is the header
+
+The two banks of a half split every row into alternate pairs of
+coefficients, so the two rows of a 2x2 block, and the four coefficients of
+two neighbouring columns' pairs, lie in different macros and are read in one
+cycle.
+
+Entries
+-------
+
+.. list-table:: ``Q2`` entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - block number ``16 (y >> 1) + (x >> 1)``
+   * - 23:20
+     - mask: bit ``q`` for quadrant ``q`` (0 top-left, 1 top-right,
+       2 bottom-left, 3 bottom-right) still insignificant; 1111 marks an
+       unsplit 2x2 set
+   * - 19:0
+     - pixel group: quadrant ``q`` in bits ``5q + 4`` (sign) and
+       ``5q + 3`` to ``5q`` (``idx``); unsplit set: ``idx`` in 3:0, the rest 0
+
+.. list-table:: ``Q4``, ``Q8`` and ``Q16`` entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 13:8
+     - node number within its side: ``8 y4 + x4``, ``4 y8 + x8`` or
+       ``2 y16 + x16``
+   * - 3:0
+     - ``idx``
+
+An LSP entry is ``32y + x``. Bits that a table leaves out are written as 0.
+
+Upper pyramid nodes
+-------------------
+
+The set engine holds the 4x4, 8x8 and 16x16 nodes of both halves in flops.
+The pyramid builder writes them one at a time, by node number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node number
+     - Node
+   * - 0 to 63
+     - 4x4 node ``8 y4 + x4``
+   * - 64 to 79
+     - 8x8 node ``64 + 4 y8 + x8``
+   * - 80 to 83
+     - 16x16 node ``80 + 2 y16 + x16``

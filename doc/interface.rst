@@ -1,0 +1,361 @@
+Sepiolite-ENC interface
+=======================
+
+Sepiolite-ENC receives tiles of pixels on one AXI4-Stream, sends one coded
+record for each accepted tile on another, and is configured through a
+four-phase register port. This document gives what is seen at the ports and
+registers, fully enough to verify the block from them. The coding algorithm
+and the record's payload are defined in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hk_clk``
+     - in
+     - 1
+     -
+     - register-port clock, 25 MHz, asynchronous to ``clk``
+   * - ``hk_rst_n``
+     - in
+     - 1
+     - async
+     - register-port reset, active low
+   * - ``pix_tdata``
+     - in
+     - 16
+     - ``clk``
+     - pixel in bits 11:0; bits 15:12 are ignored
+   * - ``pix_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - pixel stream valid
+   * - ``pix_tready``
+     - out
+     - 1
+     - ``clk``
+     - pixel stream ready
+   * - ``pix_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last pixel of a tile
+   * - ``pix_tuser``
+     - in
+     - 1
+     - ``clk``
+     - first pixel of a tile
+   * - ``code_tdata``
+     - out
+     - 32
+     - ``clk``
+     - record word
+   * - ``code_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - coded stream valid
+   * - ``code_tready``
+     - in
+     - 1
+     - ``clk``
+     - coded stream ready
+   * - ``code_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last word of a record
+   * - ``reg_req``
+     - in
+     - 1
+     - ``hk_clk``
+     - register request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``hk_clk``
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 6
+     - ``hk_clk``
+     - register number
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``hk_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``hk_clk``
+     - register acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``hk_clk``
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 9
+     - ``clk``, ``hk_clk``
+     - chain inputs; bit 8 is the ``hk_clk`` chain
+   * - ``scan_out``
+     - out
+     - 9
+     - ``clk``, ``hk_clk``
+     - chain outputs
+
+In functional use ``test_mode`` and ``scan_en`` are held at 0 and
+``scan_in`` is ignored.
+
+Pixel stream
+------------
+
+The pixel stream is an AXI4-Stream slave. A beat is transferred in a cycle in
+which ``pix_tvalid`` and ``pix_tready`` are both high. A tile is 1,024 beats
+in raster order, row 0 first and column 0 first within a row. The first beat
+has ``pix_tuser`` high and the 1,024th has ``pix_tlast`` high.
+
+The receiver counts beats from a beat with ``pix_tuser`` high.
+
+.. list-table:: Framing
+   :header-rows: 1
+
+   * - Beat seen
+     - Outcome
+   * - ``pix_tuser`` high
+     - starts a tile as its beat 0; a tile in progress is discarded and
+       counted as a framing error
+   * - ``pix_tuser`` low, no tile in progress
+     - dropped and counted as a framing error
+   * - beat 1 to 1,022 with ``pix_tlast`` high
+     - the tile is discarded with this beat and counted as a framing error
+   * - beat 1,023 with ``pix_tlast`` low
+     - the tile is discarded with this beat and counted as a framing error
+   * - beat 1,023 with ``pix_tlast`` high
+     - the tile is accepted
+
+A discarded tile produces no record. An accepted tile produces exactly one
+record, and records leave in the order in which their tiles were accepted.
+
+``pix_tready`` is low while the core is in reset, until the core has received
+a configuration after its reset, and while no tile is in progress and either
+``CTRL.ENABLE`` is 0 or the encoder has no free tile buffer. Inside a tile
+``pix_tready`` stays high, so the receiver takes one beat a cycle. A tile that
+has started is completed even if ``CTRL.ENABLE`` is cleared meanwhile.
+
+A tile is coded with the configuration that the core holds when it accepts
+the tile's first beat.
+
+Burst condition
+~~~~~~~~~~~~~~~
+
+The encoder holds two tiles: one that is being received and transformed,
+and one that is being coded. The coder needs at most 4,096 cycles a tile, so
+the source sustains 20 Mpixel/s only if each tile's beats arrive within
+``W`` cycles of its first beat, where ``W`` is 4,096 less the transform and
+pyramid work that follows a tile's last beat. That work takes ``T_post``
+cycles, which the transform's schedule fixes; the specification gives its
+derivation. A source that meets the condition is never held off for more
+than the coder's own time. A slower source is accepted, at a lower rate.
+
+Coded stream
+------------
+
+The coded stream is an AXI4-Stream master. ``code_tdata`` and ``code_tlast``
+are stable while ``code_tvalid`` is high and ``code_tready`` is low.
+``code_tvalid`` is low while the core is in reset.
+
+A record is one header word and at most ``BUDGET`` payload words.
+``code_tlast`` is high on its last word.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:26
+     - ``budget``
+     - the tile's ``BUDGET`` setting
+   * - 25:22
+     - ``min_plane``
+     - the tile's ``PLANES.MIN`` setting
+   * - 21:18
+     - ``top``
+     - bit length of the tile's largest coefficient magnitude
+   * - 17:13
+     - ``seq``
+     - number of tiles accepted before this one since the core's reset, modulo 32
+   * - 12:0
+     - ``decisions``
+     - number of decisions coded, 0 to 4,096
+
+The payload holds the coded bits, first bit in bit 31 of the first payload
+word. It has ``ceil((S + 9) / 32)`` words for a tile with ``S`` range
+renormalizations, padded with zeros. A tile with no decisions has a payload
+of one word (the 9 bits of the flush).
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``hk_clk``. The master sets
+``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``, and holds
+all four until it sees ``reg_ack`` high. It then lowers ``reg_req``. The block
+lowers ``reg_ack`` once it has seen ``reg_req`` low, and the next request may
+start once ``reg_ack`` is low. Each request is carried out exactly once. The
+block raises ``reg_ack`` between 2 and 4 ``hk_clk`` cycles after ``reg_req``
+rises. ``reg_rdata`` is 0 except while ``reg_ack`` is high after a read.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Number
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0
+     - ``ID``
+     - read
+     - ``0x5E10_0100``
+     - block identifier
+   * - 1
+     - ``CTRL``
+     - read, write
+     - 0
+     - bit 0 ``ENABLE``: the receiver may start tiles
+   * - 2
+     - ``BUDGET``
+     - read, write
+     - 63
+     - bits 5:0: most payload words in a record
+   * - 3
+     - ``PLANES``
+     - read, write
+     - 0
+     - bits 3:0 ``MIN``: lowest bit-plane coded
+   * - 4
+     - ``STATUS``
+     - read
+     - 0
+     - bit 0 ``CFG_PENDING``: a written value has not yet reached the core;
+       bit 1 ``CORE_CFG``: the core holds a configuration
+   * - 5
+     - ``TILES_IN``
+     - read
+     - 0
+     - bits 15:0: tiles accepted since the core's reset
+   * - 6
+     - ``TILES_OUT``
+     - read
+     - 0
+     - bits 15:0: records whose last word has left since the core's reset
+   * - 7
+     - ``FRAME_ERR``
+     - read
+     - 0
+     - bits 15:0: framing errors since the core's reset
+   * - 8
+     - ``SET_LATENCY``
+     - read
+     - 0
+     - bits 7:0: largest set-test latency since the core's reset, in cycles
+
+Bits that a register does not define read as 0 and ignore writes. Numbers 9
+to 63 read as 0 and ignore writes, and such an access is acknowledged like
+any other.
+
+Configuration
+~~~~~~~~~~~~~
+
+``CTRL``, ``BUDGET`` and ``PLANES`` form the configuration. A write updates
+the register at once, and it reads back at once. The register file then sends
+the whole configuration to the core: it copies the registers into a shadow,
+which stays frozen while a transfer is open, and the core copies the shadow.
+Writes made during an open transfer are sent by the next one. A value
+therefore reaches the core within 20 ``hk_clk`` cycles and 10 ``clk``
+cycles of the last write, and ``STATUS.CFG_PENDING`` is 1 until it has. The
+core never holds a mix of two configurations.
+
+Each tile takes the configuration that the core holds when its first beat is
+accepted, and keeps it to its record's end, whatever is written meanwhile.
+Two writes in a row to one register leave the second value. Writes to
+different registers may reach the core in one transfer or in two.
+
+Status
+~~~~~~
+
+``STATUS.CORE_CFG``, ``TILES_IN``, ``TILES_OUT``, ``FRAME_ERR`` and
+``SET_LATENCY`` are a snapshot of counters in the core, renewed
+continuously; a value is at most 20 ``hk_clk`` cycles older than the core's.
+The counters wrap at their width, except ``SET_LATENCY``, which holds its
+largest value.
+
+Resets
+------
+
+Either reset may be asserted at any time, alone or with the other, for any
+length, and is released synchronously to its own clock inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - Every tile in the core is lost, including records not yet sent.
+       ``pix_tready`` and ``code_tvalid`` are low. The core's counters
+       restart from 0 and the next tile's ``seq`` is 0. The registers keep
+       their values. After the release the core asks for the configuration
+       again, and ``pix_tready`` stays low until it has arrived. A record
+       that was being sent is cut off: its remaining words are never sent.
+   * - ``hk_rst_n`` alone
+     - The registers return to their reset values and ``reg_ack`` is low.
+       The status registers read 0 until the first snapshot after the
+       release. The core goes on with the tiles it holds. The register file
+       then sends the reset values to the core, so no new tile starts
+       until ``CTRL.ENABLE`` is written to 1 again.
+
+A register request that is high in the first ``hk_clk`` cycle after
+``hk_rst_n`` rises is carried out once the block's reset has ended, within 6
+``hk_clk`` cycles. A pixel beat offered in the first ``clk`` cycle after
+``rst_n`` rises is accepted once the core holds its configuration.
+
+Scan
+----
+
+With ``test_mode`` and ``scan_en`` high and both resets high, the nine
+chains shift on the rising edge of their clock. Chains 0 to 7 are clocked by
+``clk`` and chain 8 by ``hk_clk``. The macros are disabled while
+``test_mode`` is high, and the reset synchronizers pass their reset pins
+straight through.

@@ -1,0 +1,648 @@
+Sepiolite-ENC specification
+===========================
+
+Sepiolite-ENC is the onboard image encoder of a hyperspectral imager SoC. It
+takes 32x32 tiles of 12-bit pixels on a 16-bit AXI4-Stream, applies a
+three-level reversible integer 9/7 wavelet transform, codes each tile by set
+partitioning with an adaptive binary arithmetic coder, and sends the coded
+words on a 32-bit AXI4-Stream. It is built on sky130 with the
+sky130_fd_sc_hd cells and the kit's SRAM macros, runs its core clock at
+80 MHz and sustains 20 Mpixel/s, which is one tile every 4,096 core cycles.
+
+The block is hardened as one flat level, ``sepiolite_enc``. The ports,
+registers, reset behaviour and record format are given in the interface
+specification. This document defines the coding
+algorithm exactly, then the units, memories, clocking and floorplan. The
+reference model in ``model/`` implements the algorithm as written here, and
+the RTL is bit-exact to it.
+
+Transform
+---------
+
+Level shift
+~~~~~~~~~~~
+
+A pixel ``p`` (bits 11:0 of ``pix_tdata``) becomes ``x = p - 2048``, in the
+range -2048 to 2047. Pixels arrive in raster order, row ``y`` from 0 to 31,
+column ``x`` from 0 to 31 within each row.
+
+One-dimensional step
+~~~~~~~~~~~~~~~~~~~~
+
+The transform is the integer 9/7 lifting scheme of CCSDS 122.0-B, Image Data
+Compression, section 3 (integer DWT). For a signal ``s[0..N-1]`` of even
+length ``N``, with whole-sample symmetric extension ``s[-k] = s[k]`` and
+``s[N-1+k] = s[N-1-k]``, the high-pass and low-pass outputs are
+
+.. code-block:: text
+
+   D[j] = s[2j+1] - ((9*(s[2j] + s[2j+2]) - (s[2j-2] + s[2j+4]) + 8) >> 4)
+   C[j] = s[2j]   - ((2 - (D[j-1] + D[j])) >> 2)
+
+for ``j`` from 0 to ``N/2-1``, where ``>>`` is an arithmetic shift (floor
+division by a power of two) and ``D[-1] = D[0]``. The extension reproduces
+the boundary equations of the CCSDS standard exactly. The outputs are stored
+in place, ``C[j]`` at position ``j`` and ``D[j]`` at position ``N/2 + j``.
+
+Two-dimensional levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+Level 1 transforms every row of the 32x32 tile (``N`` = 32), then every
+column. Level 2 does the same on the low-pass quadrant, rows 0 to 15 and
+columns 0 to 15 (``N`` = 16), and level 3 on rows 0 to 7 and columns 0 to 7
+(``N`` = 8). Within a level all rows are done before any column. The result
+is the usual octave (Mallat) arrangement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Columns ``x``
+     - Rows ``y``
+     - Band level
+   * - LL3
+     - 0 to 3
+     - 0 to 3
+     - 0
+   * - HL3, LH3, HH3
+     - 4 to 7 / 0 to 3 / 4 to 7
+     - 0 to 3 / 4 to 7 / 4 to 7
+     - 1
+   * - HL2, LH2, HH2
+     - 8 to 15 / 0 to 7 / 8 to 15
+     - 0 to 7 / 8 to 15 / 8 to 15
+     - 2
+   * - HL1, LH1, HH1
+     - 16 to 31 / 0 to 15 / 16 to 31
+     - 0 to 15 / 16 to 31 / 16 to 31
+     - 3
+
+The band level of a coefficient ``(x, y)`` is 3 if ``x >= 16`` or
+``y >= 16``, else 2 if ``x >= 8`` or ``y >= 8``, else 1 if ``x >= 4`` or
+``y >= 4``, else 0.
+
+Coefficient range
+~~~~~~~~~~~~~~~~~
+
+Every coefficient is stored as 16-bit sign-magnitude: bit 15 is the sign
+(1 for negative) and bits 14:0 the magnitude. The bound below shows that 15
+magnitude bits hold every coefficient, and every intermediate value of the
+transform, with rounding included.
+
+Each lifting step is an integer affine map of its inputs plus a rounding
+error, and the floor in ``D`` and ``C`` differs from the exact product by less
+than one. Carrying the absolute sums of the step coefficients and a rounding
+term of one per step through the three levels gives, for every position, a
+bound of the form ``A * 2048 + R``. The model computes ``A`` and ``R`` for
+each coefficient and each stored intermediate value
+(``model/bound.py``). The largest bound is that of the level-3 HH band, and
+the model prints it; it is below 16,900, against the 32,767 that 15 bits
+hold. The input that maximises it sets each pixel to 2047 or -2048 by the
+sign of its weight in the equivalent filter; the model writes that tile to
+``tests/cases/`` as the ``peak`` case, and the testbench drives it.
+
+Pyramid
+-------
+
+For a magnitude ``m``, ``idx(m)`` is its bit length: 0 for ``m`` = 0, else
+``floor(log2(m)) + 1``, from 1 to 15. For a set of coefficients, ``idx`` is
+that of the largest magnitude in it. A set is *significant at bit-plane
+n* when ``idx > n``.
+
+The quadtree nodes are the aligned square blocks of side 2, 4, 8 and 16 of
+the 32x32 coefficient array. Every band of the table above is exactly one
+such node (LL3 and the level-3 bands of side 4, level-2 bands of side 8,
+level-1 bands of side 16), so every set that the coder tests is a node. The
+pyramid holds ``idx`` of every node. The 2x2 level lives in the pyramid SRAM
+and the 4x4, 8x8 and 16x16 levels in flops of the set engine. The *octave
+sets* are
+
+* ``I3``: every band but LL3,
+* ``I2``: every band of levels 2 and 1,
+* ``I1``: the three level-1 bands,
+
+and their ``idx`` values are the maxima of the nodes that they hold.
+
+Set partitioning
+----------------
+
+Lists
+~~~~~
+
+The coder of one tile keeps:
+
+* ``Q2``: the queue of 2x2 blocks. An entry is either a 2x2 *set* that has
+  not been split, with its ``idx``, or a *pixel group*: a 2x2 block that has
+  been split, with a mask of its pixels that are not yet significant and the
+  ``idx`` and sign of each of its four pixels.
+* ``Q4``, ``Q8`` and ``Q16``: the queues of insignificant sets of side 4, 8
+  and 16, each entry holding the set's position and ``idx``.
+* ``k``: the level of the current octave set, 3, 2, 1, or 0 once no octave
+  set remains.
+* ``LSP``: the list of significant pixels, by position, in the order in
+  which they became significant.
+
+Every queue is first in, first out. A *push* appends at the tail and a *pop*
+takes from the head.
+
+Tile start
+~~~~~~~~~~
+
+All queues and the LSP start empty. LL3 (the 4x4 node at the origin) is
+pushed to ``Q4`` and ``k`` is set to 3. The top plane is
+``n_top = idx(tile) - 1``. The planes ``n = n_top`` down to
+``n = min_plane`` are coded in turn, where ``min_plane`` is the tile's
+configured lowest plane. If ``n_top < min_plane`` the tile has no decisions.
+
+Decisions and contexts
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every step below emits *decisions*. A decision is one binary value (a
+*bin*) with a context number from the table. Band level is that of the
+pixel, or of the top-left pixel of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Context
+     - Decision
+     - Bin
+   * - 0 to 3
+     - pixel significance, first test after its block was split, by band
+       level 0 to 3
+     - 1 if significant
+   * - 4 to 7
+     - pixel significance, later tests from a pixel group, by band level
+     - 1 if significant
+   * - 8
+     - sign of a pixel that has just become significant
+     - 1 if negative
+   * - 9
+     - refinement of a pixel that became significant in the plane before
+     - bit ``n`` of the magnitude
+   * - 10
+     - refinement of a pixel that became significant earlier
+     - bit ``n`` of the magnitude
+   * - 11, 12, 13, 14
+     - significance of a set of side 2, 4, 8, 16
+     - 1 if significant
+   * - 15
+     - significance of the octave set ``I`` at level ``k``
+     - 1 if significant
+
+Procedures
+~~~~~~~~~~
+
+*Code pixel* ``p`` with context ``c``: emit ``sig(p)`` with context ``c``.
+If significant, emit its sign with context 8 and append ``p`` to the LSP.
+
+*Code block* ``B`` (a 2x2 set just found significant): code its four pixels
+in the order top-left, top-right, bottom-left, bottom-right with contexts 0
+to 3 by band level. If any pixel stays insignificant, push ``B`` to ``Q2`` as
+a pixel group whose mask holds those pixels.
+
+*Code set* ``S`` (a set of side 4, 8 or 16 just found significant): for each
+quadrant ``C`` of ``S`` in the order top-left, top-right, bottom-left,
+bottom-right, emit ``sig(C)`` with the context of its side (11 to 13). If
+``C`` is significant, code it at once (code block for side 2, code set
+otherwise), before the next quadrant. If not, push it to the queue of its
+side; a 2x2 set goes to ``Q2`` as a set with its ``idx``.
+
+Processing is depth first: all the decisions of a quadrant and of its own
+quadrants come before the next quadrant's.
+
+Plane ``n``
+~~~~~~~~~~~
+
+1. Sorting of ``Q2``. Let ``N2`` be the number of entries in ``Q2``. Pop
+   ``N2`` entries, one at a time:
+
+   * a 2x2 set: emit ``sig`` with context 11; if significant, code block,
+     else push it back as it was;
+   * a pixel group: for each pixel still in the mask, in the order top-left,
+     top-right, bottom-left, bottom-right, code pixel with contexts 4 to 7 by
+     band level, and clear its mask bit if it became significant; push the
+     group back if its mask is not empty.
+
+2. Sorting of ``Q4``, then ``Q8``, then ``Q16``. For each queue, let ``N``
+   be its number of entries at the start of its step. Pop ``N`` entries one
+   at a time, and emit ``sig`` with the context of the side. If significant,
+   code set; else push the entry back.
+
+3. Octave sets. While ``k > 0``: emit ``sig(I_k)`` with context 15. If it is
+   insignificant, stop this step. Otherwise, for each of the bands HL, LH
+   and HH of level ``k`` (band level ``4 - k``) in that order, emit its
+   ``sig`` with the context of its side; code set if significant, else push
+   it to the queue of its side. Then decrease ``k`` and repeat.
+
+4. Refinement. Let ``R`` be the LSP's length at the start of plane ``n``
+   (before step 1). For each of the first ``R`` LSP entries, in order, emit
+   bit ``n`` of its magnitude, with context 9 if it was appended during
+   plane ``n + 1`` and 10 otherwise.
+
+Pushes made during a step land behind the entries that the step still has to
+pop, so an entry is tested at most once in each plane.
+
+Tile end
+~~~~~~~~
+
+A tile ends after the refinement of plane ``min_plane``, or at its 4,096th
+decision, or when the arithmetic coder stops it at its byte budget, whichever
+comes first. Decisions that the set engine has prepared beyond the end are
+dropped.
+
+Queue and list bounds
+~~~~~~~~~~~~~~~~~~~~~
+
+At any time each 2x2 block of the tile is covered by at most one live queue
+entry: an entry of ``Q2`` is one block, and an entry of ``Q4``, ``Q8`` or
+``Q16`` covers 4, 16 or 64 blocks that have no entry of their own. A popped
+entry is pushed back only after it was popped. So ``Q2`` never holds more
+than 256 entries, ``Q4`` 64, ``Q8`` 16 and ``Q16`` 3 (the level-1 bands), and
+the LSP never more than 1,024. The model asserts these bounds after every
+push on every tile.
+
+.. list-table:: Packing
+   :header-rows: 1
+
+   * - List
+     - Entry bits
+     - Entries a word
+     - Words
+     - Place
+   * - ``Q2``
+     - 32
+     - 1
+     - 256
+     - SQ0
+   * - ``Q4``
+     - 10
+     - 1
+     - 64
+     - SQ1 words 0 to 63
+   * - ``Q8``
+     - 8
+     - 1
+     - 16
+     - SQ1 words 64 to 79
+   * - ``Q16``
+     - 6
+     - 1
+     - 4
+     - SQ1 words 80 to 83
+   * - LSP
+     - 10
+     - 2
+     - 512
+     - SL0 then SL1
+
+Each queue is a circular buffer over its words, with a head and a count.
+The address map gives the bits of each entry.
+
+Arithmetic coder
+----------------
+
+The coder is a binary arithmetic coder with a 9-bit range, in the manner of
+the one in ITU-T H.264, section 9.3.4.2, with its own tables. Each of the 16
+contexts has a state ``s`` (0 to 31) and a most probable bin ``mps``. The
+tables are generated by ``model/tables.py`` from the following rule, and the
+generated ``rtl/coder_tables_pkg.sv`` and ``model/coder_tables.py`` are
+committed with it.
+
+* The probability of the less probable bin in state ``s`` is
+  ``p(s) = 0.5 * a^s`` with ``a = (0.02 / 0.5)^(1/31)``.
+* ``TAB[s][q] = max(6, round(p(s) * (288 + 64 * q)))`` for ``q`` from 0 to 3.
+* After the more probable bin the state becomes ``min(s + 1, 31)``.
+* After the less probable bin it becomes the state whose ``p`` is nearest to
+  ``a * p(s) + (1 - a)``; in state 0 ``mps`` is inverted as well.
+
+At a tile's start every context is ``s = 0``, ``mps = 0``, and the coder has
+``low = 0``, ``range = 510``, ``first = 1`` and ``outstanding = 0``.
+
+.. code-block:: text
+
+   encode(bin, ctx):
+     q = (range >> 6) & 3
+     r = TAB[s][q]
+     range = range - r
+     if bin != mps:
+       low = low + range
+       range = r
+       if s == 0: mps = 1 - mps
+       s = LPS_NEXT[s]
+     else:
+       s = MPS_NEXT[s]
+     renorm()
+
+   renorm():
+     while range < 256:
+       if low < 256:    put(0)
+       elif low >= 512: low = low - 512; put(1)
+       else:            low = low - 256; outstanding = outstanding + 1
+       range = 2 * range
+       low = 2 * low
+
+   put(b):
+     if first: first = 0
+     else: write b
+     write (1 - b), outstanding times; outstanding = 0
+
+   flush():
+     range = 2
+     renorm()
+     put((low >> 9) & 1)
+     write ((low >> 7) & 3) | 1 as two bits, high bit first
+
+Every iteration of ``renorm`` produces exactly one written bit, except the
+first of the tile. With ``S`` iterations over a tile's decisions, the coded
+tile therefore has ``S + 9`` bits after its flush. ``TAB`` is at least 6, so
+a decision makes at most 6 iterations.
+
+Byte budget
+~~~~~~~~~~~
+
+The tile's record may hold ``budget + 1`` words: a header and at most
+``budget`` payload words, ``P = 32 * budget`` bits. Let ``S(j)`` be the
+number of ``renorm`` iterations after the tile's first ``j`` decisions, with
+``S(j) = 0`` for ``j <= 0``. Decision ``i`` (counted from 1) is coded only
+if ``S(i - 2) + 21 <= P``; otherwise the tile ends with ``i - 1`` decisions
+and is flushed. A decision makes at most 6 iterations, so
+``S(i - 1) + 15 <= P`` and the coded bits never exceed ``P``. The test looks
+two decisions back so that the coder can make it, from a register, in the
+cycle in which it takes decision ``i``.
+
+Record
+~~~~~~
+
+The written bits are packed into bytes, first bit in the most significant
+bit, and the bytes into words, first byte in bits 31:24. The last word is
+padded with zeros. The header word and the record layout are given in the
+interface specification.
+
+Microarchitecture
+-----------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Pixel receiver
+     - ``pix_rx``
+     - AXI4-Stream slave with a skid buffer, tile framing, level shift, per-tile configuration
+   * - Row lifting
+     - ``row_lift``
+     - one row datapath; level 1 from the stream at one pixel a cycle, levels 2 and 3 from the tile buffer
+   * - Column lanes
+     - ``col_lift`` x ``LANES``
+     - one column each, one sample a cycle
+   * - Transform control
+     - ``xform_ctrl``
+     - level and pass sequencing, tile-buffer addresses, ping-pong ownership
+   * - Pyramid builder
+     - ``pyr_build``
+     - ``idx`` of every node; 2x2 level to the pyramid SRAM, the rest to the set engine
+   * - Set engine
+     - ``set_engine``
+     - sorting and refinement, queues and list, upper pyramid levels, decision queue, set-test latency
+   * - Arithmetic coder
+     - ``arith_coder``
+     - context states, range loop, low register, outstanding bits, budget
+   * - Packer
+     - ``code_pack``
+     - bits to words, header, record into the output FIFO
+   * - Output stage
+     - ``out_fifo``
+     - output FIFO control and AXI4-Stream master with a prefetch register
+   * - Register file
+     - ``reg_file``
+     - register port, configuration and status crossings
+   * - Wrappers
+     - ``sram_256x32``, ``sram_1024x8``, ``clock_gate``, ``sync_bit``, ``reset_sync``
+     - macros, clock gates, synchronizers
+
+Tile flow
+~~~~~~~~~
+
+The tile buffer has two halves. Half 0 is TB0 and TB1 and half 1 is TB2 and
+TB3. The transform fills one half while the set engine and coder work on the
+other. A half belongs to the transform side from its tile's first pixel until
+its pyramid is built, and then to the coding side until the tile's last
+decision. The pixel receiver starts a tile only into a free half, and takes
+the tile's configuration (budget and lowest plane) when it accepts the
+tile's first pixel; the configuration travels with the half, so every unit
+uses the settings of the tile that it works on.
+
+Level 1's row pass follows the pixel stream at one pixel a cycle. The
+column passes use ``LANES`` lanes, so a tile takes about 1,700 cycles with
+four lanes. The pyramid builder then reads the finished tile once, two words
+a cycle, in 256 cycles.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The pixel receiver hands pixels to the transform control one at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``half_free``
+     - the transform is idle and a tile-buffer half is free, so a tile may start
+   * - ``px_valid``, ``px_data``
+     - one level-shifted pixel (signed, 12 bits) this cycle
+   * - ``px_first``
+     - beat 0 of a tile; ``px_budget``, ``px_min_plane`` and ``px_seq`` are valid with it
+   * - ``px_last``
+     - beat 1,023 of an accepted tile
+   * - ``px_abort``
+     - the tile in progress is discarded; never together with ``px_valid``
+
+The receiver starts a tile only while ``half_free`` is high. ``px_seq`` is
+the number of tiles accepted before this one, modulo 32.
+
+The transform control hands finished halves to the set engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``half_coder[h]``
+     - half ``h`` belongs to the coding side: from the end of its pyramid
+       build until the cycle after ``tile_release[h]``
+   * - ``half_budget``, ``half_min_plane``, ``half_seq``
+     - the settings of the tile in each half (``6h``, ``4h`` and ``5h`` bits
+       up), valid while ``half_coder[h]`` is high
+   * - ``up_we``, ``up_half``, ``up_node``, ``up_idx``
+     - one upper pyramid node written into the set engine's flops; every node
+       of a half is written before its ``half_coder`` rises
+   * - ``tile_release[h]``
+     - one-cycle pulse from the set engine when it is done with half ``h``
+
+Accepted tiles fill the halves alternately, starting with half 0 after a
+reset, and the set engine codes them in the same order. ``half_coder`` also
+selects the owner of each tile-buffer macro's read port.
+
+The set engine gives the arithmetic coder the head of its decision queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``dq_valid``
+     - the head holds an entry
+   * - ``dq_bin``, ``dq_ctx``
+     - the decision's bin and context number
+   * - ``dq_first``
+     - the tile's first entry; ``dq_budget``, ``dq_min_plane``, ``dq_top`` and
+       ``dq_seq`` are valid with it
+   * - ``dq_last``
+     - the tile's last entry (its last plane is done, or this is its 4,096th decision)
+   * - ``dq_none``
+     - with ``dq_first`` and ``dq_last``: a tile with no decisions
+   * - ``dq_take``
+     - the coder takes the head this cycle
+   * - ``coder_stall``
+     - the coder cannot take an entry this cycle because the output side is full
+   * - ``coder_stop``
+     - one-cycle pulse: the coder ends the tile at its budget instead of
+       taking the head; the set engine drops the head and every later entry
+       of that tile, and from the next cycle the head is empty or the next
+       tile's first entry
+
+The set engine releases a half once the coder has taken the tile's last
+entry, or at ``coder_stop``. ``stat_set_latency`` holds the largest set-test
+latency since the core's reset.
+
+Decision schedule
+~~~~~~~~~~~~~~~~~
+
+The set engine emits decisions into a decision queue, and the coder takes
+the queue's head, one decision a cycle. A *set test* is the ``sig`` decision
+of an entry popped from ``Q2``, ``Q4``, ``Q8`` or ``Q16``; its latency is the
+number of cycles from the pop to the cycle in which the coder takes it, not
+counting cycles in which the coder cannot take a decision because the output
+FIFO is full. The limit is 5 cycles. Every entry carries what decides its own
+outcome (a set's ``idx``, a pixel group's pixels), so the outcome is known one
+cycle after the entry is popped.
+
+Queue words are read ahead into head registers, and a pop takes one entry
+from them. The set engine pops only when the decision queue will have room
+for the entry's decision within the limit. The children of a significant
+set are not set tests, so they may be prepared ahead. The 2x2 level of the
+pyramid is read ahead for every 4x4 set that could split, and the tile
+buffer for every 2x2 set that could split and for every refinement.
+
+Each SRAM gives its read data after the falling edge. The wrapper captures
+it in a flop beside the macro at the next rising edge, and every select and
+compare starts from that flop in the following cycle.
+
+Coder loop
+~~~~~~~~~~
+
+The update of ``range`` and of the context state is the one single-cycle
+loop. Context states are flops. The next decision and its context number are
+registered ahead of the loop, and a bypass gives the state just written
+when two decisions in a row use one context. ``low``, the outstanding count
+and the bit output are pipelined behind the loop and never feed it. The
+budget test compares a register with a constant, so it stays out of the loop.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Contents
+     - Port 0
+     - Port 1
+   * - Tile buffer
+     - TB0 to TB3 (256x32)
+     - two tiles, two coefficients a word
+     - transform writes
+     - transform, pyramid builder or set engine reads, by ownership
+   * - Set queues
+     - SQ0, SQ1 (256x32)
+     - ``Q2`` in SQ0; ``Q4``, ``Q8``, ``Q16`` in SQ1
+     - push
+     - pop
+   * - Significant-pixel list
+     - SL0, SL1 (256x32)
+     - LSP, two entries a word
+     - append
+     - refinement read
+   * - Pyramid
+     - PY (1024x8)
+     - 2x2 level of both tiles, two nodes a byte
+     - pyramid builder writes
+     - set engine reads
+   * - Output FIFO
+     - OF (256x32)
+     - four records of at most 64 words
+     - packer writes
+     - output stage reads
+
+Each macro stands behind ``sram_256x32`` (``sky130_sram_1kbyte_1rw1r_32x256_8``)
+or ``sram_1024x8`` (``sky130_sram_1kbyte_1rw1r_8x1024_8``), which holds both
+chip selects inactive while ``test_mode`` is high. The macros have a
+typical timing view only, so their timing figures are estimates. The memory
+set-up builds run-time views of these two macros alone, so an instance of the
+withdrawn 512x32 macro fails the build.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 12.5 ns
+     - 50 ns
+     - everything but the register port
+   * - ``hk_clk``
+     - ``hk_clk``
+     - 40 ns
+     - 50 ns
+     - register port and register file
+
+The two clocks are asynchronous in both modes, and there are no generated
+clocks. Each unit's clock passes through its own ``clock_gate``
+(sky130_fd_sc_hd__sdlclkp), whose test enable is ``scan_en``.
+
+``rst_n`` resets the ``clk`` domain and ``hk_rst_n`` the ``hk_clk`` domain.
+Both are active low, asserted asynchronously and released through
+``reset_sync``. In test mode ``reset_sync`` passes its reset pin straight
+through, so that a pattern shifted through the synchronizer's own flops
+cannot reset the chains.
+
+Configuration crosses from ``hk_clk`` to ``clk`` as a held shadow with a
+four-phase request and acknowledge, and status crosses back the same way.
+Requests and acknowledges are levels, not toggles, so a reset of either
+domain alone leaves the pair in a state that the other side reads correctly:
+the reset side's level returns to 0, the other side completes or abandons
+the phase it is in, and a fresh transfer follows. The interface specification
+gives the observable behaviour.
+
+Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1, both resets held inactive).
+
+Scan is full. Eight chains in ``clk`` use ``scan_in[7:0]`` and
+``scan_out[7:0]``, and one chain in ``hk_clk`` uses ``scan_in[8]`` and
+``scan_out[8]``. Flops are swapped for scan flops after the floorplan and
+stitched by location after global placement, with the eight core chains
+within 5% of each other in length.
