@@ -195,7 +195,8 @@ The coded stream is an AXI4-Stream master. ``code_tdata`` and ``code_tlast``
 are stable while ``code_tvalid`` is high and ``code_tready`` is low.
 ``code_tvalid`` is low while the core is in reset.
 
-A record is one header word and at most ``BUDGET`` payload words.
+A record is one header word and at most ``BUDGET`` payload words, or one
+payload word when ``BUDGET`` is 0.
 ``code_tlast`` is high on its last word.
 
 .. list-table:: Header word

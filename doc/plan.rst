@@ -92,14 +92,40 @@ transform, with rounding included.
 Each lifting step is an integer affine map of its inputs plus a rounding
 error, and the floor in ``D`` and ``C`` differs from the exact product by less
 than one. Carrying the absolute sums of the step coefficients and a rounding
-term of one per step through the three levels gives, for every position, a
-bound of the form ``A * 2048 + R``. The model computes ``A`` and ``R`` for
-each coefficient and each stored intermediate value
-(``model/bound.py``). The largest bound is that of the level-3 HH band, and
-the model prints it; it is below 16,900, against the 32,767 that 15 bits
-hold. The input that maximises it sets each pixel to 2047 or -2048 by the
-sign of its weight in the equivalent filter; the model writes that tile to
-``tests/cases/`` as the ``peak`` case, and the testbench drives it.
+term through the three levels gives, for every position, a bound of the form
+``A * 2048 + R`` (``model/bound.py`` computes it for every coefficient and
+every stored intermediate value). The largest bound after each pass is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Largest bound
+     - At ``(x, y)``
+   * - level 1 rows
+     - 4,609.0
+     - (31, 31)
+   * - level 1 columns
+     - 10,371.3
+     - (31, 31)
+   * - level 2 rows
+     - 8,435.6
+     - (12, 13)
+   * - level 2 columns
+     - 15,427.1
+     - (12, 12)
+   * - level 3 rows
+     - 9,167.8
+     - (5, 4)
+   * - level 3 columns
+     - 16,542.6
+     - (5, 5)
+
+The largest is in HH3, with ``A = 8.0119`` and ``R = 134.1``, well below the
+32,767 that 15 bits hold. The input that comes nearest sets each pixel to 0
+or 4095 by the sign of its weight in the equivalent linear map (0 where the
+weight is 0). It gives 16,405 at (5, 5), and the model writes it to the test
+cases as the ``peak`` tile, which the testbench drives.
 
 Pyramid
 -------
@@ -153,6 +179,8 @@ pushed to ``Q4`` and ``k`` is set to 3. The top plane is
 ``n_top = idx(tile) - 1``. The planes ``n = n_top`` down to
 ``n = min_plane`` are coded in turn, where ``min_plane`` is the tile's
 configured lowest plane. If ``n_top < min_plane`` the tile has no decisions.
+Magnitudes have at most 15 bits, so ``n_top`` is at most 14 and a lowest
+plane of 15 always gives a tile with no decisions.
 
 Decisions and contexts
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -311,10 +339,12 @@ committed with it.
 
 * The probability of the less probable bin in state ``s`` is
   ``p(s) = 0.5 * a^s`` with ``a = (0.02 / 0.5)^(1/31)``.
-* ``TAB[s][q] = max(6, round(p(s) * (288 + 64 * q)))`` for ``q`` from 0 to 3.
+* ``TAB[s][q] = max(6, round(p(s) * (288 + 64 * q)))`` for ``q`` from 0 to 3,
+  with halves rounded up.
 * After the more probable bin the state becomes ``min(s + 1, 31)``.
 * After the less probable bin it becomes the state whose ``p`` is nearest to
-  ``a * p(s) + (1 - a)``; in state 0 ``mps`` is inverted as well.
+  ``a * p(s) + (1 - a)``, by absolute difference, the lower state on a tie;
+  in state 0 ``mps`` is inverted as well.
 
 At a tile's start every context is ``s = 0``, ``mps = 0``, and the coder has
 ``low = 0``, ``range = 510``, ``first = 1`` and ``outstanding = 0``.
@@ -367,7 +397,9 @@ number of ``renorm`` iterations after the tile's first ``j`` decisions, with
 ``S(j) = 0`` for ``j <= 0``. Decision ``i`` (counted from 1) is coded only
 if ``S(i - 2) + 21 <= P``; otherwise the tile ends with ``i - 1`` decisions
 and is flushed. A decision makes at most 6 iterations, so
-``S(i - 1) + 15 <= P`` and the coded bits never exceed ``P``. The test looks
+``S(i - 1) + 15 <= P`` and the coded bits never exceed ``P``. With a
+budget of 0 no decision is coded, and the 9 bits of the flush still take one
+payload word. The test looks
 two decisions back so that the coder can make it, from a register, in the
 cycle in which it takes decision ``i``.
 

@@ -1,0 +1,105 @@
+import random
+
+import bound
+import transform
+from transform import SIZE
+
+PIXEL_MAX = 4095
+
+
+def clip(value):
+    return min(PIXEL_MAX, max(0, value))
+
+
+def smooth(seed):
+    rng = random.Random(seed)
+
+    # gradient
+    base = rng.randint(1200, 2800)
+    slope_x = rng.randint(-30, 30)
+    slope_y = rng.randint(-30, 30)
+    image = [[base + slope_x * (x - 16) + slope_y * (y - 16) for x in range(SIZE)] for y in range(SIZE)]
+
+    # blobs, a smooth quartic bump each
+    for _ in range(rng.randint(2, 4)):
+        cx = rng.randint(-4, 35)
+        cy = rng.randint(-4, 35)
+        radius2 = rng.randint(6, 18) ** 2
+        amplitude = rng.randint(-900, 900)
+        for y in range(SIZE):
+            for x in range(SIZE):
+                distance2 = (x - cx) ** 2 + (y - cy) ** 2
+                if distance2 < radius2:
+                    image[y][x] += amplitude * (radius2 - distance2) ** 2 // radius2 ** 2
+
+    # texture from a coarse grid, bilinear
+    grid = [[rng.randint(-70, 70) for _ in range(5)] for _ in range(5)]
+    for y in range(SIZE):
+        for x in range(SIZE):
+            gx, fx = divmod(x, 8)
+            gy, fy = divmod(y, 8)
+            total = (grid[gy][gx] * (8 - fx) * (8 - fy) + grid[gy][gx + 1] * fx * (8 - fy)
+                     + grid[gy + 1][gx] * (8 - fx) * fy + grid[gy + 1][gx + 1] * fx * fy)
+            image[y][x] += total // 64
+
+    # noise
+    return [clip(image[y][x] + rng.randint(-6, 6)) for y in range(SIZE) for x in range(SIZE)]
+
+
+def flat_detail():
+    pixels = [3000] * (SIZE * SIZE)
+    pixels[SIZE * 9 + 13] += 6
+    return pixels
+
+
+def ramp():
+    return [(PIXEL_MAX * x + 15) // 31 for y in range(SIZE) for x in range(SIZE)]
+
+
+def checker():
+    return [PIXEL_MAX if (x + y) & 1 else 0 for y in range(SIZE) for x in range(SIZE)]
+
+
+def noise():
+    rng = random.Random(7)
+    return [rng.randrange(PIXEL_MAX + 1) for _ in range(SIZE * SIZE)]
+
+
+# magnitude of the single coefficient of a 4x4 block, by band level
+SPARSE_MAGNITUDES = {0: 1024, 1: 512, 2: 512, 3: 256}
+
+
+def sparse():
+    rng = random.Random(11)
+    coefficients = [[0] * SIZE for _ in range(SIZE)]
+    for by in range(8):
+        for bx in range(8):
+            x = 4 * bx + rng.randrange(4)
+            y = 4 * by + rng.randrange(4)
+            magnitude = SPARSE_MAGNITUDES[transform.band_level(x, y)]
+            coefficients[y][x] = magnitude if rng.randrange(2) else -magnitude
+    pixels = transform.inverse(coefficients)
+    assert all(0 <= p <= PIXEL_MAX for p in pixels), (min(pixels), max(pixels))
+    assert transform.forward(pixels) == coefficients
+    return pixels
+
+
+def peak():
+    _, _, _, candidates = bound.peak_tile()
+    return candidates[-1][2]
+
+
+def all_tiles():
+    tiles = [(f"smooth{n}", smooth(100 + n)) for n in range(4)]
+    tiles += [
+        ("flat", [2048] * (SIZE * SIZE)),
+        ("flat_detail", flat_detail()),
+        ("high", [PIXEL_MAX] * (SIZE * SIZE)),
+        ("low", [0] * (SIZE * SIZE)),
+        ("checker", checker()),
+        ("ramp", ramp()),
+        ("noise", noise()),
+        ("sparse", sparse()),
+        ("peak", peak()),
+    ]
+    return tiles
