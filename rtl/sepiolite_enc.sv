@@ -279,7 +279,7 @@ module sepiolite_enc #(
     .stat_set_latency (stat_set_latency)
   );
 
-  // coder, packer and output stage
+  // output FIFO macro ports
   logic       of_cs0;
   logic [7:0] of_addr0;
   logic [31:0] of_wdata0;
@@ -287,8 +287,91 @@ module sepiolite_enc #(
   logic [7:0] of_addr1;
   logic [31:0] of_rdata1;
 
-  // CODED STREAM BLOCK BEGIN
-  // CODED STREAM BLOCK END
+  // coder to output stage
+  logic        ev_valid;
+  logic        ev_head;
+  logic        ev_bit;
+  logic [10:0] ev_run;
+  logic [14:0] ev_tail;
+  logic [3:0]  ev_tail_len;
+  logic        ev_end;
+  logic        ev_pop;
+  logic        hdr_valid;
+  logic [31:0] hdr_word;
+  logic        hdr_done;
+  logic        rec_valid;
+  logic [5:0]  rec_last;
+  logic        record_done;
+
+  arith_coder u_arith_coder (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .dq_valid     (dq_valid),
+    .dq_bin       (dq_bin),
+    .dq_ctx       (dq_ctx),
+    .dq_first     (dq_first),
+    .dq_last      (dq_last),
+    .dq_none      (dq_none),
+    .dq_budget    (dq_budget),
+    .dq_min_plane (dq_min_plane),
+    .dq_top       (dq_top),
+    .dq_seq       (dq_seq),
+    .dq_take      (dq_take),
+    .coder_stall  (coder_stall),
+    .coder_stop   (coder_stop),
+    .ev_valid     (ev_valid),
+    .ev_head      (ev_head),
+    .ev_bit       (ev_bit),
+    .ev_run       (ev_run),
+    .ev_tail      (ev_tail),
+    .ev_tail_len  (ev_tail_len),
+    .ev_end       (ev_end),
+    .ev_pop       (ev_pop),
+    .hdr_valid    (hdr_valid),
+    .hdr_word     (hdr_word),
+    .hdr_done     (hdr_done),
+    .record_done  (record_done)
+  );
+
+  code_pack u_code_pack (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .ev_valid    (ev_valid),
+    .ev_head     (ev_head),
+    .ev_bit      (ev_bit),
+    .ev_run      (ev_run),
+    .ev_tail     (ev_tail),
+    .ev_tail_len (ev_tail_len),
+    .ev_end      (ev_end),
+    .ev_pop      (ev_pop),
+    .hdr_valid   (hdr_valid),
+    .hdr_word    (hdr_word),
+    .hdr_done    (hdr_done),
+    .of_cs0      (of_cs0),
+    .of_addr0    (of_addr0),
+    .of_wdata0   (of_wdata0),
+    .rec_valid   (rec_valid),
+    .rec_last    (rec_last)
+  );
+
+  out_fifo u_out_fifo (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .rec_valid      (rec_valid),
+    .rec_last       (rec_last),
+    .of_cs1         (of_cs1),
+    .of_addr1       (of_addr1),
+    .of_rdata1      (of_rdata1),
+    .code_tdata     (code_tdata),
+    .code_tvalid    (code_tvalid),
+    .code_tready    (code_tready),
+    .code_tlast     (code_tlast),
+    .record_done    (record_done),
+    .stat_tiles_out (stat_tiles_out)
+  );
 
   // macros
   sram_256x32 u_tb0 (

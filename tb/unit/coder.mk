@@ -1,0 +1,33 @@
+CODER_BUILD := build/coder
+CODER_SOURCES := rtl/coder_tables_pkg.sv rtl/clock_gate.sv rtl/sram_256x32.sv \
+	rtl/arith_coder.sv rtl/code_pack.sv rtl/out_fifo.sv \
+	tb/models/sky130_fd_sc_hd__sdlclkp_2.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	tb/unit/coder_tb.sv
+CODER_BENCH := $(CODER_BUILD)/obj/Vcoder_tb
+
+# ready 0 is always high, 1 random and 2 single-cycle pulses, and gaps 1 leaves random holes in the decision queue
+CODER_RUNS := ready=0+gaps=0+seed=1 ready=0+gaps=1+seed=2 ready=1+gaps=0+seed=3 \
+	ready=1+gaps=1+seed=4 ready=2+gaps=0+seed=5 ready=2+gaps=1+seed=6 \
+	ready=0+gaps=1+seed=7+rounds=3 ready=0+gaps=0+seed=8+synthetic=128 \
+	ready=1+gaps=1+seed=9+synthetic=128 ready=2+gaps=1+seed=10+synthetic=64 \
+	ready=1+gaps=1+seed=11+reset=300 ready=0+gaps=0+seed=12+zero_reset=1
+
+.PHONY: unit-coder
+unit-coder: $(CODER_BENCH)
+	@pass=0; fail=0; \
+	for run in $(CODER_RUNS); do \
+	  args=$$(echo $$run | sed 's/+/ +/g; s/^/+/'); \
+	  log=$(CODER_BUILD)/$$run.log; \
+	  $(CODER_BENCH) +cases=$(CURDIR)/tests/cases $$args > $$log 2>&1; \
+	  grep '^coder_tb' $$log; \
+	  if grep -q '^coder_tb: PASS' $$log && ! grep -q '%Error' $$log; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); grep '^error\|%Error' $$log | head -5; fi; \
+	done; \
+	echo "unit-coder: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+$(CODER_BENCH): $(CODER_SOURCES) tb/unit/coder.mk
+	@mkdir -p $(CODER_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module coder_tb -Mdir $(CODER_BUILD)/obj -o Vcoder_tb \
+	  $(CODER_SOURCES) > $(CODER_BUILD)/verilate.log 2>&1 || (tail -30 $(CODER_BUILD)/verilate.log; false)
