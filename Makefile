@@ -1,0 +1,97 @@
+TOP := sepiolite_enc
+BUILD := build
+THREADS := 4
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
+RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# run-time views of the kit
+KIT_DIR := $(BUILD)/kit
+KIT_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+KIT_TECH_LEF := $(KIT_DIR)/sky130_fd_sc_hd.tlef
+KIT_CELL_LEF := $(KIT_DIR)/sky130_fd_sc_hd_merged.lef
+KIT_CELL_GDS := $(KIT_DIR)/sky130_fd_sc_hd.gds
+KIT_LIB_SLOW := $(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+KIT_LIB_TYPICAL := $(KIT_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+KIT_LIB_FAST := $(KIT_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+KIT_MACRO_LEFS := $(foreach macro,$(KIT_MACROS),$(KIT_DIR)/$(macro).lef)
+KIT_MACRO_LIBS := $(foreach macro,$(KIT_MACROS),$(KIT_DIR)/$(macro)_TT_1p8V_25C.lib)
+KIT_MACRO_GDS := $(foreach macro,$(KIT_MACROS),$(KIT_DIR)/$(macro).gds)
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# placed design from flow/layout.mk, which also gives the floorplan and scan check
+PLACED_DEF ?= $(or $(LAYOUT_DIR),$(BUILD)/layout)/3_place.def
+PLACED_NETLIST ?= $(BUILD)/eq/placed/$(TOP).v
+
+EQ_BUDGET := 1800
+
+# signoff runs that CI makes; mutants join once the bench passes
+CI_SIGNOFF_CHECKS := lock,design,bench
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+-include flow/layout.mk
+-include $(sort $(wildcard tb/unit/*.mk))
+-include tb/bench.mk
+
+.PHONY: all kit synth counts eqcheck eqcheck-placed signoff-early check-design ci signoff clean
+
+all: synth
+
+kit: $(KIT_DIR)/macros.txt
+
+$(KIT_DIR)/macros.txt: scripts/make_kit.py
+	python3 scripts/make_kit.py $(KIT_DIR)
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/counts.txt
+
+counts: $(SYNTH_DIR)/counts.txt
+	cat $<
+
+$(SYNTH_DIR)/counts.txt: $(SYNTH_NETLIST) scripts/cell_counts.py
+	python3 scripts/cell_counts.py $< --expand u_xform_ctrl --expand u_set_engine > $@
+	cat $@
+
+eqcheck: $(SYNTH_NETLIST)
+	$(call eq_check,$(BUILD)/eq/synth,$(SYNTH_NETLIST),,)
+
+# the placed netlist has scan: compare it in functional mode, without the scan outputs
+eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	python3 scripts/remove_ports.py $(PLACED_NETLIST) $(PLACED_NETLIST:.v=.functional.v) --top $(TOP) --port scan_out
+	$(call eq_check,$(BUILD)/eq/place,$(PLACED_NETLIST:.v=.functional.v),--remove-port scan_out,"constants: {scan_en: 0}")
+
+signoff-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+# a bench run with several plusargs is written with commas between them in BENCH_RUNS
+check-design:
+	python3 scripts/check_design_json.py design.json --rtl $(RTL_FILES) \
+	  --bench-files $(filter-out $(RTL_FILES),$(BENCH_FILES)) --bench-runs $(foreach run,$(BENCH_RUNS),'$(subst $(comma),$(space),$(run))')
+
+ci: kit
+	$(MAKE) check-design
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) eqcheck-placed
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan
+
+signoff: kit
+	$(MAKE) synth
+	$(MAKE) final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff-full
+
+clean:
+	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/eq $(BUILD)/signoff-*
