@@ -67,3 +67,12 @@ tools-check:
 	@echo "simulator: $(SIM_VERSION)"
 	@echo "place and route: $(PNR_VERSION)"
 	@echo "equivalence: $(EQ_VERSION)"
+
+# four-state reset check: no control output may be unknown once the resets have acted
+XCHECK_FILES = $(RTL_FILES) $(sort $(wildcard tb/models/*.v)) tb/xcheck/reset_xcheck_tb.sv
+
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	$(SIM) sim $(XCHECK_FILES) --top reset_xcheck_tb $(XCHECK_ARGS) > $(BUILD)/xcheck/run.log 2>&1 || { tail -8 $(BUILD)/xcheck/run.log; exit 1; }
+	grep "XCHECK PASS" $(BUILD)/xcheck/run.log
