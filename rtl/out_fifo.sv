@@ -162,9 +162,19 @@ module out_fifo (
     if (take) begin
       if (spare_count != 2'd0) begin
         code_tdata <= spare_data[spare_read];
-        code_tlast <= spare_last[spare_read];
       end else begin
         code_tdata <= of_rdata1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_tlast <= 1'b0;
+    end else if (take) begin
+      if (spare_count != 2'd0) begin
+        code_tlast <= spare_last[spare_read];
+      end else begin
         code_tlast <= read_word_last;
       end
     end
