@@ -45,7 +45,7 @@ include tools/tools.mk
 -include $(sort $(wildcard tb/unit/*.mk))
 -include tb/bench.mk
 
-.PHONY: all kit synth counts eqcheck eqcheck-placed signoff-early check-design ci signoff clean
+.PHONY: all kit synth counts equiv equiv-placed signoff-early check-design ci signoff clean
 
 all: synth
 
@@ -63,11 +63,11 @@ $(SYNTH_DIR)/counts.txt: $(SYNTH_NETLIST) scripts/cell_counts.py
 	python3 scripts/cell_counts.py $< --expand u_xform_ctrl --expand u_set_engine > $@
 	cat $@
 
-eqcheck: $(SYNTH_NETLIST)
+equiv: $(SYNTH_NETLIST)
 	$(call eq_check,$(BUILD)/eq/synth,$(SYNTH_NETLIST),,)
 
 # the placed netlist has scan: compare it in functional mode, without the scan outputs
-eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	python3 scripts/remove_ports.py $(PLACED_NETLIST) $(PLACED_NETLIST:.v=.functional.v) --top $(TOP) --port scan_out
 	$(call eq_check,$(BUILD)/eq/place,$(PLACED_NETLIST:.v=.functional.v),--remove-port scan_out,"constants: {scan_en: 0}")
 
@@ -84,7 +84,7 @@ ci: kit
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci
 	$(MAKE) synth
 	$(MAKE) place
-	$(MAKE) eqcheck-placed
+	$(MAKE) equiv-placed
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 

@@ -3,12 +3,11 @@
 
 import argparse
 import fnmatch
-import math
 import re
 import sys
 from collections import defaultdict
 
-# requirements, as the floorplan reference manual gives them
+# requirements
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 2.0
@@ -169,8 +168,6 @@ def read_def(path):
             components[name] = {"master": master, "status": "UNPLACED"}
         source = re.search(r"\+ SOURCE (\S+)", rest)
         components[name]["source"] = source.group(1) if source else "NETLIST"
-        region = re.search(r"\+ REGION (\S+)", rest)
-        components[name]["region"] = region.group(1) if region else None
 
     pins = {}
     for entry in section(text, "PINS").split(";"):
@@ -185,10 +182,6 @@ def read_def(path):
                       "direction": direction.group(1) if direction else None,
                       "xy": (float(place.group(2)) / units, float(place.group(3)) / units) if place else None,
                       "special": "+ SPECIAL" in rest}
-
-    regions = {}
-    for match in re.finditer(r"- (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", section(text, "REGIONS")):
-        regions[match.group(1)] = [float(v) / units for v in match.groups()[1:]]
 
     blockages = []
     for match in re.finditer(r"- PLACEMENT(.*?)RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", section(text, "BLOCKAGES")):
@@ -215,7 +208,7 @@ def read_def(path):
             if layer == SUPPLY_LAYER and y1 == y2:
                 straps[match.group(1)].append((float(y1) / units, float(width) / units,
                                                float(x1) / units, float(x2) / units))
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages, "regions": regions,
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages,
             "nets": nets, "routed_layers": routed_layers, "straps": straps}
 
 
@@ -425,10 +418,6 @@ def check_macros(report, design, masters, core):
     return boxes
 
 
-def overlap(a, b):
-    return a[0] < b[2] - EPS and b[0] < a[2] - EPS and a[1] < b[3] - EPS and b[1] < a[3] - EPS
-
-
 def channel_spans(boxes):
     spans = []
     for box in boxes:
@@ -471,35 +460,6 @@ def check_keepouts(report, design, masters, boxes, core):
     report.check("channel occupancy", occupied <= CHANNEL_OCCUPANCY * channel_area,
                  f"cells fill {100 * occupied / channel_area:.1f}% of the edge channels "
                  f"(at most {100 * CHANNEL_OCCUPANCY:.0f}%)")
-
-
-def check_guides(report, design, masters, boxes, core):
-    problems = []
-    members = defaultdict(int)
-    for name, box in design["regions"].items():
-        if box[0] < core[0] - EPS or box[1] < core[1] - EPS or box[2] > core[2] + EPS or box[3] > core[3] + EPS:
-            problems.append(f"guide {name} leaves the core")
-        for wrapper, macro in boxes.items():
-            if overlap(box, (macro[0] - MACRO_HALO, macro[1] - MACRO_HALO, macro[2] + MACRO_HALO, macro[3] + MACRO_HALO)):
-                problems.append(f"guide {name} overlaps the keep-out of {wrapper}")
-    outside = []
-    for name, component in design["components"].items():
-        region = component["region"]
-        if region is None or component["status"] == "UNPLACED":
-            continue
-        if region not in design["regions"]:
-            problems.append(f"{plain(name)} names the unknown guide {region}")
-            continue
-        members[region] += 1
-        box = box_of(component, masters)
-        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        guide = design["regions"][region]
-        if not (guide[0] - EPS <= x <= guide[2] + EPS and guide[1] - EPS <= y <= guide[3] + EPS):
-            outside.append(name)
-    if outside:
-        problems.append(f"{len(outside)} cells outside their guide, such as {plain(outside[0])}")
-    summary = ", ".join(f"{name} holds {members[name]} cells" for name in design["regions"]) or "no guides"
-    report.check("guides", not problems, summary if not problems else "; ".join(problems))
 
 
 def check_pins(report, design, boxes):
@@ -681,7 +641,6 @@ def main():
     boxes = check_macros(report, design, masters, core)
     if boxes:
         check_keepouts(report, design, masters, boxes, core)
-        check_guides(report, design, masters, boxes, core)
         check_pins(report, design, boxes)
     check_layers(report, design, settings)
     check_chains(report, design, masters)

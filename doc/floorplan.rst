@@ -1,0 +1,382 @@
+Sepiolite-ENC floorplan
+=======================
+
+The block is a rectangle twice as wide as it is tall, with the ten SRAM
+macros in two rows of five along its north and south edges. The logic fills
+the central band between the rows. Pixels enter on the west edge and the
+coded stream leaves on the east edge, both within the central band, and the
+register, clock, reset and test pins enter through a gap in the south row.
+
+Outline
+-------
+
+The core is sized for a starting utilization of 46%, defined as
+
+.. code-block:: text
+
+   utilization = (standard-cell area + macro area) / core area
+
+where the standard-cell area is that of the synthesized netlist with every
+flop counted at the area of its scan twin (``sdfxtp`` for ``dfxtp``,
+``sdfrtp`` for ``dfrtp``, ``sedfxtp`` for ``edfxtp`` and so on), and taps,
+fill and decap cells are left out. The floorplan step reads the netlist,
+computes the core area from this formula, and makes the core exactly twice
+as wide as it is tall. The height is rounded up to whole rows (2.72 um) and
+the width to whole sites (0.46 um), so the utilization lands slightly under
+46%. The die adds a margin of 10.12 um (22 sites) east and west and 10.88 um
+(4 rows) north and south.
+
+The macros take 1,919,686 um2: nine ``sky130_sram_1kbyte_1rw1r_32x256_8``
+(479.78 by 397.5 um) and one ``sky130_sram_1kbyte_1rw1r_8x1024_8`` (455.3 by
+446.46 um). With the synthesized netlist of 20,682 cells the sizes are as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells, flops at scan area
+     - 324,253 um2 (7,122 flops)
+   * - Core
+     - 3,128.00 by 1,564.00 um (575 rows), 4,892,192 um2
+   * - Die
+     - 3,148.24 by 1,585.76 um
+   * - Utilization by the formula
+     - 45.87%
+   * - North and south edge channels
+     - 42.28 um and 40.92 um
+   * - Central band, between the rows
+     - 449.30 to 1,086.14 um below PY, to 1,135.10 um elsewhere
+   * - East strip
+     - 98.0 um
+
+Global placement adds buffers and resizes cells. These are counted apart, so
+that the formula stays a property of the netlist.
+
+Macros
+------
+
+Each SRAM has its port 0 (write) pins on its lower edge (``din0``,
+``dout0``, ``wmask0``, ``clk0``, ``addr0[0]`` on met4) and on the lower part
+of its west side (``addr0``, ``csb0``, ``web0`` on met3). The port 1 (read)
+pins are on its upper edge (``dout1``, ``clk1`` and some ``addr1`` bits on
+met4) and on its east side (``addr1``, ``csb1`` on met3). The north row is
+therefore placed in R0 and the south row in MX, which turns port 0 of every
+macro toward the central band. Port 1 faces the edge channel between the
+row and the core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column (west to east)
+     - North row, R0
+     - South row, MX
+   * - 1
+     - TB0 (``u_tb0``)
+     - TB1 (``u_tb1``)
+   * - 2
+     - TB2 (``u_tb2``)
+     - TB3 (``u_tb3``)
+   * - 3
+     - PY (``u_py``)
+     - SQ0 (``u_sq0``)
+   * - 4
+     - SQ1 (``u_sq1``)
+     - SL0 (``u_sl0``)
+   * - 5
+     - SL1 (``u_sl1``)
+     - OF (``u_of``)
+
+Each macro is the instance ``u_macro`` inside its wrapper. The rows are
+placed by these rules, which the floorplan check enforces.
+
+* Both rows start 250 um east of the core's west edge, which leaves a west
+  strip meant for the pixel receiver and the row lifting.
+* Macros in a row stand 60 um apart, except that the south row has a 200 um
+  gap between TB3 and SQ0 for the south pins.
+* Each row stands at least 40 um off its core edge. The upper edge of every
+  macro lies 0.8 um above a multiple of 6.9 um, counted from the die's
+  origin, which is the placement that routed cleanly beside these SRAMs. A
+  row therefore stands between 40 and 46.9 um off its edge.
+* Macro west edges lie on the site grid, so each spacing is at most one site
+  (0.46 um) over its nominal value.
+* All macros are fixed, inside the core and clear of each other.
+
+The east strip takes what the core width leaves, and must be at least 80 um
+wide. Since the PY column is 24.48 um narrower than the others, the north
+row ends 164.5 um west of the south row.
+
+Keep-outs and channels
+----------------------
+
+Every macro has a keep-out of 10 um on all sides. It is a hard placement
+blockage, and the tap step cuts the rows out of it, so no cell can be
+legalized there.
+
+The edge channels carry the port 1 wiring around the macros. Each lies
+under a soft placement blockage that spans its row, from 10 um west of the
+row to 10 um east of it, and from the row to the core edge. The south
+channel is split at the pin gap, so that the register file can sit next to
+its pins. Global placement keeps most logic out of soft blockages, while the
+read data capture flops of the wrappers and the buffers that the SRAM read
+pins need (their load limit is 27.6 fF) may stand there. Cells may fill at
+most 5% of the channels' area. With the blockages they fill 1.3%, and
+without them 5.7% on a larger trial netlist.
+
+Rows beside a macro that are shorter than the tap distance get no taps. This
+cannot happen here, although the macros are not flush with the core edge.
+The channels are 40 um or more in height and run the full width of their
+row, so their rows are long and are tapped like any other row. The gaps
+between macros are 60 um or more, and the tap step drops any piece of a row
+too short to hold a tap.
+
+Logic placement
+---------------
+
+No region guides are used, since none was seen to help. The placer follows
+the connections: the column lanes, the row lifting and the transform
+control gather between the two tile-buffer columns (600 to 1,000 um from
+the west edge), the set engine among PY and the queues, the coder and the
+packer between the set engine and OF, the output stage beside OF, and the
+register file in the south pin gap. The pixel receiver sits beside the row
+lifting, about 1,050 um from its pins, and the west strip stays nearly
+empty.
+
+A guide that held the pixel receiver and the row lifting in the west strip,
+and a second that held the coder, packer and output stage over OF, were
+measured against placement without them, on the same netlist with three
+placement seeds each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guides
+     - Wire length (HPWL)
+     - Worst setup slack
+     - Worst slack from the pixel pins
+   * - none
+     - 1.12 to 1.13 m
+     - +0.66 to +0.70 ns
+     - +2.53 to +2.67 ns
+   * - west strip
+     - 1.22 to 1.23 m
+     - +0.42 to +0.70 ns
+     - +3.19 to +3.21 ns
+   * - west strip and east end
+     - 1.24 to 1.26 m
+     - +0.15 to +0.51 ns
+     - +3.19 to +3.23 ns
+
+The west guide lengthened the wiring by 8% and gained only on the pixel
+paths, which have 2.5 ns to spare without it. The east guide lengthened it
+further and lowered the worst slack. Soft blockages between the macros of a
+row were not needed either, since placement does not crowd the 60 um gaps.
+
+Pins
+----
+
+Signal pins stand on met3 on the west and east edges and on met2 on the
+south edge, at least two tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Range
+   * - ``pix_*``
+     - west
+     - the central band, less 100 um at each end
+   * - ``code_*``
+     - east
+     - the central band, less 100 um at each end
+   * - ``clk``, ``rst_n``, ``hk_clk``, ``hk_rst_n``, ``reg_*``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - the gap between TB3 and SQ0, less the 10 um keep-outs
+
+Power grid
+----------
+
+The block's supply pins are its met5 straps, ``VDD`` and ``VSS``, which line
+up with the chip's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Position
+   * - met1
+     - east to west
+     - 0.48 um
+     - every row
+     - on the rows' supply rails
+   * - met4
+     - north to south
+     - 1.6 um
+     - 27.6 um per net
+     - from 13.8 um east of the core's west edge
+   * - met5
+     - east to west
+     - 1.6 um
+     - 27.2 um per net
+     - centres at 13.6 um plus multiples of 13.6 um from the die's south
+       edge, ``VSS`` first
+
+The met4 straps end at the last row before each macro's keep-out. Over a
+macro the met5 straps join its met4 ``vccd1`` and ``vssd1`` pins with vias,
+and the met4 straps of the core join met1 and met5.
+
+Routing layers
+--------------
+
+Signals route on met1 to met4. met5 carries only the supply straps.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan, in place and
+under its own name. The scan enable pins join ``scan_en`` until the flops
+are placed. After global placement the flops are stitched into chains by
+location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Inputs and outputs
+   * - 0 to 7
+     - ``clk``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - 8
+     - ``hk_clk``
+     - ``scan_in[8]``, ``scan_out[8]``
+
+The chains obey these rules.
+
+* A flop belongs to the clock port that its clock pin reaches through
+  buffers, inverters and clock gates, so a flop behind a clock gate belongs
+  to the gate's clock. A chain never mixes clocks.
+* The flops of one clock are split into as many groups as that clock has
+  chains, by halving along the longer side until each group is one chain.
+  The groups carry equal numbers of flops, and the longest ``clk`` chain is
+  at most 5% longer than the shortest.
+* Within a group the chain runs in a serpentine, south to north, over bands
+  as tall as the mean spacing of its flops.
+* The two stages of each synchronizer (``stage[0]`` and ``stage[1]`` of
+  every ``sync_bit`` and ``reset_sync``) are adjacent in their chain, first
+  stage first, so that the first stage drives only the second. No chain
+  ends on a first stage.
+* The last flop of a chain drives no other port. Its output net is taken
+  over by ``scan_out``, whose tie cell is removed.
+* Each scan input is wired straight to the output of the flop before it,
+  so the chains do not invert.
+
+``scan_en`` reaches the flops through a tree of ``sky130_fd_sc_hd__buf_8``
+buffers, each placed at the centre of the at most 20 loads that it drives.
+The loads are grouped by halving along the longer side. The clock gates'
+test enables hang on the same tree.
+
+Layout steps
+------------
+
+Each step reads the saved result of the one before and writes its own as
+``.odb`` and ``.def`` in ``build/layout``. The place-and-route tool's
+database cannot be read by OpenROAD, so the picture is drawn from the DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Result
+   * - Floorplan: core from the formula, tracks, macros, keep-outs,
+       channel blockages, pins
+     - ``flow/floorplan.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl``
+     - ``1_floorplan``
+   * - Scan swap, taps, power grid
+     - ``flow/grid.tcl``, ``flow/scan_swap.tcl``, ``flow/pdn.tcl``
+     - ``2_grid``
+   * - Timing-driven global placement, scan stitching, ``scan_en`` tree,
+       design repair, cells moved out of keep-outs, timing report
+     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``
+     - ``3_place``, ``3_place.timing.rpt``
+   * - Picture
+     - ``flow/picture.tcl``
+     - ``3_place.png``
+
+``make floorplan`` runs the first two steps and ``make place`` all of them.
+The settings that the steps share stand in ``flow/settings.tcl``. Timing is
+that of the functional constraints at the slow corner (``ss_100C_1v60``),
+with the macros at their typical view under the constraints' derate.
+
+Global placement leaves some repair buffers over macros, where the
+placer's density force is too weak to move them out. Each cell whose centre
+lies in a keep-out is moved to just past the nearest side of it, and
+detailed placement legalizes it later.
+
+After the step on the netlist above, the worst setup slack at the slow
+corner is +0.69 ns, with no failing endpoint. The worst path is the ripple
+carry of a column lane's lifting adder
+(``u_xform_ctrl.g_lane[2].u_col.u_pipe``), which is logic and not wire. The
+SRAM read paths have 2.3 ns to spare even with the SRAM delays and checks
+scaled by 2.2.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the LEF files and
+``flow/settings.tcl``, and holds the requirements of this document itself.
+``make check-floorplan`` runs it. It prints one line for each check and a
+closing count, and exits with 1 if any check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - settings
+     - the flow's settings agree with this document
+   * - outline
+     - the core's width over its height is 2 within 0.5%, and the die is
+       wider than tall
+   * - utilization
+     - the formula, over the netlist's cells (buffers and resizing from
+       placement left out), gives 46% within 0.5 points
+   * - scan swap
+     - no plain flop remains
+   * - macro instances, macro placement
+     - the ten macros are of the right kind, fixed, in their rows and
+       orientations, and placed by the rules above
+   * - channel blockages
+     - a placement blockage covers each edge channel
+   * - macro keep-out
+     - no cell centre lies within 10 um of a macro
+   * - channel occupancy
+     - cells other than taps fill at most 5% of the edge channels
+   * - pins
+     - each signal pin is placed on its edge and range, on met1 to met4,
+       and the supply pins are on met5
+   * - routing layers
+     - the signal layers are met1 to met4 and no signal wire is on another
+       layer
+   * - supply straps
+     - the met5 straps of each net are 1.6 um wide and 27.2 um apart, and
+       start at 13.6 um
+   * - scan chains
+     - nine chains run from ``scan_in[i]`` to ``scan_out[i]``, each in its
+       clock, together holding every scan flop once, without inversion,
+       and with each synchronizer whole
+   * - scan balance
+     - the longest ``clk`` chain is at most 5% longer than the shortest
+   * - scan enable tree
+     - ``scan_en`` reaches every scan flop through buffers, with at most 20
+       loads on any net of the tree
+
+Sign-off's utilisation figure counts taps, and the check prints it beside
+the formula's value, together with the figure after placement's buffers.

@@ -1,0 +1,61 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+read_stage 2_grid
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+
+global_placement -timing_driven -density $place_density
+
+# the chains and the enable tree follow the placed flops, and the next
+# stage legalizes their buffers with the rest
+stitch_scan_chains
+buffer_scan_enable
+
+estimate_parasitics -placement
+repair_design
+
+# buffers that the repairs drop onto a macro stay stuck there in global
+# placement, so each is moved just past the nearest side of the keep-out
+set keepouts {}
+foreach inst [macro_instances] {
+  set box [$inst getBBox]
+  set halo [dbu $macro_halo]
+  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach keepout $keepouts {
+    lassign $keepout lx ly ux uy
+    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} {
+      continue
+    }
+    set sides [lsort -integer -index 0 [list \
+      [list [expr {$x - $lx}] [expr {$lx - $width}] [$box yMin]] \
+      [list [expr {$ux - $x}] $ux [$box yMin]] \
+      [list [expr {$y - $ly}] [$box xMin] [expr {$ly - $height}]] \
+      [list [expr {$uy - $y}] [$box xMin] $uy]]]
+    lassign [lindex $sides 0] distance new_x new_y
+    $inst setLocation $new_x $new_y
+    incr moved
+    break
+  }
+}
+puts "place: $moved cells moved out of macro keep-outs"
+
+estimate_parasitics -placement
+set report $layout_dir/3_place.timing.rpt
+report_worst_slack -max > $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+puts [exec cat $report]
+
+write_stage 3_place

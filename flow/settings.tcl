@@ -1,0 +1,64 @@
+# outline
+set core_utilization 0.46
+set core_aspect 2.0
+set core_margin_x 10.12
+set core_margin_y 10.88
+set site unithd
+set row_height 2.72
+set site_width 0.46
+
+# macro rows, west to east
+set macro_north {u_tb0 u_tb2 u_py u_sq1 u_sl1}
+set macro_south {u_tb1 u_tb3 u_sq0 u_sl0 u_of}
+set macro_north_orient R0
+set macro_south_orient MX
+set macro_leaf u_macro
+set macro_edge_channel 40.0
+set macro_spacing 60.0
+set macro_pin_gap 200.0
+set macro_pin_gap_after u_tb3
+set west_strip 250.0
+set east_strip_min 80.0
+set macro_halo 10.0
+
+# upper macro edges sit this far above a multiple of the pitch
+set macro_grid_pitch 6.9
+set macro_grid_offset 0.8
+
+# pins
+set pins_west {pix_*}
+set pins_east {code_*}
+set pins_south {clk rst_n hk_clk hk_rst_n reg_* test_mode scan_en scan_in* scan_out*}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_band_inset 100.0
+
+# routing
+set signal_layer_min met1
+set signal_layer_max met4
+
+# power grid
+set rail_width 0.48
+set strap_met4_width 1.6
+set strap_met4_pitch 27.6
+set strap_met5_width 1.6
+set strap_met5_pitch 27.2
+set strap_met5_offset 13.6
+
+# taps
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# scan
+set scan_clocks {clk hk_clk}
+set scan_chains_clk 8
+set scan_chains_hk_clk 1
+set scan_balance 0.05
+set scan_enable_fanout 20
+set scan_enable_buffer sky130_fd_sc_hd__buf_8
+set sync_first_stage {*stage\[0\]*}
+set sync_second_stage {*stage\[1\]*}
+
+# placement
+set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+set place_density 0.55
