@@ -181,12 +181,35 @@ Burst condition
 
 The encoder holds two tiles: one that is being received and transformed,
 and one that is being coded. The coder needs at most 4,096 cycles a tile, so
-the source sustains 20 Mpixel/s only if each tile's beats arrive within
-``W`` cycles of its first beat, where ``W`` is 4,096 less the transform and
-pyramid work that follows a tile's last beat. That work takes ``T_post``
-cycles, which the transform's schedule fixes; the specification gives its
-derivation. A source that meets the condition is never held off for more
-than the coder's own time. A slower source is accepted, at a lower rate.
+the source sustains 20 Mpixel/s only if each tile's 1,024 beats arrive
+within ``W`` cycles of its first beat, where ``W`` is 4,096 less the
+transform and pyramid work that follows a tile's last beat. That work takes
+a fixed ``T_post`` cycles, from the cycle in which the last beat is accepted
+to the cycle in which the tile is ready for coding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column lanes
+     - ``T_post``
+     - ``W``
+   * - 4 (as built)
+     - 931
+     - 3,165
+   * - 3
+     - 1,067
+     - 3,029
+   * - 2
+     - 1,267
+     - 2,829
+
+A source that meets the condition is held off only while the coder is
+busy with the tile before. A slower source is accepted, at a lower rate.
+
+The receiver's ready is registered, so while no tile buffer is free it may
+take a tile's first beat, and at most one more, and hold them with
+``pix_tready`` low until the tile can start. The tile is inside from that
+start on.
 
 Coded stream
 ------------

@@ -470,9 +470,23 @@ tile's first pixel; the configuration travels with the half, so every unit
 uses the settings of the tile that it works on.
 
 Level 1's row pass follows the pixel stream at one pixel a cycle. The
-column passes use ``LANES`` lanes, so a tile takes about 1,700 cycles with
-four lanes. The pyramid builder then reads the finished tile once, two words
-a cycle, in 256 cycles.
+column passes use ``L`` = ``LANES`` lanes, and the pyramid builder then reads
+the finished tile once, two words a cycle, in 256 cycles. After a tile's last
+beat the transform and pyramid take
+
+.. code-block:: text
+
+   T_post = 32 * ceil(32 / L) + 16 * ceil(16 / L) + 8 * ceil(8 / L) + 595
+
+cycles: the three column passes, 256 level-2 and 64 level-3 row reads, a
+6-cycle gap before the level-3 columns that keeps a read and a write of one
+word apart, the 256-cycle pyramid scan and 13 cycles of pipeline. With four
+lanes ``T_post`` is 931 cycles. Intermediate values stay in two's
+complement, and only final values are written in sign-magnitude. A
+high-pass value is written five cycles after its low-pass partner, so an
+in-place write never overtakes a read. The pyramid builder scans a half in
+reverse Morton order, so the level-3 corner, written last, is read last, and
+it may scan one half while the next tile streams into the other.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
