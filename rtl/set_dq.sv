@@ -1,0 +1,255 @@
+module set_dq #(
+  parameter int AHEAD = 4
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       clear,
+  input  logic       cap_load,
+
+  input  logic [1:0] item_count,
+  input  logic       item_bin0,
+  input  logic [3:0] item_ctx0,
+  input  logic       item_bin1,
+  input  logic       item_set_test,
+  input  logic       item_first,
+  input  logic       item_none,
+  input  logic       item_last,
+
+  output logic       room,
+  output logic       pop_ok,
+  output logic       cap_done,
+
+  output logic       dq_valid,
+  output logic       dq_bin,
+  output logic [3:0] dq_ctx,
+  output logic       dq_first,
+  output logic       dq_last,
+  output logic       dq_none,
+  input  logic       dq_take,
+  input  logic       coder_stall,
+
+  output logic [7:0] stat_set_latency
+);
+
+  localparam int DEPTH = 16;
+  localparam int LIMIT = 5;
+
+  logic [7:0] stamp;
+
+  typedef struct packed {
+    logic       valid;
+    logic       bin;
+    logic [3:0] ctx;
+    logic       last;
+    logic       first;
+    logic       none;
+    logic       set_test;
+    logic [7:0] tag;
+  } entry_t;
+
+  // packet register
+  logic [1:0] packet_count;
+  logic       packet_bin0;
+  logic [3:0] packet_ctx0;
+  logic       packet_bin1;
+  logic       packet_set_test;
+  logic       packet_first;
+  logic       packet_none;
+  logic       packet_last;
+  logic [7:0] packet_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_count <= '0;
+    end else if (clear) begin
+      packet_count <= '0;
+    end else begin
+      packet_count <= item_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    packet_bin0     <= item_bin0;
+    packet_ctx0     <= item_ctx0;
+    packet_bin1     <= item_bin1;
+    packet_set_test <= item_set_test;
+    packet_first    <= item_first;
+    packet_none     <= item_none;
+    packet_last     <= item_last;
+    packet_tag      <= stamp;
+  end
+
+  // decision cap
+  logic [12:0] left;
+  logic        write0;
+  logic        write1;
+  logic        last0;
+  logic        last1;
+
+  assign write0 = (packet_count != 2'd0) && (left != 13'd0);
+  assign write1 = (packet_count == 2'd2) && (left > 13'd1);
+  assign last0  = (packet_count == 2'd1 && packet_last) || (left == 13'd1);
+  assign last1  = packet_last || (left == 13'd2);
+  assign cap_done = (left == 13'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left <= '0;
+    end else if (cap_load) begin
+      left <= 13'd4096;
+    end else begin
+      left <= left - 13'(write0) - 13'(write1);
+    end
+  end
+
+  // queue body, entry 0 is the head
+  entry_t queue [DEPTH];
+  entry_t merged [DEPTH+1];
+  entry_t slot0;
+  entry_t slot1;
+  logic   take;
+
+  assign take = dq_take && queue[0].valid;
+
+  always_comb begin
+    slot0.valid    = write0;
+    slot0.bin      = packet_bin0;
+    slot0.ctx      = packet_ctx0;
+    slot0.last     = last0;
+    slot0.first    = packet_first;
+    slot0.none     = packet_none;
+    slot0.set_test = packet_set_test;
+    slot0.tag      = packet_tag;
+    slot1.valid    = write1;
+    slot1.bin      = packet_bin1;
+    slot1.ctx      = 4'd8;
+    slot1.last     = last1;
+    slot1.first    = 1'b0;
+    slot1.none     = 1'b0;
+    slot1.set_test = 1'b0;
+    slot1.tag      = '0;
+  end
+
+  // packet slots land behind the last valid entry
+  logic [DEPTH-1:0] behind;
+  logic [DEPTH-1:0] behind2;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      behind[i]  = (i < 1) ? 1'b1 : queue[(i < 1) ? 0 : i-1].valid;
+      behind2[i] = (i < 2) ? 1'b1 : queue[(i < 2) ? 0 : i-2].valid;
+    end
+  end
+
+  always_comb begin
+    merged[DEPTH] = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (queue[i].valid) begin
+        merged[i] = queue[i];
+      end else if (behind[i]) begin
+        merged[i] = slot0;
+      end else if (i >= 1 && behind2[i]) begin
+        merged[i] = slot1;
+      end else begin
+        merged[i] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        queue[i] <= '0;
+      end
+    end else if (clear) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        queue[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        queue[i] <= take ? merged[i+1] : merged[i];
+      end
+    end
+  end
+
+  // room for an item and for a pop
+  // The bounds on the queue alone are registered for each packet size, which
+  // keeps the adder out of the pop decision.
+  logic [4:0] depth;
+  logic [4:0] depth_next;
+  logic [2:0] room_for;
+  logic [2:0] pop_for;
+
+  assign depth_next = depth - 5'(take) + 5'(write0) + 5'(write1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      depth    <= '0;
+      room_for <= '1;
+      pop_for  <= '1;
+    end else if (clear) begin
+      depth    <= '0;
+      room_for <= '1;
+      pop_for  <= '1;
+    end else begin
+      depth <= depth_next;
+      for (int n = 0; n < 3; n++) begin
+        room_for[n] <= depth_next <= 5'(14 - n);
+        pop_for[n]  <= depth_next <= 5'(AHEAD - n);
+      end
+    end
+  end
+
+  always_comb begin
+    case (packet_count)
+      2'd0: begin
+        room   = room_for[0];
+        pop_ok = pop_for[0];
+      end
+      2'd1: begin
+        room   = room_for[1];
+        pop_ok = pop_for[1];
+      end
+      default: begin
+        room   = room_for[2];
+        pop_ok = pop_for[2];
+      end
+    endcase
+  end
+
+  assign dq_valid = queue[0].valid;
+  assign dq_bin   = queue[0].bin;
+  assign dq_ctx   = queue[0].ctx;
+  assign dq_first = queue[0].first;
+  assign dq_last  = queue[0].last;
+  assign dq_none  = queue[0].none;
+
+  // set-test latency in cycles the coder could take
+  logic [7:0] latency;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp <= '0;
+    end else if (!coder_stall) begin
+      stamp <= stamp + 8'd1;
+    end
+  end
+
+  assign latency = stamp - queue[0].tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_set_latency <= '0;
+    end else if (take && queue[0].set_test && latency > stat_set_latency) begin
+      stat_set_latency <= latency;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && queue[0].set_test) begin
+      assert (latency <= 8'(LIMIT))
+        else $error("set-test latency %0d exceeds %0d", latency, LIMIT);
+    end
+  end
+
+endmodule

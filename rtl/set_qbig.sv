@@ -1,0 +1,268 @@
+module set_qbig (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic [3:0]  plane,
+
+  input  logic        push,
+  input  logic [1:0]  push_side,
+  input  logic [5:0]  push_node,
+  input  logic [3:0]  push_idx,
+  input  logic        pop,
+  input  logic [1:0]  pop_side,
+
+  output logic [6:0]  count4,
+  output logic [4:0]  count8,
+  output logic [2:0]  count16,
+  output logic [2:0]  head_valid,
+  output logic [5:0]  head_node [3],
+  output logic [3:0]  head_idx [3],
+
+  input  logic        seed,
+  input  logic [3:0]  seed_idx,
+  input  logic        seed_asked,
+  input  logic [6:0]  ahead_limit [3],
+  input  logic [2:0]  ahead_ask,
+  input  logic [2:0]  ahead_room,
+  output logic [2:0]  ahead_request,
+  output logic [5:0]  ahead_node [3],
+  output logic [2:0]  head_requested,
+  output logic        ahead_done,
+
+  output logic        sq_cs0,
+  output logic [7:0]  sq_addr0,
+  output logic [31:0] sq_wdata0,
+  output logic        sq_cs1,
+  output logic [7:0]  sq_addr1,
+  input  logic [31:0] sq_rdata1
+);
+
+  // Q4 and Q8 read five words ahead to pop one a cycle, and Q16 never holds more than three
+  localparam int SLOTS [3] = '{8, 8, 4};
+  localparam int WORDS [3] = '{64, 16, 4};
+
+  logic [6:0] write_addr [3];
+  logic [6:0] read_addr  [3];
+  logic [6:0] stored     [3];
+  logic [3:0] claimed    [3];
+  logic [3:0] filled     [3];
+
+  // read ahead for the first queue with room, smallest side first
+  logic       read;
+  logic [1:0] read_side;
+
+  always_comb begin
+    read      = 1'b0;
+    read_side = 2'd0;
+    for (int j = 2; j >= 0; j--) begin
+      if (stored[j] != 7'd0 && claimed[j] < 4'(SLOTS[j])) begin
+        read      = 1'b1;
+        read_side = 2'(j);
+      end
+    end
+  end
+
+  logic [2:0] read_tag;
+  logic [1:0] read_tag_side [3];
+  logic [6:0] push_word;
+  logic [6:0] read_word;
+
+  always_comb begin
+    case (push_side)
+      2'd0:    push_word = write_addr[0];
+      2'd1:    push_word = write_addr[1];
+      default: push_word = write_addr[2];
+    endcase
+    case (read_side)
+      2'd0:    read_word = read_addr[0];
+      2'd1:    read_word = read_addr[1];
+      default: read_word = read_addr[2];
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_tag <= '0;
+      sq_cs0   <= 1'b0;
+    end else if (clear) begin
+      read_tag <= '0;
+      sq_cs0   <= 1'b0;
+    end else begin
+      read_tag <= {read_tag[1:0], read};
+      sq_cs0   <= push;
+    end
+  end
+
+  // entry bits that the address map leaves out are written as 0
+  logic [6:0] write_word;
+  logic [5:0] write_node;
+  logic [3:0] write_idx;
+  logic [6:0] read_word_q;
+
+  always_ff @(posedge clk) begin
+    read_tag_side[0] <= read_side;
+    read_tag_side[1] <= read_tag_side[0];
+    read_tag_side[2] <= read_tag_side[1];
+    write_word  <= push_word;
+    write_node  <= push_node;
+    write_idx   <= push_idx;
+    read_word_q <= read_word;
+  end
+
+  assign sq_cs1    = read_tag[0];
+  assign sq_addr0  = {1'b0, write_word};
+  assign sq_wdata0 = {18'b0, write_node, 4'b0, write_idx};
+  assign sq_addr1  = {1'b0, read_word_q};
+
+  // work started ahead for the entries that split in this plane
+  // Each queue looks at its entries in order. An entry that will not split is
+  // passed at once, and one that will waits until its step may ask for its
+  // quad (Q4) or walk (Q8, Q16).
+  logic [2:0] check_done;
+
+  for (genvar j = 0; j < 3; j++) begin : g_queue
+    localparam int DEPTH = SLOTS[j];
+    localparam int PTR   = $clog2(DEPTH);
+    localparam int SPAN  = $clog2(WORDS[j]);
+    localparam logic [6:0] BASE = (j == 0) ? 7'd0 : (j == 1) ? 7'd64 : 7'd80;
+
+    logic [SPAN-1:0] write_ptr;
+    logic [SPAN-1:0] read_ptr;
+
+    logic [5:0]     slot_node  [DEPTH];
+    logic [3:0]     slot_idx   [DEPTH];
+    logic           slot_asked [DEPTH];
+    logic [PTR-1:0] fill_ptr;
+    logic [PTR-1:0] take_ptr;
+    logic [PTR-1:0] check_slot;
+    logic           push_here;
+    logic           pop_here;
+    logic           read_here;
+    logic           fill_here;
+    logic [3:0]     checked;
+    logic           check_step;
+    logic           check_sig;
+
+    assign push_here  = push && push_side == 2'(j);
+    assign pop_here   = pop && pop_side == 2'(j);
+    assign read_here  = read && read_side == 2'(j);
+    assign fill_here  = (read_tag[2] && read_tag_side[2] == 2'(j)) || (seed && j == 0);
+    assign check_slot = take_ptr + checked[PTR-1:0];
+    assign check_sig  = slot_idx[check_slot] > plane;
+    assign check_step = (checked < filled[j]) && (7'(checked) < ahead_limit[j])
+                        && !(pop_here && checked == 4'd0)
+                        && (!check_sig || (ahead_ask[j] && ahead_room[j]));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_ptr    <= '0;
+        read_ptr     <= '0;
+        stored[j]    <= '0;
+        claimed[j]   <= '0;
+        fill_ptr     <= '0;
+        take_ptr     <= '0;
+        filled[j]    <= '0;
+      end else if (clear) begin
+        write_ptr    <= '0;
+        read_ptr     <= '0;
+        stored[j]    <= '0;
+        claimed[j]   <= '0;
+        fill_ptr     <= '0;
+        take_ptr     <= '0;
+        filled[j]    <= '0;
+      end else begin
+        if (push_here) begin
+          write_ptr <= write_ptr + 1'b1;
+        end
+        if (read_here) begin
+          read_ptr <= read_ptr + 1'b1;
+        end
+        if (fill_here) begin
+          fill_ptr <= fill_ptr + 1'b1;
+        end
+        if (pop_here) begin
+          take_ptr <= take_ptr + 1'b1;
+        end
+        stored[j] <= stored[j] + 7'(push_here) - 7'(read_here);
+        claimed[j] <= claimed[j] + 4'(read_here || (seed && j == 0)) - 4'(pop_here);
+        filled[j] <= filled[j] + 4'(fill_here) - 4'(pop_here);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (seed && j == 0) begin
+        slot_node[fill_ptr] <= 6'd0;
+        slot_idx[fill_ptr]  <= seed_idx;
+      end else if (fill_here) begin
+        slot_node[fill_ptr] <= sq_rdata1[13:8];
+        slot_idx[fill_ptr]  <= sq_rdata1[3:0];
+      end
+      if (seed_asked && j == 0) begin
+        slot_asked[take_ptr] <= 1'b1;
+      end else if (check_step) begin
+        slot_asked[check_slot] <= check_sig;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        checked <= '0;
+      end else if (clear) begin
+        checked <= '0;
+      end else if (seed_asked && j == 0) begin
+        checked <= 4'd1;
+      end else begin
+        checked <= checked + 4'(check_step) - 4'(pop_here && checked != 4'd0);
+      end
+    end
+
+    assign ahead_request[j]  = check_step && check_sig;
+    assign ahead_node[j]     = slot_node[check_slot];
+    assign head_requested[j] = (checked != 4'd0) && slot_asked[take_ptr];
+    assign check_done[j]     = (7'(checked) == ahead_limit[j]);
+
+    assign write_addr[j] = BASE | 7'(write_ptr);
+    assign read_addr[j]  = BASE | 7'(read_ptr);
+    assign head_valid[j] = (filled[j] != 4'd0);
+    assign head_node[j]  = slot_node[take_ptr];
+    assign head_idx[j]   = slot_idx[take_ptr];
+  end
+
+  // logical counts for the sorting steps
+  logic [2:0] add;
+  logic [2:0] remove;
+
+  assign add    = {push && push_side == 2'd2, push && push_side == 2'd1, (push && push_side == 2'd0) || seed};
+  assign remove = {pop && pop_side == 2'd2, pop && pop_side == 2'd1, pop && pop_side == 2'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count4  <= '0;
+      count8  <= '0;
+      count16 <= '0;
+    end else if (clear) begin
+      count4  <= '0;
+      count8  <= '0;
+      count16 <= '0;
+    end else begin
+      if (add[0] && !remove[0]) begin
+        count4 <= count4 + 7'd1;
+      end else if (remove[0] && !add[0]) begin
+        count4 <= count4 - 7'd1;
+      end
+      if (add[1] && !remove[1]) begin
+        count8 <= count8 + 5'd1;
+      end else if (remove[1] && !add[1]) begin
+        count8 <= count8 - 5'd1;
+      end
+      if (add[2] && !remove[2]) begin
+        count16 <= count16 + 3'd1;
+      end else if (remove[2] && !add[2]) begin
+        count16 <= count16 - 3'd1;
+      end
+    end
+  end
+
+  assign ahead_done = &check_done;
+
+endmodule

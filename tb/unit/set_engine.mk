@@ -1,0 +1,79 @@
+SET_ENGINE_BUILD := build/set_engine
+
+SET_ENGINE_RTL := \
+	rtl/set_engine.sv \
+	rtl/set_dq.sv \
+	rtl/set_upper.sv \
+	rtl/set_walker.sv \
+	rtl/set_scan.sv \
+	rtl/set_quad.sv \
+	rtl/set_q2.sv \
+	rtl/set_qbig.sv \
+	rtl/set_lsp.sv \
+	rtl/clock_gate.sv \
+	rtl/sram_256x32.sv \
+	rtl/sram_1024x8.sv
+
+SET_ENGINE_MODELS := \
+	tb/models/sky130_fd_sc_hd__sdlclkp_2.v \
+	tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v
+
+SET_ENGINE_CASES  := checker flat flat_detail high low noise peak ramp smooth0 smooth1 smooth2 smooth3 sparse
+SET_ENGINE_PLANES := 0 2 4 15
+SET_ENGINE_PLANS  := even odd stall stop
+SET_ENGINE_BIN    := $(SET_ENGINE_BUILD)/obj/Vset_engine_tb
+
+.PHONY: unit-set-engine
+
+$(SET_ENGINE_BIN): $(SET_ENGINE_RTL) $(SET_ENGINE_MODELS) tb/unit/set_engine_tb.sv tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+		--top-module set_engine_tb -Mdir $(SET_ENGINE_BUILD)/obj \
+		tb/unit/set_engine_tb.sv $(SET_ENGINE_RTL) $(SET_ENGINE_MODELS) \
+		> $(SET_ENGINE_BUILD)/build.log 2>&1 || (tail -20 $(SET_ENGINE_BUILD)/build.log; exit 1)
+
+# every case at every plane, back to back, once starting in each half
+$(SET_ENGINE_BUILD)/even.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	rm -f $@
+	for c in $(SET_ENGINE_CASES); do for p in $(SET_ENGINE_PLANES); do \
+		echo "$$c $$p 63 0 -1" >> $@; done; done
+
+$(SET_ENGINE_BUILD)/odd.plan: $(SET_ENGINE_BUILD)/even.plan
+	echo "flat 0 1 0 -1" > $@
+	cat $< >> $@
+
+# random coder stalls
+$(SET_ENGINE_BUILD)/stall.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	rm -f $@
+	for c in $(SET_ENGINE_CASES); do for p in 0 4; do \
+		echo "$$c $$p 40 30 -1" >> $@; done; done
+
+# budget stops at chosen decisions, mixed with complete tiles; the last two
+# stops fall while the next tile has already started
+$(SET_ENGINE_BUILD)/stop.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	printf '%s\n' \
+		"smooth0 0 10 0 0" "noise 0 20 10 1" "sparse 0 30 0 4095" "checker 2 5 0 700" \
+		"smooth1 0 63 0 -1" "peak 4 2 20 3" "flat 0 0 0 0" "ramp 0 7 0 1000" \
+		"high 0 63 0 -1" "smooth2 2 12 30 2500" "low 15 63 0 -1" "smooth3 0 9 0 4000" \
+		"flat_detail 0 3 0 50" "noise 2 63 0 -1" "smooth1 0 63 0 4090" "checker 4 63 0 -1" \
+		"ramp 4 63 30 722" "sparse 2 63 0 -1" > $@
+
+# the stall plan runs with several seeds of the coder's stall pattern
+SET_ENGINE_RUNS := even:1 odd:1 stall:1 stall:2 stall:3 stop:1
+
+unit-set-engine: $(SET_ENGINE_BIN) $(foreach p,$(SET_ENGINE_PLANS),$(SET_ENGINE_BUILD)/$(p).plan)
+	passed=0; failed=0; \
+	for run in $(SET_ENGINE_RUNS); do \
+		p=$${run%%:*}; seed=$${run##*:}; log=$(SET_ENGINE_BUILD)/$$p-$$seed.log; \
+		$(SET_ENGINE_BIN) +plan=$(SET_ENGINE_BUILD)/$$p.plan +cases=tests/cases +verilator+seed+$$seed \
+			> $$log 2>&1; \
+		if grep -q '^PASS' $$log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+		echo "$$p seed $$seed: $$(grep '^SUMMARY' $$log || echo 'no summary, see '$$log)"; \
+		grep '^COVERAGE' $$log || true; \
+	done; \
+	echo "unit-set-engine: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

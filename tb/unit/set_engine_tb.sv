@@ -1,0 +1,592 @@
+`timescale 1ns / 1ps
+
+module set_engine_tb;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #6.25 clk = !clk;
+
+  logic [1:0]   half_coder;
+  logic [1:0]   tile_release;
+  logic [11:0]  half_budget;
+  logic [7:0]   half_min_plane;
+  logic [9:0]   half_seq;
+  logic         up_we;
+  logic         up_half;
+  logic [6:0]   up_node;
+  logic [3:0]   up_idx;
+  logic [3:0]   tb_cs1;
+  logic [31:0]  tb_addr1;
+  logic [127:0] tb_rdata1;
+  logic         py_cs1;
+  logic [9:0]   py_addr1;
+  logic [7:0]   py_rdata1;
+  logic [1:0]   sq_cs0;
+  logic [15:0]  sq_addr0;
+  logic [63:0]  sq_wdata0;
+  logic [1:0]   sq_cs1;
+  logic [15:0]  sq_addr1;
+  logic [63:0]  sq_rdata1;
+  logic [1:0]   sl_cs0;
+  logic [7:0]   sl_wmask0;
+  logic [15:0]  sl_addr0;
+  logic [63:0]  sl_wdata0;
+  logic [1:0]   sl_cs1;
+  logic [15:0]  sl_addr1;
+  logic [63:0]  sl_rdata1;
+  logic         dq_valid;
+  logic         dq_bin;
+  logic [3:0]   dq_ctx;
+  logic         dq_first;
+  logic         dq_last;
+  logic         dq_none;
+  logic [5:0]   dq_budget;
+  logic [3:0]   dq_min_plane;
+  logic [3:0]   dq_top;
+  logic [4:0]   dq_seq;
+  logic         dq_take;
+  logic         coder_stall;
+  logic         coder_stop;
+  logic [7:0]   stat_set_latency;
+
+  set_engine dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .half_coder       (half_coder),
+    .tile_release     (tile_release),
+    .half_budget      (half_budget),
+    .half_min_plane   (half_min_plane),
+    .half_seq         (half_seq),
+    .up_we            (up_we),
+    .up_half          (up_half),
+    .up_node          (up_node),
+    .up_idx           (up_idx),
+    .tb_cs1           (tb_cs1),
+    .tb_addr1         (tb_addr1),
+    .tb_rdata1        (tb_rdata1),
+    .py_cs1           (py_cs1),
+    .py_addr1         (py_addr1),
+    .py_rdata1        (py_rdata1),
+    .sq_cs0           (sq_cs0),
+    .sq_addr0         (sq_addr0),
+    .sq_wdata0        (sq_wdata0),
+    .sq_cs1           (sq_cs1),
+    .sq_addr1         (sq_addr1),
+    .sq_rdata1        (sq_rdata1),
+    .sl_cs0           (sl_cs0),
+    .sl_wmask0        (sl_wmask0),
+    .sl_addr0         (sl_addr0),
+    .sl_wdata0        (sl_wdata0),
+    .sl_cs1           (sl_cs1),
+    .sl_addr1         (sl_addr1),
+    .sl_rdata1        (sl_rdata1),
+    .dq_valid         (dq_valid),
+    .dq_bin           (dq_bin),
+    .dq_ctx           (dq_ctx),
+    .dq_first         (dq_first),
+    .dq_last          (dq_last),
+    .dq_none          (dq_none),
+    .dq_budget        (dq_budget),
+    .dq_min_plane     (dq_min_plane),
+    .dq_top           (dq_top),
+    .dq_seq           (dq_seq),
+    .dq_take          (dq_take),
+    .coder_stall      (coder_stall),
+    .coder_stop       (coder_stop),
+    .stat_set_latency (stat_set_latency)
+  );
+
+  // macros; port 0 of the tile buffer and the pyramid belong to the transform
+  sram_256x32 u_tb0 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
+                     .cs1(tb_cs1[0]), .addr1(tb_addr1[7:0]), .rdata1(tb_rdata1[31:0]));
+  sram_256x32 u_tb1 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
+                     .cs1(tb_cs1[1]), .addr1(tb_addr1[15:8]), .rdata1(tb_rdata1[63:32]));
+  sram_256x32 u_tb2 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
+                     .cs1(tb_cs1[2]), .addr1(tb_addr1[23:16]), .rdata1(tb_rdata1[95:64]));
+  sram_256x32 u_tb3 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
+                     .cs1(tb_cs1[3]), .addr1(tb_addr1[31:24]), .rdata1(tb_rdata1[127:96]));
+  sram_256x32 u_sq0 (.clk(clk), .test_mode(1'b0), .cs0(sq_cs0[0]), .wmask0(4'hf), .addr0(sq_addr0[7:0]),
+                     .wdata0(sq_wdata0[31:0]), .cs1(sq_cs1[0]), .addr1(sq_addr1[7:0]), .rdata1(sq_rdata1[31:0]));
+  sram_256x32 u_sq1 (.clk(clk), .test_mode(1'b0), .cs0(sq_cs0[1]), .wmask0(4'hf), .addr0(sq_addr0[15:8]),
+                     .wdata0(sq_wdata0[63:32]), .cs1(sq_cs1[1]), .addr1(sq_addr1[15:8]), .rdata1(sq_rdata1[63:32]));
+  sram_256x32 u_sl0 (.clk(clk), .test_mode(1'b0), .cs0(sl_cs0[0]), .wmask0(sl_wmask0[3:0]), .addr0(sl_addr0[7:0]),
+                     .wdata0(sl_wdata0[31:0]), .cs1(sl_cs1[0]), .addr1(sl_addr1[7:0]), .rdata1(sl_rdata1[31:0]));
+  sram_256x32 u_sl1 (.clk(clk), .test_mode(1'b0), .cs0(sl_cs0[1]), .wmask0(sl_wmask0[7:4]), .addr0(sl_addr0[15:8]),
+                     .wdata0(sl_wdata0[63:32]), .cs1(sl_cs1[1]), .addr1(sl_addr1[15:8]), .rdata1(sl_rdata1[63:32]));
+  sram_1024x8 u_py (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .addr0(10'h0), .wdata0(8'h0),
+                    .cs1(py_cs1), .addr1(py_addr1), .rdata1(py_rdata1));
+
+  // tile plan: one line a tile, coded alternately in half 0 and half 1
+  localparam int MAX_TILES = 64;
+
+  string       plan_name   [MAX_TILES];
+  int          plan_plane  [MAX_TILES];
+  int          plan_budget [MAX_TILES];
+  int          plan_stall  [MAX_TILES];
+  int          plan_stop   [MAX_TILES];
+  int          tiles;
+  string       case_dir;
+
+  logic [15:0] coef    [1024];
+  logic [7:0]  pyr     [212];
+  logic [7:0]  expect_dec [2][4096];
+  int          expect_count [2];
+  int          expect_top [2];
+  int          expect_stop [2];
+  int          expect_tile [2];
+  int          stall_pct [2];
+
+  int   errors = 0;
+  int   switch_cycles = 0;
+  int   cycle = 0;
+  logic debug = 1'b0;
+  logic trace = 1'b0;
+
+  // decisions the coder takes from the tile in half h
+  function automatic int target(input int h);
+    int count;
+    count = (expect_count[h] == 0) ? 1 : expect_count[h];
+    if (expect_stop[h] >= 0 && expect_stop[h] < count) begin
+      count = expect_stop[h];
+    end
+    return count;
+  endfunction
+
+  task automatic load_plan(input string path);
+    int    fd;
+    int    n;
+    string name;
+    int    plane;
+    int    budget;
+    int    stall;
+    int    stop;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot open plan %s", path);
+    end
+    tiles = 0;
+    while (!$feof(fd)) begin
+      n = $fscanf(fd, "%s %d %d %d %d\n", name, plane, budget, stall, stop);
+      if (n == 5) begin
+        plan_name[tiles]   = name;
+        plan_plane[tiles]  = plane;
+        plan_budget[tiles] = budget;
+        plan_stall[tiles]  = stall;
+        plan_stop[tiles]   = stop;
+        tiles++;
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic read_decisions(input int h, input string path);
+    int fd;
+    int n;
+    int value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+    n = $fscanf(fd, "%h\n", value);
+    expect_count[h] = value;
+    for (int i = 0; i < expect_count[h]; i++) begin
+      n = $fscanf(fd, "%h\n", value);
+      expect_dec[h][i] = 8'(value);
+    end
+    $fclose(fd);
+  endtask
+
+  // puts a tile into half h: coefficients and 2x2 nodes straight into the
+  // macro models, upper nodes through the write port
+  task automatic load_tile(input int t, input int h);
+    string base;
+    int    top;
+    base = {case_dir, "/", plan_name[t]};
+    $readmemh({base, ".coef"}, coef);
+    $readmemh({base, ".pyr"}, pyr);
+    for (int y = 0; y < 32; y++) begin
+      for (int x = 0; x < 32; x++) begin
+        int bank;
+        int word;
+        bank = ((x >> 1) ^ y) & 1;
+        word = 8 * y + (x >> 2);
+        case (2 * h + bank)
+          0: u_tb0.u_macro.mem[word][16 * (x & 1) +: 16] = coef[32 * y + x];
+          1: u_tb1.u_macro.mem[word][16 * (x & 1) +: 16] = coef[32 * y + x];
+          2: u_tb2.u_macro.mem[word][16 * (x & 1) +: 16] = coef[32 * y + x];
+          default: u_tb3.u_macro.mem[word][16 * (x & 1) +: 16] = coef[32 * y + x];
+        endcase
+      end
+    end
+    for (int i = 0; i < 128; i++) begin
+      u_py.u_macro.mem[512 * h + i] = pyr[i];
+    end
+    top = 0;
+    for (int i = 80; i < 84; i++) begin
+      if (int'(pyr[128 + i]) > top) begin
+        top = int'(pyr[128 + i]);
+      end
+    end
+    expect_top[h]  = top;
+    expect_stop[h] = plan_stop[t];
+    expect_tile[h] = t;
+    stall_pct[h]   = plan_stall[t];
+    read_decisions(h, $sformatf("%s_p%02d.dec", base, plan_plane[t]));
+    half_budget[6 * h +: 6]    = 6'(plan_budget[t]);
+    half_min_plane[4 * h +: 4] = 4'(plan_plane[t]);
+    half_seq[5 * h +: 5]       = 5'(t);
+    for (int i = 0; i < 84; i++) begin
+      @(negedge clk);
+      up_we   = 1'b1;
+      up_half = 1'(h);
+      up_node = 7'(i);
+      up_idx  = pyr[128 + i][3:0];
+    end
+    @(negedge clk);
+    up_we = 1'b0;
+  endtask
+
+  // coder model: takes the head whenever it can, stalls at random and stops
+  // a tile at a chosen decision
+  int   coding_half = 0;
+  int   taken = 0;
+  int   bubbles = 0;
+  int   tile_cycles = 0;
+  int   released [2];
+  int   ended_count [2];
+  int   ended_cycles [2];
+  int   ended_bubbles [2];
+  logic ended [2];
+  int   done_tiles = 0;
+  int   total_bubbles = 0;
+  logic in_tile;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // inputs change at the falling edge
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      dq_take     = 1'b0;
+      coder_stall = 1'b0;
+      coder_stop  = 1'b0;
+    end else begin
+      int h;
+      h = coding_half;
+      coder_stall = ($urandom_range(99) < stall_pct[h]);
+      coder_stop  = 1'b0;
+      dq_take     = 1'b0;
+      if (dq_valid && !coder_stall) begin
+        if (expect_stop[h] >= 0 && taken == expect_stop[h]) begin
+          coder_stop = 1'b1;
+        end else begin
+          dq_take = 1'b1;
+        end
+      end
+    end
+  end
+
+  // a tile ends with its last entry or a stop; the next entry is the other half's
+  task automatic end_tile(input int h);
+    ended[h]         = 1'b1;
+    ended_count[h]   = taken;
+    ended_cycles[h]  = tile_cycles;
+    ended_bubbles[h] = bubbles;
+    total_bubbles   += bubbles;
+    taken            = 0;
+    bubbles          = 0;
+    in_tile          = 1'b0;
+    coding_half      = 1 - h;
+  endtask
+
+  // checks at the rising edge, where the engine samples dq_take
+  always @(posedge clk) begin
+    if (rst_n) begin
+      int h;
+      h = coding_half;
+      if (in_tile) begin
+        tile_cycles++;
+        if (!dq_valid && !coder_stall && taken < target(h)) begin
+          bubbles++;
+          classify();
+        end
+      end else if (!coder_stall && done_tiles > 0 && done_tiles < tiles) begin
+        switch_cycles++;
+      end
+      if (dq_valid && (dq_take || coder_stop) && !in_tile) begin
+        in_tile     = 1'b1;
+        tile_cycles = 1;
+      end
+      if (dq_take) begin
+        if (expect_count[h] == 0) begin
+          if (!(dq_first && dq_last && dq_none)) begin
+            $display("ERROR tile %0d: empty tile entry without first, last and none", expect_tile[h]);
+            errors++;
+          end
+        end else begin
+          logic [7:0] got;
+          got = {3'b000, dq_bin, dq_ctx};
+          if (taken >= expect_count[h]) begin
+            $display("ERROR tile %0d: decision %0d beyond the end", expect_tile[h], taken);
+            errors++;
+          end else if (got !== expect_dec[h][taken]) begin
+            if (errors < 20) begin
+              $display("ERROR tile %0d: decision %0d is %02h, expected %02h", expect_tile[h], taken, got,
+                       expect_dec[h][taken]);
+            end
+            errors++;
+          end
+          if (dq_first != (taken == 0)) begin
+            $display("ERROR tile %0d: dq_first %0d at decision %0d", expect_tile[h], dq_first, taken);
+            errors++;
+          end
+          if (dq_last != (taken == expect_count[h] - 1)) begin
+            $display("ERROR tile %0d: dq_last %0d at decision %0d of %0d", expect_tile[h], dq_last, taken,
+                     expect_count[h]);
+            errors++;
+          end
+          if (dq_none) begin
+            $display("ERROR tile %0d: dq_none on a decision", expect_tile[h]);
+            errors++;
+          end
+        end
+        if (dq_first) begin
+          if (dq_budget != half_budget[6 * h +: 6] || dq_min_plane != half_min_plane[4 * h +: 4]
+              || dq_seq != half_seq[5 * h +: 5] || dq_top != 4'(expect_top[h])) begin
+            $display("ERROR tile %0d: header fields %0d %0d %0d %0d", expect_tile[h], dq_budget, dq_min_plane,
+                     dq_top, dq_seq);
+            errors++;
+          end
+        end
+        taken++;
+        if (dq_last) begin
+          end_tile(h);
+        end
+      end else if (coder_stop) begin
+        end_tile(h);
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (tile_release[r]) begin
+          int t;
+          t = expect_tile[r];
+          if (!ended[r]) begin
+            $display("ERROR tile %0d: half %0d released before its end", t, r);
+            errors++;
+          end else if (ended_count[r] != target(r)) begin
+            $display("ERROR tile %0d: released after %0d decisions, expected %0d", t, ended_count[r], target(r));
+            errors++;
+          end
+          $display("TILE %0d %s p%02d half %0d stall %0d stop %0d: %0d decisions, %0d cycles, %0d bubbles, latency %0d",
+                   t, plan_name[t], plan_plane[t], r, plan_stall[t], plan_stop[t], ended_count[r], ended_cycles[r],
+                   ended_bubbles[r], stat_set_latency);
+          ended[r] = 1'b0;
+          released[r]++;
+          done_tiles++;
+        end
+      end
+    end
+  end
+
+  // where the bubbles come from (+debug), seen from the engine's state two
+  // cycles back, and a cycle trace (+trace)
+  int bubble_class [string];
+  string state_now;
+  string state_1;
+  string state_2;
+
+  always @(posedge clk) begin
+    string text;
+    if (dut.block_active) begin
+      text = "block";
+    end else if (dut.quad_active) begin
+      text = dut.child_valid ? "quad" : $sformatf("quad-wait%0d", dut.step);
+    end else if (dut.walk_active && dut.token_valid) begin
+      text = "token";
+    end else if (dut.walk_active) begin
+      text = "walk-wait";
+    end else begin
+      text = $sformatf("step%0d", dut.step);
+      case (dut.step)
+        0: text = dut.q2_head_valid ? (dut.pop_ok ? "q2-pop" : "q2-full") : "q2-wait";
+        1, 2, 3: text = $sformatf("q%0d-%s", 4 << (dut.step - 1),
+                                  dut.remaining == 0 ? "end" : dut.big_valid ? "pop" : "wait");
+        4: text = "oct";
+        default: text = dut.refine_valid ? "ref" : (dut.refine_idx == dut.refine_count ? "ref-end" : "ref-wait");
+      endcase
+    end
+    if (dut.tile_state != 3) begin
+      text = "tile";
+    end
+    if (trace) begin
+      $display("%0d %s dq=%0d depth=%0d take=%0d plane=%0d ref=%0d/%0d rv=%0d lspw=%0d out=%0d", cycle, text, dut.dq_valid,
+               dut.u_dq.depth, dq_take, dut.plane, dut.refine_idx, dut.refine_count, dut.refine_valid, dut.u_lsp.written,
+               dut.u_lsp.outstanding);
+    end
+    if (trace && dut.quad_request) begin
+      $display("%0d quad request %0d", cycle, dut.quad_node);
+    end
+    if (trace && dut.u_quad.issue) begin
+      $display("%0d quad issue byte %0d slot %0d", cycle, dut.u_quad.fill_byte, dut.u_quad.fill_slot);
+    end
+    if (trace && dut.child_take) begin
+      $display("%0d child take %0d", cycle, dut.u_quad.use_child);
+    end
+    if (trace && dut.u_lsp.next_pass) begin
+      $display("%0d next pass plane %0d count %0d", cycle, dut.plane - 1, dut.u_lsp.count);
+    end
+    state_2   <= state_1;
+    state_1   <= state_now;
+    state_now <= text;
+  end
+
+  task automatic classify();
+    string key;
+    key = {(taken < 8) ? "start " : "", state_2, "/", state_1};
+    if (bubble_class.exists(key)) begin
+      bubble_class[key]++;
+    end else begin
+      bubble_class[key] = 1;
+    end
+  endtask
+
+  // coverage: list writes held back because a refinement read met their
+  // word, tiles started while the one before drained, stops meeting them,
+  // and cycles with the unit's clock off
+  int clashes = 0;
+  int early_starts = 0;
+  int restarts = 0;
+  int gated = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_lsp.clash && dut.u_lsp.append_count != 0) begin
+      clashes++;
+    end
+    if (dut.early) begin
+      early_starts++;
+    end
+    if (dut.draining && coder_stop) begin
+      restarts++;
+    end
+    if (!dut.awake) begin
+      gated++;
+    end
+  end
+
+  logic [1:0] release_seen = 2'b00;
+
+  always @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (tile_release[h]) begin
+        release_seen[h] = 1'b1;
+      end
+    end
+  end
+
+  // after a stop the head must be empty in the next cycle; this engine takes
+  // several cycles to start the next tile, so its first entry cannot be there yet
+  logic stop_seen;
+
+  always @(posedge clk) begin
+    stop_seen <= coder_stop && dq_valid;
+    if (stop_seen && dq_valid) begin
+      $display("ERROR: entry left in the queue after a stop");
+      errors++;
+    end
+  end
+
+  // half control as the transform side would do it
+  initial begin
+    string plan;
+    int    next_tile;
+    int    timeout;
+    half_coder     = 2'b00;
+    half_budget    = '0;
+    half_min_plane = '0;
+    half_seq       = '0;
+    up_we          = 1'b0;
+    up_half        = 1'b0;
+    up_node        = '0;
+    up_idx         = '0;
+    in_tile        = 1'b0;
+    released[0]    = 0;
+    released[1]    = 0;
+    ended[0]       = 1'b0;
+    ended[1]       = 1'b0;
+    stall_pct[0]   = 0;
+    stall_pct[1]   = 0;
+    expect_stop[0] = -1;
+    expect_stop[1] = -1;
+    if (!$value$plusargs("plan=%s", plan)) begin
+      $fatal(1, "no +plan given");
+    end
+    if ($test$plusargs("debug")) begin
+      debug = 1'b1;
+    end
+    if ($test$plusargs("trace")) begin
+      trace = 1'b1;
+    end
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
+    load_plan(plan);
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+
+    next_tile = 0;
+    for (int h = 0; h < 2 && next_tile < tiles; h++) begin
+      load_tile(next_tile, h);
+      half_coder[h] = 1'b1;
+      next_tile++;
+    end
+
+    timeout = 0;
+    while (done_tiles < tiles && timeout < 40000) begin
+      @(negedge clk);
+      timeout++;
+      for (int h = 0; h < 2; h++) begin
+        if (release_seen[h]) begin
+          timeout = 0;
+          @(negedge clk);
+          release_seen[h] = 1'b0;
+          half_coder[h]   = 1'b0;
+          if (next_tile < tiles) begin
+            load_tile(next_tile, h);
+            half_coder[h] = 1'b1;
+            next_tile++;
+          end
+        end
+      end
+    end
+    if (done_tiles < tiles) begin
+      $display("ERROR: timeout with %0d of %0d tiles done", done_tiles, tiles);
+      errors++;
+    end
+    if (stat_set_latency > 8'd5) begin
+      $display("ERROR: set-test latency %0d", stat_set_latency);
+      errors++;
+    end
+    if (released[0] + released[1] != tiles) begin
+      $display("ERROR: %0d releases for %0d tiles", released[0] + released[1], tiles);
+      errors++;
+    end
+    $display("SUMMARY %0d tiles, %0d bubbles inside tiles, %0d cycles between tiles, set-test latency %0d, %0d errors",
+             tiles, total_bubbles, switch_cycles, stat_set_latency, errors);
+    $display("COVERAGE %0d list clashes, %0d early starts, %0d restarts, %0d cycles with the clock gated", clashes,
+             early_starts, restarts, gated);
+    if (debug) begin
+      foreach (bubble_class[key]) begin
+        $display("BUBBLES %s %0d", key, bubble_class[key]);
+      end
+    end
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL");
+    end
+    $finish;
+  end
+
+endmodule
