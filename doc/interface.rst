@@ -291,8 +291,9 @@ rises. ``reg_rdata`` is 0 except while ``reg_ack`` is high after a read.
    * - 4
      - ``STATUS``
      - read
-     - 0
-     - bit 0 ``CFG_PENDING``: a written value has not yet reached the core;
+     - 1
+     - bit 0 ``CFG_PENDING``: a written value, or the reset values after a
+       register-port reset, has not yet reached the core;
        bit 1 ``CORE_CFG``: the core holds a configuration
    * - 5
      - ``TILES_IN``
