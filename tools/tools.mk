@@ -76,3 +76,6 @@ xcheck:
 	mkdir -p $(BUILD)/xcheck
 	$(SIM) sim $(XCHECK_FILES) --top reset_xcheck_tb $(XCHECK_ARGS) > $(BUILD)/xcheck/run.log 2>&1 || { tail -8 $(BUILD)/xcheck/run.log; exit 1; }
 	grep "XCHECK PASS" $(BUILD)/xcheck/run.log
+
+# gate-level runs of a file list, for the scan shift simulation ({top}, {files}, {out})
+SIM_GATES = $(SIM) sim --top {top} -f {files}
