@@ -42,10 +42,11 @@ CI_SIGNOFF_CHECKS := lock,design,bench
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/backend.mk
 -include $(sort $(wildcard tb/unit/*.mk))
 -include tb/bench.mk
 
-.PHONY: all kit synth counts equiv equiv-placed signoff-early check-design ci signoff clean
+.PHONY: all kit synth counts equiv equiv-placed signoff-early check-design ci final signoff clean
 
 all: synth
 
@@ -88,10 +89,16 @@ ci: kit
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 
+final: finish gds views
+
+# the whole sign-off, then the project's own checks of what it does not measure
 signoff: kit
 	$(MAKE) synth
 	$(MAKE) final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff-full
+	$(MAKE) check-floorplan
+	$(MAKE) scan-shift
+	$(MAKE) xcheck
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/eq $(BUILD)/signoff-*

@@ -11,6 +11,11 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains
 buffer_scan_enable
 
+# every switching port gets a buffer of its own; test_mode is constant under
+# case analysis, so buffer_ports leaves it out and it is buffered by name
+buffer_ports -inputs -outputs
+insert_buffer -net test_mode -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name test_mode_buffer -net_name test_mode_buffered
+
 estimate_parasitics -placement
 repair_design
 

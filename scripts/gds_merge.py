@@ -1,10 +1,4 @@
-"""Streams the block's GDS from its final DEF with the kit's cell and macro layouts.
-
-Run with KLayout's Python ($PYTHON_EXE). Every cell that the DEF places must be
-found in one of the GDS files, and the block pins, which the DEF reader puts on
-datatype 16, are copied to the drawing datatype 20 so that wires of a parent
-reach them in DRC.
-"""
+"""GDS of the block from its final DEF and the kit's cell and macro layouts."""
 
 import argparse
 import os

@@ -1,12 +1,4 @@
-"""Traces the scan chains of the layout's netlist and runs the shift testbench on it.
-
-The chains are followed from each scan_in port through the scan flops' SCD
-pins and through any buffers and inverters that the layout put in between,
-to the matching scan_out port. Their lengths and polarities go into an include
-file of the testbench, which shifts a pattern through all nine chains with the
-kit's cell models. With --chains, the lengths are taken from the stitching
-step's log instead, and a trace that disagrees with it fails.
-"""
+"""Scan shift simulation of the chains in the layout's netlist."""
 
 import argparse
 import os

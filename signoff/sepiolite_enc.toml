@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/sepiolite_enc.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "build/backend/6_final.def"
+gds = "build/backend/6_final.gds"
 
 [[mode]]
 name = "func"

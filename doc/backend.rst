@@ -1,0 +1,241 @@
+Sepiolite-ENC back end
+======================
+
+The back end takes the placed and stitched block from global placement and
+turns it into a routed layout, a GDS and the views that a parent design
+reads. It builds the clock trees, repairs timing at the slow and fast
+corners in both modes, routes on ``met1`` to ``met4``, fills the rows and writes the
+hand-off files. A scan shift simulation then checks the nine chains of the
+layout's netlist. Every step runs in the build folder ``build/backend``, and
+the tools that run each step are listed in ``tools/README.rst``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Reads
+     - Writes
+   * - Clock tree
+     - ``flow/4_cts.tcl``
+     - ``3_place.odb`` of the layout build
+     - ``4_cts.odb``, ``4_cts.def``
+   * - Routing
+     - ``flow/5_route.tcl``
+     - ``4_cts.odb``
+     - ``5_route.odb``, ``5_route.def``
+   * - Finishing
+     - ``flow/6_finish.tcl``
+     - ``5_route.odb``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``
+   * - Picture
+     - ``flow/6_picture.tcl``
+     - ``6_final.def``
+     - ``6_final.png``
+   * - GDS
+     - ``scripts/gds_merge.py``
+     - ``6_final.def``, the kit's GDS
+     - ``6_final.gds``
+   * - Views
+     - ``flow/7_views.tcl``
+     - ``6_final.odb``
+     - ``views/``
+   * - Scan shift
+     - ``scripts/scan_shift.py``, ``tb/scan/scan_shift_tb.sv``
+     - ``6_final.v``, the stitching log
+     - ``scan/result.txt``
+
+The stages pass databases between runs of the router. A picture is drawn
+from the DEF, since the viewer can't read the router's database.
+
+Timing scenes
+-------------
+
+The clock tree and routing stages time the block in six scenes at once, the
+three corners in each of the two modes. The shift mode has scenes of
+its own because the functional constraints hold ``scan_en`` at 0, which
+leaves the paths between the chains' flops untimed. The SRAM macros have a
+typical view only, which every scene uses with the derates of the
+constraints. Setup and hold are repaired in every scene, hold with a margin
+of 0.15 ns, since the input ports' hold slack fell by about 0.06 ns from the
+placement estimates to extraction with minimum RC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell library
+     - Modes in the back end
+     - Extraction rules for the views
+   * - slow
+     - ``ss_100C_1v60``
+     - ``func``, ``shift``
+     - maximum
+   * - typical
+     - ``tt_025C_1v80``
+     - ``func``, ``shift``
+     - nominal
+   * - fast
+     - ``ff_n40C_1v95``
+     - ``func``, ``shift``
+     - minimum
+
+Design rules
+------------
+
+Sign-off holds every net to its slew, capacitance and fanout limits, also
+the nets behind ``scan_en`` and ``test_mode`` (such as the clock gates' test
+enables and the macros' select gating). Case analysis makes those nets
+constant, and the repair then passes them over, so the design rules are
+repaired once more at the slow corner from a copy of the functional
+constraints without their ``set_case_analysis`` lines. This is done before
+the clock tree and again on the global routes. The finishing stage reports
+the routed block's violations of these limits, with the same constraints and
+extracted parasitics, in ``6_final.rules.rpt``.
+
+Clock tree
+----------
+
+Trees are built for ``clk`` and ``hk_clk`` from the legalized placement, with
+``clkbuf_16`` at the roots and ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``
+below. The tree builder balances the branches behind the units' clock gates
+(``sdlclkp``) against the free branches. Its skew is bounded to 0.15 ns,
+because the builder otherwise spends skew on timing, and the port budgets
+count from the mean arrival at the registers. The bound lies below what the
+builder keeps back for legalizing and routing, so it balances as closely as
+it can, and the tree's own skew can still come out above the bound.
+
+Every SRAM is clocked from the ``clk`` root, and its read data is captured at
+the next rising edge by the flops of its wrapper. After the tree is built,
+the arrival at each macro's ``clk1`` pin is compared with the mean arrival at
+the wrapper's flops, late at the slow corner and early at the fast one. A
+macro that leads its flops by more than 0.1 ns is moved onto the leaf net that
+clocks most of those flops, and the tree buffers left without loads are
+removed. The comparison is written to ``4_cts.sram_tree.rpt`` right after
+the tree and to ``4_cts.sram_clocks.rpt`` after the repairs. Note that the read
+ports (``clk1``, ``dout1``) face the die edge while the capture flops sit
+towards the core, so a macro hung on its flops' leaf net arrives late rather
+than early. The move is therefore made only for a macro that leads.
+
+The port budgets of the functional constraints are counted from the mean
+clock arrival at the registers. Once the tree exists, ``::clock_tree_built``
+is set and the constraints of both modes are read again, so that each budget
+takes its reference pin. Then the design rules and setup are repaired, hold
+is repaired with its margin, and the cells are legalized.
+
+Routing
+-------
+
+Signal and clock nets use ``met1`` to ``met4``. ``met5`` carries only the
+supply straps and the block's supply pins. Global routing gives up part of
+each layer's capacity, more on the lower layers, where pin access and the
+cells' own metal crowd the tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacity held back
+   * - ``met1``
+     - 45%
+   * - ``met2``
+     - 35%
+   * - ``met3``
+     - 10%
+   * - ``met4``
+     - 10%
+
+Timing is repaired again on the global routes, inside an incremental
+global route so that the moved and added cells are rerouted. Antennas are
+then repaired with ``diode_2`` cells, keeping 30% below each ratio. The SRAM
+inputs count as gates only in the run-time LEF of the kit, which carries an
+antenna gate area for them. Detailed routing runs with its thread count
+fixed at 4, because its result depends on the count. The database and DEF
+are written before any extraction, which would drop the router's patches.
+
+Finishing
+---------
+
+The rows are filled with ``fill_8``, ``fill_4``, ``fill_2`` and ``fill_1``.
+Decap cells are not used, because after routing they can break spacing to
+the wires. The global supply connections of the power grid are applied once
+more to the new cells, and the placement is checked. The final netlist leaves
+out the fill, tap and decap cells, which have no logic.
+
+The GDS is streamed from the final DEF with the technology, cell and macro
+LEFs, and every placed cell takes its layout from the kit's GDS. Block pins
+come out on datatype 16, and they are copied to the drawing datatype 20 so
+that a parent's wires reach them. The stream fails if a placed cell has no
+layout or a via of the routing has no definition.
+
+Hand-off views
+--------------
+
+Each Liberty view is written in a session of its own, with only that
+corner's library loaded, because a session with several corners gives the
+fast view the slow clock-to-output delays. The views are timed from the
+functional constraints less their ``set_driving_cell`` lines, since a
+driving cell on the clock port would be counted into every arc of the model.
+Parasitics are extracted from the routed metal with the kit's rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``sepiolite_enc.lef``
+     - abstract of the block, each used layer blocked over the die
+   * - ``sepiolite_enc_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of each corner
+   * - ``sepiolite_enc_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - extracted parasitics of each corner
+   * - ``sepiolite_enc.v``
+     - final netlist
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of both modes
+
+Scan shift simulation
+---------------------
+
+The simulation runs the final netlist, or the placed one before routing,
+with the kit's functional cell models and the SRAM models, in shift mode
+(``test_mode`` and ``scan_en`` at 1, both resets at 1). Flops and latches
+take a delay of 1 ns and combinational cells none, so the zero-delay clock
+tree cannot race the data.
+
+The chains are traced first, from each ``scan_in`` port through the ``SCD``
+pins and any buffers or inverters to its ``scan_out`` port. The trace fails
+if a chain forks, breaks or ends on another port, or if a scan flop is on no
+chain, and each traced length must equal the one in the stitching step's log.
+Both clocks then run in phase at the 50 ns shift period. Each chain is fed a
+pseudo-random stream of its own for its length plus 64 cycles, and from the
+cycle in which the first bit reaches its output the output must repeat the
+stream, inverted where the trace found an odd number of inverters. The
+stream carries zeros through the reset synchronizers' flops, and the
+simulation also fails if any of them never held a 0, since a synchronizer
+that did not pass its reset pin through in test mode would then clear the
+chains.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``cts``
+     - ``4_cts.odb`` and the clock tree reports
+   * - ``route``
+     - ``5_route.odb`` and the routing reports
+   * - ``finish``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.png``
+   * - ``gds``
+     - ``6_final.gds``
+   * - ``views``
+     - every file under ``views/``
+   * - ``scan-shift``
+     - ``scan/result.txt``, and a failing exit code on any mismatch

@@ -1,0 +1,213 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set backend_dir $::env(BACKEND_DIR)
+
+foreach library [concat $::env(LIB_SLOW) $::env(LIB_TYPICAL) $::env(LIB_FAST) $::env(MACRO_LIBS)] {
+  read_liberty $library
+}
+read_db $layout_dir/3_place.odb
+source $::env(RC_SETTINGS)
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# design rules with the mode pins free
+# sign-off holds every net to its slew limit, also the nets behind scan_en
+# and test_mode; case analysis makes these constant and the repair passes
+# them over, so this pass reads the functional constraints without it
+set rules_sdc $backend_dir/4_cts.rules.sdc
+set in [open $::env(SDC_FUNC)]
+set out [open $rules_sdc w]
+foreach line [split [read $in] \n] {
+  if {![string match set_case_analysis* $line]} {
+    puts $out $line
+  }
+}
+close $in
+close $out
+define_scene slow_func -liberty [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)]
+read_sdc $rules_sdc
+estimate_parasitics -placement
+repair_design
+
+# the scan, repair and rule buffers are still to be legalized
+detailed_placement
+
+# a scene for each corner and mode, the SRAMs in every one with their typical view
+# shift has scenes of its own, because the functional constraints hold
+# scan_en at 0 and so leave the paths between the chains' flops untimed;
+# set_mode drops the rules' constraints, and slow_func passes to mode func
+set_mode func
+set_mode shift
+foreach scene {typical_func fast_func slow_shift typical_shift fast_shift} {
+  lassign [split $scene _] corner mode
+  define_scene $scene -mode $mode -liberty [concat $::env(LIB_[string toupper $corner]) $::env(MACRO_LIBS)]
+}
+
+proc read_constraints {} {
+  read_sdc -mode func $::env(SDC_FUNC)
+  read_sdc -mode shift $::env(SDC_SHIFT)
+}
+
+read_constraints
+
+# trees
+set cts_start [clock seconds]
+clock_tree_synthesis \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -max_skew 0.15
+puts "cts: tree built in [expr {[clock seconds] - $cts_start}] s"
+
+# SRAMs against their capture flops
+# the tree builder may put the SRAMs on a branch of their own and clock them
+# well ahead of the flops beside them, so a macro that leads its capture flops
+# by more than sram_clock_lead at either corner is moved onto those flops' own
+# leaf net, and the branch that it leaves is taken out
+set sram_clock_lead 0.1
+
+proc wrapper_of {macro} {
+  return [string range [$macro getName] 0 end-[string length ".$::macro_leaf"]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# clk1 and capture flop arrivals: late at the slow corner, early at the fast one
+proc sram_arrivals {macro} {
+  set wrapper [wrapper_of $macro]
+  set flops [get_pins -quiet $wrapper.*/CLK]
+  if {[llength $flops] == 0} {
+    error "cts: no flops beside [$macro getName]"
+  }
+  set pin [get_pins [$macro getName]/clk1]
+  return [list \
+    [get_property $pin arrival_max_rise] [mean [lmap flop $flops {get_property $flop arrival_max_rise}]] \
+    [get_property $pin arrival_min_rise] [mean [lmap flop $flops {get_property $flop arrival_min_rise}]]]
+}
+
+proc report_sram_clocks {file} {
+  set out [open $file w]
+  puts $out [format "%-8s %10s %10s %10s %10s %8s %8s" wrapper clk1_late flops_late clk1_early flops_early lead_late lead_early]
+  foreach macro [macro_instances] {
+    lassign [sram_arrivals $macro] pin_late flop_late pin_early flop_early
+    puts $out [format "%-8s %10.3f %10.3f %10.3f %10.3f %8.3f %8.3f" [wrapper_of $macro] \
+      $pin_late $flop_late $pin_early $flop_early [expr {$flop_late - $pin_late}] [expr {$flop_early - $pin_early}]]
+  }
+  close $out
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# removes clock buffers up the tree while they drive nothing, and counts them
+proc prune_branch {net} {
+  set removed 0
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set buffer [clock_driver $net]
+    if {$buffer eq "NULL" || ![string match *clkbuf* [[$buffer getMaster] getName]]} {
+      break
+    }
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input
+    incr removed
+  }
+  return $removed
+}
+
+proc capture_leaf {macro} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [string match "[wrapper_of $macro].*" [$inst getName]]} {
+      dict incr counts [[$clock_pin getNet] getName]
+    }
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  return [[ord::get_db_block] findNet $leaf]
+}
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_constraints
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+report_sram_clocks $backend_dir/4_cts.sram_tree.rpt
+puts [exec cat $backend_dir/4_cts.sram_tree.rpt]
+
+set mended 0
+set pruned 0
+foreach macro [macro_instances] {
+  lassign [sram_arrivals $macro] pin_late flop_late pin_early flop_early
+  if {$flop_late - $pin_late <= $sram_clock_lead && $flop_early - $pin_early <= $sram_clock_lead} {
+    continue
+  }
+  set leaf [capture_leaf $macro]
+  foreach pin {clk0 clk1} {
+    set iterm [$macro findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    incr pruned [prune_branch $old]
+  }
+  puts "cts: [$macro getName] led its flops, now on [$leaf getName]"
+  incr mended
+}
+puts "cts: $mended SRAMs moved onto their capture flops' leaf nets, $pruned tree buffers removed"
+if {$mended > 0} {
+  estimate_parasitics -placement
+}
+
+proc report_stage {file} {
+  close [open $file w]
+  report_worst_slack -max >> $file
+  report_worst_slack -min >> $file
+  report_tns -max >> $file
+  report_tns -min >> $file
+  foreach scene {slow_func typical_func fast_func slow_shift typical_shift fast_shift} {
+    set out [open $file a]
+    puts $out "\nscene $scene"
+    close $out
+    report_check_types -scenes $scene -max_delay -min_delay -recovery -removal >> $file
+    report_clock_latency -scenes $scene >> $file
+  }
+  report_clock_skew -setup >> $file
+  report_clock_skew -hold >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_checks -path_delay max -scene slow_func -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
+  report_checks -path_delay min -scene fast_func -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
+  report_checks -path_delay min -scene fast_shift -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
+}
+
+report_stage $backend_dir/4_cts.before_repair.rpt
+
+# repair in every scene
+# hold is padded to 0.15 ns, because the input ports' hold slack fell by
+# 0.06 ns from these estimates to extraction with minimum RC
+set hold_margin 0.15
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_sram_clocks $backend_dir/4_cts.sram_clocks.rpt
+report_stage $backend_dir/4_cts.timing.rpt
+puts [exec cat $backend_dir/4_cts.sram_clocks.rpt]
+puts [exec head -n 60 $backend_dir/4_cts.timing.rpt]
+
+write_db $backend_dir/4_cts.odb
+write_def $backend_dir/4_cts.def

@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set backend_dir $::env(BACKEND_DIR)
+set view_dir $backend_dir/views
+set corner $::env(CORNER)
+
+# one corner a session
+read_liberty $::env(LIB_[string toupper $corner])
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+read_db $backend_dir/6_final.odb
+
+# the views take the functional constraints without their input drivers,
+# which would be counted into every arc of the model
+set ::clock_tree_built 1
+read_sdc $view_dir/func_views.sdc
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $view_dir/sepiolite_enc_$corner.spef
+read_spef $view_dir/sepiolite_enc_$corner.spef
+
+set report $view_dir/$corner.timing.rpt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns -max >> $report
+report_tns -min >> $report
+report_clock_skew -setup >> $report
+report_clock_skew -hold >> $report
+report_clock_latency >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 3 -digits 3 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
+puts [exec head -n 4 $report]
+
+write_timing_model -library_name sepiolite_enc_$corner $view_dir/sepiolite_enc_$corner.lib
+if {$corner eq "typical"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/sepiolite_enc.lef
+}
