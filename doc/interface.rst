@@ -173,8 +173,9 @@ a configuration after its reset, and while no tile is in progress and either
 ``pix_tready`` stays high, so the receiver takes one beat a cycle. A tile that
 has started is completed even if ``CTRL.ENABLE`` is cleared meanwhile.
 
-A tile is coded with the configuration that the core holds when it accepts
-the tile's first beat.
+A tile is coded with the configuration that the core holds in the cycle in
+which the tile's first beat is transferred, also when that beat is held
+before the tile starts.
 
 Burst condition
 ~~~~~~~~~~~~~~~
@@ -206,10 +207,11 @@ to the cycle in which the tile is ready for coding:
 A source that meets the condition is held off only while the coder is
 busy with the tile before. A slower source is accepted, at a lower rate.
 
-The receiver's ready is registered, so while no tile buffer is free it may
-take a tile's first beat, and at most one more, and hold them with
-``pix_tready`` low until the tile can start. The tile is inside from that
-start on.
+The receiver's ready is registered. When a tile cannot start at once,
+because no tile buffer is free or ``CTRL.ENABLE`` is 0, the receiver may
+still take the tile's first beat and at most one more, and it holds them
+with ``pix_tready`` low until the tile can start. The tile is inside from
+that start on.
 
 Coded stream
 ------------
@@ -361,9 +363,12 @@ length, and is released synchronously to its own clock inside the block.
      - Every tile in the core is lost, including records not yet sent.
        ``pix_tready`` and ``code_tvalid`` are low. The core's counters
        restart from 0 and the next tile's ``seq`` is 0. The registers keep
-       their values. After the release the core asks for the configuration
-       again, and ``pix_tready`` stays low until it has arrived. A record
-       that was being sent is cut off: its remaining words are never sent.
+       their values. After the release the core answers a transfer that
+       was open before the reset without taking it, and asks for a fresh
+       copy of the registers, which arrives within 20 ``hk_clk`` cycles;
+       ``pix_tready`` stays low until it has. A record that was being sent
+       is cut off: its remaining words are never sent. The status
+       registers keep their last snapshot until the core is out of reset.
    * - ``hk_rst_n`` alone
      - The registers return to their reset values and ``reg_ack`` is low.
        The status registers read 0 until the first snapshot after the

@@ -36,15 +36,22 @@ module pix_rx (
   logic        in_ready;
   logic        in_beat;
 
+  logic [5:0]  in_budget;
+  logic [3:0]  in_min_plane;
+
   logic [1:0]  held;
   logic [11:0] hold_data [2];
   logic        hold_user [2];
   logic        hold_last [2];
+  logic [5:0]  hold_budget [2];
+  logic [3:0]  hold_min_plane [2];
 
   logic        head_valid;
   logic [11:0] head_data;
   logic        head_user;
   logic        head_last;
+  logic [5:0]  head_budget;
+  logic [3:0]  head_min_plane;
 
   logic        in_tile;
   logic [9:0]  beat;
@@ -77,11 +84,13 @@ module pix_rx (
     .gclk        (gclk)
   );
 
-  // input register, straight from the pins
+  // input register, straight from the pins; a tile keeps the settings of the cycle in which its first beat is transferred
   always_ff @(posedge gclk) begin
-    in_data <= pix_tdata[11:0];
-    in_user <= pix_tuser;
-    in_last <= pix_tlast;
+    in_data      <= pix_tdata[11:0];
+    in_user      <= pix_tuser;
+    in_last      <= pix_tlast;
+    in_budget    <= cfg_budget;
+    in_min_plane <= cfg_min_plane;
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -101,6 +110,8 @@ module pix_rx (
   assign head_data  = (held != 2'd0) ? hold_data[0] : in_data;
   assign head_user  = (held != 2'd0) ? hold_user[0] : in_user;
   assign head_last  = (held != 2'd0) ? hold_last[0] : in_last;
+  assign head_budget    = (held != 2'd0) ? hold_budget[0] : in_budget;
+  assign head_min_plane = (held != 2'd0) ? hold_min_plane[0] : in_min_plane;
 
   // framing
   assign restart = head_valid & in_tile & head_user;
@@ -149,18 +160,24 @@ module pix_rx (
 
   always_ff @(posedge gclk) begin
     if (consume && held == 2'd2) begin
-      hold_data[0] <= hold_data[1];
-      hold_user[0] <= hold_user[1];
-      hold_last[0] <= hold_last[1];
+      hold_data[0]      <= hold_data[1];
+      hold_user[0]      <= hold_user[1];
+      hold_last[0]      <= hold_last[1];
+      hold_budget[0]    <= hold_budget[1];
+      hold_min_plane[0] <= hold_min_plane[1];
     end else if ((consume && held == 2'd1) || (!consume && held == 2'd0)) begin
-      hold_data[0] <= in_data;
-      hold_user[0] <= in_user;
-      hold_last[0] <= in_last;
+      hold_data[0]      <= in_data;
+      hold_user[0]      <= in_user;
+      hold_last[0]      <= in_last;
+      hold_budget[0]    <= in_budget;
+      hold_min_plane[0] <= in_min_plane;
     end
     if ((consume && held == 2'd2) || (!consume && held == 2'd1)) begin
-      hold_data[1] <= in_data;
-      hold_user[1] <= in_user;
-      hold_last[1] <= in_last;
+      hold_data[1]      <= in_data;
+      hold_user[1]      <= in_user;
+      hold_last[1]      <= in_last;
+      hold_budget[1]    <= in_budget;
+      hold_min_plane[1] <= in_min_plane;
     end
   end
 
@@ -199,8 +216,8 @@ module pix_rx (
       px_min_plane <= 4'd0;
       px_seq       <= 5'd0;
     end else if (start) begin
-      px_budget    <= cfg_budget;
-      px_min_plane <= cfg_min_plane;
+      px_budget    <= head_budget;
+      px_min_plane <= head_min_plane;
       px_seq       <= stat_tiles_in[4:0];
     end
   end

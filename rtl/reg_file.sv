@@ -83,6 +83,9 @@ module reg_file (
   logic        cfg_want;
   logic        cfg_req_sync;
   logic        cfg_copy;
+  logic        cfg_answer;
+  logic [1:0]  cfg_primed;
+  logic        cfg_fresh;
   logic        core_cfg_clk;
   logic        stat_req;
   logic        stat_req_sync;
@@ -181,7 +184,27 @@ module reg_file (
     .q     (cfg_req_sync)
   );
 
-  assign cfg_copy = cfg_req_sync & ~cfg_ack;
+  // A request already open when the core leaves reset carries a shadow frozen
+  // before the reset, so it is answered without a copy; the core's want level
+  // then draws a fresh transfer of the registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_primed <= 2'b00;
+    end else begin
+      cfg_primed <= {cfg_primed[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_fresh <= 1'b0;
+    end else if (cfg_primed[1] && !cfg_req_sync) begin
+      cfg_fresh <= 1'b1;
+    end
+  end
+
+  assign cfg_answer = cfg_primed[1] & cfg_req_sync & ~cfg_ack;
+  assign cfg_copy   = cfg_answer & cfg_fresh;
 
   clock_gate u_core_gate (
     .clk         (clk),
@@ -193,7 +216,7 @@ module reg_file (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
-    end else if (cfg_copy) begin
+    end else if (cfg_answer) begin
       cfg_ack <= 1'b1;
     end else if (!cfg_req_sync) begin
       cfg_ack <= 1'b0;
