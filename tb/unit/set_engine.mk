@@ -73,7 +73,7 @@ unit-set-engine: $(SET_ENGINE_BIN) $(foreach p,$(SET_ENGINE_PLANS),$(SET_ENGINE_
 			> $$log 2>&1; \
 		if grep -q '^PASS' $$log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 		echo "$$p seed $$seed: $$(grep '^SUMMARY' $$log || echo 'no summary, see '$$log)"; \
-		grep '^COVERAGE' $$log || true; \
+		grep -E '^(COVERAGE|LATENCY)' $$log || true; \
 	done; \
 	echo "unit-set-engine: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

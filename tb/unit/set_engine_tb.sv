@@ -497,6 +497,134 @@ module set_engine_tb;
     end
   end
 
+  // set-test latency, measured apart from the engine's own stamp
+  // Every pop out of a head register emits the entry's sig decision as the
+  // first item of its packet, and that item enters the decision queue in the
+  // next cycle. Decisions are numbered as they enter and as they are taken,
+  // so a pop is matched to its take by number.
+  localparam int LATENCY_LIMIT = 5;
+  localparam int LATENCY_BINS  = 16;
+
+  int   coder_cycles = 0;
+  int   entered_seq = 0;
+  int   taken_seq = 0;
+  logic pop_carried = 1'b0;
+  int   pop_carried_at;
+  int   pending_seq [$];
+  int   pending_at [$];
+  int   latency_count [LATENCY_BINS];
+  int   latency_max = 0;
+  int   set_pops = 0;
+  int   set_takes = 0;
+  int   set_dropped = 0;
+
+  initial begin
+    for (int i = 0; i < LATENCY_BINS; i++) begin
+      latency_count[i] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      logic pop_now;
+      pop_now = dut.u_q2.pop || dut.u_qbig.pop;
+
+      if (dut.u_q2.pop && !dut.u_q2.head_valid) begin
+        $display("ERROR: Q2 pop with an empty head at cycle %0d", cycle);
+        errors++;
+      end
+      if (dut.u_qbig.pop && !dut.u_qbig.head_valid[dut.u_qbig.pop_side]) begin
+        $display("ERROR: Q%0d pop with an empty head at cycle %0d", 4 << dut.u_qbig.pop_side, cycle);
+        errors++;
+      end
+      if (dut.u_q2.pop && dut.u_qbig.pop) begin
+        $display("ERROR: two pops in one cycle at cycle %0d", cycle);
+        errors++;
+      end
+      set_pops += int'(pop_now);
+
+      // a stop empties the queue and the packet register
+      if (dut.u_dq.clear) begin
+        set_dropped += pending_seq.size() + int'(pop_carried) + int'(pop_now);
+        pending_seq.delete();
+        pending_at.delete();
+        entered_seq = 0;
+        taken_seq   = 0;
+        pop_carried = 1'b0;
+      end else begin
+        if (dq_take && dq_valid) begin
+          if (pending_seq.size() != 0 && pending_seq[0] == taken_seq) begin
+            int latency;
+            latency = coder_cycles - pending_at[0];
+            void'(pending_seq.pop_front());
+            void'(pending_at.pop_front());
+            set_takes++;
+            latency_count[(latency < LATENCY_BINS) ? latency : LATENCY_BINS - 1]++;
+            if (latency > latency_max) begin
+              latency_max = latency;
+            end
+            if (latency > LATENCY_LIMIT && errors < 20) begin
+              $display("ERROR tile %0d: set test taken %0d cycles after its pop, at cycle %0d",
+                       expect_tile[coding_half], latency, cycle);
+            end
+            if (latency > LATENCY_LIMIT) begin
+              errors++;
+            end
+            if (!(dq_ctx inside {[4'd4 : 4'd7], [4'd11 : 4'd14]})) begin
+              $display("ERROR tile %0d: decision taken for a pop has context %0d", expect_tile[coding_half],
+                       dq_ctx);
+              errors++;
+            end
+          end
+          taken_seq++;
+        end
+
+        // the decision cap may refuse the popped entry's decision
+        if (pop_carried) begin
+          if (dut.u_dq.write0) begin
+            pending_seq.push_back(entered_seq);
+            pending_at.push_back(pop_carried_at);
+          end else begin
+            set_dropped++;
+          end
+        end
+        entered_seq += int'(dut.u_dq.write0) + int'(dut.u_dq.write1);
+        pop_carried    = pop_now;
+        pop_carried_at = coder_cycles;
+      end
+
+      if (!coder_stall) begin
+        coder_cycles++;
+      end
+    end
+  end
+
+  task automatic report_latency();
+    string histogram;
+    histogram = "";
+    for (int i = 0; i < LATENCY_BINS; i++) begin
+      if (latency_count[i] != 0) begin
+        string bin;
+        bin       = (i == LATENCY_BINS - 1) ? $sformatf("%0d+", i) : $sformatf("%0d", i);
+        histogram = {histogram, $sformatf(" %s:%0d", bin, latency_count[i])};
+      end
+    end
+    $display("LATENCY %0d pops, %0d taken, %0d dropped, largest %0d, histogram%s", set_pops, set_takes, set_dropped,
+             latency_max, histogram);
+    if (pending_seq.size() != 0 || pop_carried) begin
+      $display("ERROR: %0d set tests still waiting at the end", pending_seq.size() + int'(pop_carried));
+      errors++;
+    end
+    if (set_takes == 0) begin
+      $display("ERROR: no set test was measured");
+      errors++;
+    end
+    if (latency_max != int'(stat_set_latency)) begin
+      $display("ERROR: largest set-test latency measured %0d, stat_set_latency %0d", latency_max, stat_set_latency);
+      errors++;
+    end
+  endtask
+
   // half control as the transform side would do it
   initial begin
     string plan;
@@ -568,6 +696,7 @@ module set_engine_tb;
       $display("ERROR: set-test latency %0d", stat_set_latency);
       errors++;
     end
+    report_latency();
     if (released[0] + released[1] != tiles) begin
       $display("ERROR: %0d releases for %0d tiles", released[0] + released[1], tiles);
       errors++;
