@@ -20,6 +20,7 @@
     "rtl/set_q2.sv",
     "rtl/set_qbig.sv",
     "rtl/set_quad.sv",
+    "rtl/set_scan.sv",
     "rtl/set_upper.sv",
     "rtl/set_walker.sv",
     "rtl/sram_1024x8.sv",

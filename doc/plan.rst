@@ -457,6 +457,43 @@ Units
      - ``sram_256x32``, ``sram_1024x8``, ``clock_gate``, ``sync_bit``, ``reset_sync``
      - macros, clock gates, synchronizers
 
+Size
+~~~~
+
+The first synthesis at the slow corner gives these counts, with four column
+lanes (run ``synth-01`` in the run records):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Set engine
+     - 10,450
+   * - Transform control with row unit, four lanes and pyramid builder
+     - 5,883
+   * - Packer
+     - 1,607
+   * - Arithmetic coder
+     - 1,404
+   * - Register file
+     - 432
+   * - Pixel receiver
+     - 388
+   * - Output stage
+     - 382
+   * - Wrappers, resets and top level
+     - 471
+   * - Total
+     - 21,017
+
+A column lane is about 840 cells. With two lanes the design has about
+18,100 cells and with three about 19,300, so four lanes come nearest the
+planned 36,000, and ``LANES`` is 4. The design is still about 15,000 cells
+short of the plan. The plan's split assumed 2,000 cells a lane, 5,000 for the
+coder and 2,500 each for the register file and the transform control; the
+logic that the function needs is smaller, and it is neither padded nor cut.
+
 Tile flow
 ~~~~~~~~~
 
