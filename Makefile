@@ -35,8 +35,11 @@ PLACED_NETLIST ?= $(BUILD)/eq/placed/$(TOP).v
 
 EQ_BUDGET := 1800
 
-# signoff runs that CI makes; mutants join once the bench passes
-CI_SIGNOFF_CHECKS := lock,design,bench
+# extra options of the whole sign-off run, for example --record
+SIGNOFF_ARGS ?=
+
+# sign-off checks that CI runs on every landing
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 .DEFAULT_GOAL := all
 
@@ -46,7 +49,7 @@ include tools/tools.mk
 -include $(sort $(wildcard tb/unit/*.mk))
 -include tb/bench.mk
 
-.PHONY: all kit synth counts equiv equiv-placed signoff-early check-design ci final signoff clean
+.PHONY: all kit synth counts equiv equiv-placed signoff-early check-design ci final picture signoff clean
 
 all: synth
 
@@ -91,11 +94,18 @@ ci: kit
 
 final: finish gds views
 
+# the README's layout picture, reduced from the finishing stage's picture
+picture: doc/layout.png
+
+doc/layout.png: $(BACKEND_DIR)/6_final.png
+	convert $< -resize 640x -colors 32 $@
+
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff: kit
 	$(MAKE) synth
 	$(MAKE) final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff-full
+	$(MAKE) picture
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift
 	$(MAKE) xcheck
