@@ -62,14 +62,58 @@ $(SET_ENGINE_BUILD)/stop.plan: tb/unit/set_engine.mk
 		"flat_detail 0 3 0 50" "noise 2 63 0 -1" "smooth1 0 63 0 4090" "checker 4 63 0 -1" \
 		"ramp 4 63 30 722" "sparse 2 63 0 -1" > $@
 
-# the stall plan runs with several seeds of the coder's stall pattern
-SET_ENGINE_RUNS := even:1 odd:1 stall:1 stall:2 stall:3 stop:1
+# One 4x4 block of HH1 is significant in full at the top plane, so Q2 stays
+# empty while Q4 holds seven sets at every later plane start. No tile of the
+# common cases reaches that state. The reference model gives its decisions.
+define SET_ENGINE_FULL_BLOCK
+import sys
+import encoder
+import transform
+from gen_cases import write_lines
+from set_engine import Pyramid
 
-unit-set-engine: $(SET_ENGINE_BIN) $(foreach p,$(SET_ENGINE_PLANS),$(SET_ENGINE_BUILD)/$(p).plan)
+base = sys.argv[1] + "/full_block"
+coefficients = [[0] * 32 for _ in range(32)]
+for y in range(16, 20):
+    for x in range(16, 20):
+        coefficients[y][x] = -1000 if (x + y) % 2 else 1000
+pyramid = Pyramid(coefficients)
+write_lines(base + ".coef", [transform.sign_magnitude(v) for row in coefficients for v in row], 4)
+write_lines(base + ".pyr", pyramid.sram_bytes() + pyramid.upper_nodes(), 2)
+for plane in (0, 4):
+    decisions, capped = encoder.decision_sequence(coefficients, plane)
+    write_lines(f"{base}_p{plane:02d}.dec", decisions, 2, len(decisions), 4)
+endef
+export SET_ENGINE_FULL_BLOCK
+
+$(SET_ENGINE_BUILD)/cases/full_block.coef: tb/unit/set_engine.mk $(wildcard model/*.py)
+	mkdir -p $(@D)
+	cd model && python3 -c "$$SET_ENGINE_FULL_BLOCK" $(abspath $(@D))
+
+$(SET_ENGINE_BUILD)/directed.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	printf '%s\n' "full_block 0 63 0 -1" "full_block 4 63 0 -1" "full_block 0 63 20 -1" > $@
+
+# The stall plan runs with several seeds of the coder's stall pattern. Each
+# plan's idle coder cycles, inside tiles and between them, are held to its
+# measured figures plus 3% or 5 cycles, whichever is more, because the engine
+# is built to give the coder one decision a cycle.
+SET_ENGINE_RUNS := even:1 odd:1 stall:1 stall:2 stall:3 stop:1 directed:1
+
+unit-set-engine: $(SET_ENGINE_BIN) $(foreach p,$(SET_ENGINE_PLANS) directed,$(SET_ENGINE_BUILD)/$(p).plan) \
+		$(SET_ENGINE_BUILD)/cases/full_block.coef
 	passed=0; failed=0; \
 	for run in $(SET_ENGINE_RUNS); do \
 		p=$${run%%:*}; seed=$${run##*:}; log=$(SET_ENGINE_BUILD)/$$p-$$seed.log; \
-		$(SET_ENGINE_BIN) +plan=$(SET_ENGINE_BUILD)/$$p.plan +cases=tests/cases +verilator+seed+$$seed \
+		cases=tests/cases; limits=; \
+		case $$p in \
+			even) limits="+bubble_limit=250 +switch_limit=1445" ;; \
+			odd) limits="+bubble_limit=250 +switch_limit=1533" ;; \
+			stall) limits="+bubble_limit=26 +switch_limit=160" ;; \
+			stop) limits="+bubble_limit=79 +switch_limit=509" ;; \
+			directed) cases=$(SET_ENGINE_BUILD)/cases ;; \
+		esac; \
+		$(SET_ENGINE_BIN) +plan=$(SET_ENGINE_BUILD)/$$p.plan +cases=$$cases $$limits +verilator+seed+$$seed \
 			> $$log 2>&1; \
 		if grep -q '^PASS' $$log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 		echo "$$p seed $$seed: $$(grep '^SUMMARY' $$log || echo 'no summary, see '$$log)"; \

@@ -263,6 +263,10 @@ module set_engine_tb;
   int   total_bubbles = 0;
   logic in_tile;
 
+  // idle coder cycles allowed over the whole plan, -1 for no limit
+  int   bubble_limit = -1;
+  int   switch_limit = -1;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
@@ -656,6 +660,8 @@ module set_engine_tb;
     if ($test$plusargs("trace")) begin
       trace = 1'b1;
     end
+    void'($value$plusargs("bubble_limit=%d", bubble_limit));
+    void'($value$plusargs("switch_limit=%d", switch_limit));
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
     end
@@ -699,6 +705,14 @@ module set_engine_tb;
     report_latency();
     if (released[0] + released[1] != tiles) begin
       $display("ERROR: %0d releases for %0d tiles", released[0] + released[1], tiles);
+      errors++;
+    end
+    if (bubble_limit >= 0 && total_bubbles > bubble_limit) begin
+      $display("ERROR: %0d bubbles inside tiles, limit %0d", total_bubbles, bubble_limit);
+      errors++;
+    end
+    if (switch_limit >= 0 && switch_cycles > switch_limit) begin
+      $display("ERROR: %0d cycles between tiles, limit %0d", switch_cycles, switch_limit);
       errors++;
     end
     $display("SUMMARY %0d tiles, %0d bubbles inside tiles, %0d cycles between tiles, set-test latency %0d, %0d errors",
