@@ -68,6 +68,16 @@ tools-check:
 	@echo "place and route: $(PNR_VERSION)"
 	@echo "equivalence: $(EQ_VERSION)"
 
+# one simulation in four states, compiled and run at once
+# $(call sim_run,TOP,FILES,PLUSARGS,PARAMETERS,SEED,LOG), PARAMETERS as NAME=VALUE
+SIM_TIMESCALE := 1ns/1ps
+
+sim_run = $(SIM) sim --top $(1) --timescale $(SIM_TIMESCALE) --threads $(THREADS) --build-threads $(THREADS) \
+  $(foreach parameter,$(4),-G $(parameter)) $(if $(5),--seed $(5)) $(2) $(3) > $(6) 2>&1
+
+# error lines, for grep
+SIM_ERROR_LINES := -e '^ERROR:' -e '^FATAL:'
+
 # four-state reset check: no control output may be unknown once the resets have acted
 XCHECK_FILES = $(RTL_FILES) $(sort $(wildcard tb/models/*.v)) tb/xcheck/reset_xcheck_tb.sv
 
