@@ -24,23 +24,46 @@ bench_comma := ,
 bench_name = $(subst $(bench_comma)+seed=,-,$(patsubst +test=%,%,$(1)))
 bench_entry = $(firstword $(foreach run,$(BENCH_RUNS),$(if $(filter $(1),$(call bench_name,$(run))),$(run))))
 
+# one run in the simulator, or in Verilator as the sign-off builds it:
+# $(call bench_command,RUN,LOG)
+bench_plusargs = $(subst $(bench_comma), ,$(1)) +period_ns=$(BENCH_PERIOD_NS)
+bench_command = $(call sim_run,$(BENCH_TOP),$(BENCH_FILES),$(call bench_plusargs,$(1)),,,$(2))
+bench_command_verilator = $(BENCH_BIN) $(call bench_plusargs,$(1)) > $(2) 2>&1
+
+# log folders, lines of the Verilator report, and error lines
+bench_logs = $(BENCH_DIR)/logs
+bench_logs_verilator = $(BENCH_DIR)/verilator
+bench_report_verilator = -e '^- '
+bench_errors = $(SIM_ERROR_LINES)
+bench_errors_verilator = -e '%Error' -e 'Assertion failed'
+
 # a run passes when its last line, before the simulator's own report, is BENCH PASS
+# $(call bench_run,RUN,SUFFIX), SUFFIX empty for the simulator or _verilator
 define bench_run
-	@mkdir -p $(BENCH_DIR)/logs
-	@start=$$(date +%s%N); \
-	$(BENCH_BIN) $(subst $(bench_comma), ,$(1)) +period_ns=$(BENCH_PERIOD_NS) \
-	  > $(BENCH_DIR)/logs/$(call bench_name,$(1)).log 2>&1; \
+	@mkdir -p $(bench_logs$(2))
+	@log=$(bench_logs$(2))/$(call bench_name,$(1)).log; \
+	start=$$(date +%s%N); \
+	$(call bench_command$(2),$(1),$$log); \
 	status=$$?; \
 	ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$(call bench_name,$(1)).log | tail -n 1); \
+	last=$$($(if $(bench_report$(2)),grep -v $(bench_report$(2)),cat) $$log | tail -n 1); \
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
-	   && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(BENCH_DIR)/logs/$(call bench_name,$(1)).log; then \
+	   && ! grep -q -e 'BENCH FAIL' $(bench_errors$(2)) $$log; then \
 	  printf '%-18s pass  %4d.%03d s\n' $(call bench_name,$(1)) $$((ms / 1000)) $$((ms % 1000)); \
 	else \
-	  printf '%-18s FAIL  %4d.%03d s  (%s)\n' $(call bench_name,$(1)) $$((ms / 1000)) $$((ms % 1000)) \
-	    $(BENCH_DIR)/logs/$(call bench_name,$(1)).log; \
+	  printf '%-18s FAIL  %4d.%03d s  (%s)\n' $(call bench_name,$(1)) $$((ms / 1000)) $$((ms % 1000)) $$log; \
 	  exit 1; \
 	fi
+endef
+
+# every run, one make call each: $(call bench_all,TARGET_PREFIX)
+define bench_all
+	@failed=0; \
+	for run in $(foreach run,$(BENCH_RUNS),$(call bench_name,$(run))); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1)$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 endef
 
 $(BENCH_BIN): $(BENCH_FILES) tb/bench.mk
@@ -48,17 +71,22 @@ $(BENCH_BIN): $(BENCH_FILES) tb/bench.mk
 	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -n 40 $(BENCH_DIR)/build.log; exit 1)
+	@touch $@
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-verilator
+
+# runs in the simulator
+bench:
+	$(call bench_all,bench-)
+
+bench-%:
+	$(if $(call bench_entry,$*),$(call bench_run,$(call bench_entry,$*)),@echo "no bench run named $*"; exit 1)
+
+# runs in Verilator
 bench-build: $(BENCH_BIN)
 
-bench: $(BENCH_BIN)
-	@failed=0; \
-	for run in $(foreach run,$(BENCH_RUNS),$(call bench_name,$(run))); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$run || failed=$$((failed + 1)); \
-	done; \
-	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+bench-verilator: $(BENCH_BIN)
+	$(call bench_all,bench-verilator-)
 
-bench-%: $(BENCH_BIN)
-	$(if $(call bench_entry,$*),$(call bench_run,$(call bench_entry,$*)),@echo "no bench run named $*"; exit 1)
+bench-verilator-%: $(BENCH_BIN)
+	$(if $(call bench_entry,$*),$(call bench_run,$(call bench_entry,$*),_verilator),@echo "no bench run named $*"; exit 1)

@@ -12,22 +12,39 @@ CODER_RUNS := ready=0+gaps=0+seed=1 ready=0+gaps=1+seed=2 ready=1+gaps=0+seed=3 
 	ready=1+gaps=1+seed=9+synthetic=128 ready=2+gaps=1+seed=10+synthetic=64 \
 	ready=1+gaps=1+seed=11+reset=300 ready=0+gaps=0+seed=12+zero_reset=1
 
-.PHONY: unit-coder
-unit-coder: $(CODER_BENCH)
+# one run in the simulator or in Verilator: $(call coder_run,PLUSARGS,LOG)
+coder_run = $(call sim_run,coder_tb,$(CODER_SOURCES),$(1),,,$(2))
+coder_run_verilator = $(CODER_BENCH) $(1) > $(2) 2>&1
+coder_errors = $(SIM_ERROR_LINES)
+coder_errors_verilator = -e '%Error'
+
+# every run: $(call coder_runs,SUFFIX,LOG_FOLDER), SUFFIX empty or _verilator
+define coder_runs
+	@mkdir -p $(2)
 	@pass=0; fail=0; \
 	for run in $(CODER_RUNS); do \
 	  args=$$(echo $$run | sed 's/+/ +/g; s/^/+/'); \
-	  log=$(CODER_BUILD)/$$run.log; \
-	  $(CODER_BENCH) +cases=$(CURDIR)/tests/cases $$args > $$log 2>&1; \
+	  log=$(2)/$$run.log; \
+	  $(call coder_run$(1),+cases=$(CURDIR)/tests/cases $$args,$$log); \
+	  status=$$?; \
 	  grep '^coder_tb' $$log; \
-	  if grep -q '^coder_tb: PASS' $$log && ! grep -q '%Error' $$log; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); grep '^error\|%Error' $$log | head -5; fi; \
+	  if [ $$status -eq 0 ] && grep -q '^coder_tb: PASS' $$log && ! grep -q $(coder_errors$(1)) $$log; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); grep -e '^error' $(coder_errors$(1)) $$log | head -5; fi; \
 	done; \
 	echo "unit-coder: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+endef
+
+.PHONY: unit-coder unit-coder-verilator
+unit-coder:
+	$(call coder_runs,,$(CODER_BUILD))
+
+unit-coder-verilator: $(CODER_BENCH)
+	$(call coder_runs,_verilator,$(CODER_BUILD)/verilator)
 
 $(CODER_BENCH): $(CODER_SOURCES) tb/unit/coder.mk
 	@mkdir -p $(CODER_BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module coder_tb -Mdir $(CODER_BUILD)/obj -o Vcoder_tb \
 	  $(CODER_SOURCES) > $(CODER_BUILD)/verilate.log 2>&1 || (tail -30 $(CODER_BUILD)/verilate.log; false)
+	@touch $@

@@ -23,15 +23,17 @@ SET_ENGINE_CASES  := checker flat flat_detail high low noise peak ramp smooth0 s
 SET_ENGINE_PLANES := 0 2 4 15
 SET_ENGINE_PLANS  := even odd stall stop
 SET_ENGINE_BIN    := $(SET_ENGINE_BUILD)/obj/Vset_engine_tb
+SET_ENGINE_FILES  := tb/unit/set_engine_tb.sv $(SET_ENGINE_RTL) $(SET_ENGINE_MODELS)
 
-.PHONY: unit-set-engine
+.PHONY: unit-set-engine unit-set-engine-verilator
 
 $(SET_ENGINE_BIN): $(SET_ENGINE_RTL) $(SET_ENGINE_MODELS) tb/unit/set_engine_tb.sv tb/unit/set_engine.mk
 	mkdir -p $(SET_ENGINE_BUILD)
 	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
 		--top-module set_engine_tb -Mdir $(SET_ENGINE_BUILD)/obj \
-		tb/unit/set_engine_tb.sv $(SET_ENGINE_RTL) $(SET_ENGINE_MODELS) \
+		$(SET_ENGINE_FILES) \
 		> $(SET_ENGINE_BUILD)/build.log 2>&1 || (tail -20 $(SET_ENGINE_BUILD)/build.log; exit 1)
+	touch $@
 
 # every case at every plane, back to back, once starting in each half
 $(SET_ENGINE_BUILD)/even.plan: tb/unit/set_engine.mk
@@ -100,11 +102,16 @@ $(SET_ENGINE_BUILD)/directed.plan: tb/unit/set_engine.mk
 # is built to give the coder one decision a cycle.
 SET_ENGINE_RUNS := even:1 odd:1 stall:1 stall:2 stall:3 stop:1 directed:1
 
-unit-set-engine: $(SET_ENGINE_BIN) $(foreach p,$(SET_ENGINE_PLANS) directed,$(SET_ENGINE_BUILD)/$(p).plan) \
-		$(SET_ENGINE_BUILD)/cases/full_block.coef
+# one run in the simulator or in Verilator: $(call set_engine_run,PLUSARGS,SEED,LOG)
+set_engine_run = $(call sim_run,set_engine_tb,$(SET_ENGINE_FILES),$(1),,$(2),$(3))
+set_engine_run_verilator = $(SET_ENGINE_BIN) $(1) +verilator+seed+$(2) > $(3) 2>&1
+
+# every run: $(call set_engine_runs,SUFFIX,LOG_FOLDER), SUFFIX empty or _verilator
+define set_engine_runs
+	mkdir -p $(2)
 	passed=0; failed=0; \
 	for run in $(SET_ENGINE_RUNS); do \
-		p=$${run%%:*}; seed=$${run##*:}; log=$(SET_ENGINE_BUILD)/$$p-$$seed.log; \
+		p=$${run%%:*}; seed=$${run##*:}; log=$(2)/$$p-$$seed.log; \
 		cases=tests/cases; limits=; \
 		case $$p in \
 			even) limits="+bubble_limit=250 +switch_limit=1445" ;; \
@@ -113,11 +120,21 @@ unit-set-engine: $(SET_ENGINE_BIN) $(foreach p,$(SET_ENGINE_PLANS) directed,$(SE
 			stop) limits="+bubble_limit=79 +switch_limit=509" ;; \
 			directed) cases=$(SET_ENGINE_BUILD)/cases ;; \
 		esac; \
-		$(SET_ENGINE_BIN) +plan=$(SET_ENGINE_BUILD)/$$p.plan +cases=$$cases $$limits +verilator+seed+$$seed \
-			> $$log 2>&1; \
-		if grep -q '^PASS' $$log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+		$(call set_engine_run$(1),+plan=$(SET_ENGINE_BUILD)/$$p.plan +cases=$$cases $$limits,$$seed,$$log); \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '^PASS' $$log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 		echo "$$p seed $$seed: $$(grep '^SUMMARY' $$log || echo 'no summary, see '$$log)"; \
 		grep -E '^(COVERAGE|LATENCY)' $$log || true; \
 	done; \
 	echo "unit-set-engine: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+SET_ENGINE_INPUTS := $(foreach p,$(SET_ENGINE_PLANS) directed,$(SET_ENGINE_BUILD)/$(p).plan) \
+	$(SET_ENGINE_BUILD)/cases/full_block.coef
+
+unit-set-engine: $(SET_ENGINE_INPUTS)
+	$(call set_engine_runs,,$(SET_ENGINE_BUILD))
+
+unit-set-engine-verilator: $(SET_ENGINE_BIN) $(SET_ENGINE_INPUTS)
+	$(call set_engine_runs,_verilator,$(SET_ENGINE_BUILD)/verilator)

@@ -9,9 +9,14 @@ XFORM_MODELS := tb/models/sky130_fd_sc_hd__sdlclkp_2.v tb/models/sky130_sram_1kb
                 tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v
 XFORM_BENCH  := tb/unit/xform_tb.sv
 
-.PHONY: unit-xform $(addprefix unit-xform-lanes,$(XFORM_LANES))
+XFORM_FILES  := $(XFORM_MODELS) $(XFORM_RTL) $(XFORM_BENCH)
+
+.PHONY: unit-xform unit-xform-verilator $(addprefix unit-xform-lanes,$(XFORM_LANES)) \
+        $(addprefix unit-xform-verilator-lanes,$(XFORM_LANES))
 
 unit-xform: $(addprefix unit-xform-lanes,$(XFORM_LANES))
+
+unit-xform-verilator: $(addprefix unit-xform-verilator-lanes,$(XFORM_LANES))
 
 $(XFORM_BUILD)/cases.txt: $(wildcard $(XFORM_CASES)/*.pix)
 	mkdir -p $(@D)
@@ -20,8 +25,15 @@ $(XFORM_BUILD)/cases.txt: $(wildcard $(XFORM_CASES)/*.pix)
 $(XFORM_BUILD)/lanes%/Vxform_tb: $(XFORM_RTL) $(XFORM_MODELS) $(XFORM_BENCH)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 --x-assign unique --x-initial unique -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
 	  -GLANES=$* --top-module xform_tb -Mdir $(@D) -o Vxform_tb \
-	  $(XFORM_MODELS) $(XFORM_RTL) $(XFORM_BENCH) > $(@D).build.log 2>&1 || (tail -40 $(@D).build.log; false)
+	  $(XFORM_FILES) > $(@D).build.log 2>&1 || (tail -40 $(@D).build.log; false)
+	touch $@
 
-$(addprefix unit-xform-lanes,$(XFORM_LANES)): unit-xform-lanes%: $(XFORM_BUILD)/lanes%/Vxform_tb $(XFORM_BUILD)/cases.txt
-	$< +verilator+rand+reset+2 +verilator+seed+$*7 +cases=$(XFORM_BUILD)/cases.txt +dir=$(XFORM_CASES) > $(XFORM_BUILD)/lanes$*.log 2>&1; \
-	  status=$$?; grep -E 'LANES|PASS|FAIL|Error|Fatal' $(XFORM_BUILD)/lanes$*.log | head -8; exit $$status
+# in the simulator from unknown registers, in Verilator from random ones
+$(addprefix unit-xform-lanes,$(XFORM_LANES)): unit-xform-lanes%: $(XFORM_BUILD)/cases.txt
+	$(call sim_run,xform_tb,$(XFORM_FILES),+cases=$(XFORM_BUILD)/cases.txt +dir=$(XFORM_CASES),LANES=$*,$*7,$(XFORM_BUILD)/lanes$*.log); \
+	  status=$$?; grep -E -e 'LANES|PASS|FAIL|Error|Fatal' $(SIM_ERROR_LINES) $(XFORM_BUILD)/lanes$*.log | head -8; exit $$status
+
+$(addprefix unit-xform-verilator-lanes,$(XFORM_LANES)): unit-xform-verilator-lanes%: $(XFORM_BUILD)/lanes%/Vxform_tb $(XFORM_BUILD)/cases.txt
+	mkdir -p $(XFORM_BUILD)/verilator
+	$< +verilator+rand+reset+2 +verilator+seed+$*7 +cases=$(XFORM_BUILD)/cases.txt +dir=$(XFORM_CASES) > $(XFORM_BUILD)/verilator/lanes$*.log 2>&1; \
+	  status=$$?; grep -E 'LANES|PASS|FAIL|Error|Fatal' $(XFORM_BUILD)/verilator/lanes$*.log | head -8; exit $$status
