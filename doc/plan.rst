@@ -627,6 +627,590 @@ Each SRAM gives its read data after the falling edge. The wrapper captures
 it in a flop beside the macro at the next rising edge, and every select and
 compare starts from that flop in the following cycle.
 
+Cycle tables
+^^^^^^^^^^^^
+
+The tables below come from the set engine's unit testbench, which
+preloads the tile buffer and the pyramid with a test case and plays a coder
+that takes the head of the decision queue in every cycle in which it is
+valid. Each comes from a run of the named case alone, or of two cases for the
+tile switch, and cycle 0 is the cycle in which the set engine starts the
+tile. Decisions are written as context/bin, so 11/1 is a significant 2x2 set.
+Blocks are numbered as in the ``Q2`` entry, their pixels by quadrant, and
+nodes as in the address map. A read is listed in the cycle in which its
+select reaches the macro and again, two cycles later, when its data sit in
+the wrapper's flop. *Written* gives the decisions that enter the decision
+queue, *Held* the entries in the queue during the cycle, and *Coder* the
+decision taken, with the latency of a set test in cycles after its pop.
+
+The first table is a run of significant pixels in the ``noise`` case with
+lowest plane 0, at plane 8 (decisions 3,782 to 3,795). The ``Q2`` set of
+block 177 is found significant and all four of its pixels become significant.
+
+.. list-table:: Run of significant pixels
+   :header-rows: 1
+   :widths: 7 26 10 20 12 6 19
+
+   * - Cycle
+     - Queues
+     - Memories
+     - Set engine
+     - Written
+     - Held
+     - Coder
+   * - 3,791
+     - SQ0 data (group 148)
+     - SL write
+     - pop waits for room
+     -
+     - 5
+     - 7/0, set test, 4
+   * - 3,792
+     - ``Q2`` pop group 176, head gets set 177, ``Q2`` push group 176
+     -
+     - tests group 176
+     -
+     - 4
+     - 7/1
+   * - 3,793
+     - ``Q2`` pop set 177, head gets group 162
+     -
+     - tests set 177
+     - 7/0
+     - 3
+     - 8/0
+   * - 3,794
+     - SQ0 read word 48
+     -
+     - pixel 0 of set 177
+     - 11/1
+     - 3
+     - 7/1
+   * - 3,795
+     - SQ0 read word 49
+     -
+     - pixel 1
+     - 3/1, 8/0
+     - 3
+     - 8/1
+   * - 3,796
+     - SQ0 data (group 149)
+     - SL write
+     - pixel 2
+     - 3/1, 8/0
+     - 4
+     - 7/0, set test, 4
+   * - 3,797
+     - SQ0 data (group 164)
+     - SL write
+     - pixel 3
+     - 3/1, 8/0
+     - 5
+     - 11/1, set test, 4
+   * - 3,798
+     -
+     - SL write
+     - pop waits for room
+     - 3/1, 8/1
+     - 6
+     - 3/1
+   * - 3,799
+     -
+     - SL write
+     - pop waits for room
+     -
+     - 7
+     - 8/0
+   * - 3,800
+     -
+     -
+     - pop waits for room
+     -
+     - 6
+     - 3/1
+   * - 3,801
+     -
+     -
+     - pop waits for room
+     -
+     - 5
+     - 8/0
+   * - 3,802
+     - ``Q2`` pop group 162, head gets group 163, ``Q2`` push group 162
+     -
+     - tests group 162
+     -
+     - 4
+     - 3/1
+   * - 3,803
+     - ``Q2`` pop group 163, head gets group 178, ``Q2`` push group 163
+     -
+     - tests group 163
+     - 7/0
+     - 3
+     - 8/0
+   * - 3,804
+     - SQ0 read word 50, ``Q2`` pop group 178, head gets group 179
+     -
+     - tests group 178
+     - 7/0
+     - 3
+     - 3/1
+
+The pixels and their signs enter the queue two a cycle, so it fills to seven
+entries and the pops wait until it holds four again. The coder takes a
+decision in every cycle, and every set test is taken four cycles after its
+pop. The pixels of set 177 were read from the tile buffer at cycle 3,775,
+when its queue word was read ahead, so its pop needs no read.
+
+The second table is a descent in the same run, at plane 11. ``Q8`` node 1
+(``idx`` 12) is significant, and so are its first 4x4 quadrant (node 2), that
+quadrant's first 2x2 set (block 4) and the first pixel of that block. Cycles
+437 to 444 prepare the set while the 4x4 set popped at cycle 436 (``Q4`` node
+63) is coded, and cycles 458 to 463 follow the pop.
+
+.. list-table:: Descent from an 8x8 set to a pixel
+   :header-rows: 1
+   :widths: 7 14 20 31 10 6 12
+
+   * - Cycle
+     - Queues
+     - Memories
+     - Set engine
+     - Written
+     - Held
+     - Coder
+   * - 437
+     -
+     -
+     - walk of ``Q8`` node 1 starts, child block 238 of node 63
+     - 12/1
+     - 3
+     - 8/1
+   * - 438
+     -
+     -
+     - walk visits node 2 (significant) and the scan asks for its quad,
+       pixel 0 of block 238
+     - 11/1
+     - 3
+     - 3/1
+   * - 439
+     -
+     - PY read node 2 byte 0
+     - walk visits node 3, pixel 1
+     - 3/0
+     - 3
+     - 8/0
+   * - 440
+     -
+     - PY read node 2 byte 1
+     - walk visits node 10 (significant), pixel 2
+     - 3/1, 8/0
+     - 3
+     - 12/1, set test, 4
+   * - 441
+     - ``Q2`` push group 238
+     - PY data (byte 0), SL write
+     - walk visits node 11, pixel 3
+     - 3/0
+     - 4
+     - 11/1
+   * - 442
+     - ``Q2`` push set 239
+     - PY data (byte 1), TB read block 4
+     - walk of ``Q8`` node 4 starts, child block 239
+     - 3/1, 8/1
+     - 4
+     - 3/0
+   * - 443
+     -
+     - SL write
+     - child block 254
+     - 11/0
+     - 5
+     - 3/1
+   * - 444
+     -
+     - TB data (block 4)
+     - pixel 0 of block 254
+     - 11/1
+     - 5
+     - 8/0
+   * - 445 to 457
+     -
+     -
+     - rest of node 63
+     -
+     - 5 to 8
+     - one a cycle
+   * - 458
+     - ``Q8`` pop node 1
+     -
+     - tests ``Q8`` node 1
+     -
+     - 4
+     - 8/1
+   * - 459
+     -
+     -
+     - quadrant node 2
+     - 13/1
+     - 3
+     - 3/0
+   * - 460
+     -
+     -
+     - child block 4
+     - 12/1
+     - 3
+     - 3/1
+   * - 461
+     -
+     -
+     - pixel 0 of block 4
+     - 11/1
+     - 3
+     - 8/1
+   * - 462
+     -
+     -
+     - pixel 1
+     - 2/1, 8/0
+     - 3
+     - 13/1, set test, 4
+   * - 463
+     -
+     - SL write
+     - pixel 2
+     - 2/0
+     - 4
+     - 12/1
+
+The walk and the quad request run ahead of the pop, so the quadrant's
+pyramid byte and the block's tile-buffer words are back by cycle 444, and
+after the pop the quadrant, the block and its pixels follow one a cycle. The
+set test is taken four cycles after the pop. When a walk can start only a
+cycle or two before its pop, near the start of a ``Q8`` step, these reads are
+not back in time and the coder waits, for two cycles at plane 5 of the
+``ramp`` case.
+
+The third table is the octave step of the ``smooth3`` case with lowest plane
+0, at plane 8. The last ``Q2`` entry of the plane ends the sorting, ``I`` at
+level 3 is significant and its three bands are not, and ``I`` at level 2
+follows.
+
+.. list-table:: Octave-set test
+   :header-rows: 1
+   :widths: 7 28 20 20 9 6 15
+
+   * - Cycle
+     - Queues
+     - Memories
+     - Set engine
+     - Written
+     - Held
+     - Coder
+   * - 43
+     - SQ0 read word 3, ``Q2`` pop group 16
+     - TB read (3, 3) for refinement, TB data, SL write
+     - tests group 16
+     -
+     - 4
+     - 8/0
+   * - 44
+     -
+     - TB read block 112 for quad 24, TB data
+     - pixel 1 of group 16
+     - 4/1, 8/0
+     - 3
+     - 4/0, set test, 4
+   * - 45
+     - SQ0 data (group 1)
+     - TB read block 113 for quad 24, TB data, SL write
+     - pixel 2
+     - 4/1, 8/0
+     - 4
+     - 4/1
+   * - 46
+     -
+     - TB data, SL write
+     - tests ``I`` at level 3
+     - 4/1, 8/0
+     - 5
+     - 8/0
+   * - 47
+     - head gets group 1, ``Q4`` push node 1
+     - TB data, SL write
+     - band HL3 (node 1)
+     - 15/1
+     - 6
+     - 4/1, set test, 4
+   * - 48
+     - ``Q4`` push node 8
+     -
+     - band LH3 (node 8)
+     - 12/0
+     - 6
+     - 8/0
+   * - 49
+     - SQ1 read word 0, ``Q4`` push node 9
+     -
+     - band HH3 (node 9)
+     - 12/0
+     - 6
+     - 4/1
+   * - 50
+     - SQ1 read word 1
+     -
+     - tests ``I`` at level 2
+     - 12/0
+     - 6
+     - 8/0
+   * - 51
+     - SQ1 read word 2, SQ1 data (node 1), ``Q8`` push node 1
+     -
+     - band HL2 (8x8 node 1)
+     - 15/1
+     - 6
+     - 4/1
+   * - 52
+     - SQ1 data (node 8)
+     -
+     - band LH2 (8x8 node 4)
+     - 13/0
+     - 6
+     - 8/0
+   * - 53
+     - SQ1 read word 64, SQ1 data (node 9), ``Q4`` push node 16
+     -
+     - quadrant node 16 of LH2
+     - 13/1
+     - 6
+     - 15/1
+   * - 54
+     - ``Q4`` push node 17
+     -
+     - quadrant node 17
+     - 12/0
+     - 6
+     - 12/0
+   * - 55
+     - SQ1 read word 3, SQ1 data (node 1)
+     -
+     - quadrant node 24
+     - 12/0
+     - 6
+     - 12/0
+
+The bands come one a cycle from walks that ran ahead, and the coder takes a
+decision in every cycle. The test of ``I`` at level 3 is taken seven cycles
+after it is made, because the pixels of group 16 filled the queue and neither
+the octave step nor the bands wait for the queue to drain. ``I`` is not
+popped from a queue, so its test is not a set test and the limit does not
+apply to it.
+
+The last table is a tile switch, from a run of the ``checker`` case with
+lowest plane 0 followed by the same case with lowest plane 2. Cycles are
+counted from the first tile's start. The first tile ends with refinement bins
+of plane 0, and the second starts at plane 12.
+
+.. list-table:: Tile switch
+   :header-rows: 1
+   :widths: 7 22 14 26 9 6 16
+
+   * - Cycle
+     - Queues
+     - Memories
+     - Set engine
+     - Written
+     - Held
+     - Coder
+   * - 3,830
+     -
+     -
+     - refinement bin
+     - 10/0
+     - 3
+     - 10/0
+   * - 3,831
+     -
+     -
+     - refinement bin
+     - 10/0
+     - 3
+     - 10/0
+   * - 3,832
+     -
+     -
+     - refinement bin
+     - 10/0
+     - 3
+     - 10/0
+   * - 3,833
+     -
+     -
+     - last refinement bin of the first tile
+     - 10/0
+     - 3
+     - 10/0
+   * - 3,834
+     -
+     -
+     - second tile starts in half 1
+     - 10/0
+     - 3
+     - 10/0
+   * - 3,835
+     -
+     -
+     - LL3 placed in ``Q4``
+     -
+     - 3
+     - 10/0
+   * - 3,836
+     - ``Q4`` pop LL3, ``Q4`` push LL3
+     -
+     - tests LL3
+     -
+     - 2
+     - 10/0
+   * - 3,837
+     -
+     -
+     - tests ``I`` at level 3, its walk starts
+     - 12/0
+     - 1
+     - 10/0, last of the first tile
+   * - 3,838
+     - SQ1 read word 0
+     - half 0 released
+     - walk visits HL3
+     - 15/1
+     - 1
+     - 12/0, first of the second tile, set test, 2
+   * - 3,839
+     - ``Q4`` push node 1
+     -
+     - band HL3
+     -
+     - 1
+     - 15/1
+   * - 3,840
+     - SQ1 data (LL3), ``Q4`` push node 8
+     -
+     - band LH3
+     - 12/0
+     - 0
+     - idle
+   * - 3,841
+     - SQ1 read word 1, ``Q4`` push node 9
+     -
+     - band HH3, walk of level 2 starts
+     - 12/0
+     - 1
+     - 12/0
+   * - 3,842
+     - SQ1 read word 2
+     -
+     - tests ``I`` at level 2
+     - 12/0
+     - 1
+     - 12/0
+   * - 3,843
+     - SQ1 read word 3, SQ1 data (node 1), ``Q8`` push node 1
+     -
+     - band HL2
+     - 15/1
+     - 1
+     - 12/0
+
+The first tile makes its last decision at cycle 3,833, so the second
+starts at cycle 3,834 while three entries of the first are still queued, and
+its first decision is taken in the cycle after the first tile's last. The
+coder is idle once, at cycle 3,840, because the walk of ``I`` at level 3
+starts only with its test at cycle 3,837 and its first band is ready two
+cycles later, when the queued bins have run out.
+
+The testbench counts the cycles inside a tile in which the coder could take
+a decision but the queue is empty. Over every case at lowest planes 0, 2, 4
+and 15 it reports the counts below, each with the tile's decisions in
+parentheses. At lowest plane 15 every case has a single decision and no idle
+cycle.
+
+.. list-table:: Idle coder cycles inside a tile
+   :header-rows: 1
+
+   * - Case
+     - Lowest plane 0
+     - Lowest plane 2
+     - Lowest plane 4
+   * - ``checker``
+     - 9 (3,825)
+     - 4 (3,259)
+     - 4 (2,729)
+   * - ``flat``
+     - 0 (1)
+     - 0 (1)
+     - 0 (1)
+   * - ``flat_detail``
+     - 9 (295)
+     - 3 (185)
+     - 5 (123)
+   * - ``high``
+     - 5 (208)
+     - 3 (174)
+     - 3 (140)
+   * - ``low``
+     - 5 (225)
+     - 3 (191)
+     - 3 (157)
+   * - ``noise``
+     - 5 (4,096)
+     - 5 (4,096)
+     - 5 (4,096)
+   * - ``peak``
+     - 8 (4,096)
+     - 8 (4,096)
+     - 8 (4,096)
+   * - ``ramp``
+     - 7 (1,587)
+     - 7 (1,059)
+     - 7 (727)
+   * - ``smooth0``
+     - 8 (4,096)
+     - 8 (2,839)
+     - 6 (574)
+   * - ``smooth1``
+     - 8 (4,096)
+     - 8 (3,391)
+     - 3 (970)
+   * - ``smooth2``
+     - 16 (4,096)
+     - 16 (2,829)
+     - 11 (530)
+   * - ``smooth3``
+     - 10 (4,096)
+     - 10 (3,223)
+     - 5 (883)
+   * - ``sparse``
+     - 6 (4,096)
+     - 6 (3,470)
+     - 6 (2,574)
+
+The 52 tiles hold 243 idle cycles. 153 of them fall at a tile's top plane,
+where the first walks need pyramid and tile-buffer reads that cannot start
+before the tile does. The other 90 fall at later planes, where a significant
+4x4 set is reached too soon after its walk starts, or after its pop, for its
+reads to be back. The same run started in the other half gives the same 243,
+three runs with the coder stalled in 30% of cycles give 8, 10 and 21 in 26
+tiles, and the run with budget stops gives 74 in 18 tiles. Of the 14,617 set
+tests that the coder takes in the first run, 14,522 are taken four cycles
+after their pop, 50 after three and 45 after two, and none later. After a
+tile of more than one decision the next tile's first decision follows within
+two cycles, so nearly all of the run's 1,403 cycles between tiles come after
+its tiles of a single decision, while the testbench loads the next half.
+
 Coder loop
 ~~~~~~~~~~
 
