@@ -77,14 +77,18 @@ module code_pack #(
   logic        queue_end [EVENT_DEPTH];
   logic        queue_pop;
 
+  // each slot is written under its own select, so the slots stay named flops
+  // and are not read as a memory by the sign-off's RTL comparison
   always_ff @(posedge gclk) begin
-    if (ev_valid) begin
-      queue_head[queue_write] <= ev_head;
-      queue_bit[queue_write] <= ev_bit;
-      queue_run[queue_write] <= ev_run;
-      queue_tail[queue_write] <= ev_tail;
-      queue_tail_len[queue_write] <= ev_tail_len;
-      queue_end[queue_write] <= ev_end;
+    for (int i = 0; i < EVENT_DEPTH; i++) begin
+      if (ev_valid & (queue_write == INDEX_BITS'(i))) begin
+        queue_head[i] <= ev_head;
+        queue_bit[i] <= ev_bit;
+        queue_run[i] <= ev_run;
+        queue_tail[i] <= ev_tail;
+        queue_tail_len[i] <= ev_tail_len;
+        queue_end[i] <= ev_end;
+      end
     end
   end
 

@@ -1,0 +1,52 @@
+Run 06: first mutant draw
+=========================
+
+The sign-off's mutant check drew 30 mutants over all modules and 20 in
+control logic. The first draw passed its bars with six survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutant
+     - What it changes
+     - Test now
+   * - 2
+     - ``tile_state == T_DONE`` stuck at 0 in the set engine's early start
+     - the next tile never starts early: 2 to 4 idle coder cycles at each
+       tile switch
+     - top-level bench (``workload``, ``extremes``): a tile's coding time
+       against its decision count
+   * - 101
+     - ``check_active && check_known`` stuck at 1 in the quad unit's
+       tile-buffer request
+     - spurious tile-buffer reads take slots from the read-ahead: a few
+       cycles more a tile
+     - the same top-level check (``config``, ``extremes``, ``registers``)
+   * - 95
+     - bit 1 of the Q4 count stuck at 0 where the Q4 step starts
+     - two Q4 entries go untested in a plane that starts with Q2 empty;
+       no case tile reaches that state
+     - set engine unit bench, directed tile with one significant 4x4 block
+       in HH1 (458 wrong decisions)
+   * - 14
+     - a packer queue-valid bit stuck at 1 in its clock-gate enable
+     - nothing observable: every flop behind the gate loads only under a
+       term of the enable, so the open gate only costs power
+     - none possible
+   * - 19
+     - column lane 0's clock-gate test enable stuck at 1
+     - nothing observable: the lane's window is refilled before any output
+       is used, so only power is lost
+     - none possible
+   * - 91
+     - ``draining`` stuck at 0 in the early start
+     - nothing observable: the take that allows an early start also clears
+       the flag
+     - none possible
+
+The next draw, with the new checks, caught 28 of 30 and 18 of 20
+(4 proved equivalent); 14, 19, 91 and 95 survive there, 95 because the
+sign-off runs only the top-level bench. The timing bounds are the design's
+measured figures with margins of one cycle to 5%, so a later change of the
+schedule must measure them again.
