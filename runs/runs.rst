@@ -1,0 +1,111 @@
+Sepiolite-ENC runs
+==================
+
+Every run that decided something has a record in this folder. Slack is the
+worst at the slow corner (setup) and the fast corner (hold), after
+extraction once the layout is routed; placement-stage slack is the
+placer's estimate. Areas are standard cells without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01
+     - netlist of 20,682 cells
+     - global placement
+     - +0.69
+     - 0
+     -
+     -
+     -
+     - 324,253 (flops at scan area)
+     - ``place_01``
+   * - 02
+     - run 01's placement
+     - routed, extracted
+     - +0.95
+     - 0
+     - +0.04
+     - 0 after detailed routing
+     - 0 router violations
+     -
+     - ``route_01``
+   * - 03
+     - 6a2072e
+     - top-level bench on the whole RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench_01``
+   * - 04
+     - b614693
+     - routed; sign-off of timing and layout only
+     - +0.92
+     - 0
+     - +0.127
+     - 3 tracks after global routing, 0 after detailed routing
+     - 0 router violations
+     - 374,404
+     -
+   * - 05
+     - 161699e
+     - whole sign-off: 27 passed, 3 failed
+     - +1.01
+     - 0
+     - +0.127
+     - 3 tracks after global routing, 0 after detailed routing
+     - 0 (deck)
+     - 371,111
+     - ``signoff_02``
+   * - 06
+     - 7df1a2b
+     - mutants only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants_01``
+   * - 07
+     - 161699e
+     - scan shift simulation of the routed netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``scan_01``
+   * - 08
+     - 47a60b2
+     - whole sign-off from a clean checkout: 28 passed, ``rtl`` failed
+     - +1.01
+     - 0
+     - +0.127
+     - 3 tracks after global routing, 0 after detailed routing
+     - 0 (deck)
+     - 371,111
+     - ``signoff_03``
+   * - 09
+     - 7df1a2b
+     - RUN09_STAGE
+     - RUN09_WNS
+     - 0
+     - RUN09_HOLD
+     - RUN09_OVERFLOW
+     - 0 (deck)
+     - RUN09_AREA
+     - ``signoff_04``
