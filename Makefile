@@ -84,6 +84,8 @@ check-design:
 	  --bench-files $(filter-out $(RTL_FILES),$(BENCH_FILES)) --bench-runs $(foreach run,$(BENCH_RUNS),'$(subst $(comma),$(space),$(run))')
 
 ci: kit
+	python3 model/check_model.py
+	$(MAKE) unit-set-engine unit-coder unit-xform xcheck
 	$(MAKE) check-design
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci
 	$(MAKE) synth

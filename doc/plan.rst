@@ -460,8 +460,8 @@ Units
 Size
 ~~~~
 
-The first synthesis at the slow corner gives these counts, with four column
-lanes (run ``synth-01`` in the run records):
+Synthesis at the slow corner gives these counts, with four column lanes
+(run 09 in the run records):
 
 .. list-table::
    :header-rows: 1

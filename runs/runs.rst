@@ -101,11 +101,11 @@ placer's estimate. Areas are standard cells without fill.
      - ``signoff_03``
    * - 09
      - 7df1a2b
-     - RUN09_STAGE
-     - RUN09_WNS
+     - signed off: SIGNOFF PASS, from a clean checkout
+     - +1.01
      - 0
-     - RUN09_HOLD
-     - RUN09_OVERFLOW
+     - +0.127
+     - 3 tracks after global routing, 0 after detailed routing
      - 0 (deck)
-     - RUN09_AREA
+     - 371,111
      - ``signoff_04``
