@@ -38,6 +38,11 @@ def check_tile(name, pyramid, results):
     if name == "sparse":
         coded = results[(63, 0)]
         assert coded.cause == "cap" and coded.decisions == 4096, (coded.cause, coded.decisions)
+    if name == "full_block":
+        # Q2 stays empty below the top plane
+        span = slice(tiles.FULL_BLOCK_ORIGIN, tiles.FULL_BLOCK_ORIGIN + 4)
+        block = [row[span] for row in pyramid.magnitude[span]]
+        assert all(m.bit_length() == pyramid.top for row in block for m in row), "block not significant at once"
 
 
 def generate(folder, quiet=False):

@@ -84,6 +84,22 @@ def sparse():
     return pixels
 
 
+# one 4x4 block of HH1, all significant at the top plane
+FULL_BLOCK_ORIGIN = 16
+FULL_BLOCK_MAGNITUDE = 1000
+
+
+def full_block():
+    coefficients = [[0] * SIZE for _ in range(SIZE)]
+    for y in range(FULL_BLOCK_ORIGIN, FULL_BLOCK_ORIGIN + 4):
+        for x in range(FULL_BLOCK_ORIGIN, FULL_BLOCK_ORIGIN + 4):
+            coefficients[y][x] = -FULL_BLOCK_MAGNITUDE if (x + y) & 1 else FULL_BLOCK_MAGNITUDE
+    pixels = transform.inverse(coefficients)
+    assert all(0 <= p <= PIXEL_MAX for p in pixels), (min(pixels), max(pixels))
+    assert transform.forward(pixels) == coefficients
+    return pixels
+
+
 def peak():
     _, _, _, candidates = bound.peak_tile()
     return candidates[-1][2]
@@ -101,5 +117,6 @@ def all_tiles():
         ("noise", noise()),
         ("sparse", sparse()),
         ("peak", peak()),
+        ("full_block", full_block()),
     ]
     return tiles

@@ -50,3 +50,10 @@ The next draw, with the new checks, caught 28 of 30 and 18 of 20
 sign-off runs only the top-level bench. The timing bounds are the design's
 measured figures with margins of one cycle to 5%, so a later change of the
 schedule must measure them again.
+
+A later tile of the reference model's cases, ``full_block`` (one 4x4 block
+of HH1 whose 16 coefficients are all significant at the top plane, so that
+every later plane starts with Q2 empty), now runs in the top-level bench's
+``extremes`` run. With it the sign-off catches survivor 95: its record of
+that tile shows 318 decisions where 336 are expected. Three survivors
+remain, 14, 19 and 91, which change nothing observable.

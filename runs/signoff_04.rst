@@ -54,3 +54,30 @@ rests on their typical timing view with a 10% derate and on a 6 mW budget a
 macro, so those figures are estimates. The static drop (0.045%, 0.81 mV) is
 with the block fed over all its met5 supply pins, and the chip's own drop
 adds to it.
+
+The worst setup paths at ss_100C_1v60 are the column lanes' lifting adders
+(a predictor register to the high-pass result, and a delayed sample to a
+partial sum), all inside one lane, so the wire between units is not what
+binds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ns)
+     - From
+     - To
+   * - +1.015
+     - ``g_lane[1].u_col.u_pipe.pred_neg[1]``
+     - ``g_lane[1].u_col.u_pipe.d[15]``
+   * - +1.041
+     - ``g_lane[0].u_col.u_pipe.d1[1]``
+     - ``g_lane[0].u_col.u_pipe.partial[17]``
+   * - +1.072
+     - ``g_lane[2].u_col.u_pipe.pred_pos[3]``
+     - ``g_lane[2].u_col.u_pipe.d[15]``
+
+The worst hold paths at ff_n40C_1v95 (+0.127 ns) run from the pixel
+receiver's hold slots into the row unit's window, and from the output stage
+into the output FIFO wrapper. The kit's DRC deck found no violation, the
+router's checker no marker, and LVS no difference, so there is no class of
+violation to explain.
