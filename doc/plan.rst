@@ -1291,6 +1291,13 @@ The two clocks are asynchronous in both modes, and there are no generated
 clocks. Each unit's clock passes through its own ``clock_gate``
 (sky130_fd_sc_hd__sdlclkp), whose test enable is ``scan_en``.
 
+A gate opens only while its unit has work. Once the last tile's final word
+has been taken and no tile is in flight, the gated clocks of the transform
+controller, the row unit, every column lane, the pyramid builder, the set
+engine, the coder, the packer and the output FIFO stay stopped until the
+next tile's first beat. The pixel receiver's clock runs while it waits for
+that beat, so that it can accept it in the first cycle.
+
 ``rst_n`` resets the ``clk`` domain and ``hk_rst_n`` the ``hk_clk`` domain.
 Both are active low, asserted asynchronously and released through
 ``reset_sync``. In test mode ``reset_sync`` passes its reset pin straight

@@ -57,3 +57,27 @@ every later plane starts with Q2 empty), now runs in the top-level bench's
 ``extremes`` run. With it the sign-off catches survivor 95: its record of
 that tile shows 318 decisions where 336 are expected. Three survivors
 remain, 14, 19 and 91, which change nothing observable.
+
+The specification now states which gated clocks stop once the block is
+idle, and a second bench of the same design, ``tb_clock_gating``, checks
+it. It sends two tiles, waits for both records, and then counts the rising
+edges of every unit's gated clock over 2,000 idle cycles through a probe
+bound to each gate cell, so that it also runs on the flattened design that
+the mutant draw simulates. Every gate named in the specification must have
+run during traffic and stay stopped in the idle window, and the pixel
+receiver's clock must run in every idle cycle. The sign-off lists it as an
+extra bench, which counts for coverage and mutants but not for the netlist
+runs. Before it joined the draw, it was run on copies of the RTL with a
+column lane's test enable tied high and with the packer's queue term forced
+high, and on the flattened design with mutants 14 and 19: each time it
+failed and named the unit.
+
+With it (run 11, ``--only bench,coverage,mutants`` on the working tree of
+commit 1c36e0a with the new bench), the draw caught 30 of 30 over all
+modules and 19 of 20 in control logic, 4 proved equivalent. Mutant 91
+alone survives. It drops ``!draining`` from the early-start condition, and
+the condition also requires ``first_taken``, which is set only once the
+new tile's first decision has been taken. That decision leaves the queue
+after the old tile's last, whose take clears ``draining`` in the same
+cycle, so the two are never 1 together. This is an argument read from the
+RTL, not a proof; the sign-off's own proof did not decide it.

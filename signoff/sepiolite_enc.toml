@@ -15,6 +15,15 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # run-time LEF copies carry the antenna gate area that the kit's views lack
+# the idle clock gates, seen only through the design's own gate outputs, so
+# this bench stays out of the netlist runs
+[[extra_bench]]
+top = "tb_clock_gating"
+files = ["tb/models/sky130_fd_sc_hd__sdlclkp_2.v", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+         "tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v", "tb/gating/gating_pkg.sv", "tb/gating/gate_probe.sv",
+         "tb/gating/tb_clock_gating.sv"]
+plusargs = [""]
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"

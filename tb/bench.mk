@@ -90,3 +90,46 @@ bench-verilator: $(BENCH_BIN)
 
 bench-verilator-%: $(BENCH_BIN)
 	$(if $(call bench_entry,$*),$(call bench_run,$(call bench_entry,$*),_verilator),@echo "no bench run named $*"; exit 1)
+
+# clock gating bench, a second top outside BENCH_FILES
+GATING_TOP := tb_clock_gating
+GATING_DIR := $(BENCH_DIR)/gating
+GATING_BIN := $(GATING_DIR)/obj/V$(GATING_TOP)
+GATING_FILES := $(RTL_FILES) $(sort $(wildcard tb/models/*.v)) tb/gating/gating_pkg.sv tb/gating/gate_probe.sv \
+                tb/gating/tb_clock_gating.sv
+
+gating_command = $(call sim_run,$(GATING_TOP),$(GATING_FILES),+period_ns=$(BENCH_PERIOD_NS),,,$(1))
+gating_command_verilator = $(GATING_BIN) +period_ns=$(BENCH_PERIOD_NS) > $(1) 2>&1
+
+# judged as bench_run judges: $(call gating_run,SUFFIX), SUFFIX empty for the simulator or _verilator
+define gating_run
+	@mkdir -p $(GATING_DIR)
+	@log=$(GATING_DIR)/run$(1).log; \
+	start=$$(date +%s%N); \
+	$(call gating_command$(1),$$log); \
+	status=$$?; \
+	ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	last=$$($(if $(bench_report$(1)),grep -v $(bench_report$(1)),cat) $$log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+	   && ! grep -q -e 'BENCH FAIL' $(bench_errors$(1)) $$log; then \
+	  printf '%-18s pass  %4d.%03d s\n' gating $$((ms / 1000)) $$((ms % 1000)); \
+	else \
+	  printf '%-18s FAIL  %4d.%03d s  (%s)\n' gating $$((ms / 1000)) $$((ms % 1000)) $$log; \
+	  exit 1; \
+	fi
+endef
+
+$(GATING_BIN): $(GATING_FILES) tb/bench.mk
+	@mkdir -p $(GATING_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+	  --top-module $(GATING_TOP) -Mdir $(GATING_DIR)/obj -o V$(GATING_TOP) $(GATING_FILES) \
+	  > $(GATING_DIR)/build.log 2>&1 || (tail -n 40 $(GATING_DIR)/build.log; exit 1)
+	@touch $@
+
+.PHONY: bench-gating bench-gating-verilator
+
+bench-gating:
+	$(call gating_run,)
+
+bench-gating-verilator: $(GATING_BIN)
+	$(call gating_run,_verilator)

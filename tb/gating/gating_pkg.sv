@@ -1,0 +1,17 @@
+package gating_pkg;
+
+  typedef enum int {
+    SETUP,
+    TRAFFIC,
+    SETTLE,
+    IDLE,
+    DONE
+  } phase_t;
+
+  phase_t phase = SETUP;
+
+  // rising edges of each gate cell's output, by the gate's instance path below the design
+  int traffic_edges [string];
+  int idle_edges [string];
+
+endpackage
