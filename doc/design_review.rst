@@ -96,8 +96,9 @@ second review of the plan against the requirements.
        popped one at a time, only when the decision can reach the coder
        within the limit; the latency runs to the cycle in which the coder
        takes the decision.
-     - Every bench run reads ``SET_LATENCY``; the set engine's assertion
-       fires on any latency above 5.
+     - Every bench run reads ``SET_LATENCY``; the set engine's unit bench
+       times every set test from its pop to the coder's take, decision-queue
+       waits included, and fails above 5.
    * - 11
      - Toggle handshakes reset in one domain alone either lose a transfer
        (after an even number of transfers) or hang the pixel port (a short

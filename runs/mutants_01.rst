@@ -70,7 +70,8 @@ extra bench, which counts for coverage and mutants but not for the netlist
 runs. Before it joined the draw, it was run on copies of the RTL with a
 column lane's test enable tied high and with the packer's queue term forced
 high, and on the flattened design with mutants 14 and 19: each time it
-failed and named the unit.
+failed and named the unit. Its other checks (each gate runs during
+traffic, the receiver's clock runs when idle) have not been seen to fail.
 
 With it (run 11, ``--only bench,coverage,mutants`` on the working tree of
 commit 1c36e0a with the new bench), the draw caught 30 of 30 over all
