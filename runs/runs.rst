@@ -109,3 +109,43 @@ placer's estimate. Areas are standard cells without fill.
      - 0 (deck)
      - 371,111
      - ``signoff_04``
+   * - 10
+     - 1c36e0a
+     - signed off again: SIGNOFF PASS, from a clean checkout
+     - +1.01
+     - 0
+     - +0.127
+     - 3 tracks after global routing, 0 after detailed routing
+     - 0 (deck)
+     - 371,111
+     - ``signoff_05``
+   * - 11
+     - 1c36e0a with the clock gating bench
+     - bench, coverage and mutants only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants_01``
+   * - 12
+     - b742ce0
+     - CI from a clean checkout with an empty ``HOME``
+     - +0.28 (placed)
+     - 0
+     -
+     -
+     -
+     -
+     - ``signoff_05``
+   * - 13
+     - 89f1f8c
+     - signed off: SIGNOFF PASS, from a clean checkout, with the clock gating bench
+     - +1.01
+     - 0
+     - +0.127
+     - 3 tracks after global routing, 0 after detailed routing
+     - 0 (deck)
+     - 371,111
+     - ``signoff_05``
