@@ -149,3 +149,13 @@ placer's estimate. Areas are standard cells without fill.
      - 0 (deck)
      - 371,111
      - ``signoff_05``
+   * - 14
+     - 89f1f8c, list of compared registers changed
+     - RTL comparison only: 365 registers differ
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rtl_01``
