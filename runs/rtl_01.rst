@@ -18,13 +18,15 @@ engine's ``u_quad.slot_check`` in it. Both runs failed the same way:
 The comparison reads the RTL's two-slot array of 3-bit counters in the
 quad unit as six flat bits, while the netlist names them by slot and bit,
 so those six are never paired; two bits of ``tb_tag_id`` are reported as
-unmatched in the same way. None of the 365 registers reads these counters,
-and excusing them left the 365 unchanged, so the unpaired bits are not
-the cause of the report. The 365 lie in the packer's event queue and
-current event, the set engine's Q2 head and slots, its tile-buffer tags
+unmatched. Excusing the six counter bits left the 365 unchanged, so they
+alone are not the cause of the report. The registers lie in the packer's
+event queue and current event, the set engine's Q2 head and slots, its tile-buffer tags
 and word registers, the significance list's counters, and the transform's
-write port, channel flags and lifting outputs. Synthesis kept all of them
-under their own names with the same polarity, by its register report.
+write port, channel flags and lifting outputs. By the synthesis register
+report, synthesis kept every one of them under its own name with the same
+polarity. That was checked for the 363 that the comparison's points file
+lists as different (``u_code_pack.queue_read`` bit by bit); the file lists
+no others apart from the unmatched and unpaired bits above.
 
 The configuration in the repository was not changed. The equivalence
 checker's proof of the synthesized netlist against the RTL stands, and
