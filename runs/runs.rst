@@ -159,3 +159,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``rtl_01``
+   * - 15
+     - bba2267
+     - placed; the project's own checks on bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``checks_01``
