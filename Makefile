@@ -111,6 +111,7 @@ signoff: kit
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift
 	$(MAKE) xcheck
+	$(MAKE) check-views
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/eq $(BUILD)/signoff-*

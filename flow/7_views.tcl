@@ -35,6 +35,13 @@ report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
 puts [exec head -n 4 $report]
 
 write_timing_model -library_name sepiolite_enc_$corner $view_dir/sepiolite_enc_$corner.lib
+
+# the libraries that the session timed with, for the view checks
+set out [open $view_dir/$corner.libraries w]
+foreach lib [get_libs *] {
+  puts $out [get_name $lib]
+}
+close $out
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/sepiolite_enc.lef
 }

@@ -29,19 +29,21 @@ CELL_VERILOG_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 VIEW_DIR := $(BACKEND_DIR)/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 FINAL_NETLIST := $(BACKEND_DIR)/6_final.v
 SCAN_DIR := $(BACKEND_DIR)/scan
 # the netlist that the scan shift simulation reads; the placed one serves before routing
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 
-.PHONY: cts route finish gds views scan-shift
+.PHONY: cts route finish gds views check-views check-views-faults scan-shift
 
 cts: $(BACKEND_DIR)/4_cts.odb
 route: $(BACKEND_DIR)/5_route.odb
 finish: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.png
 gds: $(BACKEND_DIR)/6_final.gds
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/sepiolite_enc_$(corner).lib) $(VIEW_DIR)/sepiolite_enc.lef \
-  $(VIEW_DIR)/sepiolite_enc.v $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/sepiolite_enc_$(corner).lib $(VIEW_DIR)/sepiolite_enc_$(corner).spef) \
+  $(VIEW_DIR)/sepiolite_enc.lef $(VIEW_DIR)/sepiolite_enc.v \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(mode)_$(corner).sdc))
 scan-shift: $(SCAN_DIR)/result.txt
 
 # $(call pnr_stage,SCRIPT,LOG)
@@ -86,17 +88,40 @@ $(VIEW_DIR)/sepiolite_enc_%.lib: $(BACKEND_DIR)/6_final.odb $(VIEW_DIR)/func_vie
 $(VIEW_DIR)/sepiolite_enc.lef: $(VIEW_DIR)/sepiolite_enc_typical.lib
 	test -s $@
 
+$(VIEW_DIR)/sepiolite_enc_%.spef: $(VIEW_DIR)/sepiolite_enc_%.lib
+	test -s $@
+
 $(VIEW_DIR)/sepiolite_enc.v: $(FINAL_NETLIST)
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/func.sdc: $(SDC_FUNC)
-	mkdir -p $(VIEW_DIR)
-	cp $< $@
+# Each mode's constraints at each corner, written from the routed block with
+# the port budgets resolved to delays from the clock edge. The budgets count
+# from the tree's mean arrival, which differs by corner.
+$(VIEW_DIR)/func_%.sdc: $(VIEW_DIR)/sepiolite_enc_%.spef $(SDC_FUNC) flow/7_sdc.tcl
+	CORNER=$* MODE=func $(PNR) flow/7_sdc.tcl > $(VIEW_DIR)/func_$*.log 2>&1 || { tail -n 30 $(VIEW_DIR)/func_$*.log; exit 1; }
 
-$(VIEW_DIR)/shift.sdc: $(SDC_SHIFT)
-	mkdir -p $(VIEW_DIR)
-	cp $< $@
+$(VIEW_DIR)/shift_%.sdc: $(VIEW_DIR)/sepiolite_enc_%.spef $(SDC_SHIFT) flow/7_sdc.tcl
+	CORNER=$* MODE=shift $(PNR) flow/7_sdc.tcl > $(VIEW_DIR)/shift_$*.log 2>&1 || { tail -n 30 $(VIEW_DIR)/shift_$*.log; exit 1; }
+
+# The views read back as a parent design reads them. CHECKED_VIEWS and
+# CHECKED_GDS may name other copies, such as a damaged one.
+CHECKED_VIEWS ?= $(VIEW_DIR)
+CHECKED_GDS ?= $(BACKEND_DIR)/6_final.gds
+VIEW_CHECK_DIR ?= $(BACKEND_DIR)/check_views
+VIEW_FAULT_DIR := $(BACKEND_DIR)/view_faults
+
+check-views: views $(BACKEND_DIR)/6_final.gds
+	$(PYTHON_EXE) scripts/check_views.py --views $(CHECKED_VIEWS) --gds $(CHECKED_GDS) --def $(BACKEND_DIR)/6_final.def \
+	  --settings flow/settings.tcl --limits signoff/sepiolite_enc.limits.toml \
+	  --sdc func $(SDC_FUNC) --sdc shift $(SDC_SHIFT) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lefs $(MACRO_LEFS) \
+	  --cell-libs $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) --macro-libs $(MACRO_LIBS) \
+	  --timer '$(PNR)' --out $(VIEW_CHECK_DIR)
+
+# each damaged copy of the views must fail its check
+check-views-faults: views $(BACKEND_DIR)/6_final.gds
+	$(PYTHON_EXE) scripts/damage_views.py --views $(VIEW_DIR) --out $(VIEW_FAULT_DIR) \
+	  --check '$(MAKE) --no-print-directory check-views CHECKED_VIEWS={views} VIEW_CHECK_DIR={out}'
 
 # scan shift simulation of the chains in the layout's netlist, against the
 # lengths that the stitching step logged; SIM_GATES runs a file list on a top

@@ -1,0 +1,94 @@
+set results [open $::env(RESULTS) w]
+set scratch [file dirname $::env(RESULTS)]
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+}
+
+# the sign-off constraints count port budgets from the built tree
+if {$::env(SOURCE_CONSTRAINTS)} {
+  set ::clock_tree_built 1
+}
+puts "constraints: reading $::env(SDC)"
+read_sdc $::env(SDC)
+puts "constraints: read"
+if {$::env(SOURCE_CONSTRAINTS)} {
+  set_propagated_clock [all_clocks]
+}
+
+report_worst_slack -max -digits 4 > $scratch/worst.rpt
+report_worst_slack -min -digits 4 >> $scratch/worst.rpt
+set in [open $scratch/worst.rpt]
+foreach line [split [read $in] \n] {
+  if {[regexp {^worst slack (max|min) (\S+)} $line -> side slack]} {
+    puts $results "worst $side $slack"
+  }
+}
+close $in
+
+# common-path credit in a path's report, 0 where it has none
+proc path_credit {arguments} {
+  report_checks {*}$arguments -digits 4 > $::scratch/path.rpt
+  set in [open $::scratch/path.rpt]
+  set text [read $in]
+  close $in
+  if {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
+    return [expr {abs($credit)}]
+  }
+  return 0.0
+}
+
+set memories [get_cells -quiet -filter "is_memory == 1" *]
+puts $results "memories [llength $memories]"
+
+# whether any path of the ports passes an SRAM, whose view is typical only
+proc meets_memory {end ports direction side} {
+  if {[llength $::memories] == 0} {
+    return 0
+  }
+  set memory_pins [get_pins -of_objects $::memories -filter "direction == [expr {$direction eq "input" ? "input" : "output"}]"]
+  set through [expr {$direction eq "input" ? "-to" : "-through"}]
+  return [expr {[llength [find_timing_paths $end $ports $through $memory_pins -path_delay $side]] > 0}]
+}
+
+proc port_slew {port side} {
+  return [expr {max([get_property $port slew_${side}_rise], [get_property $port slew_${side}_fall])}]
+}
+
+# worst port path of each interface by direction, late and early, with the
+# slews at its clock and data ports
+foreach pattern $::env(PORT_GROUPS) {
+  foreach direction {input output} {
+    set ports [get_ports -quiet -filter "direction == $direction" $pattern]
+    if {[llength $ports] == 0} {
+      continue
+    }
+    set end [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+      set paths [find_timing_paths $end $ports -path_delay $side]
+      if {[llength $paths] == 0} {
+        puts $results "port $pattern $direction $side none"
+        continue
+      }
+      set path [lindex $paths 0]
+      set port [get_property $path [expr {$direction eq "input" ? "startpoint" : "endpoint"}]]
+      set clock [get_property $path [expr {$direction eq "input" ? "endpoint_clock" : "startpoint_clock"}]]
+      set clock_port [get_property $clock sources]
+      puts $results [format "port %s %s %s %.4f %s %s %.4f %d %s %.4f %.4f" $pattern $direction $side \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] \
+        [path_credit [list $end [get_full_name $port] -path_delay $side]] \
+        [meets_memory $end $ports $direction $side] [get_name $clock] \
+        [get_property $clock_port slew_${side}_rise] [port_slew $port $side]]
+    }
+  }
+}
+close $results
