@@ -306,11 +306,12 @@ def run_timing(env, timer, script, folder):
 
 
 def parse_results(path):
-    found = {"worst": {}, "rows": {}, "memories": None}
+    found = {"worst": {}, "on_memory": {}, "rows": {}, "memories": None}
     for line in path.read_text().splitlines():
         words = line.split()
         if words[0] == "worst":
             found["worst"][words[1]] = float(words[2])
+            found["on_memory"][words[1]] = words[3] == "1"
         elif words[0] == "memories":
             found["memories"] = int(words[1])
         elif words[0] == "port" and words[4] != "none":
@@ -526,7 +527,7 @@ def main():
             worst = []
             for side in ("max", "min"):
                 ours, theirs = view["worst"][side], signoff["worst"][side]
-                worst.append(f"{side} {theirs:+.4f} / {ours:+.4f}")
+                worst.append(f"{side} {theirs:+.4f} / {ours:+.4f}" + (" (estimate)" if signoff["on_memory"][side] else ""))
                 if corner == "slow" and abs(ours - theirs) > PRINTED:
                     problems.append(f"worst {side} slack {ours:+.4f} against {theirs:+.4f} ns")
                 if ours > theirs + PRINTED:
@@ -541,7 +542,8 @@ def main():
                 if (same and abs(other["slack"] - expected) > PRINTED) or (not same and other["slack"] > expected + PRINTED):
                     problems.append(f"{' '.join(key)} {other['slack']:+.4f} ns against {row['slack']:+.4f} less {row['credit']:.4f}")
             report.check(f"sdc {mode} timing {corner}", not problems,
-                         f"worst slack, sign-off constraints / view: {', '.join(worst)} ns; port paths equal but for the common-path credit"
+                         f"worst slack, sign-off constraints / view: {', '.join(worst)} ns"
+                         + ("; port paths equal but for the common-path credit" if signoff["rows"] else "")
                          if not problems else "; ".join(problems[:4]))
 
     # abstract against flat
@@ -586,7 +588,8 @@ def main():
               f" {'' if ok else 'FAIL'} {estimate}".rstrip())
     print("Slack in ns: flat with the sign-off constraints (and their common-path credit), flat with the block's own constraints "
           "of the corner, and at the top with the abstract. The tolerance is the sum of the table, clock latency and edge "
-          "terms and 0.2 ps of rounding. A row marked estimate has an SRAM on one of its paths, which is timed by the SRAM's typical view.")
+          "terms and 0.2 ps of rounding. A slack marked estimate has an SRAM on its path, or a row so marked on one of "
+          "its paths, which rest on the SRAM's typical view.")
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

@@ -24,16 +24,6 @@ if {$::env(SOURCE_CONSTRAINTS)} {
   set_propagated_clock [all_clocks]
 }
 
-report_worst_slack -max -digits 4 > $scratch/worst.rpt
-report_worst_slack -min -digits 4 >> $scratch/worst.rpt
-set in [open $scratch/worst.rpt]
-foreach line [split [read $in] \n] {
-  if {[regexp {^worst slack (max|min) (\S+)} $line -> side slack]} {
-    puts $results "worst $side $slack"
-  }
-}
-close $in
-
 # common-path credit in a path's report, 0 where it has none
 proc path_credit {arguments} {
   report_checks {*}$arguments -digits 4 > $::scratch/path.rpt
@@ -48,6 +38,22 @@ proc path_credit {arguments} {
 
 set memories [get_cells -quiet -filter "is_memory == 1" *]
 puts $results "memories [llength $memories]"
+
+proc on_memory {path} {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [get_property [get_property $pin instance] is_memory]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# worst slack of the mode, and whether an SRAM is on that path
+foreach side {max min} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+  puts $results [format "worst %s %.4f %d" $side [get_property $path slack] [on_memory $path]]
+}
 
 # whether any path of the ports passes an SRAM, whose view is typical only
 proc meets_memory {end ports direction side} {
