@@ -152,6 +152,9 @@ def check_abstract(report, abstract, design, settings, supply_layer):
 
 
 # GDS
+# Sign-off's drc check holds the GDS to the database, cell by cell and wire by
+# wire, and its lvs check the port labels, so only the outline, the layers and
+# the pin shapes that a parent's wires land on are read here.
 
 def check_stream(report, path, design, top):
     layout = db.Layout()
