@@ -233,6 +233,7 @@ def check_corners(report, views, kit_libs, netlist_ports, abstract):
     absent = [corner for corner, cell in cells.items() if cell is None]
     if absent:
         raise SystemExit(f"check_views: no cell sepiolite_enc in the {' and '.join(absent)} view")
+    problems = []
     pins = {corner: set(libraries[corner].pins(cell)) for corner, cell in cells.items()}
     lef_pins = {name for name, pin in abstract["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     for corner, names in pins.items():
