@@ -40,7 +40,7 @@ Stages
      - ``6_final.def``, the kit's GDS
      - ``6_final.gds``
    * - Views
-     - ``flow/7_views.tcl``
+     - ``flow/7_views.tcl``, ``flow/7_sdc.tcl``
      - ``6_final.odb``
      - ``views/``
    * - Scan shift
@@ -179,7 +179,16 @@ corner's library loaded, because a session with several corners gives the
 fast view the slow clock-to-output delays. The views are timed from the
 functional constraints less their ``set_driving_cell`` lines, since a
 driving cell on the clock port would be counted into every arc of the model.
-Parasitics are extracted from the routed metal with the kit's rules.
+Parasitics are extracted from the routed metal with the kit's rules. Each
+session lists the libraries that it timed with in ``CORNER.libraries``.
+
+The constraint views are written in a session of their own for each mode and
+corner, from the routed block and that corner's parasitics. The constraints
+are run once with every constraint command recorded, and each call is then
+written out with its objects by name and its reason comment from the
+constraints. A port delay that counts from a register's clock arrival is
+written as a delay from the clock edge, with the arrival at that corner
+added to it.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +203,8 @@ Parasitics are extracted from the routed metal with the kit's rules.
      - extracted parasitics of each corner
    * - ``sepiolite_enc.v``
      - final netlist
-   * - ``func.sdc``, ``shift.sdc``
-     - constraints of both modes
+   * - ``func_slow.sdc``, ``shift_slow.sdc``, and the same for ``_typical`` and ``_fast``
+     - constraints of each mode at that corner, every value a number
 
 Scan shift simulation
 ---------------------
@@ -237,5 +246,11 @@ Make targets
      - ``6_final.gds``
    * - ``views``
      - every file under ``views/``
+   * - ``check-views``
+     - the views read back at the top level and against the layout, and a
+       failing exit code on any difference beyond its tolerance
+   * - ``check-views-faults``
+     - the same check on four damaged copies of the views, failing if any
+       copy passes
    * - ``scan-shift``
      - ``scan/result.txt``, and a failing exit code on any mismatch

@@ -159,3 +159,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``rtl_01``
+   * - 15
+     - d0104f3, checked at 05523bf
+     - hand-off views from a clean checkout, read back at a top level
+     - +0.90
+     - 0
+     - +0.129
+     -
+     -
+     -
+     - ``views_01``
