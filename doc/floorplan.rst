@@ -10,7 +10,8 @@ register, clock, reset and test pins enter through a gap in the south row.
 Outline
 -------
 
-The core is sized for a starting utilization of 46%, defined as
+The outline was sized at RTL freeze for a starting utilization of 46%,
+defined as
 
 .. code-block:: text
 
@@ -19,31 +20,29 @@ The core is sized for a starting utilization of 46%, defined as
 where the standard-cell area is that of the synthesized netlist with every
 flop counted at the area of its scan twin (``sdfxtp`` for ``dfxtp``,
 ``sdfrtp`` for ``dfrtp``, ``sedfxtp`` for ``edfxtp`` and so on), and taps,
-fill and decap cells are left out. The floorplan step reads the netlist,
-computes the core area from this formula, and makes the core exactly twice
-as wide as it is tall. The height is rounded up to whole rows (2.72 um) and
-the width to whole sites (0.46 um), so the utilization lands slightly under
+fill and decap cells are left out. The core was made exactly twice as wide
+as it is tall, with the height rounded up to whole rows (2.72 um) and the
+width to whole sites (0.46 um), so the utilization landed slightly under
 46%. The die adds a margin of 10.12 um (22 sites) east and west and 10.88 um
 (4 rows) north and south.
 
-The macros take 1,919,686 um2: nine ``sky130_sram_1kbyte_1rw1r_32x256_8``
-(479.78 by 397.5 um) and one ``sky130_sram_1kbyte_1rw1r_8x1024_8`` (455.3 by
-446.46 um). With the synthesized netlist of 20,682 cells the sizes are as
-follows.
+The outline is now frozen. The die and the margins are settings of the flow
+(``die_width``, ``die_height``, ``core_margin_x`` and ``core_margin_y`` in
+``flow/settings.tcl``), and the floorplan step makes the core the die less
+the margins. It stops if that core is not whole rows and sites. It no
+longer sizes anything from the netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Standard cells, flops at scan area
-     - 324,253 um2 (7,122 flops)
-   * - Core
-     - 3,128.00 by 1,564.00 um (575 rows), 4,892,192 um2
    * - Die
-     - 3,148.24 by 1,585.76 um
-   * - Utilization by the formula
-     - 45.87%
+     - 3,148.24 by 1,585.76 um, 4,992,352 um2
+   * - Core
+     - 3,128.00 by 1,564.00 um (575 rows of 6,800 sites), 4,892,192 um2
+   * - Macros
+     - 1,919,686 um2
    * - North and south edge channels
      - 42.28 um and 40.92 um
    * - Central band, between the rows
@@ -51,8 +50,44 @@ follows.
    * - East strip
      - 98.0 um
 
-Global placement adds buffers and resizes cells. These are counted apart, so
-that the formula stays a property of the netlist.
+The macros are nine ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 by
+397.5 um) and one ``sky130_sram_1kbyte_1rw1r_8x1024_8`` (455.3 by 446.46
+um).
+
+The floorplan step still prints the formula's figure for the netlist that it
+reads, beside the frozen outline, and the grid step prints the figure as
+sign-off counts it, with the taps. The formula's figure is not used to resize
+the die. The specification's limits put the die between 4.95 and 5.00 mm2
+for the 2:1 outline at 46%. A 2:1 core sized to 46% for a netlist lands in
+that range exactly when the netlist's figure on the frozen core lies between
+45.61% and 46.07%, so the floorplan check holds the figure to that band. A
+figure outside it means that the netlist no longer fits the specification's
+starting utilization on this outline, which is settled in the
+specification, not by resizing. About 2.8% more standard-cell area, or 4.2%
+less, leaves the band.
+
+With the netlist of 21,017 cells (run 17 in the run records) the figures
+are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells, flops at scan area
+     - 323,683 um2 (7,030 flops)
+   * - Utilization by the formula, floorplan step
+     - 45.86%
+   * - Utilization by the formula, floorplan check
+     - 45.88%
+   * - With taps, grid step
+     - 46.80%
+   * - With taps and the cells added in placement, floorplan check
+     - 47.62%
+
+The check reads the placed DEF, so its cell area includes the resizing of
+netlist cells in placement. Buffers added in placement are counted apart,
+so that the formula stays a property of the netlist.
 
 Macros
 ------
@@ -341,13 +376,14 @@ closing count, and exits with 1 if any check fails.
    * - Check
      - Passes when
    * - settings
-     - the flow's settings agree with this document
+     - the flow's settings agree with this document, the frozen die and
+       margins among them
    * - outline
-     - the core's width over its height is 2 within 0.5%, and the die is
-       wider than tall
+     - the die equals the frozen outline and the setting, and the core is
+       the die less the margins
    * - utilization
-     - the formula, over the netlist's cells (buffers and resizing from
-       placement left out), gives 46% within 0.5 points
+     - the formula, over the netlist's cells (buffers from placement left
+       out), lies between 45.61% and 46.07%
    * - scan swap
      - no plain flop remains
    * - macro instances, macro placement
@@ -380,3 +416,10 @@ closing count, and exits with 1 if any check fails.
 
 Sign-off's utilisation figure counts taps, and the check prints it beside
 the formula's value, together with the figure after placement's buffers.
+
+The outline and utilization checks were seen to fail on bad inputs in run
+15: settings with a die 5% too small in area (3,069.58 by 1,544.96 um), the
+placed DEF with that die, and the placed DEF with its ``sdfxtp_1`` and
+``sdfrtp_1`` flops changed to their ``_4`` sizes, which gives 46.13% by the
+formula. The floorplan step itself stops on the smaller die, because the
+macro rows then leave an east strip of 19.3 um.

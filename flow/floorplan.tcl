@@ -28,25 +28,29 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# core of the target utilization and aspect, rounded up to whole rows and sites
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set row_count [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height))}]
-set core_height [expr {$row_count * $row_height}]
-set site_count [expr {int(round($core_aspect * $core_height / $site_width))}]
-set core_width [expr {$site_count * $site_width}]
+# frozen outline, in whole rows and sites
 set core_lx $core_margin_x
 set core_ly $core_margin_y
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_ux [expr {$core_ux + $core_margin_x}]
-set die_uy [expr {$core_uy + $core_margin_y}]
+set core_ux [expr {$die_width - $core_margin_x}]
+set core_uy [expr {$die_height - $core_margin_y}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set row_count [expr {round($core_height / $row_height)}]
+set site_count [expr {round($core_width / $site_width)}]
+if {abs($row_count * $row_height - $core_height) > 1e-6 || abs($site_count * $site_width - $core_width) > 1e-6} {
+  error [format "floorplan: core %.2f x %.2f um is not whole rows and sites" $core_width $core_height]
+}
 
+# the netlist's utilization by the formula, reported against the frozen core
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2 (%d flops at scan area), macros %.0f um2" $cell_area $flop_count $macro_area]
-puts [format "floorplan: core %.2f x %.2f um, %d rows, utilization %.2f%%" $core_width $core_height $row_count \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: die %.2f x %.2f um (frozen), core %.2f x %.2f um, %d rows of %d sites" \
+  $die_width $die_height $core_width $core_height $row_count $site_count]
+puts [format "floorplan: utilization %.2f%% by the formula, against %.0f%% in the specification" \
+  [expr {100.0 * $utilization}] [expr {100.0 * $core_utilization}]]
 
 initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_ux $die_uy] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 
 # routing tracks of the kit

@@ -1,8 +1,9 @@
-# outline
-set core_utilization 0.46
-set core_aspect 2.0
+# outline, frozen at RTL freeze
+set die_width 3148.24
+set die_height 1585.76
 set core_margin_x 10.12
 set core_margin_y 10.88
+set core_utilization 0.46
 set site unithd
 set row_height 2.72
 set site_width 0.46

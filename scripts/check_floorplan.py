@@ -3,15 +3,17 @@
 
 import argparse
 import fnmatch
+import math
 import re
 import sys
 from collections import defaultdict
 
 # requirements
+DIE = (3148.24, 1585.76)
+CORE_MARGIN = (10.12, 10.88)
+DIE_AREA_GOAL = (4950000.0, 5000000.0)
 UTILIZATION = 0.46
-UTILIZATION_TOLERANCE = 0.005
 ASPECT = 2.0
-ASPECT_TOLERANCE = 0.005
 NORTH_ROW = ["u_tb0", "u_tb2", "u_py", "u_sq1", "u_sl1"]
 SOUTH_ROW = ["u_tb1", "u_tb3", "u_sq0", "u_sl0", "u_of"]
 ORIENT = {"north": "N", "south": "FS"}
@@ -292,7 +294,8 @@ class Netlist:
 
 def check_settings(report, settings):
     expected = {
-        "core_utilization": UTILIZATION, "core_aspect": ASPECT, "macro_edge_channel": EDGE_CHANNEL,
+        "die_width": DIE[0], "die_height": DIE[1], "core_margin_x": CORE_MARGIN[0], "core_margin_y": CORE_MARGIN[1],
+        "core_utilization": UTILIZATION, "macro_edge_channel": EDGE_CHANNEL,
         "macro_spacing": MACRO_SPACING, "macro_pin_gap": PIN_GAP, "west_strip": WEST_STRIP,
         "macro_grid_pitch": MACRO_GRID_PITCH, "macro_grid_offset": MACRO_GRID_OFFSET,
         "strap_met5_pitch": STRAP_PITCH, "strap_met5_offset": STRAP_OFFSET, "strap_met5_width": STRAP_WIDTH,
@@ -314,18 +317,38 @@ def check_settings(report, settings):
     report.check("settings", not wrong, "flow settings agree with the requirements" if not wrong else "; ".join(wrong))
 
 
-def check_outline(report, design, sites):
+def check_outline(report, design, sites, settings):
     die = design["die"]
     rows = design["rows"]
     core = (min(r[1] for r in rows), min(r[2] for r in rows),
             max(r[1] + r[3] * r[5] for r in rows), max(r[2] + r[4] * sites[r[0]][1] for r in rows))
     core_w, core_h = core[2] - core[0], core[3] - core[1]
     die_w, die_h = die[2] - die[0], die[3] - die[1]
-    aspect = core_w / core_h
-    report.check("outline", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE and die_w > die_h,
-                 f"core {core_w:.2f} x {core_h:.2f} um (aspect {aspect:.4f}), die {die_w:.2f} x {die_h:.2f} um "
-                 f"(aspect {die_w / die_h:.4f})")
+    margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+    wanted = (CORE_MARGIN[0], CORE_MARGIN[1], CORE_MARGIN[0], CORE_MARGIN[1])
+    setting = (float(settings.get("die_width", 0)), float(settings.get("die_height", 0)))
+    ok = (all(abs(die_w - frozen[0]) <= EPS and abs(die_h - frozen[1]) <= EPS for frozen in (DIE, setting))
+          and all(abs(m - w) <= EPS for m, w in zip(margins, wanted)))
+    report.check("outline", ok,
+                 f"die {die_w:.2f} x {die_h:.2f} um (frozen {DIE[0]:.2f} x {DIE[1]:.2f}, setting {setting[0]:.2f} x "
+                 f"{setting[1]:.2f}), core {core_w:.2f} x "
+                 f"{core_h:.2f} um (aspect {core_w / core_h:.4f}), margins "
+                 + " ".join(f"{m:.2f}" for m in margins))
     return core
+
+
+def utilization_band():
+    """Formula utilization on the frozen core at which a 2:1 core sized to 46% gives a die within the goal."""
+    core_area = (DIE[0] - 2 * CORE_MARGIN[0]) * (DIE[1] - 2 * CORE_MARGIN[1])
+    band = []
+    for die_area in DIE_AREA_GOAL:
+        # (ASPECT h + 2 mx)(h + 2 my) = die_area, for the core height h
+        a = ASPECT
+        b = 2 * CORE_MARGIN[0] + 2 * CORE_MARGIN[1] * ASPECT
+        c = 4 * CORE_MARGIN[0] * CORE_MARGIN[1] - die_area
+        height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+        band.append(UTILIZATION * ASPECT * height * height / core_area)
+    return band
 
 
 def check_utilization(report, design, masters, core):
@@ -349,9 +372,11 @@ def check_utilization(report, design, masters, core):
     utilization = (cells + macros) / core_area
     placed = (cells + added + macros) / core_area
     with_taps = (cells + added + taps + macros) / core_area
-    report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{100 * utilization:.2f}% by the floorplan formula (target {100 * UTILIZATION:.0f} "
-                 f"+/- {100 * UTILIZATION_TOLERANCE:.1f}); netlist cells {cells:.0f} um2, macros {macros:.0f} um2, "
+    low, high = utilization_band()
+    report.check("utilization", low <= utilization <= high,
+                 f"{100 * utilization:.2f}% by the floorplan formula ({100 * low:.2f} to {100 * high:.2f}% keeps a "
+                 f"{100 * UTILIZATION:.0f}% outline within {DIE_AREA_GOAL[0] / 1e6:.2f} to {DIE_AREA_GOAL[1] / 1e6:.2f} "
+                 f"mm2); netlist cells {cells:.0f} um2, macros {macros:.0f} um2, "
                  f"core {core_area:.0f} um2; {100 * placed:.2f}% with {added:.0f} um2 of cells added in placement, "
                  f"{100 * with_taps:.2f}% with {taps:.0f} um2 of taps as well")
     report.check("scan swap", not plain_flops,
@@ -636,7 +661,7 @@ def main():
 
     report = Report()
     check_settings(report, settings)
-    core = check_outline(report, design, sites)
+    core = check_outline(report, design, sites, settings)
     check_utilization(report, design, masters, core)
     boxes = check_macros(report, design, masters, core)
     if boxes:
