@@ -239,3 +239,6 @@ Make targets
      - every file under ``views/``
    * - ``scan-shift``
      - ``scan/result.txt``, and a failing exit code on any mismatch
+   * - ``port-paths-final``
+     - ``6_final.ports.rpt``, the port paths' slack and length at the slow
+       corner with extracted parasitics

@@ -169,44 +169,120 @@ too short to hold a tap.
 Logic placement
 ---------------
 
-No region guides are used, since none was seen to help. The placer follows
-the connections: the column lanes, the row lifting and the transform
-control gather between the two tile-buffer columns (600 to 1,000 um from
-the west edge), the set engine among PY and the queues, the coder and the
-packer between the set engine and OF, the output stage beside OF, and the
-register file in the south pin gap. The pixel receiver sits beside the row
-lifting, about 1,050 um from its pins, and the west strip stays nearly
-empty.
+The placer follows the connections: the column lanes, the row lifting and
+the transform control gather between the two tile-buffer columns (600 to
+1,000 um from the west edge), the set engine among PY and the queues, the
+coder and the packer between the set engine and OF, the output stage beside
+OF, and the register file in the south pin gap.
 
-A guide that held the pixel receiver and the row lifting in the west strip,
-and a second that held the coder, packer and output stage over OF, were
-measured against placement without them, on the same netlist with three
-placement seeds each.
+One placement guide is used. It holds the pixel port's registers in the
+west strip: the receiver's input register of ``pix_tdata[11:0]``,
+``pix_tvalid``, ``pix_tlast`` and ``pix_tuser``, its registered copy of the ready, and
+the ``pix_tready`` flop, 17 flops in all. Its box runs from the core's west
+edge to the keep-out of the first macro column, across the central band.
+The floorplan step finds the flops by instance name (``guide_pixel_input``
+in the settings) and makes the box an inclusive region, so that buffers
+which the repairs add beside them may stay there. Placement puts the
+buffers on the registers' own nets into the region too. The rest of the
+receiver stays beside the row lifting, about 1,000 um from the pins.
+
+Without the guide the whole receiver sat 700 to 1,440 um from the west
+edge, so every pixel input crossed 1.1 mm of the die before its first flop.
+The guides below were tried with three placement seeds each, on the
+netlist of 21,017 cells (run 15). Slack is at the slow corner with the
+placement's wire estimates, and the path length is the longest from a pixel
+pin to its flop.
 
 .. list-table::
    :header-rows: 1
 
-   * - Guides
+   * - Guide in the west strip
      - Wire length (HPWL)
      - Worst setup slack
-     - Worst slack from the pixel pins
+     - Pixel inputs
+     - ``pix_tready``
+     - Pixel path length
    * - none
-     - 1.12 to 1.13 m
-     - +0.66 to +0.70 ns
-     - +2.53 to +2.67 ns
-   * - west strip
-     - 1.22 to 1.23 m
-     - +0.42 to +0.70 ns
-     - +3.19 to +3.21 ns
-   * - west strip and east end
-     - 1.24 to 1.26 m
+     - 1.111 to 1.135 m
+     - +0.08 to +0.46 ns
+     - +2.30 to +2.31 ns
+     - +1.80 to +1.92 ns
+     - 1,092 to 1,112 um
+   * - pixel port registers
+     - 1.103 to 1.114 m
      - +0.15 to +0.51 ns
-     - +3.19 to +3.23 ns
+     - +2.90 to +2.92 ns
+     - +2.38 to +2.39 ns
+     - 251 to 268 um
+   * - whole receiver
+     - 1.181 to 1.193 m
+     - +0.21 to +0.60 ns
+     - +2.82 to +2.95 ns
+     - +2.21 to +2.27 ns
+     - 223 to 253 um
+   * - receiver and row lifting
+     - 1.235 to 1.245 m
+     - -0.13 to +0.35 ns
+     - +2.83 to +2.95 ns
+     - +2.24 to +2.28 ns
+     - 192 to 208 um
 
-The west guide lengthened the wiring by 8% and gained only on the pixel
-paths, which have 2.5 ns to spare without it. The east guide lengthened it
-further and lowered the worst slack. Soft blockages between the macros of a
-row were not needed either, since placement does not crowd the 60 um gaps.
+The whole receiver in the strip gained as much on the pixel paths as its
+registers alone, but lengthened the wiring by 6%, because its tile outputs
+feed the row lifting and its counters and configuration inputs connect it
+to the register file. It also drew the register file off its pins, to
+register paths of up to 650 um. The row lifting reads all four tile buffers
+and takes the receiver's registered pixels, so the data flow gives no reason
+to move it, and with it the wiring grew by about 10%.
+
+One seed of each of the first three rows was taken through routing. There
+the pixel inputs need hold repair once their registers stand at the pins:
+their minimum input delay is 0 ns from the mean clock arrival, the port
+registers' clock arrives after that mean at the fast corner, and the repair
+keeps a margin of 0.15 ns, so it puts a delay cell before each register.
+The 1.1 mm wire had given that delay without the guide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guide, routed and extracted
+     - Routed wire length
+     - Worst setup slack
+     - Pixel inputs
+     - ``pix_tready``
+   * - none
+     - 1.588 m
+     - +0.89 ns
+     - +1.99 ns
+     - +1.58 ns
+   * - pixel port registers
+     - 1.598 m
+     - +0.99 ns
+     - +1.50 ns
+     - +1.92 ns
+   * - whole receiver
+     - 1.680 m
+     - +0.86 ns
+     - +1.26 ns
+     - +1.82 ns
+
+The guide for the port registers is kept. At placement it gains 0.6 ns on
+the pixel inputs and 0.5 ns on ``pix_tready`` at no cost in wire length or
+worst slack, and after routing the worst pixel-port slack is the same within
+0.1 ns, the inputs having given their gain to the hold repair. It also holds
+the port registers at the pins however the rest of the netlist moves.
+
+The output stage and the register file need no guide. The output FIFO
+already stands at the east end (mean x 2,826 um), with code paths of at most
+200 um and slack of +2.6 ns on ``code_tready`` and +4.8 ns on the outputs.
+The register file stands in the south pin gap, with register paths of at
+most 160 um and over 22 ns of slack. On top of the whole-receiver guide, a
+second guide that held the output FIFO in the east strip shortened the code
+paths to at most 125 um and gained up to 0.3 ns there, but lengthened the
+wiring by a further 3%. A guide over the pin gap held the register file
+nearer its pins (paths of up to 430 um), which only the whole-receiver
+guide had drawn away. Soft blockages between the macros of a row are not
+needed either, since placement does not crowd the 60 um gaps.
 
 Pins
 ----
@@ -330,9 +406,10 @@ database cannot be read by OpenROAD, so the picture is drawn from the DEF.
    * - Step
      - Script
      - Result
-   * - Floorplan: core from the formula, tracks, macros, keep-outs,
-       channel blockages, pins
-     - ``flow/floorplan.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl``
+   * - Floorplan: frozen outline, tracks, macros, keep-outs, channel
+       blockages, pins, placement guide
+     - ``flow/floorplan.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl``,
+       ``flow/guides.tcl``
      - ``1_floorplan``
    * - Scan swap, taps, power grid
      - ``flow/grid.tcl``, ``flow/scan_swap.tcl``, ``flow/pdn.tcl``
@@ -344,8 +421,15 @@ database cannot be read by OpenROAD, so the picture is drawn from the DEF.
    * - Picture
      - ``flow/picture.tcl``
      - ``3_place.png``
+   * - Port paths: slack and length of each interface's paths, and where
+       the units at the ports stand
+     - ``scripts/port_paths.tcl``
+     - ``3_place.ports.rpt``
 
-``make floorplan`` runs the first two steps and ``make place`` all of them.
+``make floorplan`` runs the first two steps and ``make place`` the first
+four. ``make port-paths`` writes the port report of the placed design, and
+``make port-paths-final`` the same for the finished block, extracted at the
+slow corner.
 The settings that the steps share stand in ``flow/settings.tcl``. Timing is
 that of the functional constraints at the slow corner (``ss_100C_1v60``),
 with the macros at their typical view under the constraints' derate.
@@ -355,12 +439,12 @@ placer's density force is too weak to move them out. Each cell whose centre
 lies in a keep-out is moved to just past the nearest side of it, and
 detailed placement legalizes it later.
 
-After the step on the netlist above, the worst setup slack at the slow
-corner is +0.69 ns, with no failing endpoint. The worst path is the ripple
-carry of a column lane's lifting adder
-(``u_xform_ctrl.g_lane[2].u_col.u_pipe``), which is logic and not wire. The
-SRAM read paths have 2.3 ns to spare even with the SRAM delays and checks
-scaled by 2.2.
+After the step on the netlist of 21,017 cells (run 17), the worst setup
+slack at the slow corner is +0.51 ns, with no failing endpoint. The worst
+path is the ripple carry of a column lane's lifting adder
+(``u_xform_ctrl.g_lane[2].u_col.u_pipe``), which is logic and not wire. On
+the first netlist (run 01) the SRAM read paths had 2.3 ns to spare even with
+the SRAM delays and checks scaled by 2.2.
 
 Floorplan check
 ---------------

@@ -34,7 +34,7 @@ SCAN_DIR := $(BACKEND_DIR)/scan
 # the netlist that the scan shift simulation reads; the placed one serves before routing
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 
-.PHONY: cts route finish gds views scan-shift
+.PHONY: cts route finish gds views scan-shift port-paths-final
 
 cts: $(BACKEND_DIR)/4_cts.odb
 route: $(BACKEND_DIR)/5_route.odb
@@ -68,6 +68,12 @@ $(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/6_final.def scripts/gds_merge.py
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) > $(BACKEND_DIR)/6_gds.log 2>&1 \
 	  || { tail -n 20 $(BACKEND_DIR)/6_gds.log; exit 1; }
 	tail -n 3 $(BACKEND_DIR)/6_gds.log
+
+# port paths of the finished block, extracted at the slow corner
+port-paths-final: $(BACKEND_DIR)/6_final.odb scripts/port_paths.tcl
+	DB=$(BACKEND_DIR)/6_final.odb RCX_RULES=$(RCX_SLOW_RULES) REPORT=$(BACKEND_DIR)/6_final.ports.rpt \
+	  $(PNR) scripts/port_paths.tcl > $(BACKEND_DIR)/6_final.ports.log 2>&1 || { tail -n 30 $(BACKEND_DIR)/6_final.ports.log; exit 1; }
+	cat $(BACKEND_DIR)/6_final.ports.rpt
 
 # one session a corner, since a view made with several corners loaded
 # takes the slow corner's delays into the fast one

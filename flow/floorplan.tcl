@@ -64,5 +64,6 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
 source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] guides.tcl]
 
 write_stage 1_floorplan

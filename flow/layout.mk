@@ -22,12 +22,12 @@ export MACRO_LIBS = $(KIT_MACRO_LIBS)
 
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl
 
-.PHONY: floorplan place check-floorplan
+.PHONY: floorplan place check-floorplan port-paths
 
 floorplan: $(LAYOUT_DIR)/2_grid.odb
 place: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.png
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(SDC_FUNC) $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(SDC_FUNC) $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/guides.tcl
 	mkdir -p $(LAYOUT_DIR)
 	$(PNR) flow/floorplan.tcl > $(LAYOUT_DIR)/1_floorplan.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/1_floorplan.log; exit 1; }
 
@@ -46,3 +46,9 @@ $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
 check-floorplan: $(LAYOUT_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/3_place.def --settings flow/settings.tcl \
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)
+
+# slack and length of the port paths, and where the units at the ports stand
+port-paths: $(LAYOUT_DIR)/3_place.odb scripts/port_paths.tcl
+	DB=$(LAYOUT_DIR)/3_place.odb REPORT=$(LAYOUT_DIR)/3_place.ports.rpt \
+	  $(PNR) scripts/port_paths.tcl > $(LAYOUT_DIR)/3_place.ports.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/3_place.ports.log; exit 1; }
+	cat $(LAYOUT_DIR)/3_place.ports.rpt

@@ -22,6 +22,9 @@ set west_strip 250.0
 set east_strip_min 80.0
 set macro_halo 10.0
 
+# placement guides, by instance name
+set guide_pixel_input {u_pix_rx.in_data* u_pix_rx.in_user* u_pix_rx.in_last* u_pix_rx.in_valid* u_pix_rx.in_ready* u_pix_rx.pix_tready*}
+
 # upper macro edges sit this far above a multiple of the pitch
 set macro_grid_pitch 6.9
 set macro_grid_offset 0.8
