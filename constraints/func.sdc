@@ -14,9 +14,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
-# The SRAM views limit address and mask pins to 0.04 ns, which no cell meets.
-# The flow's copies drop that limit, and this design-wide one bounds those pins
-# instead, at half the cells' own limit.
+# The SRAM views limit address and mask pins to 0.04 ns, which no cell meets,
+# and their tables end there. Sign-off holds those pins to this design-wide
+# limit instead, at half the cells' own. set_max_transition takes no pins, so
+# the flow's copies of the views hold every SRAM input to 0.5 ns, their default.
 set_max_transition 0.75 [current_design]
 
 # on-chip variation, with 10% on the SRAMs, which have a typical view only

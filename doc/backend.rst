@@ -30,7 +30,8 @@ Stages
    * - Finishing
      - ``flow/6_finish.tcl``
      - ``5_route.odb``
-     - ``6_final.odb``, ``6_final.def``, ``6_final.v``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.rules.rpt``,
+       ``6_final.sram_slew.rpt``
    * - Picture
      - ``flow/6_picture.tcl``
      - ``6_final.def``
@@ -95,6 +96,16 @@ constraints without their ``set_case_analysis`` lines. This is done before
 the clock tree and again on the global routes. The finishing stage reports
 the routed block's violations of these limits, with the same constraints and
 extracted parasitics, in ``6_final.rules.rpt``.
+
+Every SRAM input is held to 0.5 ns, the macros' own default limit, since
+their tables end at 0.04 ns and their timing at slower inputs is
+extrapolated. ``set_max_transition`` takes no pins, so the kit's run-time
+views carry that limit on each input, in place of the 0.04 ns that the kit
+puts on the address and mask pins, and every repair of design rules works to
+it. Sign-off reads the kit's own views and holds those pins to the
+constraints' 0.75 ns. The finishing stage writes the slowest slew at each
+kind of SRAM input, at the slow corner with extracted parasitics, to
+``6_final.sram_slew.rpt``.
 
 Clock tree
 ----------

@@ -36,6 +36,13 @@ Each timing view is written in a session of its own, with only its corner
 loaded. The views' SRAM timing rests on the macros' typical view and is an
 estimate.
 
+The SRAM views' tables end at an input slew of 0.04 ns, which no cell can
+drive. The flow holds every SRAM input to 0.5 ns, the views' own default
+limit. At the slow corner the routed block reaches at most 0.331 ns there,
+and 0.300 ns on the address and mask pins (run 17), against 0.476 ns before
+that limit was set (run 16). The macros' delays and checks at these pins are
+therefore extrapolated to about eight times the tables' range.
+
 Placement at the top level
 --------------------------
 

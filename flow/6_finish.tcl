@@ -63,3 +63,22 @@ foreach line [split [exec cat $report] \n] {
   }
 }
 puts "finish: $violations slew, capacitance and fanout violations at the slow corner"
+
+# slowest input slew at each kind of SRAM pin, which the run-time views hold
+# to 0.5 ns, beyond the 0.04 ns at which their tables end
+set report $backend_dir/6_final.sram_slew.rpt
+set out [open $report w]
+foreach kind {addr0 addr1 wmask0 din0 csb0 csb1 web0 clk0 clk1} {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins *.u_macro/$kind*] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew >= $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $out [format "%-8s %.3f ns  %s" $kind $worst $worst_pin]
+}
+close $out
+puts [exec cat $report]

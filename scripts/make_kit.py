@@ -13,8 +13,11 @@ MACROS = [
     "sky130_sram_1kbyte_1rw1r_8x1024_8",
 ]
 
-# the macros' own pin slew limit, which no cell meets
+# The macros' own limit on address and mask pins, which no cell meets, is
+# replaced by the views' default on every input, since the tables stop at
+# 0.04 ns and the timing at any slower input is extrapolated.
 MACRO_PIN_SLEW = "0.04"
+MACRO_INPUT_SLEW = "0.5"
 
 ANTENNA_LINE = "      ANTENNAGATEAREA 0.06 ;\n"
 
@@ -48,12 +51,16 @@ def antenna_lef(text):
     return text, added
 
 
-def strip_slew_limit(text):
+def input_slew_limit(text):
     pattern = re.compile(r"^\s*max_transition\s*:\s*" + re.escape(MACRO_PIN_SLEW) + r"\s*;\s*\n", re.M)
-    result, removed = pattern.subn("", text)
+    text, removed = pattern.subn("", text)
     if removed == 0:
         raise SystemExit("no pin slew limit of %s ns found in macro Liberty" % MACRO_PIN_SLEW)
-    return result, removed
+    if re.search(r"default_max_transition\s*:\s*" + re.escape(MACRO_INPUT_SLEW) + r"\s*;", text) is None:
+        raise SystemExit("macro Liberty has no default slew limit of %s ns" % MACRO_INPUT_SLEW)
+    text, limited = re.subn(r"^(\s*)(direction\s*:\s*input\s*;.*\n)",
+                            r"\1\2\1max_transition : %s ;\n" % MACRO_INPUT_SLEW, text, flags=re.M)
+    return text, removed, limited
 
 
 def copy(source, target):
@@ -84,11 +91,12 @@ def main():
         (kit / (name + ".lef")).write_text(lef)
 
         lib_name = name + "_TT_1p8V_25C.lib"
-        lib, limits = strip_slew_limit((sram / "lib" / lib_name).read_text())
+        lib, removed, limited = input_slew_limit((sram / "lib" / lib_name).read_text())
         (kit / lib_name).write_text(lib)
 
         copy(sram / "gds" / (name + ".gds"), kit / (name + ".gds"))
-        print("%s: %d input pins with antenna area, %d slew limits removed" % (name, pins, limits))
+        print("%s: %d input pins with antenna area, %d slew limits of %s ns removed, %d inputs held to %s ns"
+              % (name, pins, removed, MACRO_PIN_SLEW, limited, MACRO_INPUT_SLEW))
 
     # cells and technology
     copy(platform / "lef" / "sky130_fd_sc_hd.tlef", kit / "sky130_fd_sc_hd.tlef")

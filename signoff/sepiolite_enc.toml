@@ -36,7 +36,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM views limit these pins to 0.04 ns, which no cell meets; the SDC holds every pin to 0.75 ns instead"
+reason = "The SRAM views limit these pins to 0.04 ns, which no cell meets, and their tables end there. The SDC holds every pin to 0.75 ns, and the flow holds every SRAM input to 0.5 ns, the views' own default. At ss on the routed layout the address and mask pins reached 0.476 ns before the flow held them (run 16) and 0.300 ns after (run 17), and every SRAM input at most 0.331 ns, so the macros' timing at these pins is extrapolated to about eight times the tables' last slew."
 
 [[inserted]]
 hold = { scan_en = 0 }
