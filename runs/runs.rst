@@ -159,3 +159,33 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``rtl_01``
+   * - 15
+     - 776add1, guides varied, three seeds each
+     - global placement; seed 1 of three guides routed
+     - +0.51 (placed, the kept guide)
+     - 0
+     -
+     -
+     -
+     -
+     - ``place_02``
+   * - 16
+     - bba2267
+     - routed, extracted; sign-off's electrical check only
+     - +0.90 (flow's extraction)
+     - 0
+     - +0.129 (flow's extraction)
+     - 3 tracks after global routing, 0 after detailed routing
+     - 0 router violations
+     - 371,111
+     - ``route_02``
+   * - 17
+     - 3f36712
+     - routed, extracted; CI's checks and sign-off's slack, clocks and electrical
+     - +1.10
+     - 0
+     - +0.123
+     - 2 tracks after global routing, 0 after detailed routing
+     - 0 router violations
+     - 369,164
+     - ``route_02``
