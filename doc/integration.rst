@@ -40,6 +40,13 @@ SRAM view. ``make check-views`` reads every view back as described under
 Accuracy of the timing views, and ``make check-views-faults`` shows that it
 fails on damaged views.
 
+The SRAM views' tables end at an input slew of 0.04 ns, which no cell can
+drive. The flow holds every SRAM input to 0.5 ns, the views' own default
+limit. At the slow corner the routed block reaches at most 0.331 ns there,
+and 0.300 ns on the address and mask pins (run 19), against 0.476 ns before
+that limit was set (run 18). The macros' delays and checks at these pins are
+therefore extrapolated to about eight times the tables' range.
+
 Placement at the top level
 --------------------------
 

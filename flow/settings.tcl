@@ -1,8 +1,9 @@
-# outline
-set core_utilization 0.46
-set core_aspect 2.0
+# outline, frozen at RTL freeze
+set die_width 3148.24
+set die_height 1585.76
 set core_margin_x 10.12
 set core_margin_y 10.88
+set core_utilization 0.46
 set site unithd
 set row_height 2.72
 set site_width 0.46
@@ -20,6 +21,9 @@ set macro_pin_gap_after u_tb3
 set west_strip 250.0
 set east_strip_min 80.0
 set macro_halo 10.0
+
+# placement guides, by instance name
+set guide_pixel_input {u_pix_rx.in_data* u_pix_rx.in_user* u_pix_rx.in_last* u_pix_rx.in_valid* u_pix_rx.in_ready* u_pix_rx.pix_tready*}
 
 # upper macro edges sit this far above a multiple of the pitch
 set macro_grid_pitch 6.9
