@@ -76,35 +76,3 @@ reason = "both resets are released through reset_sync"
 scheme = "static"
 from = ["test_mode", "scan_en", "scan_in"]
 reason = "held at 0 in functional use, and scan_in is ignored there"
-
-# The register-by-register RTL comparison reports the next states of these
-# registers as different. The equivalence checker proves the synthesized
-# netlist equal to the RTL with registers free, and the equiv check proves the
-# final netlist equal to the synthesized one, so they are compared by the
-# random runs instead; the cause of the comparison's report is not found.
-[[retimed]]
-registers = [
-  "u_code_pack.cur_*",
-  "u_code_pack.ev_pop",
-  "u_code_pack.queue_read*",
-  "u_code_pack.queue_valid*",
-  "u_set_engine.tb_cs1*",
-  "u_set_engine.tb_tag_*",
-  "u_set_engine.u_lsp.pos_count*",
-  "u_set_engine.u_lsp.pos_read*",
-  "u_set_engine.u_q2.check_ptr*",
-  "u_set_engine.u_q2.head_*",
-  "u_set_engine.u_q2.later_*",
-  "u_set_engine.u_q2.slot_checked*",
-  "u_set_engine.u_q2.slot_filled*",
-  "u_set_engine.u_q2.slot_loaded*",
-  "u_set_engine.u_q2.take_ptr*",
-  "u_set_engine.u_q2.used*",
-  "u_set_engine.word_common*",
-  "u_set_engine.word_row*",
-  "u_xform_ctrl.ch_valid*",
-  "u_xform_ctrl.g_lane*.u_col.u_pipe.out*",
-  "u_xform_ctrl.u_row.u_pipe.out*",
-  "u_xform_ctrl.wr_*",
-]
-reason = "the RTL comparison reports these next states as different, while the equivalence checker proves the synthesized netlist equal to the RTL and the equiv check proves the final netlist equal to the synthesized one; the cause of the report is not found"
