@@ -159,3 +159,14 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``rtl_01``
+   * - 15
+     - bba2267, list of compared registers removed
+     - RTL comparison only, on the synthesized netlist: 363 registers differ,
+       none with the five flag arrays declared with descending ranges
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rtl_02``
