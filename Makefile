@@ -112,6 +112,8 @@ signoff: kit
 	$(MAKE) scan-shift
 	$(MAKE) xcheck
 	$(MAKE) check-views
+	$(MAKE) equiv
+	$(MAKE) equiv-placed
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/eq $(BUILD)/signoff-*
