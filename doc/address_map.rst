@@ -6,7 +6,10 @@ Ten macros hold the encoder's memories. Each 256x32 macro is a
 is a ``sky130_sram_1kbyte_1rw1r_8x1024_8`` behind ``sram_1024x8``. Port 0
 only writes and port 1 only reads. In the tables, ``x`` and ``y`` are a
 coefficient's column and row in the 32x32 tile, and ``h`` is the tile-buffer
-half.
+half. A queue slot is the queue's write position, which wraps at the number
+of words the queue owns, and an LSP entry's number is its place in the list.
+The set engine empties the queues and the list when a tile ends, so every
+tile starts at slot 0 and entry 0.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +21,7 @@ half.
    * - coefficient ``(x, y)`` of half ``h``
      - ``u_tb0`` to ``u_tb3``: number ``2h + (((x >> 1) ^ y) & 1)``
      - ``8y + (x >> 2)``
-     - 15:0 for even ``x``, 31:16 for odd ``x``; sign-magnitude
+     - 15:0 for even ``x``, 31:16 for odd ``x``
    * - ``Q2`` slot ``i`` (0 to 255)
      - ``u_sq0``
      - ``i``
@@ -52,10 +55,21 @@ half.
      - ``64r + w``
      - 31:0; word 0 is the header
 
-The two banks of a half split every row into alternate pairs of
-coefficients, so the two rows of a 2x2 block, and the four coefficients of
-two neighbouring columns' pairs, lie in different macros and are read in one
-cycle.
+The two banks of a half take alternate pairs of coefficients, and the
+pattern shifts by one pair from row to row. The two rows of a 2x2 block, and
+two neighbouring pairs of one row, therefore lie in different macros and are
+read in one cycle. A final coefficient is stored in sign-magnitude, with the
+sign in bit 15. The transform's intermediate values, which the next level
+reads back, are two's complement.
+
+The pyramid uses words 0 to 127 of each half, and words 128 to 511 and 640
+to 1,023 are never written. The tile's first ``Q4`` entry, the LL3 set, is
+placed in the queue's read-ahead at the tile's start and has no word.
+
+The packer writes a record's payload words first and its header last, and
+the output stage reads a slot only after the header has been written. The
+coder holds at most four records open, one a slot, so a slot is never
+rewritten while it is being read.
 
 Entries
 -------
