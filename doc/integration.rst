@@ -50,24 +50,286 @@ therefore extrapolated to about eight times the tables' range.
 Placement at the top level
 --------------------------
 
-The block is a 2:1 rectangle, wide east to west. The pixel port's pins are
-on the west edge and the coded stream's on the east edge, both within the
-central band; the register port, clocks, resets and test pins are in the gap
-of the south macro row. Signals use met1 to met4 only. The supplies ``VDD``
-and ``VSS`` are the block's met5 straps, which run east to west at the
-chip's pitch of 27.2 um, 1.6 um wide, offset 13.6 um from the die's south
-edge, so the chip's met5 grid lands on them when the block sits on that
-grid. The static drop inside the block is held to the block's own share of
-the 2% limit, and the top level's drop adds to it.
+The block is a 2:1 rectangle of 3,148.24 by 1,585.76 um, wide east to west.
+The pixel port's pins are on the west edge and the coded stream's on the
+east edge, both within the central band; the register port, clocks, resets
+and test pins are in the gap of the south macro row. Signals use met1 to
+met4 only. The abstract obstructs every layer up to met5 over the whole
+outline, so the top level routes no signal across the block.
+
+Supply straps
+~~~~~~~~~~~~~
+
+The supplies ``VDD`` and ``VSS`` are the block's met5 straps, which run
+the full width of the block east to west. In the routed DEF of run 21 they
+lie as follows, measured from the die's south edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Centres
+   * - ``VSS``
+     - 58
+     - 1.6 um
+     - 13.6 um plus multiples of 27.2 um, up to 1,564.0 um
+   * - ``VDD``
+     - 57
+     - 1.6 um
+     - 27.2 um plus multiples of 27.2 um, up to 1,550.4 um
+
+The chip's met5 grid has the same pitch and width, so its straps land on the
+block's when the block's south edge lies 13.6 um below the centre of a chip
+``VSS`` strap. For a chip grid that also starts with ``VSS`` at 13.6 um,
+that is on a multiple of 27.2 um from the grid's origin. Any east to west
+position serves. The block may be mirrored east to west (``FN``) but not
+north to south, because the 1,585.76 um height is no multiple of 27.2 um and
+a flipped block would put its straps 8.16 um off the grid.
+
+Pins
+~~~~
+
+Every signal pin is a single rectangle on the die edge: 0.8 by 0.3 um on
+met3 on the west and east edges, and 0.14 by 0.485 um on met2 on the south
+edge. The table gives each pin's centre in the block's coordinates, with
+the origin at the die's south-west corner. It is written from the routed DEF
+by ``make integration-tables``, which rewrites the tables of this section
+and of Port budgets, and this copy comes from run 21.
+
+.. generated pin table
+
+.. csv-table:: Signal pins, by edge and position along it
+   :header: Pin, Direction, Edge, Layer, x (um), y (um)
+   :widths: 30, 12, 10, 10, 14, 14
+
+   ``pix_tdata[0]``, input, west, met3, 0.40, 549.78
+   ``pix_tdata[10]``, input, west, met3, 0.40, 551.14
+   ``pix_tdata[11]``, input, west, met3, 0.40, 552.50
+   ``pix_tdata[1]``, input, west, met3, 0.40, 553.86
+   ``pix_tdata[2]``, input, west, met3, 0.40, 555.22
+   ``pix_tdata[3]``, input, west, met3, 0.40, 556.58
+   ``pix_tdata[4]``, input, west, met3, 0.40, 557.94
+   ``pix_tdata[5]``, input, west, met3, 0.40, 559.30
+   ``pix_tdata[6]``, input, west, met3, 0.40, 560.66
+   ``pix_tdata[7]``, input, west, met3, 0.40, 562.02
+   ``pix_tdata[8]``, input, west, met3, 0.40, 563.38
+   ``pix_tdata[9]``, input, west, met3, 0.40, 564.74
+   ``pix_tlast``, input, west, met3, 0.40, 566.10
+   ``pix_tready``, output, west, met3, 0.40, 567.46
+   ``pix_tuser``, input, west, met3, 0.40, 568.82
+   ``pix_tvalid``, input, west, met3, 0.40, 570.18
+   ``pix_tdata[15]``, input, west, met3, 0.40, 571.54
+   ``pix_tdata[14]``, input, west, met3, 0.40, 572.90
+   ``pix_tdata[13]``, input, west, met3, 0.40, 983.62
+   ``pix_tdata[12]``, input, west, met3, 0.40, 984.98
+   ``code_tdata[0]``, output, east, met3, 3147.84, 549.78
+   ``code_tdata[10]``, output, east, met3, 3147.84, 551.14
+   ``code_tdata[11]``, output, east, met3, 3147.84, 552.50
+   ``code_tdata[12]``, output, east, met3, 3147.84, 553.86
+   ``code_tdata[13]``, output, east, met3, 3147.84, 555.22
+   ``code_tdata[14]``, output, east, met3, 3147.84, 556.58
+   ``code_tdata[15]``, output, east, met3, 3147.84, 557.94
+   ``code_tdata[16]``, output, east, met3, 3147.84, 559.30
+   ``code_tdata[17]``, output, east, met3, 3147.84, 560.66
+   ``code_tdata[18]``, output, east, met3, 3147.84, 562.02
+   ``code_tdata[19]``, output, east, met3, 3147.84, 563.38
+   ``code_tdata[1]``, output, east, met3, 3147.84, 564.74
+   ``code_tdata[20]``, output, east, met3, 3147.84, 566.10
+   ``code_tdata[21]``, output, east, met3, 3147.84, 567.46
+   ``code_tdata[22]``, output, east, met3, 3147.84, 568.82
+   ``code_tdata[23]``, output, east, met3, 3147.84, 570.18
+   ``code_tdata[24]``, output, east, met3, 3147.84, 571.54
+   ``code_tdata[25]``, output, east, met3, 3147.84, 572.90
+   ``code_tdata[26]``, output, east, met3, 3147.84, 574.26
+   ``code_tdata[27]``, output, east, met3, 3147.84, 575.62
+   ``code_tdata[28]``, output, east, met3, 3147.84, 576.98
+   ``code_tdata[29]``, output, east, met3, 3147.84, 578.34
+   ``code_tdata[2]``, output, east, met3, 3147.84, 579.70
+   ``code_tdata[30]``, output, east, met3, 3147.84, 581.06
+   ``code_tdata[31]``, output, east, met3, 3147.84, 582.42
+   ``code_tdata[3]``, output, east, met3, 3147.84, 583.78
+   ``code_tdata[4]``, output, east, met3, 3147.84, 585.14
+   ``code_tdata[5]``, output, east, met3, 3147.84, 586.50
+   ``code_tdata[6]``, output, east, met3, 3147.84, 587.86
+   ``code_tdata[7]``, output, east, met3, 3147.84, 589.22
+   ``code_tdata[8]``, output, east, met3, 3147.84, 590.58
+   ``code_tdata[9]``, output, east, met3, 3147.84, 591.94
+   ``code_tlast``, output, east, met3, 3147.84, 593.30
+   ``code_tready``, input, east, met3, 3147.84, 594.66
+   ``code_tvalid``, output, east, met3, 3147.84, 596.02
+   ``reg_wdata[10]``, input, south, met2, 1291.91, 0.2425
+   ``reg_wdata[11]``, input, south, met2, 1292.83, 0.2425
+   ``reg_wdata[12]``, input, south, met2, 1293.75, 0.2425
+   ``reg_wdata[13]``, input, south, met2, 1294.67, 0.2425
+   ``reg_wdata[14]``, input, south, met2, 1295.59, 0.2425
+   ``reg_wdata[15]``, input, south, met2, 1296.51, 0.2425
+   ``reg_wdata[16]``, input, south, met2, 1297.43, 0.2425
+   ``reg_wdata[17]``, input, south, met2, 1298.35, 0.2425
+   ``reg_wdata[18]``, input, south, met2, 1299.27, 0.2425
+   ``reg_wdata[19]``, input, south, met2, 1300.19, 0.2425
+   ``reg_wdata[20]``, input, south, met2, 1301.11, 0.2425
+   ``reg_wdata[21]``, input, south, met2, 1302.03, 0.2425
+   ``reg_wdata[22]``, input, south, met2, 1302.95, 0.2425
+   ``reg_wdata[23]``, input, south, met2, 1303.87, 0.2425
+   ``reg_wdata[24]``, input, south, met2, 1304.79, 0.2425
+   ``reg_wdata[25]``, input, south, met2, 1305.71, 0.2425
+   ``reg_wdata[26]``, input, south, met2, 1306.63, 0.2425
+   ``reg_wdata[27]``, input, south, met2, 1307.55, 0.2425
+   ``reg_wdata[28]``, input, south, met2, 1308.47, 0.2425
+   ``reg_wdata[29]``, input, south, met2, 1309.39, 0.2425
+   ``reg_wdata[30]``, input, south, met2, 1310.31, 0.2425
+   ``reg_wdata[31]``, input, south, met2, 1311.23, 0.2425
+   ``reg_wdata[6]``, input, south, met2, 1312.15, 0.2425
+   ``reg_wdata[7]``, input, south, met2, 1313.07, 0.2425
+   ``reg_wdata[8]``, input, south, met2, 1313.99, 0.2425
+   ``reg_wdata[9]``, input, south, met2, 1314.91, 0.2425
+   ``scan_in[0]``, input, south, met2, 1315.83, 0.2425
+   ``scan_in[1]``, input, south, met2, 1316.75, 0.2425
+   ``scan_in[2]``, input, south, met2, 1317.67, 0.2425
+   ``scan_out[0]``, output, south, met2, 1395.87, 0.2425
+   ``scan_out[1]``, output, south, met2, 1396.79, 0.2425
+   ``scan_out[2]``, output, south, met2, 1397.71, 0.2425
+   ``scan_out[3]``, output, south, met2, 1398.63, 0.2425
+   ``scan_out[4]``, output, south, met2, 1399.55, 0.2425
+   ``scan_out[5]``, output, south, met2, 1400.47, 0.2425
+   ``scan_out[6]``, output, south, met2, 1401.39, 0.2425
+   ``scan_out[7]``, output, south, met2, 1402.31, 0.2425
+   ``scan_out[8]``, output, south, met2, 1403.23, 0.2425
+   ``reg_addr[4]``, input, south, met2, 1405.99, 0.2425
+   ``reg_addr[5]``, input, south, met2, 1406.91, 0.2425
+   ``hk_clk``, input, south, met2, 1411.51, 0.2425
+   ``reg_rdata[29]``, output, south, met2, 1412.43, 0.2425
+   ``hk_rst_n``, input, south, met2, 1413.35, 0.2425
+   ``reg_req``, input, south, met2, 1414.27, 0.2425
+   ``reg_rdata[16]``, output, south, met2, 1415.19, 0.2425
+   ``reg_wdata[1]``, input, south, met2, 1416.11, 0.2425
+   ``reg_wdata[5]``, input, south, met2, 1417.03, 0.2425
+   ``reg_rdata[24]``, output, south, met2, 1417.95, 0.2425
+   ``reg_rdata[31]``, output, south, met2, 1418.87, 0.2425
+   ``reg_wdata[4]``, input, south, met2, 1419.79, 0.2425
+   ``reg_wdata[3]``, input, south, met2, 1420.71, 0.2425
+   ``reg_we``, input, south, met2, 1421.63, 0.2425
+   ``reg_wdata[0]``, input, south, met2, 1422.55, 0.2425
+   ``reg_addr[2]``, input, south, met2, 1423.47, 0.2425
+   ``reg_addr[3]``, input, south, met2, 1424.39, 0.2425
+   ``reg_addr[0]``, input, south, met2, 1425.31, 0.2425
+   ``reg_addr[1]``, input, south, met2, 1426.23, 0.2425
+   ``reg_wdata[2]``, input, south, met2, 1427.15, 0.2425
+   ``reg_rdata[26]``, output, south, met2, 1428.07, 0.2425
+   ``reg_ack``, output, south, met2, 1428.99, 0.2425
+   ``reg_rdata[6]``, output, south, met2, 1429.91, 0.2425
+   ``reg_rdata[27]``, output, south, met2, 1430.83, 0.2425
+   ``reg_rdata[7]``, output, south, met2, 1431.75, 0.2425
+   ``reg_rdata[8]``, output, south, met2, 1432.67, 0.2425
+   ``reg_rdata[0]``, output, south, met2, 1433.59, 0.2425
+   ``reg_rdata[14]``, output, south, met2, 1434.51, 0.2425
+   ``reg_rdata[15]``, output, south, met2, 1435.43, 0.2425
+   ``reg_rdata[28]``, output, south, met2, 1436.35, 0.2425
+   ``reg_rdata[20]``, output, south, met2, 1437.27, 0.2425
+   ``reg_rdata[9]``, output, south, met2, 1438.19, 0.2425
+   ``reg_rdata[13]``, output, south, met2, 1439.11, 0.2425
+   ``reg_rdata[25]``, output, south, met2, 1440.03, 0.2425
+   ``reg_rdata[30]``, output, south, met2, 1440.95, 0.2425
+   ``reg_rdata[1]``, output, south, met2, 1441.87, 0.2425
+   ``reg_rdata[10]``, output, south, met2, 1442.79, 0.2425
+   ``reg_rdata[11]``, output, south, met2, 1443.71, 0.2425
+   ``reg_rdata[12]``, output, south, met2, 1444.63, 0.2425
+   ``reg_rdata[3]``, output, south, met2, 1445.55, 0.2425
+   ``reg_rdata[17]``, output, south, met2, 1446.47, 0.2425
+   ``reg_rdata[2]``, output, south, met2, 1447.39, 0.2425
+   ``reg_rdata[5]``, output, south, met2, 1448.31, 0.2425
+   ``reg_rdata[4]``, output, south, met2, 1449.23, 0.2425
+   ``scan_en``, input, south, met2, 1450.15, 0.2425
+   ``reg_rdata[18]``, output, south, met2, 1451.07, 0.2425
+   ``reg_rdata[22]``, output, south, met2, 1451.99, 0.2425
+   ``reg_rdata[19]``, output, south, met2, 1452.91, 0.2425
+   ``reg_rdata[23]``, output, south, met2, 1453.83, 0.2425
+   ``reg_rdata[21]``, output, south, met2, 1454.75, 0.2425
+   ``scan_in[3]``, input, south, met2, 1455.67, 0.2425
+   ``scan_in[4]``, input, south, met2, 1456.59, 0.2425
+   ``scan_in[5]``, input, south, met2, 1457.51, 0.2425
+   ``scan_in[6]``, input, south, met2, 1458.43, 0.2425
+   ``scan_in[7]``, input, south, met2, 1459.35, 0.2425
+   ``scan_in[8]``, input, south, met2, 1460.27, 0.2425
+   ``test_mode``, input, south, met2, 1462.11, 0.2425
+   ``rst_n``, input, south, met2, 1464.87, 0.2425
+   ``clk``, input, south, met2, 1469.47, 0.2425
+
+.. end of generated pin table
+
+IR drop
+-------
+
+The sign-off's static analysis feeds each rail over the block's met5 pins
+from an ideal supply and loads it with the power of the bench's workload run
+on the final netlist, 116.2 mW at tt_025C_1v80 (run 21). Of that power,
+90.7 mW are the SRAMs, each counted with its typical view's power and the
+6 mW of the budget. The drops are therefore estimates.
+
+.. list-table:: Static drop per rail against the limit of 2% of 1.80 V, 36 mV (run 21)
+   :header-rows: 1
+
+   * - Rail
+     - Block's worst drop
+     - Where
+     - Left for the chip's grid
+   * - ``VDD``
+     - 0.726 mV (0.040%)
+     - ``u_of`` macro, (2800.25, 250.55) um
+     - 35.27 mV (1.960%)
+   * - ``VSS``
+     - 0.812 mV (0.045%)
+     - ``u_sl1`` macro, (2636.03, 1333.85) um
+     - 35.19 mV (1.955%)
+
+Run 13 gave the same worst drop, 0.045% (0.81 mV). The chip's drop to the
+block's met5 straps adds to the block's own, so the chip's grid must hold
+its static drop at every strap of the block within the remainder of each
+rail.
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 80 MHz and ``hk_clk`` at 25 MHz, asynchronous to each other.
-Both resets are asserted asynchronously and released inside the block, each
-synchronously to its own clock; either may be asserted alone. In scan shift
-both clocks run at 20 MHz, ``test_mode`` and ``scan_en`` are 1 and both
-resets must be held high.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional use
+     - Scan shift
+   * - ``clk``
+     - 80 MHz (12.5 ns)
+     - 20 MHz (50 ns)
+   * - ``hk_clk``
+     - 25 MHz (40 ns), asynchronous to ``clk``
+     - 20 MHz (50 ns)
+   * - ``rst_n``
+     - active low, resets the ``clk`` domain
+     - held high
+   * - ``hk_rst_n``
+     - active low, resets the ``hk_clk`` domain
+     - held high
+
+Both resets are asserted asynchronously and released inside the block
+through a two-stage synchronizer on their own clock, so the top level may
+drive them from any source and need not time the release. The clock of a
+domain must run for its reset to be released, and the block answers a
+register request within 6 ``hk_clk`` cycles of the release of ``hk_rst_n``.
+
+Either reset may be asserted alone, and the interface specification gives
+the outcomes under Resets and Concurrent requests. For the top level they
+come to this:
+
+* ``rst_n`` alone loses every tile inside the core. A record that is being
+  sent stops without its last word, so the receiver of the coded stream must
+  be reset with the core or must drop the part-record. The registers keep
+  their values, and the core asks for them again after the release, so
+  ``pix_tready`` stays low until they have arrived.
+* ``hk_rst_n`` alone returns the registers to their reset values and leaves
+  the core running. The core finishes the tiles it holds and then starts no
+  new tile until ``CTRL.ENABLE`` is written again. The status registers read
+  0 until the first snapshot after the release.
 
 Port budgets
 ------------
@@ -100,6 +362,52 @@ Budgets count from the mean clock arrival at the block's registers.
 ``code_tready`` is the one input that drives logic before a flop, the output
 register's load enable. In functional mode ``scan_in`` and ``scan_out`` are
 not observed.
+
+At the pins the Liberty views turn the budgets into constraints from the
+clock pin's rising edge. The tables give them at ss_100C_1v60 and
+ff_n40C_1v95 from the views of run 21. Each constraint is read at the edges
+that a ``sky130_fd_sc_hd__buf_4`` gives into the pin's own capacitance, and
+each output delay at a load of 20 fF. A bus's row gives its worst bit, and
+the larger of the rising and falling figures. A negative setup lets the
+input change that long after the clock edge. The hold figures are large
+because the block's clock tree delays the edge by about 4 ns at
+ss_100C_1v60, so the top level must balance its own tree against the
+block's clock arrival (see Timing at the top level). The figure in the
+setup column of ``rst_n`` and ``hk_rst_n`` is the recovery of the reset
+synchronizer's flops, and these pins have no hold arc. A release that
+misses it is seen one cycle later. The views hold the full tables over both
+slews.
+
+.. generated port constraints
+
+.. csv-table:: Input constraints at the pins, from the clock pin's rising edge
+   :header: Port, Clock, Setup at ss_100C_1v60 (ns), Hold at ss_100C_1v60 (ns), Setup at ff_n40C_1v95 (ns), Hold at ff_n40C_1v95 (ns)
+
+   ``code_tready``, ``clk``, 0.518, 2.577, -0.114, 1.023
+   ``hk_rst_n``, ``hk_clk``, -1.135, , -0.376, 
+   ``pix_tdata[11:0]``, ``clk``, -1.639, 3.116, -0.696, 1.180
+   ``pix_tlast``, ``clk``, -1.650, 2.514, -0.700, 0.957
+   ``pix_tuser``, ``clk``, -1.659, 2.527, -0.703, 0.961
+   ``pix_tvalid``, ``clk``, -2.110, 3.091, -0.870, 1.171
+   ``reg_addr[5:0]``, ``hk_clk``, 0.202, 0.327, 0.054, 0.095
+   ``reg_req``, ``hk_clk``, 0.349, 0.221, 0.085, 0.070
+   ``reg_wdata[5:0]``, ``hk_clk``, 0.188, 0.475, 0.050, 0.190
+   ``reg_we``, ``hk_clk``, 0.131, 0.270, 0.032, 0.085
+   ``rst_n``, ``clk``, -3.286, , -1.198, 
+
+.. csv-table:: Output delays at the pins, from the clock pin's rising edge
+   :header: Port, Clock, Latest at ss_100C_1v60 (ns), Earliest at ss_100C_1v60 (ns), Latest at ff_n40C_1v95 (ns), Earliest at ff_n40C_1v95 (ns)
+
+   ``code_tdata[31:0]``, ``clk``, 5.374, 5.102, 1.908, 1.813
+   ``code_tlast``, ``clk``, 5.122, 5.064, 1.853, 1.810
+   ``code_tvalid``, ``clk``, 5.092, 5.050, 1.843, 1.810
+   ``pix_tready``, ``clk``, 5.601, 5.540, 1.978, 1.966
+   ``reg_ack``, ``hk_clk``, 2.480, 2.414, 0.856, 0.808
+   ``reg_rdata[31:0]``, ``hk_clk``, 2.853, 2.235, 0.970, 0.762
+   ``scan_out[7:0]``, ``clk``, 5.960, 5.499, 2.116, 2.000
+   ``scan_out[8]``, ``hk_clk``, 2.813, 2.738, 0.954, 0.911
+
+.. end of generated port constraints
 
 Timing at the top level
 -----------------------
@@ -230,6 +538,52 @@ specification gives the derivation.
 Scan
 ----
 
-Nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` in ``clk`` and
-``scan_in[8]`` to ``scan_out[8]`` in ``hk_clk``. The stitching step reports
-each chain's length in the layout log.
+The block has full scan in nine chains, each from ``scan_in[i]`` to
+``scan_out[i]``. The stitching step reports each chain's length in the
+layout log, and these are the lengths of run 21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0, 1, 2, 4, 6
+     - ``clk``
+     - 862
+   * - 3, 5, 7
+     - ``clk``
+     - 861
+   * - 8
+     - ``hk_clk``
+     - 137
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both
+resets high, and runs ``clk`` and ``hk_clk`` at 20 MHz. The chains shift on
+the rising edge of their clock and do not invert. While ``test_mode`` is 1
+the macros are disabled and the reset synchronizers pass the reset pins
+straight through. In functional use ``test_mode`` and ``scan_en`` are tied
+to 0 and ``scan_in`` is ignored. The shift constraint views time every port
+against a 20 ns budget.
+
+Not checked
+-----------
+
+These are outside what the runs above measured:
+
+* SRAM timing and power beyond the macros' typical view. Every timing figure
+  on an SRAM path is an estimate with a 10% derate, and the power and IR
+  drop count each macro at its typical view plus the 6 mW budget.
+* SRAM input slews beyond the views' tables, as described under Views.
+* Dynamic drop and current density. The IR figures are static, and the
+  sign-off leaves the per-segment currents unjudged.
+* Glitch power, since the workload's activity comes from a simulation
+  without cell delays.
+* Scan capture. Only the shift is timed and simulated, and no test patterns
+  or fault coverage exist.
+* The shortest reset pulse. The views carry no pulse-width arc for
+  ``rst_n`` or ``hk_rst_n``, and the bench's shortest pulse is 3.1 ns.
+* LVS inside the SRAMs, which the comparison treats as black boxes.
+* The margin of the configuration copy when ``hk_rst_n`` falls between a
+  transfer's request and the core's copy. The interface specification
+  derives it under Concurrent requests, and no check times it.

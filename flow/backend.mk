@@ -35,7 +35,7 @@ SCAN_DIR := $(BACKEND_DIR)/scan
 # the netlist that the scan shift simulation reads; the placed one serves before routing
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 
-.PHONY: cts route finish gds views check-views check-views-faults scan-shift port-paths-final
+.PHONY: cts route finish gds views check-views check-views-faults scan-shift port-paths-final integration-tables
 
 cts: $(BACKEND_DIR)/4_cts.odb
 route: $(BACKEND_DIR)/5_route.odb
@@ -109,6 +109,13 @@ $(VIEW_DIR)/func_%.sdc: $(VIEW_DIR)/sepiolite_enc_%.spef $(SDC_FUNC) flow/7_sdc.
 
 $(VIEW_DIR)/shift_%.sdc: $(VIEW_DIR)/sepiolite_enc_%.spef $(SDC_SHIFT) flow/7_sdc.tcl
 	CORNER=$* MODE=shift $(PNR) flow/7_sdc.tcl > $(VIEW_DIR)/shift_$*.log 2>&1 || { tail -n 30 $(VIEW_DIR)/shift_$*.log; exit 1; }
+
+# pin and port tables of the integration notes, from the routed DEF and the
+# slow and fast Liberty views
+integration-tables: $(BACKEND_DIR)/6_final.def $(VIEW_DIR)/sepiolite_enc_slow.lib $(VIEW_DIR)/sepiolite_enc_fast.lib
+	$(PYTHON_EXE) scripts/integration_tables.py --def $(BACKEND_DIR)/6_final.def \
+	  --views $(VIEW_DIR)/sepiolite_enc_slow.lib $(VIEW_DIR)/sepiolite_enc_fast.lib --kit-libs $(LIB_SLOW) $(LIB_FAST) \
+	  --corners ss_100C_1v60 ff_n40C_1v95 --doc doc/integration.rst
 
 # The views read back as a parent design reads them. CHECKED_VIEWS and
 # CHECKED_GDS may name other copies, such as a damaged one.
