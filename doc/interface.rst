@@ -381,6 +381,106 @@ A register request that is high in the first ``hk_clk`` cycle after
 ``hk_clk`` cycles. A pixel beat offered in the first ``clk`` cycle after
 ``rst_n`` rises is accepted once the core holds its configuration.
 
+Concurrent requests
+-------------------
+
+The table lists the cases in which two requests meet on one register, one
+transfer between the clock domains or one stream, and gives the outcome. The
+last column names the runs of the top-level bench that meet the case, as a
+monitor of the register file and the output stage counted them (run 21).
+Their checks cover the outcome unless the column says otherwise. Where it
+says none, no run meets the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Outcome
+     - Bench run
+   * - Register write while a configuration transfer is open, including a
+       write in the ``hk_clk`` cycle in which the shadow is loaded
+     - The register takes the value at once. The shadow stays frozen until
+       the transfer has closed, and the next transfer sends the value.
+     - ``config``, ``reset_pulses``
+   * - Two writes to one register before a transfer takes them
+     - Only the second value reaches the core.
+     - ``registers``
+   * - Writes to different registers close together
+     - The order is free. They reach the core in one transfer or in two,
+       and never as a mix of two configurations.
+     - ``config``
+   * - Tile's first beat in the ``clk`` cycle in which a copy lands
+     - The tile takes the configuration that the core held before the copy.
+     - none
+   * - ``STATUS`` read while a transfer closes
+     - ``CFG_PENDING`` reads 1 until the register side has seen the core's
+       acknowledge, and 0 from the next cycle on unless a later write is
+       waiting.
+     - ``config``, ``reset_pulses`` (a read of 0 is checked, a read of 1 is
+       not)
+   * - Register read in the ``hk_clk`` cycle in which a status snapshot
+       lands, or while the read is acknowledged
+     - The read returns the snapshot before the new one, whole.
+       ``reg_rdata`` holds that value while ``reg_ack`` is high, and the
+       next read returns the new snapshot.
+     - ``config`` (``STATUS`` only, and only the hold is checked)
+   * - ``rst_n`` during a configuration transfer
+     - The registers keep their values. After the release the core answers
+       the open transfer without copying it and asks for a fresh one, so
+       ``pix_tready`` stays low until that copy has landed.
+     - ``reset_pulses`` (after the core's copy only)
+   * - ``rst_n`` during a status transfer
+     - The status registers keep their last snapshot until the core is out
+       of reset. The first snapshot after the release shows the counters
+       at 0.
+     - ``core_reset``, ``reset_pulses``
+   * - ``hk_rst_n`` during a configuration transfer
+     - The transfer is abandoned. The core keeps the configuration it
+       holds, or takes the one being sent if its copy is under way. The
+       shadow is reloaded with the reset values in the reset's first
+       ``hk_clk`` cycle, and a fresh transfer sends them after the release.
+     - ``reset_pulses`` (after the core's copy only)
+   * - ``hk_rst_n`` during a status transfer
+     - The status registers read 0 from the reset until the first snapshot
+       after the release. The core's counters go on.
+     - ``hk_reset``, ``reset_pulses`` (the counters after the reset are
+       checked, a read of 0 before the first snapshot is not)
+   * - Pixel beat in the first ``clk`` cycle after ``rst_n`` rises
+     - ``pix_tready`` is low, so the beat waits. It is accepted once the
+       core holds its configuration.
+     - ``core_reset``
+   * - Pixel beat in the first ``clk`` cycle after ``hk_rst_n`` rises
+     - The core is not reset, and it takes the beat as any other. A tile
+       that starts before the reset values reach the core takes the
+       configuration that the core holds.
+     - ``hk_reset``
+   * - Register request in the first ``hk_clk`` cycle after ``hk_rst_n``
+       rises
+     - Carried out once the block's reset has ended, within 6 ``hk_clk``
+       cycles.
+     - ``hk_reset``
+   * - Register request in the first ``hk_clk`` cycle after ``rst_n``
+       rises
+     - The register port does not see the core's reset. The request is
+       acknowledged in 2 to 4 ``hk_clk`` cycles, and a write reaches the
+       core within the bound given under Configuration.
+     - none
+   * - ``code_tready`` low while a record's header is written
+     - The header goes into the record's slot of the output FIFO whatever
+       the stream does, and the word on ``code_tdata`` holds. Records leave
+       whole and in order, and the coder waits only while four records are
+       open.
+     - ``stalls``, ``core_reset``, ``hk_reset``
+
+Note that a ``hk_rst_n`` that falls after a transfer's request has risen and
+before the core has copied the shadow changes the shadow while the copy may
+still be under way. The core copies at most three ``clk`` cycles (37.5 ns)
+after the request rises, and the reload comes one ``hk_clk`` cycle (40 ns)
+after it, so the copy is clean only by that 2.5 ns at the nominal clocks,
+less the skew between the two clock trees. No bench run resets either
+domain in that phase of a transfer.
+
 Scan
 ----
 
