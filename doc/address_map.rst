@@ -71,6 +71,44 @@ the output stage reads a slot only after the header has been written. The
 coder holds at most four records open, one a slot, so a slot is never
 rewritten while it is being read.
 
+Shared ports
+------------
+
+Several units share some macro ports. None of these meetings is visible at
+the block's ports, and each is settled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Users
+     - Rule
+   * - Tile-buffer reads of a half
+     - transform passes, pyramid scan, set engine
+     - The half's read port follows its owner. The set engine takes a half
+       only once its pyramid is built, and the transform's passes and the
+       pyramid scan never read in the same cycle.
+   * - Set engine's tile-buffer reads
+     - ``Q2`` read-ahead, split quads, refinement
+     - One read a cycle, granted by the set engine's current step: in the
+       ``Q2`` step the read-ahead first, in refinement the refinement reads
+       first, and the quads first otherwise.
+   * - Pyramid
+     - pyramid builder (write), set engine (read)
+     - They work on different halves, so a read never meets a write.
+   * - ``u_sq1`` reads
+     - ``Q4``, ``Q8`` and ``Q16`` read-ahead
+     - One read a cycle, for the smallest side that has words stored and
+       room in its read-ahead.
+   * - ``u_sl0``, ``u_sl1``
+     - append (write), refinement (read)
+     - An append to the word that is being read waits until the read has
+       passed.
+   * - ``u_of``
+     - packer (write), output stage (read)
+     - The output stage reads a slot only after its header is written, and
+       the packer reaches a slot again only after that record has left.
+
 Entries
 -------
 
