@@ -126,6 +126,8 @@ module set_engine_tb;
   int          plan_budget [MAX_TILES];
   int          plan_stall  [MAX_TILES];
   int          plan_stop   [MAX_TILES];
+  int          plan_lead   [MAX_TILES];
+  int          hand_cycle  [MAX_TILES];
   int          tiles;
   string       case_dir;
 
@@ -154,27 +156,34 @@ module set_engine_tb;
     return count;
   endfunction
 
+  // a line holds name, lowest plane, budget, stall percentage, stop decision
+  // (-1 for none) and, optionally, the lead: the tile's half is handed over
+  // only when the tile before it has that many decisions left to take
   task automatic load_plan(input string path);
     int    fd;
     int    n;
+    string line;
     string name;
     int    plane;
     int    budget;
     int    stall;
     int    stop;
+    int    lead;
     fd = $fopen(path, "r");
     if (fd == 0) begin
       $fatal(1, "cannot open plan %s", path);
     end
     tiles = 0;
-    while (!$feof(fd)) begin
-      n = $fscanf(fd, "%s %d %d %d %d\n", name, plane, budget, stall, stop);
-      if (n == 5) begin
+    while ($fgets(line, fd)) begin
+      lead = -1;
+      n = $sscanf(line, "%s %d %d %d %d %d", name, plane, budget, stall, stop, lead);
+      if (n >= 5) begin
         plan_name[tiles]   = name;
         plan_plane[tiles]  = plane;
         plan_budget[tiles] = budget;
         plan_stall[tiles]  = stall;
         plan_stop[tiles]   = stop;
+        plan_lead[tiles]   = lead;
         tiles++;
       end
     end
@@ -258,6 +267,7 @@ module set_engine_tb;
   int   ended_count [2];
   int   ended_cycles [2];
   int   ended_bubbles [2];
+  int   ended_span [2];
   logic ended [2];
   int   done_tiles = 0;
   int   total_bubbles = 0;
@@ -266,6 +276,23 @@ module set_engine_tb;
   // idle coder cycles allowed over the whole plan, -1 for no limit
   int   bubble_limit = -1;
   int   switch_limit = -1;
+
+  // A tile that reaches the decision cap must take at most CAP cycles in
+  // which the coder could take, counted from the end of the tile before it
+  // (its last take or its stop), or from its own first take when its half was
+  // handed over less than hand_margin cycles before that end. The engine
+  // needs 13 cycles to read a tile's first splits ahead, so a later half
+  // cannot start without a gap.
+  localparam int CAP = 4096;
+
+  int   hand_margin = 13;
+  int   usable = 0;
+  int   first_usable = 0;
+  int   end_usable = 0;
+  int   end_cycle = -1;
+  int   capped_tiles = 0;
+  int   capped_worst = 0;
+  int   capped_over = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -295,10 +322,32 @@ module set_engine_tb;
 
   // a tile ends with its last entry or a stop; the next entry is the other half's
   task automatic end_tile(input int h);
+    int t;
+    int span;
+    t = expect_tile[h];
+    if (end_cycle >= 0 && hand_cycle[t] + hand_margin <= end_cycle) begin
+      span = usable - end_usable;
+    end else begin
+      span = usable - first_usable + 1;
+    end
+    if (taken == CAP) begin
+      capped_tiles++;
+      if (span > capped_worst) begin
+        capped_worst = span;
+      end
+      if (span > CAP) begin
+        $display("ERROR tile %0d: capped tile takes %0d cycles, more than %0d", t, span, CAP);
+        capped_over++;
+        errors++;
+      end
+    end
+    end_cycle        = cycle;
+    end_usable       = usable;
     ended[h]         = 1'b1;
     ended_count[h]   = taken;
     ended_cycles[h]  = tile_cycles;
     ended_bubbles[h] = bubbles;
+    ended_span[h]    = span;
     total_bubbles   += bubbles;
     taken            = 0;
     bubbles          = 0;
@@ -311,6 +360,9 @@ module set_engine_tb;
     if (rst_n) begin
       int h;
       h = coding_half;
+      if (!coder_stall) begin
+        usable++;
+      end
       if (in_tile) begin
         tile_cycles++;
         if (!dq_valid && !coder_stall && taken < target(h)) begin
@@ -321,8 +373,9 @@ module set_engine_tb;
         switch_cycles++;
       end
       if (dq_valid && (dq_take || coder_stop) && !in_tile) begin
-        in_tile     = 1'b1;
-        tile_cycles = 1;
+        in_tile      = 1'b1;
+        tile_cycles  = 1;
+        first_usable = usable;
       end
       if (dq_take) begin
         if (expect_count[h] == 0) begin
@@ -383,9 +436,9 @@ module set_engine_tb;
             $display("ERROR tile %0d: released after %0d decisions, expected %0d", t, ended_count[r], target(r));
             errors++;
           end
-          $display("TILE %0d %s p%02d half %0d stall %0d stop %0d: %0d decisions, %0d cycles, %0d bubbles, latency %0d",
+          $display("TILE %0d %s p%02d half %0d stall %0d stop %0d: %0d decisions, %0d cycles, %0d bubbles, span %0d, latency %0d",
                    t, plan_name[t], plan_plane[t], r, plan_stall[t], plan_stop[t], ended_count[r], ended_cycles[r],
-                   ended_bubbles[r], stat_set_latency);
+                   ended_bubbles[r], ended_span[r], stat_set_latency);
           ended[r] = 1'b0;
           released[r]++;
           done_tiles++;
@@ -485,6 +538,23 @@ module set_engine_tb;
     for (int h = 0; h < 2; h++) begin
       if (tile_release[h]) begin
         release_seen[h] = 1'b1;
+      end
+    end
+  end
+
+  // the engine reads a half's tile buffer and pyramid only while it owns it
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int h = 0; h < 2; h++) begin
+        if (tb_cs1[2 * h +: 2] != 2'b00 && !half_coder[h]) begin
+          $display("ERROR: tile-buffer read of half %0d, which the coding side does not own, at cycle %0d", h, cycle);
+          errors++;
+        end
+      end
+      if (py_cs1 && !half_coder[py_addr1[9]]) begin
+        $display("ERROR: pyramid read of half %0d, which the coding side does not own, at cycle %0d", py_addr1[9],
+                 cycle);
+        errors++;
       end
     end
   end
@@ -629,6 +699,17 @@ module set_engine_tb;
     end
   endtask
 
+  // hands a loaded half over, after the tile before it is down to its lead
+  task automatic hand_over(input int t, input int h);
+    if (plan_lead[t] >= 0) begin
+      while (coding_half != h && target(1 - h) - taken > plan_lead[t]) begin
+        @(negedge clk);
+      end
+    end
+    half_coder[h] = 1'b1;
+    hand_cycle[t] = cycle;
+  endtask
+
   // half control as the transform side would do it
   initial begin
     string plan;
@@ -662,6 +743,7 @@ module set_engine_tb;
     end
     void'($value$plusargs("bubble_limit=%d", bubble_limit));
     void'($value$plusargs("switch_limit=%d", switch_limit));
+    void'($value$plusargs("hand_margin=%d", hand_margin));
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
     end
@@ -672,7 +754,7 @@ module set_engine_tb;
     next_tile = 0;
     for (int h = 0; h < 2 && next_tile < tiles; h++) begin
       load_tile(next_tile, h);
-      half_coder[h] = 1'b1;
+      hand_over(next_tile, h);
       next_tile++;
     end
 
@@ -688,7 +770,7 @@ module set_engine_tb;
           half_coder[h]   = 1'b0;
           if (next_tile < tiles) begin
             load_tile(next_tile, h);
-            half_coder[h] = 1'b1;
+            hand_over(next_tile, h);
             next_tile++;
           end
         end
@@ -719,6 +801,7 @@ module set_engine_tb;
              tiles, total_bubbles, switch_cycles, stat_set_latency, errors);
     $display("COVERAGE %0d list clashes, %0d early starts, %0d restarts, %0d cycles with the clock gated", clashes,
              early_starts, restarts, gated);
+    $display("CAPPED %0d tiles, worst %0d cycles, %0d over %0d", capped_tiles, capped_worst, capped_over, CAP);
     if (debug) begin
       foreach (bubble_class[key]) begin
         $display("BUBBLES %s %0d", key, bubble_class[key]);
