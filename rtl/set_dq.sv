@@ -3,20 +3,24 @@ module set_dq #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       clear,
-  input  logic       cap_load,
 
   input  logic [1:0] item_count,
   input  logic       item_bin0,
   input  logic [3:0] item_ctx0,
   input  logic       item_bin1,
+  input  logic [3:0] item_ctx1,
   input  logic       item_set_test,
-  input  logic       item_first,
-  input  logic       item_none,
   input  logic       item_last,
+
+  input  logic       launch,
+  input  logic       launch_none,
+  input  logic       launch_bin0,
+  input  logic       launch_bin1,
+  input  logic [3:0] launch_ctx1,
 
   output logic       room,
   output logic       pop_ok,
+  output logic       launch_ok,
   output logic       cap_done,
 
   output logic       dq_valid,
@@ -27,6 +31,7 @@ module set_dq #(
   output logic       dq_none,
   input  logic       dq_take,
   input  logic       coder_stall,
+  input  logic       coder_stop,
 
   output logic [7:0] stat_set_latency
 );
@@ -47,21 +52,32 @@ module set_dq #(
     logic [7:0] tag;
   } entry_t;
 
+  entry_t queue [DEPTH];
+
+  // A stop drops the head's tile: up to the next tile's first entry, which a
+  // launch never puts behind more than two entries, or else everything.
+  logic drop_one;
+  logic drop_two;
+  logic drop_all;
+
+  assign drop_one = coder_stop && queue[1].valid && queue[1].first;
+  assign drop_two = coder_stop && !drop_one && queue[2].valid && queue[2].first;
+  assign drop_all = coder_stop && !drop_one && !drop_two;
+
   // packet register
   logic [1:0] packet_count;
   logic       packet_bin0;
   logic [3:0] packet_ctx0;
   logic       packet_bin1;
+  logic [3:0] packet_ctx1;
   logic       packet_set_test;
-  logic       packet_first;
-  logic       packet_none;
   logic       packet_last;
   logic [7:0] packet_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_count <= '0;
-    end else if (clear) begin
+    end else if (drop_all) begin
       packet_count <= '0;
     end else begin
       packet_count <= item_count;
@@ -72,20 +88,21 @@ module set_dq #(
     packet_bin0     <= item_bin0;
     packet_ctx0     <= item_ctx0;
     packet_bin1     <= item_bin1;
+    packet_ctx1     <= item_ctx1;
     packet_set_test <= item_set_test;
-    packet_first    <= item_first;
-    packet_none     <= item_none;
     packet_last     <= item_last;
     packet_tag      <= stamp;
   end
 
-  // decision cap
+  // decision cap of the tile in the packet
   logic [12:0] left;
   logic        write0;
   logic        write1;
   logic        last0;
   logic        last1;
+  logic [1:0]  launch_count;
 
+  assign launch_count = (launch && !launch_none) ? 2'd2 : 2'(launch);
   assign write0 = (packet_count != 2'd0) && (left != 13'd0);
   assign write1 = (packet_count == 2'd2) && (left > 13'd1);
   assign last0  = (packet_count == 2'd1 && packet_last) || (left == 13'd1);
@@ -95,16 +112,15 @@ module set_dq #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       left <= '0;
-    end else if (cap_load) begin
-      left <= 13'd4096;
+    end else if (launch) begin
+      left <= 13'd4096 - 13'(launch_count);
     end else begin
       left <= left - 13'(write0) - 13'(write1);
     end
   end
 
-  // queue body, entry 0 is the head
-  entry_t queue [DEPTH];
-  entry_t merged [DEPTH+1];
+  // new entries: the packet, or a launch's first two entries
+  entry_t merged [DEPTH+2];
   entry_t slot0;
   entry_t slot1;
   logic   take;
@@ -112,25 +128,44 @@ module set_dq #(
   assign take = dq_take && queue[0].valid;
 
   always_comb begin
-    slot0.valid    = write0;
-    slot0.bin      = packet_bin0;
-    slot0.ctx      = packet_ctx0;
-    slot0.last     = last0;
-    slot0.first    = packet_first;
-    slot0.none     = packet_none;
-    slot0.set_test = packet_set_test;
-    slot0.tag      = packet_tag;
-    slot1.valid    = write1;
-    slot1.bin      = packet_bin1;
-    slot1.ctx      = 4'd8;
-    slot1.last     = last1;
-    slot1.first    = 1'b0;
-    slot1.none     = 1'b0;
-    slot1.set_test = 1'b0;
-    slot1.tag      = '0;
+    if (launch) begin
+      slot0.valid    = 1'b1;
+      slot0.bin      = launch_bin0;
+      slot0.ctx      = launch_none ? 4'd0 : 4'd12;
+      slot0.last     = launch_none;
+      slot0.first    = 1'b1;
+      slot0.none     = launch_none;
+      slot0.set_test = !launch_none;
+      slot0.tag      = stamp;
+      slot1.valid    = !launch_none;
+      slot1.bin      = launch_bin1;
+      slot1.ctx      = launch_ctx1;
+      slot1.last     = 1'b0;
+      slot1.first    = 1'b0;
+      slot1.none     = 1'b0;
+      slot1.set_test = 1'b0;
+      slot1.tag      = '0;
+    end else begin
+      slot0.valid    = write0;
+      slot0.bin      = packet_bin0;
+      slot0.ctx      = packet_ctx0;
+      slot0.last     = last0;
+      slot0.first    = 1'b0;
+      slot0.none     = 1'b0;
+      slot0.set_test = packet_set_test;
+      slot0.tag      = packet_tag;
+      slot1.valid    = write1;
+      slot1.bin      = packet_bin1;
+      slot1.ctx      = packet_ctx1;
+      slot1.last     = last1;
+      slot1.first    = 1'b0;
+      slot1.none     = 1'b0;
+      slot1.set_test = 1'b0;
+      slot1.tag      = '0;
+    end
   end
 
-  // packet slots land behind the last valid entry
+  // new entries land behind the last valid entry
   logic [DEPTH-1:0] behind;
   logic [DEPTH-1:0] behind2;
 
@@ -142,7 +177,8 @@ module set_dq #(
   end
 
   always_comb begin
-    merged[DEPTH] = '0;
+    merged[DEPTH]   = '0;
+    merged[DEPTH+1] = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (queue[i].valid) begin
         merged[i] = queue[i];
@@ -156,18 +192,30 @@ module set_dq #(
     end
   end
 
+  // after a stop that drops everything, only a launch's entries remain
+  entry_t fresh [2];
+
+  always_comb begin
+    fresh[0] = launch ? slot0 : '0;
+    fresh[1] = launch ? slot1 : '0;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
         queue[i] <= '0;
       end
-    end else if (clear) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        queue[i] <= '0;
-      end
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        queue[i] <= take ? merged[i+1] : merged[i];
+        if (drop_all) begin
+          queue[i] <= (i < 2) ? fresh[(i < 2) ? i : 0] : '0;
+        end else if (drop_two) begin
+          queue[i] <= merged[i+2];
+        end else if (take || drop_one) begin
+          queue[i] <= merged[i+1];
+        end else begin
+          queue[i] <= merged[i];
+        end
       end
     end
   end
@@ -179,15 +227,15 @@ module set_dq #(
   logic [4:0] depth_next;
   logic [2:0] room_for;
   logic [2:0] pop_for;
+  logic [1:0] gone;
+  logic [1:0] added;
 
-  assign depth_next = depth - 5'(take) + 5'(write0) + 5'(write1);
+  assign gone       = drop_two ? 2'd2 : 2'(take || drop_one);
+  assign added      = launch ? launch_count : 2'(write0) + 2'(write1);
+  assign depth_next = drop_all ? 5'(launch_count) : depth - 5'(gone) + 5'(added);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      depth    <= '0;
-      room_for <= '1;
-      pop_for  <= '1;
-    end else if (clear) begin
       depth    <= '0;
       room_for <= '1;
       pop_for  <= '1;
@@ -216,6 +264,9 @@ module set_dq #(
       end
     endcase
   end
+
+  // a launch's first entry is LL3's test, so it meets the pop's bound
+  assign launch_ok = (packet_count == 2'd0) && pop_for[2];
 
   assign dq_valid = queue[0].valid;
   assign dq_bin   = queue[0].bin;

@@ -57,12 +57,13 @@ module set_engine (
   // a pop waits until at most this many decisions are ahead of it
   localparam int POP_AHEAD = 4;
 
-  typedef enum logic [2:0] {
+  // cycles that an armed front reads ahead before its tile may launch, unless
+  // it has read all it can sooner
+  localparam int ARM_WAIT = 10;
+
+  typedef enum logic {
     T_IDLE,
-    T_ORDER,
-    T_NONE,
-    T_RUN,
-    T_DONE
+    T_RUN
   } tile_state_t;
 
   typedef enum logic [2:0] {
@@ -78,22 +79,13 @@ module set_engine (
   step_t       step;
   logic        gclk;
 
-  // clock gate and the flops on the free-running clock
+  // flops on the free-running clock
   logic       write_up;
   logic       write_up_half;
   logic [6:0] write_up_node;
   logic [3:0] write_up_idx;
   logic [1:0] coder_half;
   logic [1:0] blocked;
-  logic       half;
-  logic       start;
-  logic       start_half;
-  logic       early;
-  logic       awake;
-  logic       draining;
-  logic       drain_half;
-  logic       first_taken;
-  logic       last_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,15 +105,30 @@ module set_engine (
     write_up_idx  <= up_idx;
   end
 
-  // The next tile may start while the last entries of this one drain, once
-  // this one's first entry has left, because dq_budget and the other settings
-  // follow the tile that starts. A release in the same cycle wins, and the
-  // start is made again from idle.
-  assign early      = (tile_state == T_DONE) && !draining && first_taken
-                      && coder_half[!half] && !blocked[!half];
-  assign start      = ((tile_state == T_IDLE) && coder_half[half] && !blocked[half]) || early;
-  assign start_half = early ? !half : half;
-  assign awake      = (tile_state != T_IDLE) || draining || (tile_release != 2'b00) || start || write_up;
+  // The back (queues, list, item selection) codes the tile of half `half`
+  // with that half's front (walker, scan, quads, tile-buffer path). The other
+  // front is armed with the next tile's top plane once its half is handed
+  // over, and the launch switches the back to it.
+  logic       half;
+  logic       next_half;
+  logic       arm_active;
+  logic       arm_go;
+  logic       arm_ready;
+  logic       launch;
+  logic       stop_back;
+  logic       clear_back;
+  logic       awake;
+  logic [1:0] list_count;
+  logic       list_half [2];
+  logic       list_next;
+
+  assign next_half = !half;
+  assign list_next = (list_count != 2'd0 && list_half[0] == next_half)
+                     || (list_count == 2'd2 && list_half[1] == next_half);
+  assign arm_go    = !arm_active && coder_half[next_half] && !blocked[next_half] && !tile_release[next_half]
+                     && !list_next;
+  assign awake     = (tile_state != T_IDLE) || (list_count != 2'd0) || arm_active || arm_go
+                     || (tile_release != 2'b00) || write_up;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -130,44 +137,26 @@ module set_engine (
     .gclk        (gclk)
   );
 
-  // tile settings
-  logic [5:0] tile_budget;
-  logic [3:0] tile_min;
-  logic [4:0] tile_seq;
-  logic [3:0] tile_top;
-  logic [3:0] plane;
-  logic [1:0] level;
-  logic [3:0] octave1_idx;
-  logic [3:0] octave2_idx;
-  logic [3:0] octave3_idx;
-  logic [3:0] level3_max;
-  logic [3:0] level1_idx;
-  logic [3:0] level2_bands_idx;
-  logic [3:0] level3_bands_idx;
-  logic [3:0] ll3_idx;
-  logic [3:0] tile_idx;
-  logic       single_plane;
-  logic       first_pending;
-  logic       seed;
-  logic       seed_asked;
-  logic       sorted;
-  logic [10:0] refine_count;
-  logic [10:0] refine_idx;
-  logic [8:0]  remaining;
+  // upper pyramid, each half in its own tile's plane
+  logic [3:0]  plane;
+  logic [3:0]  check_plane;
+  logic [3:0]  arm_plane;
+  logic [3:0]  front_plane [2];
+  logic [1:0]  walk_side [2];
+  logic [5:0]  walk_node [2];
+  logic [3:0]  walk_idx [2];
+  logic        walk_sig [2];
+  logic [63:0] sig4 [2];
+  logic [15:0] sig8 [2];
+  logic [3:0]  sig16 [2];
+  logic [3:0]  ll3_idx [2];
+  logic [3:0]  tile_idx [2];
+  logic [3:0]  level1_idx [2];
+  logic [3:0]  level2_bands_idx [2];
+  logic [3:0]  level3_bands_idx [2];
 
-  assign dq_budget    = tile_budget;
-  assign dq_min_plane = tile_min;
-  assign dq_top       = tile_top;
-  assign dq_seq       = tile_seq;
-
-  // upper pyramid
-  logic [1:0]  walk_side;
-  logic [5:0]  walk_node;
-  logic [3:0]  walk_idx;
-  logic        walk_sig;
-  logic [63:0] sig4;
-  logic [15:0] sig8;
-  logic [3:0]  sig16;
+  assign front_plane[0] = half ? arm_plane : check_plane;
+  assign front_plane[1] = half ? check_plane : arm_plane;
 
   set_upper u_upper (
     .clk              (gclk),
@@ -175,8 +164,7 @@ module set_engine (
     .write_half       (write_up_half),
     .write_node       (write_up_node),
     .write_idx        (write_up_idx),
-    .half             (start ? start_half : half),
-    .plane            (plane),
+    .plane            (front_plane),
     .walk_side        (walk_side),
     .walk_node        (walk_node),
     .walk_idx         (walk_idx),
@@ -191,13 +179,362 @@ module set_engine (
     .level3_bands_idx (level3_bands_idx)
   );
 
-  // sub-units
-  logic        clear;
-  logic        stop_clear;
-  logic        release_now;
+  // fronts
+  logic        front_clear   [2];
+  logic        front_start   [2];
+  logic [1:0]  front_root    [2];
+  logic [2:0]  front_x4      [2];
+  logic [2:0]  front_y4      [2];
+  logic        front_final   [2];
+  logic        front_token_take [2];
+  logic        front_request [2];
+  logic [5:0]  front_node    [2];
+  logic [3:0]  front_request_plane [2];
+  logic        front_child_take [2];
 
+  logic        front_token_valid [2];
+  logic [1:0]  front_token_side  [2];
+  logic [5:0]  front_token_node  [2];
+  logic [3:0]  front_token_idx   [2];
+  logic        front_token_sig   [2];
+  logic        front_token_final [2];
+  logic        front_token_end   [2];
+  logic [1:0]  front_walker_root [2];
+  logic        front_walker_idle [2];
+  logic        front_scan_request [2];
+  logic [5:0]  front_scan_node   [2];
+  logic        front_scan_ready  [2];
+  logic        front_quad_room   [2];
+  logic        front_quad_idle [2];
+  logic [2:0]  tb_tag_valid  [2];
+  logic        front_walker_full [2];
+  logic        front_scan_waiting [2];
+  logic        front_py_want     [2];
+  logic        front_py_grant    [2];
+  logic        front_py_cs       [2];
+  logic [9:0]  front_py_addr     [2];
+  logic        front_tb_request  [2];
+  logic [7:0]  front_tb_block    [2];
+  logic [3:0]  front_tb_id       [2];
+  logic        front_tb_grant    [2];
+  logic        front_tb_return   [2];
+  logic [3:0]  front_tb_return_id [2];
+  logic [19:0] front_tb_pixels   [2];
+  logic        front_child_valid [2];
+  logic [7:0]  front_child_block [2];
+  logic [3:0]  front_child_idx   [2];
+  logic        front_child_sig   [2];
+  logic [19:0] front_child_pixels [2];
+  logic [3:0]  front_child_pixel_sig [2];
+  logic        front_child_last  [2];
+
+  for (genvar h = 0; h < 2; h++) begin : g_front
+    set_walker u_walker (
+      .clk          (gclk),
+      .rst_n        (rst_n),
+      .clear        (front_clear[h]),
+      .start        (front_start[h]),
+      .start_root   (front_root[h]),
+      .start_x4     (front_x4[h]),
+      .start_y4     (front_y4[h]),
+      .start_final  (front_final[h]),
+      .node_side    (walk_side[h]),
+      .node_number  (walk_node[h]),
+      .node_idx     (walk_idx[h]),
+      .node_sig     (walk_sig[h]),
+      .token_valid  (front_token_valid[h]),
+      .token_side   (front_token_side[h]),
+      .token_node   (front_token_node[h]),
+      .token_idx    (front_token_idx[h]),
+      .token_sig    (front_token_sig[h]),
+      .token_final  (front_token_final[h]),
+      .token_end    (front_token_end[h]),
+      .token_take   (front_token_take[h]),
+      .root         (front_walker_root[h]),
+      .ready        (front_walker_idle[h]),
+      .full         (front_walker_full[h])
+    );
+
+    // the quads of a walk are asked for by a scan that runs ahead of it
+    set_scan u_scan (
+      .clk          (gclk),
+      .rst_n        (rst_n),
+      .clear        (front_clear[h]),
+      .start        (front_start[h]),
+      .start_root   (front_root[h]),
+      .start_x4     (front_x4[h]),
+      .start_y4     (front_y4[h]),
+      .root         (front_walker_root[h]),
+      .sig4         (sig4[h]),
+      .sig8         (sig8[h]),
+      .sig16        (sig16[h]),
+      .quad_request (front_scan_request[h]),
+      .quad_node    (front_scan_node[h]),
+      .quad_room    (front_quad_room[h]),
+      .ready        (front_scan_ready[h]),
+      .waiting      (front_scan_waiting[h])
+    );
+
+    set_quad #(
+      .HALF (1'(h))
+    ) u_quad (
+      .clk             (gclk),
+      .rst_n           (rst_n),
+      .clear           (front_clear[h]),
+      .request         (front_request[h]),
+      .request_node    (front_node[h]),
+      .request_plane   (front_request_plane[h]),
+      .room            (front_quad_room[h]),
+      .idle            (front_quad_idle[h]),
+      .py_want         (front_py_want[h]),
+      .py_grant        (front_py_grant[h]),
+      .py_cs1          (front_py_cs[h]),
+      .py_addr1        (front_py_addr[h]),
+      .py_rdata1       (py_rdata1),
+      .tb_request      (front_tb_request[h]),
+      .tb_block        (front_tb_block[h]),
+      .tb_id           (front_tb_id[h]),
+      .tb_grant        (front_tb_grant[h]),
+      .tb_return       (front_tb_return[h]),
+      .tb_return_id    (front_tb_return_id[h]),
+      .tb_pixels       (front_tb_pixels[h]),
+      .child_valid     (front_child_valid[h]),
+      .child_block     (front_child_block[h]),
+      .child_idx       (front_child_idx[h]),
+      .child_sig       (front_child_sig[h]),
+      .child_pixels    (front_child_pixels[h]),
+      .child_pixel_sig (front_child_pixel_sig[h]),
+      .child_last      (front_child_last[h]),
+      .child_take      (front_child_take[h])
+    );
+  end
+
+  // pyramid port: the back's front first, the armed front in the cycles left
+  assign front_py_grant[0] = front_py_want[0] && !(half && front_py_want[1]);
+  assign front_py_grant[1] = front_py_want[1] && !(!half && front_py_want[0]);
+  assign py_cs1        = front_py_cs[0] || front_py_cs[1];
+  assign py_addr1      = front_py_cs[1] ? front_py_addr[1] : front_py_addr[0];
+
+  // the back's front
+  logic        token_valid;
+  logic [1:0]  token_side;
+  logic [5:0]  token_node;
+  logic [3:0]  token_idx;
+  logic        token_sig;
+  logic        token_final;
+  logic        token_end;
+  logic        token_take;
+  logic        walker_ready;
+  logic        quad_room;
+  logic        child_valid;
+  logic [7:0]  child_block;
+  logic [3:0]  child_idx;
+  logic        child_sig;
+  logic [19:0] child_pixels;
+  logic [3:0]  child_pixel_sig;
+  logic        child_last;
+  logic        child_take;
+
+  assign token_valid     = front_token_valid[half];
+  assign token_side      = front_token_side[half];
+  assign token_node      = front_token_node[half];
+  assign token_idx       = front_token_idx[half];
+  assign token_sig       = front_token_sig[half];
+  assign token_final     = front_token_final[half];
+  assign token_end       = front_token_end[half];
+  assign walker_ready    = front_walker_idle[half] && front_scan_ready[half];
+  assign quad_room       = front_quad_room[half];
+  assign child_valid     = front_child_valid[half];
+  assign child_block     = front_child_block[half];
+  assign child_idx       = front_child_idx[half];
+  assign child_sig       = front_child_sig[half];
+  assign child_pixels    = front_child_pixels[half];
+  assign child_pixel_sig = front_child_pixel_sig[half];
+  assign child_last      = front_child_last[half];
+
+  // next tile's settings, latched as its front is armed
+  logic [5:0] arm_budget;
+  logic [3:0] arm_min;
+  logic [4:0] arm_seq;
+  logic [3:0] arm_top;
+  logic [3:0] arm_ll3;
+  logic [3:0] arm_octave1;
+  logic [3:0] arm_octave2;
+  logic [3:0] arm_octave3;
+  logic       arm_none;
+  logic       arm_split;
+  logic       arm_single;
+  logic [3:0] arm_count;
+  logic [1:0] arm_level;
+  logic [3:0] arm_level_idx;
+  logic       arm_walk;
+  logic       arm_walk_skip;
+
+  function automatic logic [3:0] larger(input logic [3:0] a, input logic [3:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  logic [3:0] next_top;
+  logic [3:0] next_min;
+  logic [3:0] next_octave2;
+
+  assign next_top     = tile_idx[next_half];
+  assign next_min     = half_min_plane[4*next_half +: 4];
+  assign next_octave2 = larger(level1_idx[next_half], level2_bands_idx[next_half]);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_active <= 1'b0;
+      arm_count  <= '0;
+      arm_level  <= '0;
+    end else if (launch) begin
+      arm_active <= 1'b0;
+    end else if (arm_go) begin
+      arm_active <= 1'b1;
+      arm_count  <= '0;
+      arm_level  <= 2'd3;
+    end else if (arm_active) begin
+      if (arm_count != 4'(ARM_WAIT)) begin
+        arm_count <= arm_count + 4'd1;
+      end
+      if (arm_walk) begin
+        arm_level <= arm_level - 2'd1;
+      end else if (arm_walk_skip) begin
+        arm_level <= 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (arm_go) begin
+      arm_budget  <= half_budget[6*next_half +: 6];
+      arm_min     <= next_min;
+      arm_seq     <= half_seq[5*next_half +: 5];
+      arm_top     <= next_top;
+      arm_plane   <= next_top - 4'd1;
+      arm_ll3     <= ll3_idx[next_half];
+      arm_octave1 <= level1_idx[next_half];
+      arm_octave2 <= next_octave2;
+      arm_octave3 <= larger(next_octave2, level3_bands_idx[next_half]);
+      arm_none    <= (next_top == 4'd0) || (next_top <= next_min);
+      arm_split   <= (ll3_idx[next_half] == next_top);
+      arm_single  <= (next_top - 4'd1 == next_min);
+    end
+  end
+
+  // The armed front asks for LL3's quad first and then walks the octave
+  // levels, in the order in which the top plane will use them.
+  always_comb begin
+    case (arm_level)
+      2'd3:    arm_level_idx = arm_octave3;
+      2'd2:    arm_level_idx = arm_octave2;
+      default: arm_level_idx = arm_octave1;
+    endcase
+  end
+
+  logic arm_open;
+  logic arm_ll3_ask;
+
+  assign arm_open      = arm_active && !arm_none && (arm_count != 4'd0) && (arm_level != 2'd0)
+                         && front_walker_idle[next_half] && front_scan_ready[next_half];
+  assign arm_walk      = arm_open && (arm_level_idx > arm_plane);
+  assign arm_walk_skip = arm_open && !(arm_level_idx > arm_plane);
+  assign arm_ll3_ask   = arm_active && !arm_none && (arm_count == 4'd0) && arm_split;
+
+  // The tile may launch once its front has read all that it can ahead (no
+  // walk left to start, no read in flight, the quads, walker and scan done
+  // or full), or after ARM_WAIT cycles once its first child or token is in.
+  logic arm_quiet;
+  logic arm_first_in;
+
+  assign arm_quiet = (arm_count != 4'd0) && !arm_open && front_quad_idle[next_half] && (tb_tag_valid[next_half] == 3'b000)
+                     && (front_walker_idle[next_half] || front_walker_full[next_half])
+                     && (front_scan_ready[next_half] || front_scan_waiting[next_half]);
+  assign arm_first_in = arm_split ? front_child_valid[next_half] : front_token_valid[next_half];
+  assign arm_ready    = arm_active && (arm_none || arm_quiet || (arm_count == 4'(ARM_WAIT) && arm_first_in));
+
+  // tiles with entries in the decision queue, oldest first; the decision
+  // queue's settings outputs are those of the oldest
+  logic [5:0] list_budget [2];
+  logic [3:0] list_min    [2];
+  logic [3:0] list_top    [2];
+  logic [4:0] list_seq    [2];
+  logic       tile_over;
+  logic       launch_ok;
+
+  assign tile_over = (dq_take && dq_valid && dq_last) || coder_stop;
+  assign stop_back = coder_stop && (list_count == 2'd1);
+  assign launch    = arm_ready && (stop_back || (tile_state == T_IDLE && list_count != 2'd2 && launch_ok));
+  assign clear_back = launch || stop_back;
+
+  assign dq_budget    = list_budget[0];
+  assign dq_min_plane = list_min[0];
+  assign dq_top       = list_top[0];
+  assign dq_seq       = list_seq[0];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_count   <= '0;
+      list_half[0] <= 1'b0;
+      list_half[1] <= 1'b0;
+      tile_release <= '0;
+    end else begin
+      tile_release <= '0;
+      if (tile_over) begin
+        tile_release[list_half[0]] <= 1'b1;
+        list_half[0] <= list_half[1];
+      end
+      if (launch) begin
+        list_half[(tile_over || list_count == 2'd0) ? 0 : 1] <= next_half;
+      end
+      list_count <= list_count + 2'(launch) - 2'(tile_over);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (tile_over) begin
+      list_budget[0] <= list_budget[1];
+      list_min[0]    <= list_min[1];
+      list_top[0]    <= list_top[1];
+      list_seq[0]    <= list_seq[1];
+    end
+    if (launch) begin
+      list_budget[(tile_over || list_count == 2'd0) ? 0 : 1] <= arm_budget;
+      list_min[(tile_over || list_count == 2'd0) ? 0 : 1]    <= arm_min;
+      list_top[(tile_over || list_count == 2'd0) ? 0 : 1]    <= arm_top;
+      list_seq[(tile_over || list_count == 2'd0) ? 0 : 1]    <= arm_seq;
+    end
+  end
+
+  // launch: LL3's test and the decision after it are queued at once, and the
+  // back is loaded with the state that follows them
+  logic        launch_q2_push;
+  logic [31:0] launch_q2_entry;
+  logic        launch_big_push;
+  logic        launch_block;
+
+  assign launch_q2_push  = launch && !arm_none && arm_split && !front_child_sig[next_half];
+  assign launch_q2_entry = {front_child_block[next_half], 4'b1111, 16'b0, front_child_idx[next_half]};
+  assign launch_big_push = launch && !arm_none && !arm_split;
+  assign launch_block    = launch && !arm_none && arm_split && front_child_sig[next_half];
+
+  // tile settings of the back
+  logic [3:0] tile_min;
+  logic [1:0] level;
+  logic [3:0] octave1_idx;
+  logic [3:0] octave2_idx;
+  logic [3:0] octave3_idx;
+  logic       single_plane;
+  logic       sorted;
+  logic [10:0] refine_count;
+  logic [10:0] refine_idx;
+  logic [8:0]  remaining;
+
+  // sub-units of the back
   logic        q2_push;
   logic [31:0] q2_push_entry;
+  logic        q2_push_in;
+  logic [31:0] q2_entry_in;
   logic        q2_pop;
   logic [8:0]  q2_count;
   logic        q2_tb_request;
@@ -212,21 +549,23 @@ module set_engine (
   logic [3:0]  q2_head_pixel_sig;
   logic        plane_step;
 
-  logic        tb_return_valid;
-  logic [1:0]  tb_return_source;
-  logic [2:0]  tb_return_id;
+  logic [3:0]  tb_return_id;
   logic [19:0] tb_return_pixels;
   logic        tb_return_bin;
   logic        tb_return_fresh;
 
+  // a launch's pushes stand in for the cleared tile's
+  assign q2_push_in  = clear_back ? launch_q2_push : q2_push;
+  assign q2_entry_in = clear_back ? launch_q2_entry : q2_push_entry;
+
   set_q2 u_q2 (
     .clk            (gclk),
     .rst_n          (rst_n),
-    .clear          (clear),
+    .clear          (clear_back),
     .plane          (plane),
     .plane_step     (plane_step),
-    .push           (q2_push),
-    .push_entry     (q2_push_entry),
+    .push           (q2_push_in),
+    .push_entry     (q2_entry_in),
     .pop            (q2_pop),
     .count          (q2_count),
     .sq_cs0         (sq_cs0[0]),
@@ -240,7 +579,7 @@ module set_engine (
     .tb_id          (q2_tb_id),
     .tb_grant       (q2_tb_grant),
     .tb_return      (q2_tb_return),
-    .tb_return_id   (tb_return_id),
+    .tb_return_id   (tb_return_id[2:0]),
     .tb_pixels      (tb_return_pixels),
     .head_valid     (q2_head_valid),
     .head_entry     (q2_head_entry),
@@ -253,6 +592,10 @@ module set_engine (
   logic [1:0] big_push_side;
   logic [5:0] big_push_node;
   logic [3:0] big_push_idx;
+  logic       big_push_in;
+  logic [1:0] big_side_in;
+  logic [5:0] big_node_in;
+  logic [3:0] big_idx_in;
   logic       big_pop;
   logic [1:0] big_pop_side;
   logic [6:0] count4;
@@ -267,19 +610,24 @@ module set_engine (
   logic [2:0] ahead_request;
   logic [5:0] ahead_node [3];
   logic [2:0] head_asked;
+  logic [2:0] ahead_checked;
   logic       head_requested;
   logic       ahead_done;
-  logic       quad_room;
+
+  assign big_push_in = clear_back ? launch_big_push : big_push;
+  assign big_side_in = clear_back ? 2'd0 : big_push_side;
+  assign big_node_in = clear_back ? 6'd0 : big_push_node;
+  assign big_idx_in  = clear_back ? arm_ll3 : big_push_idx;
 
   set_qbig u_qbig (
     .clk            (gclk),
     .rst_n          (rst_n),
-    .clear          (clear),
-    .plane          (plane),
-    .push           (big_push),
-    .push_side      (big_push_side),
-    .push_node      (big_push_node),
-    .push_idx       (big_push_idx),
+    .clear          (clear_back),
+    .plane          (check_plane),
+    .push           (big_push_in),
+    .push_side      (big_side_in),
+    .push_node      (big_node_in),
+    .push_idx       (big_idx_in),
     .pop            (big_pop),
     .pop_side       (big_pop_side),
     .count4         (count4),
@@ -288,15 +636,13 @@ module set_engine (
     .head_valid     (big_head_valid),
     .head_node      (big_head_node),
     .head_idx       (big_head_idx),
-    .seed           (seed),
-    .seed_idx       (ll3_idx),
-    .seed_asked     (seed_asked),
     .ahead_limit    (ahead_limit),
     .ahead_ask      (ahead_ask),
     .ahead_room     (ahead_room),
     .ahead_request  (ahead_request),
     .ahead_node     (ahead_node),
     .head_requested (head_asked),
+    .ahead_checked  (ahead_checked),
     .ahead_done     (ahead_done),
     .sq_cs0         (sq_cs0[1]),
     .sq_addr0       (sq_addr0[15:8]),
@@ -311,66 +657,6 @@ module set_engine (
   logic [2:0]  walk_x4;
   logic [2:0]  walk_y4;
   logic        walk_final;
-  logic        scan_request;
-  logic [5:0]  scan_node;
-  logic        scan_ready;
-  logic        walker_idle;
-  logic [1:0]  walker_root;
-  logic        token_valid;
-  logic [1:0]  token_side;
-  logic [5:0]  token_node;
-  logic [3:0]  token_idx;
-  logic        token_sig;
-  logic        token_final;
-  logic        token_end;
-  logic        token_take;
-  logic        walker_ready;
-
-  set_walker u_walker (
-    .clk          (gclk),
-    .rst_n        (rst_n),
-    .clear        (clear),
-    .start        (walk_start),
-    .start_root   (walk_root),
-    .start_x4     (walk_x4),
-    .start_y4     (walk_y4),
-    .start_final  (walk_final),
-    .node_side    (walk_side),
-    .node_number  (walk_node),
-    .node_idx     (walk_idx),
-    .node_sig     (walk_sig),
-    .token_valid  (token_valid),
-    .token_side   (token_side),
-    .token_node   (token_node),
-    .token_idx    (token_idx),
-    .token_sig    (token_sig),
-    .token_final  (token_final),
-    .token_end    (token_end),
-    .token_take   (token_take),
-    .root         (walker_root),
-    .ready        (walker_idle)
-  );
-
-  // the quads of a walk are asked for by a scan that runs ahead of it
-  set_scan u_scan (
-    .clk          (gclk),
-    .rst_n        (rst_n),
-    .clear        (clear),
-    .start        (walk_start),
-    .start_root   (walk_root),
-    .start_x4     (walk_x4),
-    .start_y4     (walk_y4),
-    .root         (walker_root),
-    .sig4         (sig4),
-    .sig8         (sig8),
-    .sig16        (sig16),
-    .quad_request (scan_request),
-    .quad_node    (scan_node),
-    .quad_room    (quad_room),
-    .ready        (scan_ready)
-  );
-
-  assign walker_ready = walker_idle && scan_ready;
 
   logic        pop_quad_request;
   logic [5:0]  pop_quad_node;
@@ -378,26 +664,13 @@ module set_engine (
   logic [5:0]  popped_node;
   logic        quad_request;
   logic [5:0]  quad_node;
-  logic        quad_tb_request;
-  logic [7:0]  quad_tb_block;
-  logic [2:0]  quad_tb_id;
-  logic        quad_tb_grant;
-  logic        quad_tb_return;
-  logic        child_valid;
-  logic [7:0]  child_block;
-  logic [3:0]  child_idx;
-  logic        child_sig;
-  logic [19:0] child_pixels;
-  logic [3:0]  child_pixel_sig;
-  logic        child_last;
-  logic        child_take;
 
   // a popped set's quad is asked for in the next cycle, from a register, and
   // the read-ahead holds its own asks for that cycle to keep the order
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       popped_quad <= 1'b0;
-    end else if (clear) begin
+    end else if (clear_back) begin
       popped_quad <= 1'b0;
     end else begin
       popped_quad <= pop_quad_request;
@@ -408,40 +681,40 @@ module set_engine (
     popped_node <= pop_quad_node;
   end
 
-  // LL3 is the first pop of a tile, so its quad is asked for as the tile starts
-  assign quad_request = scan_request || ahead_request[0] || popped_quad || seed_asked;
-  assign quad_node    = scan_request ? scan_node :
-                        ahead_request[0] ? ahead_node[0] :
-                        popped_quad ? popped_node : 6'd0;
+  assign quad_request = front_scan_request[half] || ahead_request[0] || popped_quad;
+  assign quad_node    = front_scan_request[half] ? front_scan_node[half] :
+                        ahead_request[0] ? ahead_node[0] : popped_node;
 
-  set_quad u_quad (
-    .clk             (gclk),
-    .rst_n           (rst_n),
-    .clear           (clear),
-    .half            (half),
-    .plane           (plane),
-    .request         (quad_request),
-    .request_node    (quad_node),
-    .room            (quad_room),
-    .py_cs1          (py_cs1),
-    .py_addr1        (py_addr1),
-    .py_rdata1       (py_rdata1),
-    .tb_request      (quad_tb_request),
-    .tb_block        (quad_tb_block),
-    .tb_id           (quad_tb_id),
-    .tb_grant        (quad_tb_grant),
-    .tb_return       (quad_tb_return),
-    .tb_return_id    (tb_return_id),
-    .tb_pixels       (tb_return_pixels),
-    .child_valid     (child_valid),
-    .child_block     (child_block),
-    .child_idx       (child_idx),
-    .child_sig       (child_sig),
-    .child_pixels    (child_pixels),
-    .child_pixel_sig (child_pixel_sig),
-    .child_last      (child_last),
-    .child_take      (child_take)
-  );
+  // each front is driven by the back or by the arming
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      if (1'(h) == half) begin
+        front_clear[h]      = clear_back || (tile_state == T_IDLE);
+        front_start[h]      = walk_start;
+        front_root[h]       = walk_root;
+        front_x4[h]         = walk_x4;
+        front_y4[h]         = walk_y4;
+        front_final[h]      = walk_final;
+        front_token_take[h] = token_take;
+        front_request[h]    = quad_request;
+        front_node[h]       = quad_node;
+        front_request_plane[h] = check_plane;
+        front_child_take[h] = child_take;
+      end else begin
+        front_clear[h]      = 1'b0;
+        front_start[h]      = arm_walk;
+        front_root[h]       = 2'd3 - arm_level + 2'd1;
+        front_x4[h]         = 3'b001 << (2'd3 - arm_level);
+        front_y4[h]         = 3'b000;
+        front_final[h]      = arm_single && (arm_level == 2'd1);
+        front_token_take[h] = 1'b0;
+        front_request[h]    = arm_ll3_ask || front_scan_request[h];
+        front_node[h]       = front_scan_request[h] ? front_scan_node[h] : 6'd0;
+        front_request_plane[h] = arm_plane;
+        front_child_take[h] = launch && !arm_none && arm_split;
+      end
+    end
+  end
 
   logic        lsp_append;
   logic [9:0]  lsp_append_pos;
@@ -461,13 +734,12 @@ module set_engine (
   set_lsp u_lsp (
     .clk             (gclk),
     .rst_n           (rst_n),
-    .clear           (clear),
+    .clear           (clear_back),
     .append          (lsp_append),
     .append_pos      (lsp_append_pos),
     .room            (lsp_room),
     .count           (lsp_count),
-    .tile_start      (seed),
-    .top_plane       (tile_top - 4'd1),
+    .top_plane       (arm_plane),
     .sorted          (sorted),
     .plane           (plane),
     .min_plane       (tile_min),
@@ -492,141 +764,150 @@ module set_engine (
     .sl_rdata1       (sl_rdata1)
   );
 
-  // tile-buffer read port, shared by the Q2 read-ahead, the quads and refinement
+  // tile-buffer read ports, one path for each half
+  // The back's path is shared by the Q2 read-ahead, its quads and refinement;
+  // the armed half's path serves its quads only.
   localparam logic [1:0] SOURCE_Q2   = 2'd0;
   localparam logic [1:0] SOURCE_QUAD = 2'd1;
   localparam logic [1:0] SOURCE_REF  = 2'd2;
 
-  logic       grant;
-  logic [1:0] grant_source;
+  logic       grant        [2];
+  logic [1:0] grant_source [2];
+  logic [7:0] grant_block  [2];
+  logic [7:0] bank_word    [2][2];
+  logic [1:0] bank_read    [2];
+  logic       bank_swap    [2];
 
   always_comb begin
-    grant        = 1'b1;
-    grant_source = SOURCE_QUAD;
-    if (step == S_REF) begin
-      if (ref_tb_request) begin
-        grant_source = SOURCE_REF;
-      end else if (q2_tb_request) begin
-        grant_source = SOURCE_Q2;
-      end else if (!quad_tb_request) begin
-        grant = 1'b0;
-      end
-    end else if (step == S_Q2) begin
-      if (q2_tb_request) begin
-        grant_source = SOURCE_Q2;
-      end else if (quad_tb_request) begin
-        grant_source = SOURCE_QUAD;
-      end else if (ref_tb_request) begin
-        grant_source = SOURCE_REF;
+    for (int h = 0; h < 2; h++) begin
+      grant[h]        = 1'b1;
+      grant_source[h] = SOURCE_QUAD;
+      if (1'(h) != half) begin
+        grant[h] = front_tb_request[h] && arm_active;
       end else begin
-        grant = 1'b0;
+        if (step == S_REF) begin
+          if (ref_tb_request) begin
+            grant_source[h] = SOURCE_REF;
+          end else if (q2_tb_request) begin
+            grant_source[h] = SOURCE_Q2;
+          end else if (!front_tb_request[h]) begin
+            grant[h] = 1'b0;
+          end
+        end else if (step == S_Q2) begin
+          if (q2_tb_request) begin
+            grant_source[h] = SOURCE_Q2;
+          end else if (front_tb_request[h]) begin
+            grant_source[h] = SOURCE_QUAD;
+          end else if (ref_tb_request) begin
+            grant_source[h] = SOURCE_REF;
+          end else begin
+            grant[h] = 1'b0;
+          end
+        end else begin
+          if (front_tb_request[h]) begin
+            grant_source[h] = SOURCE_QUAD;
+          end else if (ref_tb_request) begin
+            grant_source[h] = SOURCE_REF;
+          end else if (q2_tb_request) begin
+            grant_source[h] = SOURCE_Q2;
+          end else begin
+            grant[h] = 1'b0;
+          end
+        end
+        if (tile_state != T_RUN) begin
+          grant[h] = 1'b0;
+        end
       end
-    end else begin
-      if (quad_tb_request) begin
-        grant_source = SOURCE_QUAD;
-      end else if (ref_tb_request) begin
-        grant_source = SOURCE_REF;
-      end else if (q2_tb_request) begin
-        grant_source = SOURCE_Q2;
-      end else begin
-        grant = 1'b0;
-      end
-    end
-    if (tile_state != T_RUN) begin
-      grant = 1'b0;
     end
   end
 
-  assign q2_tb_grant   = grant && grant_source == SOURCE_Q2;
-  assign quad_tb_grant = grant && grant_source == SOURCE_QUAD;
-  assign ref_tb_grant  = grant && grant_source == SOURCE_REF;
+  assign q2_tb_grant   = grant[half] && grant_source[half] == SOURCE_Q2;
+  assign ref_tb_grant  = grant[half] && grant_source[half] == SOURCE_REF;
+  assign front_tb_grant[0] = grant[0] && grant_source[0] == SOURCE_QUAD;
+  assign front_tb_grant[1] = grant[1] && grant_source[1] == SOURCE_QUAD;
 
   // word of each bank of the half: a block's top row sits in bank bx[0]
-  logic [7:0] grant_block;
-  logic [7:0] bank_word [2];
-  logic [1:0] bank_read;
-  logic       bank_swap;
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      grant_block[h] = (grant_source[h] == SOURCE_Q2) ? q2_tb_block : front_tb_block[h];
+      if (grant_source[h] == SOURCE_REF) begin
+        bank_swap[h]    = ref_tb_pos[1] ^ ref_tb_pos[5];
+        bank_word[h][0] = {ref_tb_pos[9:5], ref_tb_pos[4:2]};
+        bank_word[h][1] = {ref_tb_pos[9:5], ref_tb_pos[4:2]};
+        bank_read[h]    = bank_swap[h] ? 2'b10 : 2'b01;
+      end else begin
+        bank_swap[h]    = grant_block[h][0];
+        bank_word[h][0] = {grant_block[h][7:4], grant_block[h][0], grant_block[h][3:1]};
+        bank_word[h][1] = {grant_block[h][7:4], !grant_block[h][0], grant_block[h][3:1]};
+        bank_read[h]    = 2'b11;
+      end
+    end
+  end
 
-  assign grant_block = (grant_source == SOURCE_Q2) ? q2_tb_block : quad_tb_block;
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      tb_cs1 <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        tb_cs1[2*h +: 2] <= (grant[h] && !front_clear[h]) ? bank_read[h] : 2'b00;
+      end
+    end
+  end
+
+  // bank words differ only in the row bit, and both banks of a half share them
+  logic [6:0] word_common [2];
+  logic [1:0] word_row    [2];
+
+  always_ff @(posedge gclk) begin
+    for (int h = 0; h < 2; h++) begin
+      word_common[h] <= {bank_word[h][0][7:4], bank_word[h][0][2:0]};
+      word_row[h]    <= {bank_word[h][1][3], bank_word[h][0][3]};
+    end
+  end
 
   always_comb begin
-    if (grant_source == SOURCE_REF) begin
-      bank_swap    = ref_tb_pos[1] ^ ref_tb_pos[5];
-      bank_word[0] = {ref_tb_pos[9:5], ref_tb_pos[4:2]};
-      bank_word[1] = {ref_tb_pos[9:5], ref_tb_pos[4:2]};
-      bank_read    = bank_swap ? 2'b10 : 2'b01;
-    end else begin
-      bank_swap    = grant_block[0];
-      bank_word[0] = {grant_block[7:4], grant_block[0], grant_block[3:1]};
-      bank_word[1] = {grant_block[7:4], !grant_block[0], grant_block[3:1]};
-      bank_read    = 2'b11;
+    for (int h = 0; h < 2; h++) begin
+      tb_addr1[16*h +: 8]     = {word_common[h][6:3], word_row[h][0], word_common[h][2:0]};
+      tb_addr1[16*h + 8 +: 8] = {word_common[h][6:3], word_row[h][1], word_common[h][2:0]};
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      tb_cs1 <= '0;
-    end else if (clear) begin
-      tb_cs1 <= '0;
-    end else begin
-      tb_cs1 <= grant ? (half ? {bank_read, 2'b00} : {2'b00, bank_read}) : 4'b0000;
-    end
-  end
-
-  // bank words differ only in the row bit, and both halves share them
-  logic [6:0] word_common;
-  logic [1:0] word_row;
-  logic [7:0] bank_addr [2];
-
-  always_ff @(posedge gclk) begin
-    word_common <= {bank_word[0][7:4], bank_word[0][2:0]};
-    word_row    <= {bank_word[1][3], bank_word[0][3]};
-  end
-
-  assign bank_addr[0] = {word_common[6:3], word_row[0], word_common[2:0]};
-  assign bank_addr[1] = {word_common[6:3], word_row[1], word_common[2:0]};
-  assign tb_addr1     = {bank_addr[1], bank_addr[0], bank_addr[1], bank_addr[0]};
-
-  logic [2:0] tb_tag_valid;
-  logic [1:0] tb_tag_source [3];
-  logic [2:0] tb_tag_id     [3];
-  logic [2:0] tb_tag_swap;
-  logic [2:0] tb_tag_high;
-  logic [2:0] tb_tag_fresh;
-  logic [3:0] tb_tag_plane  [3];
+  logic [1:0] tb_tag_source [2][3];
+  logic [3:0] tb_tag_id     [2][3];
+  logic [2:0] tb_tag_swap   [2];
+  logic [2:0] tb_tag_high   [2];
+  logic [2:0] tb_tag_fresh  [2];
+  logic [3:0] tb_tag_plane  [2][3];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      tb_tag_valid <= '0;
-    end else if (clear) begin
-      tb_tag_valid <= '0;
+      tb_tag_valid[0] <= '0;
+      tb_tag_valid[1] <= '0;
     end else begin
-      tb_tag_valid <= {tb_tag_valid[1:0], grant};
+      for (int h = 0; h < 2; h++) begin
+        tb_tag_valid[h] <= front_clear[h] ? 3'b000 : {tb_tag_valid[h][1:0], grant[h]};
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    tb_tag_source[0] <= grant_source;
-    tb_tag_source[1] <= tb_tag_source[0];
-    tb_tag_source[2] <= tb_tag_source[1];
-    tb_tag_id[0]     <= (grant_source == SOURCE_Q2) ? q2_tb_id : quad_tb_id;
-    tb_tag_id[1]     <= tb_tag_id[0];
-    tb_tag_id[2]     <= tb_tag_id[1];
-    tb_tag_swap      <= {tb_tag_swap[1:0], bank_swap};
-    tb_tag_high      <= {tb_tag_high[1:0], ref_tb_pos[0]};
-    tb_tag_fresh     <= {tb_tag_fresh[1:0], ref_tb_fresh};
-    tb_tag_plane[0]  <= ref_tb_plane;
-    tb_tag_plane[1]  <= tb_tag_plane[0];
-    tb_tag_plane[2]  <= tb_tag_plane[1];
+    for (int h = 0; h < 2; h++) begin
+      tb_tag_source[h][0] <= grant_source[h];
+      tb_tag_source[h][1] <= tb_tag_source[h][0];
+      tb_tag_source[h][2] <= tb_tag_source[h][1];
+      tb_tag_id[h][0]     <= (grant_source[h] == SOURCE_Q2) ? {1'b0, q2_tb_id} : front_tb_id[h];
+      tb_tag_id[h][1]     <= tb_tag_id[h][0];
+      tb_tag_id[h][2]     <= tb_tag_id[h][1];
+      tb_tag_swap[h]      <= {tb_tag_swap[h][1:0], bank_swap[h]};
+      tb_tag_high[h]      <= {tb_tag_high[h][1:0], ref_tb_pos[0]};
+      tb_tag_fresh[h]     <= {tb_tag_fresh[h][1:0], ref_tb_fresh};
+      tb_tag_plane[h][0]  <= ref_tb_plane;
+      tb_tag_plane[h][1]  <= tb_tag_plane[h][0];
+      tb_tag_plane[h][2]  <= tb_tag_plane[h][1];
+    end
   end
 
-  // read data of the half
-  logic [31:0] bank_data [2];
-  logic [31:0] top_word;
-  logic [31:0] bottom_word;
-  logic [15:0] coefficient [4];
-  logic [15:0] refine_coefficient;
-
+  // read data of each half
   function automatic logic [3:0] bit_length(input logic [14:0] magnitude);
     logic [3:0] length;
     length = 4'd0;
@@ -638,30 +919,42 @@ module set_engine (
     return length;
   endfunction
 
-  assign bank_data[0] = half ? tb_rdata1[95:64] : tb_rdata1[31:0];
-  assign bank_data[1] = half ? tb_rdata1[127:96] : tb_rdata1[63:32];
-  assign top_word     = tb_tag_swap[2] ? bank_data[1] : bank_data[0];
-  assign bottom_word  = tb_tag_swap[2] ? bank_data[0] : bank_data[1];
-  assign coefficient[0] = top_word[15:0];
-  assign coefficient[1] = top_word[31:16];
-  assign coefficient[2] = bottom_word[15:0];
-  assign coefficient[3] = bottom_word[31:16];
-  assign refine_coefficient = tb_tag_high[2] ? top_word[31:16] : top_word[15:0];
+  logic [31:0] top_word    [2];
+  logic [31:0] bottom_word [2];
+  logic [15:0] coefficient [2][4];
+  logic [15:0] refine_coefficient [2];
+  logic [19:0] path_pixels [2];
+  logic        path_bin    [2];
 
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      tb_return_pixels[5*q +: 5] = {coefficient[q][15], bit_length(coefficient[q][14:0])};
+    for (int h = 0; h < 2; h++) begin
+      top_word[h]    = tb_tag_swap[h][2] ? tb_rdata1[64*h + 32 +: 32] : tb_rdata1[64*h +: 32];
+      bottom_word[h] = tb_tag_swap[h][2] ? tb_rdata1[64*h +: 32] : tb_rdata1[64*h + 32 +: 32];
+      coefficient[h][0] = top_word[h][15:0];
+      coefficient[h][1] = top_word[h][31:16];
+      coefficient[h][2] = bottom_word[h][15:0];
+      coefficient[h][3] = bottom_word[h][31:16];
+      for (int q = 0; q < 4; q++) begin
+        path_pixels[h][5*q +: 5] = {coefficient[h][q][15], bit_length(coefficient[h][q][14:0])};
+      end
+      refine_coefficient[h] = tb_tag_high[h][2] ? top_word[h][31:16] : top_word[h][15:0];
+      path_bin[h]           = refine_coefficient[h][tb_tag_plane[h][2]];
     end
   end
 
-  assign tb_return_valid  = tb_tag_valid[2];
-  assign tb_return_source = tb_tag_source[2];
-  assign tb_return_id     = tb_tag_id[2];
-  assign tb_return_bin    = refine_coefficient[tb_tag_plane[2]];
-  assign tb_return_fresh  = tb_tag_fresh[2];
-  assign q2_tb_return     = tb_return_valid && tb_return_source == SOURCE_Q2;
-  assign quad_tb_return   = tb_return_valid && tb_return_source == SOURCE_QUAD;
-  assign ref_tb_return    = tb_return_valid && tb_return_source == SOURCE_REF;
+  assign front_tb_return[0]    = tb_tag_valid[0][2] && tb_tag_source[0][2] == SOURCE_QUAD;
+  assign front_tb_return[1]    = tb_tag_valid[1][2] && tb_tag_source[1][2] == SOURCE_QUAD;
+  assign front_tb_return_id[0] = tb_tag_id[0][2];
+  assign front_tb_return_id[1] = tb_tag_id[1][2];
+  assign front_tb_pixels[0]    = path_pixels[0];
+  assign front_tb_pixels[1]    = path_pixels[1];
+
+  assign tb_return_id     = tb_tag_id[half][2];
+  assign tb_return_pixels = path_pixels[half];
+  assign tb_return_bin    = path_bin[half];
+  assign tb_return_fresh  = tb_tag_fresh[half][2];
+  assign q2_tb_return     = tb_tag_valid[half][2] && tb_tag_source[half][2] == SOURCE_Q2;
+  assign ref_tb_return    = tb_tag_valid[half][2] && tb_tag_source[half][2] == SOURCE_REF;
 
   // block being coded a pixel a cycle
   logic        block_active;
@@ -711,31 +1004,33 @@ module set_engine (
   logic       item_bin0;
   logic [3:0] item_ctx0;
   logic       item_bin1;
+  logic [3:0] item_ctx1;
   logic       item_set_test;
-  logic       item_none;
   logic       item_last;
   logic       room;
   logic       pop_ok;
   logic       cap_done;
-  logic       cap_load;
 
   set_dq #(
     .AHEAD (POP_AHEAD)
   ) u_dq (
     .clk              (gclk),
     .rst_n            (rst_n),
-    .clear            (stop_clear),
-    .cap_load         (cap_load),
     .item_count       (item_count),
     .item_bin0        (item_bin0),
     .item_ctx0        (item_ctx0),
     .item_bin1        (item_bin1),
+    .item_ctx1        (item_ctx1),
     .item_set_test    (item_set_test),
-    .item_first       (first_pending),
-    .item_none        (item_none),
     .item_last        (item_last),
+    .launch           (launch),
+    .launch_none      (arm_none),
+    .launch_bin0      (arm_split),
+    .launch_bin1      (!arm_split || front_child_sig[next_half]),
+    .launch_ctx1      (arm_split ? 4'd11 : 4'd15),
     .room             (room),
     .pop_ok           (pop_ok),
+    .launch_ok        (launch_ok),
     .cap_done         (cap_done),
     .dq_valid         (dq_valid),
     .dq_bin           (dq_bin),
@@ -745,6 +1040,7 @@ module set_engine (
     .dq_none          (dq_none),
     .dq_take          (dq_take),
     .coder_stall      (coder_stall),
+    .coder_stop       (coder_stop),
     .stat_set_latency (stat_set_latency)
   );
 
@@ -900,10 +1196,29 @@ module set_engine (
     end
   end
 
+  // The next plane's quads and walks are asked for during refinement, once
+  // every quad, walk and scan of this plane is done, so that a plane without
+  // Q2 entries can pop its first sets at once. The front then looks at the
+  // next plane until the plane steps.
+  logic ref_ahead;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_ahead <= 1'b0;
+    end else if (clear_back || plane_step) begin
+      ref_ahead <= 1'b0;
+    end else if (sorted && plane != tile_min && walker_ready) begin
+      ref_ahead <= 1'b1;
+    end
+  end
+
+  assign check_plane = ref_ahead ? plane - 4'd1 : plane;
+
   // work started ahead
   // A queue's entries for this plane are its whole count before its step and
-  // what remains of it during the step. Each queue asks only in its own step
-  // (quads of Q4 entries from the Q2 step on, walks of Q8 and Q16 entries).
+  // what remains of it during the step. A queue asks for quads (Q4) or walks
+  // (Q8, Q16) from the Q2 step on, once every queue before it has asked for
+  // all of its entries, so that the asks keep the order of the decisions.
   always_comb begin
     ahead_limit[0] = 7'd0;
     ahead_limit[1] = 7'd0;
@@ -915,22 +1230,30 @@ module set_engine (
           ahead_limit[0] = count4;
           ahead_limit[1] = {2'b00, count8};
           ahead_limit[2] = {4'b0000, count16};
-          ahead_ask      = 3'b001;
+          ahead_ask      = {ahead_checked[0] && ahead_checked[1], ahead_checked[0], 1'b1};
         end
         S_Q4: begin
           ahead_limit[0] = remaining[6:0];
           ahead_limit[1] = {2'b00, count8};
           ahead_limit[2] = {4'b0000, count16};
-          ahead_ask      = 3'b001;
+          ahead_ask      = {ahead_checked[0] && ahead_checked[1], ahead_checked[0], 1'b1};
         end
         S_Q8: begin
           ahead_limit[1] = remaining[6:0];
           ahead_limit[2] = {4'b0000, count16};
-          ahead_ask      = 3'b010;
+          ahead_ask      = {ahead_checked[1], 2'b10};
         end
         S_Q16: begin
           ahead_limit[2] = remaining[6:0];
           ahead_ask      = 3'b100;
+        end
+        S_REF: begin
+          if (ref_ahead) begin
+            ahead_limit[0] = count4;
+            ahead_limit[1] = {2'b00, count8};
+            ahead_limit[2] = {4'b0000, count16};
+            ahead_ask      = {ahead_checked[0] && ahead_checked[1], ahead_checked[0], 1'b1};
+          end
         end
         default: begin
         end
@@ -952,8 +1275,8 @@ module set_engine (
     item_bin0        = 1'b0;
     item_ctx0        = 4'd0;
     item_bin1        = 1'b0;
+    item_ctx1        = 4'd8;
     item_set_test    = 1'b0;
-    item_none        = 1'b0;
     item_last        = 1'b0;
     q2_push          = 1'b0;
     q2_push_entry    = q2_head_entry;
@@ -993,11 +1316,7 @@ module set_engine (
     next_step        = step;
     next_remaining   = remaining;
 
-    if (tile_state == T_NONE) begin
-      item_count = 2'd1;
-      item_none  = 1'b1;
-      item_last  = 1'b1;
-    end else if (tile_state == T_RUN && !cap_done) begin
+    if (tile_state == T_RUN && !cap_done) begin
       if (block_active) begin
         // next pixel of the block
         if (room && lsp_room) begin
@@ -1204,8 +1523,9 @@ module set_engine (
       walk_start = 1'b1;
       walk_root  = side;
       if (ahead_walk) begin
-        walk_x4 = (side == 2'd1) ? {ahead_node[1][1:0], 1'b0} : {ahead_node[2][0], 2'b00};
-        walk_y4 = (side == 2'd1) ? {ahead_node[1][3:2], 1'b0} : {ahead_node[2][1], 2'b00};
+        walk_root = ahead_request[1] ? 2'd1 : 2'd2;
+        walk_x4   = ahead_request[1] ? {ahead_node[1][1:0], 1'b0} : {ahead_node[2][0], 2'b00};
+        walk_y4   = ahead_request[1] ? {ahead_node[1][3:2], 1'b0} : {ahead_node[2][1], 2'b00};
       end else begin
         walk_x4 = (side == 2'd1) ? {big_node[1:0], 1'b0} : {big_node[0], 2'b00};
         walk_y4 = (side == 2'd1) ? {big_node[3:2], 1'b0} : {big_node[1], 2'b00};
@@ -1223,146 +1543,83 @@ module set_engine (
   assign sorted      = (tile_state == T_RUN) && (step == S_REF) && !block_active && !quad_active && !walk_active;
 
   // tile control
-  // A stop drops every entry, so a tile that started early is started again.
-  // The units are cleared whenever the tile they work on ends.
-  assign last_taken  = dq_take && dq_valid && dq_last;
-  assign release_now = (tile_state != T_IDLE || draining) && (coder_stop || last_taken);
-  assign stop_clear  = release_now && coder_stop;
-  assign clear       = (release_now && (coder_stop || !draining)) || early;
-  assign cap_load    = start;
-  assign seed        = (tile_state == T_ORDER) && !(tile_top == 4'd0 || tile_top <= tile_min);
-  assign seed_asked  = seed && (ll3_idx == tile_top);
-
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      tile_state    <= T_IDLE;
-      tile_release  <= '0;
-      half          <= 1'b0;
-      draining      <= 1'b0;
-      drain_half    <= 1'b0;
-      first_taken   <= 1'b0;
-      step          <= S_Q4;
-      first_pending <= 1'b0;
-      plane         <= '0;
-      level         <= '0;
-      ahead_level   <= '0;
-      remaining     <= '0;
-      refine_count  <= '0;
-      refine_idx    <= '0;
-      single_plane  <= 1'b0;
-    end else begin
-      tile_release <= '0;
-      if (dq_take && dq_valid && dq_first) begin
-        first_taken <= 1'b1;
-      end
-      if (release_now && draining) begin
-        tile_release[drain_half] <= 1'b1;
-        draining                 <= 1'b0;
-      end
-      if (release_now && draining && coder_stop) begin
+      tile_state   <= T_IDLE;
+      half         <= 1'b1;
+      step         <= S_Q4;
+      plane        <= '0;
+      level        <= '0;
+      ahead_level  <= '0;
+      remaining    <= '0;
+      refine_count <= '0;
+      refine_idx   <= '0;
+      single_plane <= 1'b0;
+    end else if (launch) begin
+      tile_state   <= arm_none ? T_IDLE : T_RUN;
+      half         <= next_half;
+      step         <= S_OCT;
+      plane        <= arm_plane;
+      level        <= arm_split ? 2'd3 : 2'd2;
+      ahead_level  <= arm_level;
+      remaining    <= '0;
+      refine_count <= '0;
+      refine_idx   <= '0;
+      single_plane <= arm_single;
+    end else if (stop_back) begin
+      tile_state <= T_IDLE;
+    end else if (tile_state == T_RUN) begin
+      if (item_last || tile_end || cap_done) begin
         tile_state <= T_IDLE;
-      end else if (release_now && !draining) begin
-        tile_state         <= T_IDLE;
-        tile_release[half] <= 1'b1;
-        half               <= !half;
-      end else if (start) begin
-        tile_state  <= T_ORDER;
-        first_taken <= 1'b0;
-        if (early) begin
-          draining   <= 1'b1;
-          drain_half <= half;
-          half       <= !half;
-        end
-      end else begin
-        case (tile_state)
-          T_ORDER: begin
-            first_pending <= 1'b1;
-            if (seed) begin
-              tile_state   <= T_RUN;
-              step         <= S_Q4;
-              remaining    <= 9'd1;
-              plane        <= tile_top - 4'd1;
-              level        <= 2'd3;
-              ahead_level  <= 2'd3;
-              refine_count <= '0;
-              refine_idx   <= '0;
-              single_plane <= (tile_top - 4'd1 == tile_min);
-            end else begin
-              tile_state <= T_NONE;
-            end
-          end
-
-          T_NONE: begin
-            first_pending <= 1'b0;
-            tile_state    <= T_DONE;
-          end
-
-          T_RUN: begin
-            if (item_count != 2'd0) begin
-              first_pending <= 1'b0;
-            end
-            if (item_last || tile_end || cap_done) begin
-              tile_state <= T_DONE;
-            end
-            step      <= next_step;
-            remaining <= next_remaining;
-            if (plane_step) begin
-              ahead_level <= level;
-            end else if (octave_walk) begin
-              ahead_level <= level - 2'd1;
-            end else if (octave_ahead) begin
-              ahead_level <= ahead_level - 2'd1;
-            end else if (octave_open && ahead_level != 2'd0 && walker_ready
-                         && !(ahead_idx > plane)) begin
-              ahead_level <= 2'd0;
-            end
-            if (level_down) begin
-              level <= level - 2'd1;
-            end
-            if (refine_step) begin
-              refine_idx <= refine_idx + 11'd1;
-            end
-            if (plane_end && !tile_end) begin
-              plane        <= plane - 4'd1;
-              refine_count <= lsp_count;
-              refine_idx   <= '0;
-            end
-          end
-
-          default: begin
-          end
-        endcase
+      end
+      step      <= next_step;
+      remaining <= next_remaining;
+      if (plane_step) begin
+        ahead_level <= level;
+      end else if (octave_walk) begin
+        ahead_level <= level - 2'd1;
+      end else if (octave_ahead) begin
+        ahead_level <= ahead_level - 2'd1;
+      end else if (octave_open && ahead_level != 2'd0 && walker_ready
+                   && !(ahead_idx > plane)) begin
+        ahead_level <= 2'd0;
+      end
+      if (level_down) begin
+        level <= level - 2'd1;
+      end
+      if (refine_step) begin
+        refine_idx <= refine_idx + 11'd1;
+      end
+      if (plane_end && !tile_end) begin
+        plane        <= plane - 4'd1;
+        refine_count <= lsp_count;
+        refine_idx   <= '0;
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (start) begin
-      tile_budget <= half_budget[6*start_half +: 6];
-      tile_min    <= half_min_plane[4*start_half +: 4];
-      tile_seq    <= half_seq[5*start_half +: 5];
-      tile_top    <= tile_idx;
-      octave1_idx <= level1_idx;
-      octave2_idx <= (level1_idx > level2_bands_idx) ? level1_idx : level2_bands_idx;
-      level3_max  <= level3_bands_idx;
-    end
-    if (tile_state == T_ORDER) begin
-      octave3_idx <= (octave2_idx > level3_max) ? octave2_idx : level3_max;
+    if (launch) begin
+      tile_min    <= arm_min;
+      octave1_idx <= arm_octave1;
+      octave2_idx <= arm_octave2;
+      octave3_idx <= arm_octave3;
     end
   end
 
-  // block, quad and walk state
+  // block, quad and walk state; a launch leaves LL3's quad with its first
+  // child taken, or the level-3 walk, in progress
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       block_active <= 1'b0;
       quad_active  <= 1'b0;
       quad_final   <= 1'b0;
       walk_active  <= 1'b0;
-    end else if (clear) begin
-      block_active <= 1'b0;
-      quad_active  <= 1'b0;
+    end else if (clear_back) begin
+      block_active <= launch_block;
+      quad_active  <= launch && !arm_none && arm_split;
       quad_final   <= 1'b0;
-      walk_active  <= 1'b0;
+      walk_active  <= launch && !arm_none && !arm_split;
     end else begin
       if (block_load) begin
         block_active <= 1'b1;
@@ -1384,7 +1641,15 @@ module set_engine (
   end
 
   always_ff @(posedge gclk) begin
-    if (block_load) begin
+    if (launch_block) begin
+      block_number <= front_child_block[next_half];
+      block_rest   <= 4'b1111;
+      block_mask   <= 4'b1111;
+      block_pixels <= front_child_pixels[next_half];
+      block_psig   <= front_child_pixel_sig[next_half];
+      block_group  <= 1'b0;
+      block_final  <= 1'b0;
+    end else if (block_load) begin
       block_number <= load_number;
       block_rest   <= load_rest;
       block_mask   <= load_mask;

@@ -8,7 +8,6 @@ module set_lsp (
   output logic        room,
   output logic [10:0] count,
 
-  input  logic        tile_start,
   input  logic [3:0]  top_plane,
   input  logic        sorted,
   input  logic [3:0]  plane,
@@ -150,18 +149,14 @@ module set_lsp (
       read_plane  <= '0;
       outstanding <= '0;
     end else if (clear) begin
+      // the clear comes with a tile's launch, so the pass starts at its top plane
       read_idx    <= '0;
       read_count  <= '0;
       read_fresh  <= '0;
-      read_plane  <= '0;
+      read_plane  <= top_plane;
       outstanding <= '0;
     end else begin
-      if (tile_start) begin
-        read_idx   <= '0;
-        read_count <= '0;
-        read_fresh <= '0;
-        read_plane <= top_plane;
-      end else if (next_pass) begin
+      if (next_pass) begin
         read_idx   <= '0;
         read_count <= count;
         read_fresh <= read_count;

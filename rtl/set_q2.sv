@@ -46,7 +46,17 @@ module set_q2 (
   logic [3:0] used;
   logic       move;
 
-  assign read = (stored != 9'd0) && (used < 4'(SLOTS));
+  // read tags, aligned with the wrapper's data flop
+  logic [2:0] read_tag;
+
+  // A push that meets a read-ahead with nothing left to read also goes
+  // straight into the next slot, a cycle later from the write register, which
+  // saves the memory's round trip for an entry popped soon after its push.
+  logic bypass;
+  logic bypass_fill;
+
+  assign read   = (stored != 9'd0) && (used < 4'(SLOTS));
+  assign bypass = push && (stored == 9'd0) && (read_tag == 3'b000) && (used < 4'(SLOTS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,20 +66,21 @@ module set_q2 (
       count     <= '0;
       sq_cs0    <= 1'b0;
     end else if (clear) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
+      // a tile's launch may push its first entry in the cycle that clears
+      write_ptr <= 8'(push);
+      read_ptr  <= 8'(push);
       stored    <= '0;
-      count     <= '0;
-      sq_cs0    <= 1'b0;
+      count     <= 9'(push);
+      sq_cs0    <= push;
     end else begin
       sq_cs0 <= push;
       if (push) begin
         write_ptr <= write_ptr + 8'd1;
       end
-      if (read) begin
+      if (read || bypass) begin
         read_ptr <= read_ptr + 8'd1;
       end
-      if (push && !read) begin
+      if (push && !read && !bypass) begin
         stored <= stored + 9'd1;
       end else if (read && !push) begin
         stored <= stored - 9'd1;
@@ -83,21 +94,21 @@ module set_q2 (
   end
 
   always_ff @(posedge clk) begin
-    sq_addr0  <= write_ptr;
+    sq_addr0  <= clear ? 8'd0 : write_ptr;
     sq_wdata0 <= push_entry;
     sq_addr1  <= read_ptr;
   end
 
-  // read tags, aligned with the wrapper's data flop
-  logic [2:0] read_tag;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_tag <= '0;
+      read_tag    <= '0;
+      bypass_fill <= 1'b0;
     end else if (clear) begin
-      read_tag <= '0;
+      read_tag    <= '0;
+      bypass_fill <= push;
     end else begin
-      read_tag <= {read_tag[1:0], read};
+      read_tag    <= {read_tag[1:0], read};
+      bypass_fill <= bypass;
     end
   end
 
@@ -111,14 +122,16 @@ module set_q2 (
   logic        slot_checked[SLOTS];
   logic        slot_loaded [SLOTS];
 
-  logic fill;
-  logic fill_need;
+  logic        fill;
+  logic [31:0] fill_entry;
+  logic        fill_need;
   logic check_step;
   logic ready;
 
-  assign fill      = read_tag[2];
+  assign fill       = read_tag[2] || bypass_fill;
+  assign fill_entry = bypass_fill ? sq_wdata0 : sq_rdata1;
   // a set that may split in this plane or the next one needs its pixels
-  assign fill_need = (sq_rdata1[23:20] == 4'hf) && (sq_rdata1[3:0] >= plane) && (sq_rdata1[3:0] != 4'd0);
+  assign fill_need  = (fill_entry[23:20] == 4'hf) && (fill_entry[3:0] >= plane) && (fill_entry[3:0] != 4'd0);
 
   assign tb_request = slot_filled[check_ptr] && !slot_checked[check_ptr] && slot_need[check_ptr];
   assign tb_block   = slot_entry[check_ptr][31:24];
@@ -144,7 +157,7 @@ module set_q2 (
       fill_ptr  <= '0;
       check_ptr <= '0;
       take_ptr  <= '0;
-      used      <= '0;
+      used      <= 4'(push);
       for (int i = 0; i < SLOTS; i++) begin
         slot_filled[i]  <= 1'b0;
         slot_checked[i] <= 1'b0;
@@ -168,13 +181,13 @@ module set_q2 (
         slot_checked[take_ptr] <= 1'b0;
         slot_loaded[take_ptr]  <= 1'b0;
       end
-      used <= used + 4'(read) - 4'(move);
+      used <= used + 4'(read || bypass) - 4'(move);
     end
   end
 
   always_ff @(posedge clk) begin
     if (fill) begin
-      slot_entry[fill_ptr] <= sq_rdata1;
+      slot_entry[fill_ptr] <= fill_entry;
       slot_need[fill_ptr]  <= fill_need;
     end
     if (tb_return) begin

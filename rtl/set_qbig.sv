@@ -18,15 +18,13 @@ module set_qbig (
   output logic [5:0]  head_node [3],
   output logic [3:0]  head_idx [3],
 
-  input  logic        seed,
-  input  logic [3:0]  seed_idx,
-  input  logic        seed_asked,
   input  logic [6:0]  ahead_limit [3],
   input  logic [2:0]  ahead_ask,
   input  logic [2:0]  ahead_room,
   output logic [2:0]  ahead_request,
   output logic [5:0]  ahead_node [3],
   output logic [2:0]  head_requested,
+  output logic [2:0]  ahead_checked,
   output logic        ahead_done,
 
   output logic        sq_cs0,
@@ -67,9 +65,10 @@ module set_qbig (
   logic [6:0] push_word;
   logic [6:0] read_word;
 
+  // a tile's launch may push LL3 back in the cycle that clears
   always_comb begin
     case (push_side)
-      2'd0:    push_word = write_addr[0];
+      2'd0:    push_word = clear ? 7'd0 : write_addr[0];
       2'd1:    push_word = write_addr[1];
       default: push_word = write_addr[2];
     endcase
@@ -86,7 +85,7 @@ module set_qbig (
       sq_cs0   <= 1'b0;
     end else if (clear) begin
       read_tag <= '0;
-      sq_cs0   <= 1'b0;
+      sq_cs0   <= push;
     end else begin
       read_tag <= {read_tag[1:0], read};
       sq_cs0   <= push;
@@ -146,7 +145,7 @@ module set_qbig (
     assign push_here  = push && push_side == 2'(j);
     assign pop_here   = pop && pop_side == 2'(j);
     assign read_here  = read && read_side == 2'(j);
-    assign fill_here  = (read_tag[2] && read_tag_side[2] == 2'(j)) || (seed && j == 0);
+    assign fill_here  = read_tag[2] && read_tag_side[2] == 2'(j);
     assign check_slot = take_ptr + checked[PTR-1:0];
     assign check_sig  = slot_idx[check_slot] > plane;
     assign check_step = (checked < filled[j]) && (7'(checked) < ahead_limit[j])
@@ -163,9 +162,9 @@ module set_qbig (
         take_ptr     <= '0;
         filled[j]    <= '0;
       end else if (clear) begin
-        write_ptr    <= '0;
+        write_ptr    <= SPAN'(push_here);
         read_ptr     <= '0;
-        stored[j]    <= '0;
+        stored[j]    <= 7'(push_here);
         claimed[j]   <= '0;
         fill_ptr     <= '0;
         take_ptr     <= '0;
@@ -184,22 +183,17 @@ module set_qbig (
           take_ptr <= take_ptr + 1'b1;
         end
         stored[j] <= stored[j] + 7'(push_here) - 7'(read_here);
-        claimed[j] <= claimed[j] + 4'(read_here || (seed && j == 0)) - 4'(pop_here);
+        claimed[j] <= claimed[j] + 4'(read_here) - 4'(pop_here);
         filled[j] <= filled[j] + 4'(fill_here) - 4'(pop_here);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (seed && j == 0) begin
-        slot_node[fill_ptr] <= 6'd0;
-        slot_idx[fill_ptr]  <= seed_idx;
-      end else if (fill_here) begin
+      if (fill_here) begin
         slot_node[fill_ptr] <= sq_rdata1[13:8];
         slot_idx[fill_ptr]  <= sq_rdata1[3:0];
       end
-      if (seed_asked && j == 0) begin
-        slot_asked[take_ptr] <= 1'b1;
-      end else if (check_step) begin
+      if (check_step) begin
         slot_asked[check_slot] <= check_sig;
       end
     end
@@ -209,8 +203,6 @@ module set_qbig (
         checked <= '0;
       end else if (clear) begin
         checked <= '0;
-      end else if (seed_asked && j == 0) begin
-        checked <= 4'd1;
       end else begin
         checked <= checked + 4'(check_step) - 4'(pop_here && checked != 4'd0);
       end
@@ -232,7 +224,7 @@ module set_qbig (
   logic [2:0] add;
   logic [2:0] remove;
 
-  assign add    = {push && push_side == 2'd2, push && push_side == 2'd1, (push && push_side == 2'd0) || seed};
+  assign add    = {push && push_side == 2'd2, push && push_side == 2'd1, push && push_side == 2'd0};
   assign remove = {pop && pop_side == 2'd2, pop && pop_side == 2'd1, pop && pop_side == 2'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -241,7 +233,7 @@ module set_qbig (
       count8  <= '0;
       count16 <= '0;
     end else if (clear) begin
-      count4  <= '0;
+      count4  <= 7'(add[0]);
       count8  <= '0;
       count16 <= '0;
     end else begin
@@ -263,6 +255,7 @@ module set_qbig (
     end
   end
 
-  assign ahead_done = &check_done;
+  assign ahead_checked = check_done;
+  assign ahead_done    = &check_done;
 
 endmodule

@@ -17,7 +17,8 @@ module set_scan (
   output logic [5:0]  quad_node,
   input  logic        quad_room,
 
-  output logic        ready
+  output logic        ready,
+  output logic        waiting
 );
 
   // The scan finds the 4x4 sets that a walk will split, in the walk's order,
@@ -64,6 +65,7 @@ module set_scan (
   assign quad_request = active && split && quad_room;
   assign quad_node    = {y4, x4};
   assign ready        = !active;
+  assign waiting      = active && split && !quad_room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

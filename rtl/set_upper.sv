@@ -6,22 +6,21 @@ module set_upper (
   input  logic [6:0]  write_node,
   input  logic [3:0]  write_idx,
 
-  input  logic        half,
-  input  logic [3:0]  plane,
+  input  logic [3:0]  plane [2],
 
-  input  logic [1:0]  walk_side,
-  input  logic [5:0]  walk_node,
-  output logic [3:0]  walk_idx,
-  output logic        walk_sig,
-  output logic [63:0] sig4,
-  output logic [15:0] sig8,
-  output logic [3:0]  sig16,
+  input  logic [1:0]  walk_side [2],
+  input  logic [5:0]  walk_node [2],
+  output logic [3:0]  walk_idx [2],
+  output logic        walk_sig [2],
+  output logic [63:0] sig4 [2],
+  output logic [15:0] sig8 [2],
+  output logic [3:0]  sig16 [2],
 
-  output logic [3:0]  ll3_idx,
-  output logic [3:0]  tile_idx,
-  output logic [3:0]  level1_idx,
-  output logic [3:0]  level2_bands_idx,
-  output logic [3:0]  level3_bands_idx
+  output logic [3:0]  ll3_idx [2],
+  output logic [3:0]  tile_idx [2],
+  output logic [3:0]  level1_idx [2],
+  output logic [3:0]  level2_bands_idx [2],
+  output logic [3:0]  level3_bands_idx [2]
 );
 
   // 4x4, 8x8 and 16x16 nodes of both halves
@@ -41,47 +40,48 @@ module set_upper (
     end
   end
 
-  // significance of every node in the current plane, one cycle behind plane and half
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 64; i++) begin
-      sig4[i] <= nodes4[half][i] > plane;
-    end
-    for (int i = 0; i < 16; i++) begin
-      sig8[i] <= nodes8[half][i] > plane;
-    end
-    for (int i = 0; i < 4; i++) begin
-      sig16[i] <= nodes16[half][i] > plane;
-    end
-  end
-
-  always_comb begin
-    case (walk_side)
-      2'd0: begin
-        walk_idx = nodes4[half][walk_node];
-        walk_sig = sig4[walk_node];
-      end
-      2'd1: begin
-        walk_idx = nodes8[half][walk_node[3:0]];
-        walk_sig = sig8[walk_node[3:0]];
-      end
-      default: begin
-        walk_idx = nodes16[half][walk_node[1:0]];
-        walk_sig = sig16[walk_node[1:0]];
-      end
-    endcase
-  end
-
   function automatic logic [3:0] larger(input logic [3:0] a, input logic [3:0] b);
     return (a > b) ? a : b;
   endfunction
 
-  // nodes that the tile start needs
-  assign ll3_idx          = nodes4[half][0];
-  assign level1_idx       = larger(nodes16[half][1], larger(nodes16[half][2], nodes16[half][3]));
-  assign tile_idx         = larger(larger(nodes16[half][0], nodes16[half][1]),
-                                   larger(nodes16[half][2], nodes16[half][3]));
-  assign level2_bands_idx = larger(nodes8[half][1], larger(nodes8[half][4], nodes8[half][5]));
-  assign level3_bands_idx = larger(nodes4[half][1], larger(nodes4[half][8], nodes4[half][9]));
+  // each half's significance in its own tile's plane, one cycle behind the plane
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 64; i++) begin
+        sig4[h][i] <= nodes4[h][i] > plane[h];
+      end
+      for (int i = 0; i < 16; i++) begin
+        sig8[h][i] <= nodes8[h][i] > plane[h];
+      end
+      for (int i = 0; i < 4; i++) begin
+        sig16[h][i] <= nodes16[h][i] > plane[h];
+      end
+    end
+
+    always_comb begin
+      case (walk_side[h])
+        2'd0: begin
+          walk_idx[h] = nodes4[h][walk_node[h]];
+          walk_sig[h] = sig4[h][walk_node[h]];
+        end
+        2'd1: begin
+          walk_idx[h] = nodes8[h][walk_node[h][3:0]];
+          walk_sig[h] = sig8[h][walk_node[h][3:0]];
+        end
+        default: begin
+          walk_idx[h] = nodes16[h][walk_node[h][1:0]];
+          walk_sig[h] = sig16[h][walk_node[h][1:0]];
+        end
+      endcase
+    end
+
+    // nodes that the tile start needs
+    assign ll3_idx[h]          = nodes4[h][0];
+    assign level1_idx[h]       = larger(nodes16[h][1], larger(nodes16[h][2], nodes16[h][3]));
+    assign tile_idx[h]         = larger(larger(nodes16[h][0], nodes16[h][1]),
+                                        larger(nodes16[h][2], nodes16[h][3]));
+    assign level2_bands_idx[h] = larger(nodes8[h][1], larger(nodes8[h][4], nodes8[h][5]));
+    assign level3_bands_idx[h] = larger(nodes4[h][1], larger(nodes4[h][8], nodes4[h][9]));
+  end
 
 endmodule

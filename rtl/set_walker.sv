@@ -24,7 +24,8 @@ module set_walker (
   input  logic        token_take,
 
   output logic [1:0]  root,
-  output logic        ready
+  output logic        ready,
+  output logic        full
 );
 
   // node being visited: side level 0 for 4x4, 1 for 8x8, 2 for 16x16
@@ -173,5 +174,6 @@ module set_walker (
   assign token_end   = fifo_end[read_ptr];
 
   assign ready = !active;
+  assign full  = (count == (PTR+1)'(DEPTH));
 
 endmodule

@@ -96,11 +96,48 @@ $(SET_ENGINE_BUILD)/directed.plan: tb/unit/set_engine.mk
 	mkdir -p $(SET_ENGINE_BUILD)
 	printf '%s\n' "full_block 0 63 0 -1" "full_block 4 63 0 -1" "full_block 0 63 20 -1" > $@
 
+# Tile switches before capped tiles: after a capped tile and after a tile that
+# ends on its own, after a budget stop in the middle of a tile, at its first
+# entry and while the next tile is already queued, after a half handed over 13
+# decisions before the end of the tile ahead, and with stalls. LL3 splits at
+# the top plane of smooth0..3 and sparse (its first child too in smooth0,
+# smooth2 and smooth3), and not in noise, peak and checker.
+$(SET_ENGINE_BUILD)/switch.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	printf '%s\n' \
+		"checker 4 63 0 -1" "noise 0 63 0 -1" "smooth0 0 63 0 700" "noise 2 63 0 -1" \
+		"noise 0 63 0 500" "smooth0 0 63 0 -1" "checker 0 0 0 0" "peak 0 63 0 -1" \
+		"checker 4 63 0 2728" "smooth1 0 63 0 -1" "ramp 0 63 0 1586" "smooth2 0 63 0 -1" \
+		"sparse 2 63 0 -1" "smooth3 0 63 0 -1 13" "checker 2 63 0 -1" "sparse 0 63 0 -1 13" \
+		"high 0 63 0 -1" "peak 2 63 0 -1 13" "low 0 7 0 100" "smooth0 0 63 0 -1 13" \
+		"sparse 4 63 50 -1" "peak 0 63 50 -1" "smooth1 0 5 40 3000" "noise 4 63 40 -1" > $@
+
+# budget stops spread over a tile's steps, each before a capped tile of every
+# kind, so that the launch meets the stopped tile's reads and writes
+$(SET_ENGINE_BUILD)/stops.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	printf '%s\n' \
+		"checker 0 63 0 1200" "smooth1 0 63 0 -1" "noise 2 63 0 2222" "smooth0 0 63 0 -1" \
+		"sparse 0 63 0 333" "peak 0 63 0 -1" "smooth2 0 63 0 1777" "noise 0 63 0 -1" \
+		"ramp 0 63 0 901" "sparse 0 63 0 -1" "peak 4 63 0 2999" "smooth3 0 63 0 -1" \
+		"smooth0 0 63 0 57" "smooth1 0 63 0 -1" "checker 2 63 0 3100" "peak 2 63 0 -1" \
+		"smooth3 0 63 0 2500" "noise 4 63 0 -1" "high 0 63 0 150" "smooth2 0 63 0 -1" \
+		"low 0 63 0 200" "sparse 2 63 0 -1" "noise 0 63 0 3500" "smooth0 0 63 0 -1" > $@
+
+# capped tiles back to back, each half handed over 13 decisions before the end
+# of the tile ahead, the least lead with which the engine reads them in time
+$(SET_ENGINE_BUILD)/lead.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	printf '%s\n' \
+		"noise 0 63 0 -1" "smooth0 0 63 0 -1 13" "smooth2 0 63 0 -1 13" "peak 0 63 0 -1 13" \
+		"smooth1 0 63 0 -1 13" "sparse 0 63 0 -1 13" "smooth3 0 63 0 -1 13" "noise 2 63 0 -1 13" \
+		"checker 2 63 0 -1" "peak 2 63 0 -1 13" "checker 2 63 0 -1" "smooth0 0 63 0 -1 13" > $@
+
 # The stall plan runs with several seeds of the coder's stall pattern. Each
 # plan's idle coder cycles, inside tiles and between them, are held to its
 # measured figures plus 3% or 5 cycles, whichever is more, because the engine
 # is built to give the coder one decision a cycle.
-SET_ENGINE_RUNS := even:1 odd:1 stall:1 stall:2 stall:3 stop:1 directed:1
+SET_ENGINE_RUNS := even:1 odd:1 stall:1 stall:2 stall:3 stop:1 directed:1 switch:1 stops:1 lead:1
 
 # one run in the simulator or in Verilator: $(call set_engine_run,PLUSARGS,SEED,LOG)
 set_engine_run = $(call sim_run,set_engine_tb,$(SET_ENGINE_FILES),$(1),,$(2),$(3))
@@ -114,23 +151,26 @@ define set_engine_runs
 		p=$${run%%:*}; seed=$${run##*:}; log=$(2)/$$p-$$seed.log; \
 		cases=tests/cases; limits=; \
 		case $$p in \
-			even) limits="+bubble_limit=250 +switch_limit=1445" ;; \
-			odd) limits="+bubble_limit=250 +switch_limit=1533" ;; \
-			stall) limits="+bubble_limit=26 +switch_limit=160" ;; \
-			stop) limits="+bubble_limit=79 +switch_limit=509" ;; \
+			even) limits="+bubble_limit=5 +switch_limit=1526" ;; \
+			odd) limits="+bubble_limit=5 +switch_limit=1624" ;; \
+			stall) limits="+bubble_limit=5 +switch_limit=162" ;; \
+			stop) limits="+bubble_limit=5 +switch_limit=523" ;; \
+			switch) limits="+bubble_limit=5 +switch_limit=126" ;; \
+			stops) limits="+bubble_limit=5 +switch_limit=70" ;; \
+			lead) limits="+bubble_limit=5" ;; \
 			directed) cases=$(SET_ENGINE_BUILD)/cases ;; \
 		esac; \
 		$(call set_engine_run$(1),+plan=$(SET_ENGINE_BUILD)/$$p.plan +cases=$$cases $$limits,$$seed,$$log); \
 		status=$$?; \
 		if [ $$status -eq 0 ] && grep -q '^PASS' $$log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 		echo "$$p seed $$seed: $$(grep '^SUMMARY' $$log || echo 'no summary, see '$$log)"; \
-		grep -E '^(COVERAGE|LATENCY)' $$log || true; \
+		grep -E '^(COVERAGE|LATENCY|CAPPED)' $$log || true; \
 	done; \
 	echo "unit-set-engine: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
 
-SET_ENGINE_INPUTS := $(foreach p,$(SET_ENGINE_PLANS) directed,$(SET_ENGINE_BUILD)/$(p).plan) \
+SET_ENGINE_INPUTS := $(foreach p,$(SET_ENGINE_PLANS) directed switch stops lead,$(SET_ENGINE_BUILD)/$(p).plan) \
 	$(SET_ENGINE_BUILD)/cases/full_block.coef
 
 unit-set-engine: $(SET_ENGINE_INPUTS)

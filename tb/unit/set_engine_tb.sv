@@ -257,6 +257,12 @@ module set_engine_tb;
     up_we = 1'b0;
   endtask
 
+  // engine state for the bubble classes
+  int    bubble_class [string];
+  string state_now;
+  string state_1;
+  string state_2;
+
   // coder model: takes the head whenever it can, stalls at random and stops
   // a tile at a chosen decision
   int   coding_half = 0;
@@ -285,7 +291,7 @@ module set_engine_tb;
   // cannot start without a gap.
   localparam int CAP = 4096;
 
-  int   hand_margin = 13;
+  int   hand_margin = 0;
   int   usable = 0;
   int   first_usable = 0;
   int   end_usable = 0;
@@ -368,6 +374,10 @@ module set_engine_tb;
         if (!dq_valid && !coder_stall && taken < target(h)) begin
           bubbles++;
           classify();
+          if (debug) begin
+            $display("BUBBLE tile %0d decision %0d cycle %0d plane %0d step %0d state %s/%s/%s", expect_tile[h], taken,
+                     cycle, dut.plane, dut.step, state_2, state_1, state_now);
+          end
         end
       end else if (!coder_stall && done_tiles > 0 && done_tiles < tiles) begin
         switch_cycles++;
@@ -449,10 +459,6 @@ module set_engine_tb;
 
   // where the bubbles come from (+debug), seen from the engine's state two
   // cycles back, and a cycle trace (+trace)
-  int bubble_class [string];
-  string state_now;
-  string state_1;
-  string state_2;
 
   always @(posedge clk) begin
     string text;
@@ -474,7 +480,7 @@ module set_engine_tb;
         default: text = dut.refine_valid ? "ref" : (dut.refine_idx == dut.refine_count ? "ref-end" : "ref-wait");
       endcase
     end
-    if (dut.tile_state != 3) begin
+    if (dut.tile_state != dut.T_RUN) begin
       text = "tile";
     end
     if (trace) begin
@@ -485,11 +491,16 @@ module set_engine_tb;
     if (trace && dut.quad_request) begin
       $display("%0d quad request %0d", cycle, dut.quad_node);
     end
-    if (trace && dut.u_quad.issue) begin
-      $display("%0d quad issue byte %0d slot %0d", cycle, dut.u_quad.fill_byte, dut.u_quad.fill_slot);
+    if (trace && dut.g_front[0].u_quad.issue) begin
+      $display("%0d quad 0 issue byte %0d slot %0d", cycle, dut.g_front[0].u_quad.fill_byte,
+               dut.g_front[0].u_quad.fill_slot);
     end
-    if (trace && dut.child_take) begin
-      $display("%0d child take %0d", cycle, dut.u_quad.use_child);
+    if (trace && dut.g_front[1].u_quad.issue) begin
+      $display("%0d quad 1 issue byte %0d slot %0d", cycle, dut.g_front[1].u_quad.fill_byte,
+               dut.g_front[1].u_quad.fill_slot);
+    end
+    if (trace && dut.launch) begin
+      $display("%0d launch half %0d", cycle, dut.next_half);
     end
     if (trace && dut.u_lsp.next_pass) begin
       $display("%0d next pass plane %0d count %0d", cycle, dut.plane - 1, dut.u_lsp.count);
@@ -510,22 +521,34 @@ module set_engine_tb;
   endtask
 
   // coverage: list writes held back because a refinement read met their
-  // word, tiles started while the one before drained, stops meeting them,
-  // and cycles with the unit's clock off
+  // word, launches while the tile before drains, launches at a stop, stops
+  // while the next tile's entries follow, and cycles with the unit's clock off
   int clashes = 0;
-  int early_starts = 0;
-  int restarts = 0;
+  int drain_launches = 0;
+  int stop_launches = 0;
+  int overlap_stops = 0;
+  int stop_in_flight = 0;
   int gated = 0;
 
   always @(posedge clk) begin
     if (dut.u_lsp.clash && dut.u_lsp.append_count != 0) begin
       clashes++;
     end
-    if (dut.early) begin
-      early_starts++;
+    if (dut.launch && !coder_stop && dut.list_count != 0) begin
+      drain_launches++;
     end
-    if (dut.draining && coder_stop) begin
-      restarts++;
+    if (dut.launch && coder_stop) begin
+      stop_launches++;
+    end
+    // a stop that launches while the stopped tile still has list or
+    // tile-buffer reads in flight, or pushes or appends in that cycle
+    if (dut.launch && coder_stop
+        && (dut.u_q2.read_tag != 0 || dut.u_qbig.read_tag != 0 || dut.u_lsp.read_tag != 0
+            || dut.tb_tag_valid[dut.half] != 0 || dut.q2_push || dut.big_push || dut.lsp_append)) begin
+      stop_in_flight++;
+    end
+    if (coder_stop && dut.list_count == 2) begin
+      overlap_stops++;
     end
     if (!dut.awake) begin
       gated++;
@@ -559,14 +582,14 @@ module set_engine_tb;
     end
   end
 
-  // after a stop the head must be empty in the next cycle; this engine takes
-  // several cycles to start the next tile, so its first entry cannot be there yet
+  // after a stop the head must be empty in the next cycle or hold the next
+  // tile's first entry
   logic stop_seen;
 
   always @(posedge clk) begin
     stop_seen <= coder_stop && dq_valid;
-    if (stop_seen && dq_valid) begin
-      $display("ERROR: entry left in the queue after a stop");
+    if (stop_seen && dq_valid && !dq_first) begin
+      $display("ERROR: entry of the stopped tile left in the queue after a stop");
       errors++;
     end
   end
@@ -574,18 +597,18 @@ module set_engine_tb;
   // set-test latency, measured apart from the engine's own stamp
   // Every pop out of a head register emits the entry's sig decision as the
   // first item of its packet, and that item enters the decision queue in the
-  // next cycle. Decisions are numbered as they enter and as they are taken,
-  // so a pop is matched to its take by number.
+  // next cycle; a launch pops LL3 and writes its test straight into the queue.
+  // The bench keeps its own copy of the queue, an entry for each decision with
+  // the cycle of its pop if it is a set test, and checks its length against
+  // the engine's.
   localparam int LATENCY_LIMIT = 5;
   localparam int LATENCY_BINS  = 16;
 
   int   coder_cycles = 0;
-  int   entered_seq = 0;
-  int   taken_seq = 0;
   logic pop_carried = 1'b0;
   int   pop_carried_at;
-  int   pending_seq [$];
-  int   pending_at [$];
+  int   model_pop [$];
+  logic model_first [$];
   int   latency_count [LATENCY_BINS];
   int   latency_max = 0;
   int   set_pops = 0;
@@ -597,6 +620,16 @@ module set_engine_tb;
       latency_count[i] = 0;
     end
   end
+
+  task automatic model_drop(input int count);
+    for (int i = 0; i < count; i++) begin
+      if (model_pop[0] >= 0) begin
+        set_dropped++;
+      end
+      void'(model_pop.pop_front());
+      void'(model_first.pop_front());
+    end
+  endtask
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -615,23 +648,17 @@ module set_engine_tb;
         $display("ERROR: two pops in one cycle at cycle %0d", cycle);
         errors++;
       end
-      set_pops += int'(pop_now);
+      set_pops += int'(pop_now) + int'(dut.launch && !dut.arm_none);
 
-      // a stop empties the queue and the packet register
-      if (dut.u_dq.clear) begin
-        set_dropped += pending_seq.size() + int'(pop_carried) + int'(pop_now);
-        pending_seq.delete();
-        pending_at.delete();
-        entered_seq = 0;
-        taken_seq   = 0;
-        pop_carried = 1'b0;
-      end else begin
-        if (dq_take && dq_valid) begin
-          if (pending_seq.size() != 0 && pending_seq[0] == taken_seq) begin
+      // the head leaves: taken, or dropped with the rest of its tile at a stop
+      if (dq_take && dq_valid) begin
+        if (model_pop.size() == 0) begin
+          $display("ERROR: take from an empty copy of the queue at cycle %0d", cycle);
+          errors++;
+        end else begin
+          if (model_pop[0] >= 0) begin
             int latency;
-            latency = coder_cycles - pending_at[0];
-            void'(pending_seq.pop_front());
-            void'(pending_at.pop_front());
+            latency = coder_cycles - model_pop[0];
             set_takes++;
             latency_count[(latency < LATENCY_BINS) ? latency : LATENCY_BINS - 1]++;
             if (latency > latency_max) begin
@@ -650,26 +677,72 @@ module set_engine_tb;
               errors++;
             end
           end
-          taken_seq++;
+          void'(model_pop.pop_front());
+          void'(model_first.pop_front());
         end
+      end else if (coder_stop) begin
+        int keep;
+        keep = 0;
+        for (int i = 1; i < model_first.size(); i++) begin
+          if (keep == 0 && model_first[i]) begin
+            keep = i;
+          end
+        end
+        if (keep == 0) begin
+          model_drop(model_pop.size());
+          set_dropped += int'(pop_carried) + int'(pop_now);
+          pop_carried = 1'b0;
+        end else begin
+          model_drop(keep);
+        end
+      end
 
-        // the decision cap may refuse the popped entry's decision
+      // entries that join: a launch's two, or the packet's
+      if (dut.launch) begin
+        model_pop.push_back(dut.arm_none ? -1 : coder_cycles);
+        model_first.push_back(1'b1);
+        if (!dut.arm_none) begin
+          model_pop.push_back(-1);
+          model_first.push_back(1'b0);
+        end
+      end else if (!(coder_stop && dut.u_dq.drop_all)) begin
         if (pop_carried) begin
           if (dut.u_dq.write0) begin
-            pending_seq.push_back(entered_seq);
-            pending_at.push_back(pop_carried_at);
+            model_pop.push_back(pop_carried_at);
+            model_first.push_back(1'b0);
           end else begin
             set_dropped++;
           end
+        end else if (dut.u_dq.write0) begin
+          model_pop.push_back(-1);
+          model_first.push_back(1'b0);
         end
-        entered_seq += int'(dut.u_dq.write0) + int'(dut.u_dq.write1);
+        if (dut.u_dq.write1) begin
+          model_pop.push_back(-1);
+          model_first.push_back(1'b0);
+        end
+      end
+      if (!(coder_stop && dut.u_dq.drop_all)) begin
         pop_carried    = pop_now;
         pop_carried_at = coder_cycles;
+      end else begin
+        pop_carried = 1'b0;
       end
 
       if (!coder_stall) begin
         coder_cycles++;
       end
+    end
+  end
+
+  // the copy's length against the engine's, one cycle later
+  always @(negedge clk) begin
+    if (rst_n && model_pop.size() != int'(dut.u_dq.depth)) begin
+      if (errors < 20) begin
+        $display("ERROR: the queue holds %0d entries, its copy %0d, at cycle %0d", dut.u_dq.depth,
+                 model_pop.size(), cycle);
+      end
+      errors++;
     end
   end
 
@@ -685,8 +758,8 @@ module set_engine_tb;
     end
     $display("LATENCY %0d pops, %0d taken, %0d dropped, largest %0d, histogram%s", set_pops, set_takes, set_dropped,
              latency_max, histogram);
-    if (pending_seq.size() != 0 || pop_carried) begin
-      $display("ERROR: %0d set tests still waiting at the end", pending_seq.size() + int'(pop_carried));
+    if (model_pop.size() != 0 || pop_carried) begin
+      $display("ERROR: %0d entries still queued at the end", model_pop.size() + int'(pop_carried));
       errors++;
     end
     if (set_takes == 0) begin
@@ -799,8 +872,8 @@ module set_engine_tb;
     end
     $display("SUMMARY %0d tiles, %0d bubbles inside tiles, %0d cycles between tiles, set-test latency %0d, %0d errors",
              tiles, total_bubbles, switch_cycles, stat_set_latency, errors);
-    $display("COVERAGE %0d list clashes, %0d early starts, %0d restarts, %0d cycles with the clock gated", clashes,
-             early_starts, restarts, gated);
+    $display("COVERAGE %0d list clashes, %0d launches while a tile drains, %0d launches at a stop (%0d with the stopped tile's accesses in flight), %0d stops before a launched tile, %0d cycles with the clock gated",
+             clashes, drain_launches, stop_launches, stop_in_flight, overlap_stops, gated);
     $display("CAPPED %0d tiles, worst %0d cycles, %0d over %0d", capped_tiles, capped_worst, capped_over, CAP);
     if (debug) begin
       foreach (bubble_class[key]) begin
