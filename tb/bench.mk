@@ -68,7 +68,7 @@ endef
 
 $(BENCH_BIN): $(BENCH_FILES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -n 40 $(BENCH_DIR)/build.log; exit 1)
 	@touch $@
@@ -121,7 +121,7 @@ endef
 
 $(GATING_BIN): $(GATING_FILES) tb/bench.mk
 	@mkdir -p $(GATING_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps \
 	  --top-module $(GATING_TOP) -Mdir $(GATING_DIR)/obj -o V$(GATING_TOP) $(GATING_FILES) \
 	  > $(GATING_DIR)/build.log 2>&1 || (tail -n 40 $(GATING_DIR)/build.log; exit 1)
 	@touch $@

@@ -44,7 +44,7 @@ unit-coder-verilator: $(CODER_BENCH)
 
 $(CODER_BENCH): $(CODER_SOURCES) tb/unit/coder.mk
 	@mkdir -p $(CODER_BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module coder_tb -Mdir $(CODER_BUILD)/obj -o Vcoder_tb \
 	  $(CODER_SOURCES) > $(CODER_BUILD)/verilate.log 2>&1 || (tail -30 $(CODER_BUILD)/verilate.log; false)
 	@touch $@

@@ -29,7 +29,7 @@ SET_ENGINE_FILES  := tb/unit/set_engine_tb.sv $(SET_ENGINE_RTL) $(SET_ENGINE_MOD
 
 $(SET_ENGINE_BIN): $(SET_ENGINE_RTL) $(SET_ENGINE_MODELS) tb/unit/set_engine_tb.sv tb/unit/set_engine.mk
 	mkdir -p $(SET_ENGINE_BUILD)
-	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 		--top-module set_engine_tb -Mdir $(SET_ENGINE_BUILD)/obj \
 		$(SET_ENGINE_FILES) \
 		> $(SET_ENGINE_BUILD)/build.log 2>&1 || (tail -20 $(SET_ENGINE_BUILD)/build.log; exit 1)

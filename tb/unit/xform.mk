@@ -23,7 +23,7 @@ $(XFORM_BUILD)/cases.txt: $(wildcard $(XFORM_CASES)/*.pix)
 	for f in $^; do basename $$f .pix; done > $@
 
 $(XFORM_BUILD)/lanes%/Vxform_tb: $(XFORM_RTL) $(XFORM_MODELS) $(XFORM_BENCH)
-	verilator --binary --timing --timescale 1ns/1ps -j 4 --x-assign unique --x-initial unique -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) --x-assign unique --x-initial unique -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
 	  -GLANES=$* --top-module xform_tb -Mdir $(@D) -o Vxform_tb \
 	  $(XFORM_FILES) > $(@D).build.log 2>&1 || (tail -40 $(@D).build.log; false)
 	touch $@
