@@ -122,7 +122,7 @@ module set_engine (
   logic       list_half [2];
   logic       list_next;
 
-  assign next_half = !half;
+  assign half = !next_half;
   assign list_next = (list_count != 2'd0 && list_half[0] == next_half)
                      || (list_count == 2'd2 && list_half[1] == next_half);
   assign arm_go    = !arm_active && coder_half[next_half] && !blocked[next_half] && !tile_release[next_half]
@@ -1546,7 +1546,7 @@ module set_engine (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       tile_state   <= T_IDLE;
-      half         <= 1'b1;
+      next_half    <= 1'b0;
       step         <= S_Q4;
       plane        <= '0;
       level        <= '0;
@@ -1557,7 +1557,7 @@ module set_engine (
       single_plane <= 1'b0;
     end else if (launch) begin
       tile_state   <= arm_none ? T_IDLE : T_RUN;
-      half         <= next_half;
+      next_half    <= !next_half;
       step         <= S_OCT;
       plane        <= arm_plane;
       level        <= arm_split ? 2'd3 : 2'd2;

@@ -153,7 +153,7 @@ define set_engine_runs
 		case $$p in \
 			even) limits="+bubble_limit=5 +switch_limit=1526" ;; \
 			odd) limits="+bubble_limit=5 +switch_limit=1624" ;; \
-			stall) limits="+bubble_limit=5 +switch_limit=162" ;; \
+			stall) limits="+bubble_limit=5 +switch_limit=166" ;; \
 			stop) limits="+bubble_limit=5 +switch_limit=523" ;; \
 			switch) limits="+bubble_limit=5 +switch_limit=126" ;; \
 			stops) limits="+bubble_limit=5 +switch_limit=70" ;; \

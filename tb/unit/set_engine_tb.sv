@@ -169,15 +169,22 @@ module set_engine_tb;
     int    stall;
     int    stop;
     int    lead;
+    string skip;
+    int    extra;
     fd = $fopen(path, "r");
     if (fd == 0) begin
       $fatal(1, "cannot open plan %s", path);
     end
     tiles = 0;
-    while ($fgets(line, fd)) begin
+    while ($fgets(line, fd) != 0) begin
+      // a line without a lead counts as a short read in some simulators, so
+      // the five fields and the lead are read apart
       lead = -1;
-      n = $sscanf(line, "%s %d %d %d %d %d", name, plane, budget, stall, stop, lead);
-      if (n >= 5) begin
+      n = $sscanf(line, "%s %d %d %d %d", name, plane, budget, stall, stop);
+      if ($sscanf(line, "%s %d %d %d %d %d", skip, extra, extra, extra, extra, lead) != 6) begin
+        lead = -1;
+      end
+      if (n == 5) begin
         plan_name[tiles]   = name;
         plan_plane[tiles]  = plane;
         plan_budget[tiles] = budget;
