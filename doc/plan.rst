@@ -461,7 +461,7 @@ Size
 ~~~~
 
 Synthesis at the slow corner gives these counts, with four column lanes
-(run 09 in the run records):
+(``make synth`` on commit 80e762a):
 
 .. list-table::
    :header-rows: 1
@@ -469,30 +469,31 @@ Synthesis at the slow corner gives these counts, with four column lanes
    * - Unit
      - Cells
    * - Set engine
-     - 10,450
+     - 14,623
    * - Transform control with row unit, four lanes and pyramid builder
-     - 5,883
+     - 5,899
    * - Packer
-     - 1,607
+     - 1,585
    * - Arithmetic coder
-     - 1,404
+     - 1,412
    * - Register file
-     - 432
+     - 429
    * - Pixel receiver
-     - 388
+     - 397
    * - Output stage
-     - 382
+     - 383
    * - Wrappers, resets and top level
-     - 471
+     - 481
    * - Total
-     - 21,017
+     - 25,209
 
-A column lane is about 840 cells. With two lanes the design has about
-18,100 cells and with three about 19,300, so four lanes come nearest the
-planned 36,000, and ``LANES`` is 4. The design is still about 15,000 cells
-short of the plan. The plan's split assumed 2,000 cells a lane, 5,000 for the
-coder and 2,500 each for the register file and the transform control; the
-logic that the function needs is smaller, and it is neither padded nor cut.
+A column lane is about 860 cells, so four lanes come nearest the planned
+36,000, and ``LANES`` is 4. The set engine holds a front (walker, scan, quad
+unit and tile-buffer path, about 1,650 cells) for each half. The design is
+still about 10,800 cells short of the plan. The plan's split assumed 2,000
+cells a lane, 5,000 for the coder and 2,500 each for the register file and
+the transform control; the logic that the function needs is smaller, and it
+is neither padded nor cut.
 
 Tile flow
 ~~~~~~~~~
@@ -617,11 +618,94 @@ outcome (a set's ``idx``, a pixel group's pixels), so the outcome is known one
 cycle after the entry is popped.
 
 Queue words are read ahead into head registers, and a pop takes one entry
-from them. The set engine pops only when the decision queue will have room
-for the entry's decision within the limit. The children of a significant
-set are not set tests, so they may be prepared ahead. The 2x2 level of the
-pyramid is read ahead for every 4x4 set that could split, and the tile
-buffer for every 2x2 set that could split and for every refinement.
+from them. The set engine pops only when the decision queue will hold at most
+four decisions ahead of the entry's own, so a set test is taken at most four
+cycles after its pop. The children of a significant set are not set tests, so
+they may be prepared ahead.
+
+The engine has a back and two fronts. The back holds ``Q2``, ``Q4``, ``Q8``,
+``Q16`` and the LSP, the plane and step control, the item selection and the
+decision queue, and codes one tile at a time. A front holds a walker, a scan
+and a quad unit, and reads one half's tile buffer through that half's read
+port. There is a front for each half. The back codes its tile with the front
+of that tile's half, while the other front reads ahead for the next tile.
+
+Within a tile the reads run ahead of the pops as follows.
+
+* The ``Q2`` read-ahead reads SQ0 into eight slots, and the tile buffer for
+  every set that may split in this plane or the next. A push that finds
+  nothing left to read in SQ0 also goes straight into the next slot, so an
+  entry can be popped two cycles after its push.
+* The quad of every ``Q4`` entry that will split is asked for from the ``Q2``
+  step on. The walks of ``Q8`` entries that will split start once every
+  ``Q4`` entry of the plane has been asked for, those of ``Q16`` entries once
+  every ``Q8`` entry has, and the octave walks once all three have, so the
+  requests keep the order of the decisions. A walk's scan asks for the quads
+  of the 4x4 sets that the walk will split.
+* When the last quad, walk and scan of a plane are done, during its
+  refinement, the back's front turns to the next plane and asks for its
+  ``Q4`` quads and ``Q8`` and ``Q16`` walks.
+* A quad request carries its plane. The quad unit reads the two pyramid bytes
+  of the 4x4 set and then the tile-buffer words of every 2x2 child that
+  splits, and holds four quads in request order.
+* Refinement reads the LSP and the tile buffer for up to 16 bins ahead, and
+  starts on the next plane's list as soon as a plane's sorting is done.
+
+The next tile's front is *armed* once its half is handed over, which means
+that ``half_coder`` is high, the half has not been released since, and none
+of its entries is left in the decision queue. The tile's settings are
+latched. In the first armed cycle the front asks for LL3's quad if LL3 is
+significant at the top plane, and from the next cycle it walks the octave
+levels that are significant there, 3 first. The back's front has the pyramid
+port first and the armed front takes it in any other cycle. An armed front
+writes no list.
+
+The first two decisions of a tile follow from its upper nodes and LL3's first
+pyramid byte. They are LL3's test and, if LL3 is significant, the test of its
+first child, else the test of ``I`` at level 3, which is then significant. A
+*launch* writes both straight into the decision queue and loads the back with
+the state that follows them, which is LL3's quad with its first child taken,
+or LL3 pushed back to ``Q4`` with the level-3 walk in progress. The launch is
+LL3's pop. A tile with no decisions launches its single entry.
+
+The next tile launches when its front is ready and either the back's tile has
+queued its last decision, the packet register is empty and the queue will
+hold at most two entries, or the coder stops the back's tile in this cycle. A
+front is ready when it has read all that it can ahead, or when it has been
+armed for 10 cycles and holds its first child or its first band token.
+
+.. list-table:: Tile switch cases
+   :header-rows: 1
+
+   * - Case
+     - Set engine
+   * - Last decision queued, next tile ready
+     - The next tile launches when at most two entries of the tile are left,
+       so its first decision follows the tile's last one at once.
+   * - ``coder_stop`` of the back's tile
+     - The tile's entries are dropped, and the lists, their read tags and
+       its front are cleared. A ready next tile launches in the same cycle,
+       and its push replaces the stopped tile's pushes, pops and appends of
+       that cycle.
+   * - ``coder_stop`` while the next tile's entries follow
+     - Entries are dropped up to the next tile's first entry, which a launch
+       puts at most two entries behind. The next tile goes on.
+   * - Next tile not ready
+     - The back waits, and the tile launches into an empty queue.
+
+A list of the tiles that have entries in the decision queue, oldest first,
+gives ``dq_budget``, ``dq_min_plane``, ``dq_top``, ``dq_seq`` and the half
+that ``tile_release`` frees when the oldest ends. With two halves it never
+holds more than two tiles.
+
+A tile that reaches the decision cap therefore takes 4,096 cycles, counted
+from the end of the tile ahead (its last take, or the cycle in which the coder
+stops it), when its half was handed over at least 13 cycles before that end.
+A tile whose half comes later is armed first and then has no idle cycle from
+its own first take. The stop cycle itself has no take, and the set engine
+cannot remove it, because the coder decides the stop in place of a take. The
+back's front keeps the pyramid port first, so a half handed over while that
+front is reading can launch up to 8 cycles later than the 13 cycles allow.
 
 Each SRAM gives its read data after the falling edge. The wrapper captures
 it in a flop beside the macro at the next rising edge, and every select and
@@ -634,7 +718,7 @@ The tables below come from the set engine's unit testbench, which
 preloads the tile buffer and the pyramid with a test case and plays a coder
 that takes the head of the decision queue in every cycle in which it is
 valid. Each comes from a run of the named case alone, or of two cases for the
-tile switch, and cycle 0 is the cycle in which the set engine starts the
+tile switch, and cycle 0 is the cycle in which the set engine launches the
 tile. Decisions are written as context/bin, so 11/1 is a significant 2x2 set.
 Blocks are numbered as in the ``Q2`` entry, their pixels by quadrant, and
 nodes as in the address map. A read is listed in the cycle in which its
@@ -658,98 +742,98 @@ block 177 is found significant and all four of its pixels become significant.
      - Written
      - Held
      - Coder
-   * - 3,791
+   * - 3,783
      - SQ0 data (group 148)
      - SL write
      - pop waits for room
      -
      - 5
      - 7/0, set test, 4
-   * - 3,792
+   * - 3,784
      - ``Q2`` pop group 176, head gets set 177, ``Q2`` push group 176
      -
      - tests group 176
      -
      - 4
      - 7/1
-   * - 3,793
+   * - 3,785
      - ``Q2`` pop set 177, head gets group 162
      -
      - tests set 177
      - 7/0
      - 3
      - 8/0
-   * - 3,794
+   * - 3,786
      - SQ0 read word 48
      -
      - pixel 0 of set 177
      - 11/1
      - 3
      - 7/1
-   * - 3,795
+   * - 3,787
      - SQ0 read word 49
      -
      - pixel 1
      - 3/1, 8/0
      - 3
      - 8/1
-   * - 3,796
+   * - 3,788
      - SQ0 data (group 149)
      - SL write
      - pixel 2
      - 3/1, 8/0
      - 4
      - 7/0, set test, 4
-   * - 3,797
+   * - 3,789
      - SQ0 data (group 164)
      - SL write
      - pixel 3
      - 3/1, 8/0
      - 5
      - 11/1, set test, 4
-   * - 3,798
+   * - 3,790
      -
      - SL write
      - pop waits for room
      - 3/1, 8/1
      - 6
      - 3/1
-   * - 3,799
+   * - 3,791
      -
      - SL write
      - pop waits for room
      -
      - 7
      - 8/0
-   * - 3,800
+   * - 3,792
      -
      -
      - pop waits for room
      -
      - 6
      - 3/1
-   * - 3,801
+   * - 3,793
      -
      -
      - pop waits for room
      -
      - 5
      - 8/0
-   * - 3,802
+   * - 3,794
      - ``Q2`` pop group 162, head gets group 163, ``Q2`` push group 162
      -
      - tests group 162
      -
      - 4
      - 3/1
-   * - 3,803
+   * - 3,795
      - ``Q2`` pop group 163, head gets group 178, ``Q2`` push group 163
      -
      - tests group 163
      - 7/0
      - 3
      - 8/0
-   * - 3,804
+   * - 3,796
      - SQ0 read word 50, ``Q2`` pop group 178, head gets group 179
      -
      - tests group 178
@@ -760,14 +844,15 @@ block 177 is found significant and all four of its pixels become significant.
 The pixels and their signs enter the queue two a cycle, so it fills to seven
 entries and the pops wait until it holds four again. The coder takes a
 decision in every cycle, and every set test is taken four cycles after its
-pop. The pixels of set 177 were read from the tile buffer at cycle 3,775,
+pop. The pixels of set 177 were read from the tile buffer at cycle 3,767,
 when its queue word was read ahead, so its pop needs no read.
 
 The second table is a descent in the same run, at plane 11. ``Q8`` node 1
 (``idx`` 12) is significant, and so are its first 4x4 quadrant (node 2), that
-quadrant's first 2x2 set (block 4) and the first pixel of that block. Cycles
-437 to 444 prepare the set while the 4x4 set popped at cycle 436 (``Q4`` node
-63) is coded, and cycles 458 to 463 follow the pop.
+quadrant's first 2x2 set (block 4) and the first pixel of that block. The walk
+of node 1 starts at cycle 248, in the ``Q4`` step, as soon as every ``Q4``
+entry of the plane has been asked for, and the node is popped at cycle 450,
+when the ``Q8`` step begins.
 
 .. list-table:: Descent from an 8x8 set to a pixel
    :header-rows: 1
@@ -780,106 +865,112 @@ quadrant's first 2x2 set (block 4) and the first pixel of that block. Cycles
      - Written
      - Held
      - Coder
-   * - 437
-     -
-     -
-     - walk of ``Q8`` node 1 starts, child block 238 of node 63
-     - 12/1
-     - 3
+   * - 248
+     - ``Q2`` push group 119
+     - PY data
+     - walk of ``Q8`` node 1 starts, pixel 3 of block 119
+     - 2/0
+     - 7
      - 8/1
-   * - 438
+   * - 249
+     -
+     - TB read block 202, PY data
+     - walk visits node 2 (significant)
+     - 2/1, 8/0
+     - 7
+     - 2/0
+   * - 250 to 252
      -
      -
-     - walk visits node 2 (significant) and the scan asks for its quad,
-       pixel 0 of block 238
-     - 11/1
-     - 3
-     - 3/1
-   * - 439
+     - walk visits nodes 3, 10 (significant) and 11
+     -
+     - 6 to 8
+     - one a cycle
+   * - 269
+     -
+     - PY read node 61 byte 1
+     - the scan asks for node 2's quad, which waits for a free slot
+     - 3/0
+     - 6
+     - 3/0
+   * - 364
      -
      - PY read node 2 byte 0
-     - walk visits node 3, pixel 1
-     - 3/0
-     - 3
-     - 8/0
-   * - 440
-     -
-     - PY read node 2 byte 1
-     - walk visits node 10 (significant), pixel 2
-     - 3/1, 8/0
-     - 3
-     - 12/1, set test, 4
-   * - 441
-     - ``Q2`` push group 238
-     - PY data (byte 0), SL write
-     - walk visits node 11, pixel 3
-     - 3/0
-     - 4
-     - 11/1
-   * - 442
-     - ``Q2`` push set 239
-     - PY data (byte 1), TB read block 4
-     - walk of ``Q8`` node 4 starts, child block 239
+     - pixel 1 of block 251
      - 3/1, 8/1
-     - 4
-     - 3/0
-   * - 443
-     -
-     - SL write
-     - child block 254
-     - 11/0
-     - 5
+     - 6
      - 3/1
-   * - 444
+   * - 365
+     -
+     - PY read node 2 byte 1, SL write
+     - pixel 2
+     - 3/1, 8/1
+     - 7
+     - 8/0
+   * - 366
+     - ``Q2`` push group 251
+     - PY data (byte 0), SL write
+     - pixel 3
+     - 3/0
+     - 8
+     - 3/0
+   * - 367
+     -
+     - PY data (byte 1), TB read block 4
+     - pop waits for room
+     - 3/0
+     - 8
+     - 3/0
+   * - 369
      -
      - TB data (block 4)
-     - pixel 0 of block 254
+     - pop waits for room
+     -
+     - 7
      - 11/1
-     - 5
-     - 8/0
-   * - 445 to 457
+   * - 370 to 449
      -
      -
-     - rest of node 63
+     - rest of the ``Q4`` step
      -
-     - 5 to 8
+     - 3 to 10
      - one a cycle
-   * - 458
+   * - 450
      - ``Q8`` pop node 1
-     -
+     - TB data
      - tests ``Q8`` node 1
      -
      - 4
      - 8/1
-   * - 459
+   * - 451
      -
      -
      - quadrant node 2
      - 13/1
      - 3
      - 3/0
-   * - 460
+   * - 452
      -
      -
      - child block 4
      - 12/1
      - 3
      - 3/1
-   * - 461
+   * - 453
      -
      -
      - pixel 0 of block 4
      - 11/1
      - 3
      - 8/1
-   * - 462
+   * - 454
      -
      -
      - pixel 1
      - 2/1, 8/0
      - 3
      - 13/1, set test, 4
-   * - 463
+   * - 455
      -
      - SL write
      - pixel 2
@@ -887,13 +978,11 @@ quadrant's first 2x2 set (block 4) and the first pixel of that block. Cycles
      - 4
      - 12/1
 
-The walk and the quad request run ahead of the pop, so the quadrant's
-pyramid byte and the block's tile-buffer words are back by cycle 444, and
-after the pop the quadrant, the block and its pixels follow one a cycle. The
-set test is taken four cycles after the pop. When a walk can start only a
-cycle or two before its pop, near the start of a ``Q8`` step, these reads are
-not back in time and the coder waits, for two cycles at plane 5 of the
-``ramp`` case.
+The walk and its quad run far ahead of the pop, so after the pop the
+quadrant, the block and its pixels follow one a cycle and the set test is
+taken four cycles after the pop. The quad of node 2 waits about 90 cycles
+for a slot, because the quads of the ``Q4`` entries asked before it are
+consumed first, in order.
 
 The third table is the octave step of the ``smooth3`` case with lowest plane
 0, at plane 8. The last ``Q2`` entry of the plane ends the sorting, ``I`` at
@@ -911,91 +1000,91 @@ follows.
      - Written
      - Held
      - Coder
-   * - 43
-     - SQ0 read word 3, ``Q2`` pop group 16
+   * - 35
+     - ``Q2`` pop group 16
      - TB read (3, 3) for refinement, TB data, SL write
      - tests group 16
      -
      - 4
      - 8/0
-   * - 44
-     -
+   * - 36
+     - head gets group 1
      - TB read block 112 for quad 24, TB data
      - pixel 1 of group 16
      - 4/1, 8/0
      - 3
      - 4/0, set test, 4
-   * - 45
-     - SQ0 data (group 1)
+   * - 37
+     -
      - TB read block 113 for quad 24, TB data, SL write
      - pixel 2
      - 4/1, 8/0
      - 4
      - 4/1
-   * - 46
+   * - 38
      -
      - TB data, SL write
      - tests ``I`` at level 3
      - 4/1, 8/0
      - 5
      - 8/0
-   * - 47
-     - head gets group 1, ``Q4`` push node 1
+   * - 39
+     - ``Q4`` push node 1
      - TB data, SL write
      - band HL3 (node 1)
      - 15/1
      - 6
      - 4/1, set test, 4
-   * - 48
+   * - 40
      - ``Q4`` push node 8
      -
      - band LH3 (node 8)
      - 12/0
      - 6
      - 8/0
-   * - 49
+   * - 41
      - SQ1 read word 0, ``Q4`` push node 9
      -
      - band HH3 (node 9)
      - 12/0
      - 6
      - 4/1
-   * - 50
+   * - 42
      - SQ1 read word 1
      -
      - tests ``I`` at level 2
      - 12/0
      - 6
      - 8/0
-   * - 51
+   * - 43
      - SQ1 read word 2, SQ1 data (node 1), ``Q8`` push node 1
      -
      - band HL2 (8x8 node 1)
      - 15/1
      - 6
      - 4/1
-   * - 52
+   * - 44
      - SQ1 data (node 8)
      -
      - band LH2 (8x8 node 4)
      - 13/0
      - 6
      - 8/0
-   * - 53
+   * - 45
      - SQ1 read word 64, SQ1 data (node 9), ``Q4`` push node 16
      -
      - quadrant node 16 of LH2
      - 13/1
      - 6
      - 15/1
-   * - 54
+   * - 46
      - ``Q4`` push node 17
      -
      - quadrant node 17
      - 12/0
      - 6
      - 12/0
-   * - 55
+   * - 47
      - SQ1 read word 3, SQ1 data (node 1)
      -
      - quadrant node 24
@@ -1004,7 +1093,9 @@ follows.
      - 12/0
 
 The bands come one a cycle from walks that ran ahead, and the coder takes a
-decision in every cycle. The test of ``I`` at level 3 is taken seven cycles
+decision in every cycle. Group 1, pushed at cycle 33, went straight into a
+read-ahead slot, so it needs no SQ0 read and reaches the head at cycle 36.
+The test of ``I`` at level 3 is taken seven cycles
 after it is made, because the pixels of group 16 filled the queue and neither
 the octave step nor the bands wait for the queue to drain. ``I`` is not
 popped from a queue, so its test is not a set test and the limit does not
@@ -1012,8 +1103,12 @@ apply to it.
 
 The last table is a tile switch, from a run of the ``checker`` case with
 lowest plane 0 followed by the same case with lowest plane 2. Cycles are
-counted from the first tile's start. The first tile ends with refinement bins
-of plane 0, and the second starts at plane 12.
+counted from the first tile's launch. The first tile ends with refinement bins
+of plane 0, and the second starts at plane 12, where LL3 is not significant.
+The second tile's half was armed at cycle 74. Its front walked the octave
+levels 3, 2 and 1 at cycles 76, 80 and 84, read the pyramid bytes of four
+quads under HH1 at cycles 88 to 95 and their children's words in the next
+cycles, all on half 1's ports while the first tile used half 0's.
 
 .. list-table:: Tile switch
    :header-rows: 1
@@ -1026,117 +1121,118 @@ of plane 0, and the second starts at plane 12.
      - Written
      - Held
      - Coder
-   * - 3,830
+   * - 3,820
      -
      -
      - refinement bin
      - 10/0
      - 3
      - 10/0
-   * - 3,831
-     -
-     -
-     - refinement bin
-     - 10/0
-     - 3
-     - 10/0
-   * - 3,832
-     -
-     -
-     - refinement bin
-     - 10/0
-     - 3
-     - 10/0
-   * - 3,833
+   * - 3,821
      -
      -
      - last refinement bin of the first tile
      - 10/0
      - 3
      - 10/0
-   * - 3,834
+   * - 3,822
      -
      -
-     - second tile starts in half 1
+     -
      - 10/0
      - 3
      - 10/0
-   * - 3,835
+   * - 3,823
      -
      -
-     - LL3 placed in ``Q4``
+     - launch waits, the queue holds three
      -
      - 3
      - 10/0
-   * - 3,836
-     - ``Q4`` pop LL3, ``Q4`` push LL3
+   * - 3,824
+     - ``Q4`` push LL3
      -
-     - tests LL3
-     -
+     - second tile launches in half 1
+     - 12/0, 15/1
      - 2
      - 10/0
-   * - 3,837
-     -
-     -
-     - tests ``I`` at level 3, its walk starts
-     - 12/0
-     - 1
-     - 10/0, last of the first tile
-   * - 3,838
-     - SQ1 read word 0
-     - half 0 released
-     - walk visits HL3
-     - 15/1
-     - 1
-     - 12/0, first of the second tile, set test, 2
-   * - 3,839
+   * - 3,825
      - ``Q4`` push node 1
      -
-     - band HL3
+     - band HL3 (node 1)
      -
-     - 1
-     - 15/1
-   * - 3,840
-     - SQ1 data (LL3), ``Q4`` push node 8
+     - 3
+     - 10/0, last of the first tile
+   * - 3,826
+     - SQ1 read word 0, ``Q4`` push node 8
      -
-     - band LH3
+     - band LH3 (node 8)
      - 12/0
-     - 0
-     - idle
-   * - 3,841
+     - 2
+     - 12/0, first of the second tile, set test, 2
+   * - 3,827
      - SQ1 read word 1, ``Q4`` push node 9
      -
-     - band HH3, walk of level 2 starts
+     - band HH3 (node 9)
      - 12/0
-     - 1
-     - 12/0
-   * - 3,842
-     - SQ1 read word 2
+     - 2
+     - 15/1
+   * - 3,828
+     - SQ1 read word 2, SQ1 data (LL3)
      -
      - tests ``I`` at level 2
      - 12/0
-     - 1
+     - 2
      - 12/0
-   * - 3,843
+   * - 3,829
      - SQ1 read word 3, SQ1 data (node 1), ``Q8`` push node 1
      -
-     - band HL2
+     - band HL2 (8x8 node 1)
      - 15/1
-     - 1
+     - 2
      - 12/0
+   * - 3,830
+     - SQ1 data (node 8), ``Q8`` push node 4
+     -
+     - band LH2 (8x8 node 4)
+     - 13/0
+     - 2
+     - 12/0
+   * - 3,831
+     - SQ1 read word 64, SQ1 data (node 9), ``Q8`` push node 5
+     -
+     - band HH2 (8x8 node 5)
+     - 13/0
+     - 2
+     - 15/1
+   * - 3,832
+     - SQ1 read word 65
+     -
+     - tests ``I`` at level 1
+     - 13/0
+     - 2
+     - 13/0
+   * - 3,833
+     - SQ1 read word 66, SQ1 data (node 1), ``Q16`` push node 1
+     -
+     - band HL1 (16x16 node 1)
+     - 15/1
+     - 2
+     - 13/0
 
-The first tile makes its last decision at cycle 3,833, so the second
-starts at cycle 3,834 while three entries of the first are still queued, and
-its first decision is taken in the cycle after the first tile's last. The
-coder is idle once, at cycle 3,840, because the walk of ``I`` at level 3
-starts only with its test at cycle 3,837 and its first band is ready two
-cycles later, when the queued bins have run out.
+The first tile queues its last decision at cycle 3,822 and the second
+launches two cycles later, once the queue holds at most two entries. Its first
+two decisions, LL3's test and the test of ``I`` at level 3, enter the queue
+in the launch cycle, and the bands of levels 3, 2 and 1 follow one a cycle
+from the walks of the arming. The coder takes the second tile's first
+decision in the cycle after the first tile's last, and takes one in every
+cycle after that.
 
 The testbench counts the cycles inside a tile in which the coder could take
 a decision but the queue is empty. Over every case at lowest planes 0, 2, 4
-and 15 it reports the counts below, each with the tile's decisions in
-parentheses. At lowest plane 15 every case has a single decision and no idle
-cycle.
+and 15 (its run ``even``) it reports the counts below, each with the tile's
+decisions in parentheses. At lowest plane 15 every case has a single decision
+and no idle cycle.
 
 .. list-table:: Idle coder cycles inside a tile
    :header-rows: 1
@@ -1146,70 +1242,72 @@ cycle.
      - Lowest plane 2
      - Lowest plane 4
    * - ``checker``
-     - 9 (3,825)
-     - 4 (3,259)
-     - 4 (2,729)
+     - 0 (3,825)
+     - 0 (3,259)
+     - 0 (2,729)
    * - ``flat``
      - 0 (1)
      - 0 (1)
      - 0 (1)
    * - ``flat_detail``
-     - 9 (295)
-     - 3 (185)
-     - 5 (123)
+     - 0 (295)
+     - 0 (185)
+     - 0 (123)
    * - ``high``
-     - 5 (208)
-     - 3 (174)
-     - 3 (140)
+     - 0 (208)
+     - 0 (174)
+     - 0 (140)
    * - ``low``
-     - 5 (225)
-     - 3 (191)
-     - 3 (157)
+     - 0 (225)
+     - 0 (191)
+     - 0 (157)
    * - ``noise``
-     - 5 (4,096)
-     - 5 (4,096)
-     - 5 (4,096)
+     - 0 (4,096)
+     - 0 (4,096)
+     - 0 (4,096)
    * - ``peak``
-     - 8 (4,096)
-     - 8 (4,096)
-     - 8 (4,096)
+     - 0 (4,096)
+     - 0 (4,096)
+     - 0 (4,096)
    * - ``ramp``
-     - 7 (1,587)
-     - 7 (1,059)
-     - 7 (727)
+     - 0 (1,587)
+     - 0 (1,059)
+     - 0 (727)
    * - ``smooth0``
-     - 8 (4,096)
-     - 8 (2,839)
-     - 6 (574)
+     - 0 (4,096)
+     - 0 (2,839)
+     - 0 (574)
    * - ``smooth1``
-     - 8 (4,096)
-     - 8 (3,391)
-     - 3 (970)
+     - 0 (4,096)
+     - 0 (3,391)
+     - 0 (970)
    * - ``smooth2``
-     - 16 (4,096)
-     - 16 (2,829)
-     - 11 (530)
+     - 0 (4,096)
+     - 0 (2,829)
+     - 0 (530)
    * - ``smooth3``
-     - 10 (4,096)
-     - 10 (3,223)
-     - 5 (883)
+     - 0 (4,096)
+     - 0 (3,223)
+     - 0 (883)
    * - ``sparse``
-     - 6 (4,096)
-     - 6 (3,470)
-     - 6 (2,574)
+     - 0 (4,096)
+     - 0 (3,470)
+     - 0 (2,574)
 
-The 52 tiles hold 243 idle cycles. 153 of them fall at a tile's top plane,
-where the first walks need pyramid and tile-buffer reads that cannot start
-before the tile does. The other 90 fall at later planes, where a significant
-4x4 set is reached too soon after its walk starts, or after its pop, for its
-reads to be back. The same run started in the other half gives the same 243,
-three runs with the coder stalled in 30% of cycles give 8, 10 and 21 in 26
-tiles, and the run with budget stops gives 74 in 18 tiles. Of the 14,617 set
-tests that the coder takes in the first run, 14,522 are taken four cycles
-after their pop, 50 after three and 45 after two, and none later. After a
-tile of more than one decision the next tile's first decision follows within
-two cycles, so nearly all of the run's 1,403 cycles between tiles come after
-its tiles of a single decision, while the testbench loads the next half.
+No tile of the run has an idle cycle, and the 11 tiles that reach the
+decision cap each take 4,096 cycles from the end of the tile before them.
+The runs ``odd`` (the same tiles starting in half 1), ``stall`` with three
+seeds (the coder stalled in 30% of cycles), ``stop`` (budget stops),
+``switch``, ``stops`` and ``lead`` (stops before capped tiles of every kind,
+and halves handed over 13 decisions before the end of the tile ahead) give no
+idle cycle either. Of the 14,617 set tests that the coder takes in the run
+``even``, 14,527 are taken four cycles after their pop, 48 after three, 30
+after two and 12 after one, and none later. A tile whose half was handed over
+before the end of the tile ahead takes its first decision in the next cycle.
+The testbench counts one cycle between tiles at each such switch, 36 in the
+run. The other 1,446 of the run's 1,482 cycles between tiles follow its 15
+tiles of a single decision that have a successor, while the testbench loads
+the next half and the engine arms it.
 
 Coder loop
 ~~~~~~~~~~
