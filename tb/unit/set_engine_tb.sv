@@ -126,6 +126,8 @@ module set_engine_tb;
   int          plan_budget [MAX_TILES];
   int          plan_stall  [MAX_TILES];
   int          plan_stop   [MAX_TILES];
+  int          plan_lead   [MAX_TILES];
+  int          hand_cycle  [MAX_TILES];
   int          tiles;
   string       case_dir;
 
@@ -154,27 +156,41 @@ module set_engine_tb;
     return count;
   endfunction
 
+  // a line holds name, lowest plane, budget, stall percentage, stop decision
+  // (-1 for none) and, optionally, the lead: the tile's half is handed over
+  // only when the tile before it has that many decisions left to take
   task automatic load_plan(input string path);
     int    fd;
     int    n;
+    string line;
     string name;
     int    plane;
     int    budget;
     int    stall;
     int    stop;
+    int    lead;
+    string skip;
+    int    extra;
     fd = $fopen(path, "r");
     if (fd == 0) begin
       $fatal(1, "cannot open plan %s", path);
     end
     tiles = 0;
-    while (!$feof(fd)) begin
-      n = $fscanf(fd, "%s %d %d %d %d\n", name, plane, budget, stall, stop);
+    while ($fgets(line, fd) != 0) begin
+      // a line without a lead counts as a short read in some simulators, so
+      // the five fields and the lead are read apart
+      lead = -1;
+      n = $sscanf(line, "%s %d %d %d %d", name, plane, budget, stall, stop);
+      if ($sscanf(line, "%s %d %d %d %d %d", skip, extra, extra, extra, extra, lead) != 6) begin
+        lead = -1;
+      end
       if (n == 5) begin
         plan_name[tiles]   = name;
         plan_plane[tiles]  = plane;
         plan_budget[tiles] = budget;
         plan_stall[tiles]  = stall;
         plan_stop[tiles]   = stop;
+        plan_lead[tiles]   = lead;
         tiles++;
       end
     end
@@ -248,6 +264,12 @@ module set_engine_tb;
     up_we = 1'b0;
   endtask
 
+  // engine state for the bubble classes
+  int    bubble_class [string];
+  string state_now;
+  string state_1;
+  string state_2;
+
   // coder model: takes the head whenever it can, stalls at random and stops
   // a tile at a chosen decision
   int   coding_half = 0;
@@ -258,6 +280,7 @@ module set_engine_tb;
   int   ended_count [2];
   int   ended_cycles [2];
   int   ended_bubbles [2];
+  int   ended_span [2];
   logic ended [2];
   int   done_tiles = 0;
   int   total_bubbles = 0;
@@ -266,6 +289,23 @@ module set_engine_tb;
   // idle coder cycles allowed over the whole plan, -1 for no limit
   int   bubble_limit = -1;
   int   switch_limit = -1;
+
+  // A tile that reaches the decision cap must take at most CAP cycles in
+  // which the coder could take, counted from the end of the tile before it
+  // (its last take or its stop), or from its own first take when its half was
+  // handed over less than hand_margin cycles before that end. The engine
+  // needs 13 cycles to read a tile's first splits ahead, so a later half
+  // cannot start without a gap.
+  localparam int CAP = 4096;
+
+  int   hand_margin = 0;
+  int   usable = 0;
+  int   first_usable = 0;
+  int   end_usable = 0;
+  int   end_cycle = -1;
+  int   capped_tiles = 0;
+  int   capped_worst = 0;
+  int   capped_over = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -295,10 +335,32 @@ module set_engine_tb;
 
   // a tile ends with its last entry or a stop; the next entry is the other half's
   task automatic end_tile(input int h);
+    int t;
+    int span;
+    t = expect_tile[h];
+    if (end_cycle >= 0 && hand_cycle[t] + hand_margin <= end_cycle) begin
+      span = usable - end_usable;
+    end else begin
+      span = usable - first_usable + 1;
+    end
+    if (taken == CAP) begin
+      capped_tiles++;
+      if (span > capped_worst) begin
+        capped_worst = span;
+      end
+      if (span > CAP) begin
+        $display("ERROR tile %0d: capped tile takes %0d cycles, more than %0d", t, span, CAP);
+        capped_over++;
+        errors++;
+      end
+    end
+    end_cycle        = cycle;
+    end_usable       = usable;
     ended[h]         = 1'b1;
     ended_count[h]   = taken;
     ended_cycles[h]  = tile_cycles;
     ended_bubbles[h] = bubbles;
+    ended_span[h]    = span;
     total_bubbles   += bubbles;
     taken            = 0;
     bubbles          = 0;
@@ -311,18 +373,26 @@ module set_engine_tb;
     if (rst_n) begin
       int h;
       h = coding_half;
+      if (!coder_stall) begin
+        usable++;
+      end
       if (in_tile) begin
         tile_cycles++;
         if (!dq_valid && !coder_stall && taken < target(h)) begin
           bubbles++;
           classify();
+          if (debug) begin
+            $display("BUBBLE tile %0d decision %0d cycle %0d plane %0d step %0d state %s/%s/%s", expect_tile[h], taken,
+                     cycle, dut.plane, dut.step, state_2, state_1, state_now);
+          end
         end
       end else if (!coder_stall && done_tiles > 0 && done_tiles < tiles) begin
         switch_cycles++;
       end
       if (dq_valid && (dq_take || coder_stop) && !in_tile) begin
-        in_tile     = 1'b1;
-        tile_cycles = 1;
+        in_tile      = 1'b1;
+        tile_cycles  = 1;
+        first_usable = usable;
       end
       if (dq_take) begin
         if (expect_count[h] == 0) begin
@@ -383,9 +453,9 @@ module set_engine_tb;
             $display("ERROR tile %0d: released after %0d decisions, expected %0d", t, ended_count[r], target(r));
             errors++;
           end
-          $display("TILE %0d %s p%02d half %0d stall %0d stop %0d: %0d decisions, %0d cycles, %0d bubbles, latency %0d",
+          $display("TILE %0d %s p%02d half %0d stall %0d stop %0d: %0d decisions, %0d cycles, %0d bubbles, span %0d, latency %0d",
                    t, plan_name[t], plan_plane[t], r, plan_stall[t], plan_stop[t], ended_count[r], ended_cycles[r],
-                   ended_bubbles[r], stat_set_latency);
+                   ended_bubbles[r], ended_span[r], stat_set_latency);
           ended[r] = 1'b0;
           released[r]++;
           done_tiles++;
@@ -396,10 +466,6 @@ module set_engine_tb;
 
   // where the bubbles come from (+debug), seen from the engine's state two
   // cycles back, and a cycle trace (+trace)
-  int bubble_class [string];
-  string state_now;
-  string state_1;
-  string state_2;
 
   always @(posedge clk) begin
     string text;
@@ -421,7 +487,7 @@ module set_engine_tb;
         default: text = dut.refine_valid ? "ref" : (dut.refine_idx == dut.refine_count ? "ref-end" : "ref-wait");
       endcase
     end
-    if (dut.tile_state != 3) begin
+    if (dut.tile_state != dut.T_RUN) begin
       text = "tile";
     end
     if (trace) begin
@@ -432,11 +498,16 @@ module set_engine_tb;
     if (trace && dut.quad_request) begin
       $display("%0d quad request %0d", cycle, dut.quad_node);
     end
-    if (trace && dut.u_quad.issue) begin
-      $display("%0d quad issue byte %0d slot %0d", cycle, dut.u_quad.fill_byte, dut.u_quad.fill_slot);
+    if (trace && dut.g_front[0].u_quad.issue) begin
+      $display("%0d quad 0 issue byte %0d slot %0d", cycle, dut.g_front[0].u_quad.fill_byte,
+               dut.g_front[0].u_quad.fill_slot);
     end
-    if (trace && dut.child_take) begin
-      $display("%0d child take %0d", cycle, dut.u_quad.use_child);
+    if (trace && dut.g_front[1].u_quad.issue) begin
+      $display("%0d quad 1 issue byte %0d slot %0d", cycle, dut.g_front[1].u_quad.fill_byte,
+               dut.g_front[1].u_quad.fill_slot);
+    end
+    if (trace && dut.launch) begin
+      $display("%0d launch half %0d", cycle, dut.next_half);
     end
     if (trace && dut.u_lsp.next_pass) begin
       $display("%0d next pass plane %0d count %0d", cycle, dut.plane - 1, dut.u_lsp.count);
@@ -457,22 +528,34 @@ module set_engine_tb;
   endtask
 
   // coverage: list writes held back because a refinement read met their
-  // word, tiles started while the one before drained, stops meeting them,
-  // and cycles with the unit's clock off
+  // word, launches while the tile before drains, launches at a stop, stops
+  // while the next tile's entries follow, and cycles with the unit's clock off
   int clashes = 0;
-  int early_starts = 0;
-  int restarts = 0;
+  int drain_launches = 0;
+  int stop_launches = 0;
+  int overlap_stops = 0;
+  int stop_in_flight = 0;
   int gated = 0;
 
   always @(posedge clk) begin
     if (dut.u_lsp.clash && dut.u_lsp.append_count != 0) begin
       clashes++;
     end
-    if (dut.early) begin
-      early_starts++;
+    if (dut.launch && !coder_stop && dut.list_count != 0) begin
+      drain_launches++;
     end
-    if (dut.draining && coder_stop) begin
-      restarts++;
+    if (dut.launch && coder_stop) begin
+      stop_launches++;
+    end
+    // a stop that launches while the stopped tile still has list or
+    // tile-buffer reads in flight, or pushes or appends in that cycle
+    if (dut.launch && coder_stop
+        && (dut.u_q2.read_tag != 0 || dut.u_qbig.read_tag != 0 || dut.u_lsp.read_tag != 0
+            || dut.tb_tag_valid[dut.half] != 0 || dut.q2_push || dut.big_push || dut.lsp_append)) begin
+      stop_in_flight++;
+    end
+    if (coder_stop && dut.list_count == 2) begin
+      overlap_stops++;
     end
     if (!dut.awake) begin
       gated++;
@@ -489,14 +572,31 @@ module set_engine_tb;
     end
   end
 
-  // after a stop the head must be empty in the next cycle; this engine takes
-  // several cycles to start the next tile, so its first entry cannot be there yet
+  // the engine reads a half's tile buffer and pyramid only while it owns it
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int h = 0; h < 2; h++) begin
+        if (tb_cs1[2 * h +: 2] != 2'b00 && !half_coder[h]) begin
+          $display("ERROR: tile-buffer read of half %0d, which the coding side does not own, at cycle %0d", h, cycle);
+          errors++;
+        end
+      end
+      if (py_cs1 && !half_coder[py_addr1[9]]) begin
+        $display("ERROR: pyramid read of half %0d, which the coding side does not own, at cycle %0d", py_addr1[9],
+                 cycle);
+        errors++;
+      end
+    end
+  end
+
+  // after a stop the head must be empty in the next cycle or hold the next
+  // tile's first entry
   logic stop_seen;
 
   always @(posedge clk) begin
     stop_seen <= coder_stop && dq_valid;
-    if (stop_seen && dq_valid) begin
-      $display("ERROR: entry left in the queue after a stop");
+    if (stop_seen && dq_valid && !dq_first) begin
+      $display("ERROR: entry of the stopped tile left in the queue after a stop");
       errors++;
     end
   end
@@ -504,18 +604,18 @@ module set_engine_tb;
   // set-test latency, measured apart from the engine's own stamp
   // Every pop out of a head register emits the entry's sig decision as the
   // first item of its packet, and that item enters the decision queue in the
-  // next cycle. Decisions are numbered as they enter and as they are taken,
-  // so a pop is matched to its take by number.
+  // next cycle; a launch pops LL3 and writes its test straight into the queue.
+  // The bench keeps its own copy of the queue, an entry for each decision with
+  // the cycle of its pop if it is a set test, and checks its length against
+  // the engine's.
   localparam int LATENCY_LIMIT = 5;
   localparam int LATENCY_BINS  = 16;
 
   int   coder_cycles = 0;
-  int   entered_seq = 0;
-  int   taken_seq = 0;
   logic pop_carried = 1'b0;
   int   pop_carried_at;
-  int   pending_seq [$];
-  int   pending_at [$];
+  int   model_pop [$];
+  logic model_first [$];
   int   latency_count [LATENCY_BINS];
   int   latency_max = 0;
   int   set_pops = 0;
@@ -527,6 +627,16 @@ module set_engine_tb;
       latency_count[i] = 0;
     end
   end
+
+  task automatic model_drop(input int count);
+    for (int i = 0; i < count; i++) begin
+      if (model_pop[0] >= 0) begin
+        set_dropped++;
+      end
+      void'(model_pop.pop_front());
+      void'(model_first.pop_front());
+    end
+  endtask
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -545,23 +655,17 @@ module set_engine_tb;
         $display("ERROR: two pops in one cycle at cycle %0d", cycle);
         errors++;
       end
-      set_pops += int'(pop_now);
+      set_pops += int'(pop_now) + int'(dut.launch && !dut.arm_none);
 
-      // a stop empties the queue and the packet register
-      if (dut.u_dq.clear) begin
-        set_dropped += pending_seq.size() + int'(pop_carried) + int'(pop_now);
-        pending_seq.delete();
-        pending_at.delete();
-        entered_seq = 0;
-        taken_seq   = 0;
-        pop_carried = 1'b0;
-      end else begin
-        if (dq_take && dq_valid) begin
-          if (pending_seq.size() != 0 && pending_seq[0] == taken_seq) begin
+      // the head leaves: taken, or dropped with the rest of its tile at a stop
+      if (dq_take && dq_valid) begin
+        if (model_pop.size() == 0) begin
+          $display("ERROR: take from an empty copy of the queue at cycle %0d", cycle);
+          errors++;
+        end else begin
+          if (model_pop[0] >= 0) begin
             int latency;
-            latency = coder_cycles - pending_at[0];
-            void'(pending_seq.pop_front());
-            void'(pending_at.pop_front());
+            latency = coder_cycles - model_pop[0];
             set_takes++;
             latency_count[(latency < LATENCY_BINS) ? latency : LATENCY_BINS - 1]++;
             if (latency > latency_max) begin
@@ -580,26 +684,72 @@ module set_engine_tb;
               errors++;
             end
           end
-          taken_seq++;
+          void'(model_pop.pop_front());
+          void'(model_first.pop_front());
         end
+      end else if (coder_stop) begin
+        int keep;
+        keep = 0;
+        for (int i = 1; i < model_first.size(); i++) begin
+          if (keep == 0 && model_first[i]) begin
+            keep = i;
+          end
+        end
+        if (keep == 0) begin
+          model_drop(model_pop.size());
+          set_dropped += int'(pop_carried) + int'(pop_now);
+          pop_carried = 1'b0;
+        end else begin
+          model_drop(keep);
+        end
+      end
 
-        // the decision cap may refuse the popped entry's decision
+      // entries that join: a launch's two, or the packet's
+      if (dut.launch) begin
+        model_pop.push_back(dut.arm_none ? -1 : coder_cycles);
+        model_first.push_back(1'b1);
+        if (!dut.arm_none) begin
+          model_pop.push_back(-1);
+          model_first.push_back(1'b0);
+        end
+      end else if (!(coder_stop && dut.u_dq.drop_all)) begin
         if (pop_carried) begin
           if (dut.u_dq.write0) begin
-            pending_seq.push_back(entered_seq);
-            pending_at.push_back(pop_carried_at);
+            model_pop.push_back(pop_carried_at);
+            model_first.push_back(1'b0);
           end else begin
             set_dropped++;
           end
+        end else if (dut.u_dq.write0) begin
+          model_pop.push_back(-1);
+          model_first.push_back(1'b0);
         end
-        entered_seq += int'(dut.u_dq.write0) + int'(dut.u_dq.write1);
+        if (dut.u_dq.write1) begin
+          model_pop.push_back(-1);
+          model_first.push_back(1'b0);
+        end
+      end
+      if (!(coder_stop && dut.u_dq.drop_all)) begin
         pop_carried    = pop_now;
         pop_carried_at = coder_cycles;
+      end else begin
+        pop_carried = 1'b0;
       end
 
       if (!coder_stall) begin
         coder_cycles++;
       end
+    end
+  end
+
+  // the copy's length against the engine's, one cycle later
+  always @(negedge clk) begin
+    if (rst_n && model_pop.size() != int'(dut.u_dq.depth)) begin
+      if (errors < 20) begin
+        $display("ERROR: the queue holds %0d entries, its copy %0d, at cycle %0d", dut.u_dq.depth,
+                 model_pop.size(), cycle);
+      end
+      errors++;
     end
   end
 
@@ -615,8 +765,8 @@ module set_engine_tb;
     end
     $display("LATENCY %0d pops, %0d taken, %0d dropped, largest %0d, histogram%s", set_pops, set_takes, set_dropped,
              latency_max, histogram);
-    if (pending_seq.size() != 0 || pop_carried) begin
-      $display("ERROR: %0d set tests still waiting at the end", pending_seq.size() + int'(pop_carried));
+    if (model_pop.size() != 0 || pop_carried) begin
+      $display("ERROR: %0d entries still queued at the end", model_pop.size() + int'(pop_carried));
       errors++;
     end
     if (set_takes == 0) begin
@@ -627,6 +777,17 @@ module set_engine_tb;
       $display("ERROR: largest set-test latency measured %0d, stat_set_latency %0d", latency_max, stat_set_latency);
       errors++;
     end
+  endtask
+
+  // hands a loaded half over, after the tile before it is down to its lead
+  task automatic hand_over(input int t, input int h);
+    if (plan_lead[t] >= 0) begin
+      while (coding_half != h && target(1 - h) - taken > plan_lead[t]) begin
+        @(negedge clk);
+      end
+    end
+    half_coder[h] = 1'b1;
+    hand_cycle[t] = cycle;
   endtask
 
   // half control as the transform side would do it
@@ -662,6 +823,7 @@ module set_engine_tb;
     end
     void'($value$plusargs("bubble_limit=%d", bubble_limit));
     void'($value$plusargs("switch_limit=%d", switch_limit));
+    void'($value$plusargs("hand_margin=%d", hand_margin));
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
     end
@@ -672,7 +834,7 @@ module set_engine_tb;
     next_tile = 0;
     for (int h = 0; h < 2 && next_tile < tiles; h++) begin
       load_tile(next_tile, h);
-      half_coder[h] = 1'b1;
+      hand_over(next_tile, h);
       next_tile++;
     end
 
@@ -688,7 +850,7 @@ module set_engine_tb;
           half_coder[h]   = 1'b0;
           if (next_tile < tiles) begin
             load_tile(next_tile, h);
-            half_coder[h] = 1'b1;
+            hand_over(next_tile, h);
             next_tile++;
           end
         end
@@ -717,8 +879,9 @@ module set_engine_tb;
     end
     $display("SUMMARY %0d tiles, %0d bubbles inside tiles, %0d cycles between tiles, set-test latency %0d, %0d errors",
              tiles, total_bubbles, switch_cycles, stat_set_latency, errors);
-    $display("COVERAGE %0d list clashes, %0d early starts, %0d restarts, %0d cycles with the clock gated", clashes,
-             early_starts, restarts, gated);
+    $display("COVERAGE %0d list clashes, %0d launches while a tile drains, %0d launches at a stop (%0d with the stopped tile's accesses in flight), %0d stops before a launched tile, %0d cycles with the clock gated",
+             clashes, drain_launches, stop_launches, stop_in_flight, overlap_stops, gated);
+    $display("CAPPED %0d tiles, worst %0d cycles, %0d over %0d", capped_tiles, capped_worst, capped_over, CAP);
     if (debug) begin
       foreach (bubble_class[key]) begin
         $display("BUBBLES %s %0d", key, bubble_class[key]);
