@@ -65,6 +65,13 @@ def noise():
     return [rng.randrange(PIXEL_MAX + 1) for _ in range(SIZE * SIZE)]
 
 
+def from_coefficients(coefficients):
+    pixels = transform.inverse(coefficients)
+    assert all(0 <= p <= PIXEL_MAX for p in pixels), (min(pixels), max(pixels))
+    assert transform.forward(pixels) == coefficients
+    return pixels
+
+
 # magnitude of the single coefficient of a 4x4 block, by band level
 SPARSE_MAGNITUDES = {0: 1024, 1: 512, 2: 512, 3: 256}
 
@@ -78,10 +85,41 @@ def sparse():
             y = 4 * by + rng.randrange(4)
             magnitude = SPARSE_MAGNITUDES[transform.band_level(x, y)]
             coefficients[y][x] = magnitude if rng.randrange(2) else -magnitude
-    pixels = transform.inverse(coefficients)
-    assert all(0 <= p <= PIXEL_MAX for p in pixels), (min(pixels), max(pixels))
-    assert transform.forward(pixels) == coefficients
-    return pixels
+    return from_coefficients(coefficients)
+
+
+def scattered(seed, side, count, magnitude):
+    rng = random.Random(seed)
+    coefficients = [[0] * SIZE for _ in range(SIZE)]
+    for by in range(0, SIZE, side):
+        for bx in range(0, SIZE, side):
+            for place in rng.sample(range(side * side), count):
+                x = bx + place % side
+                y = by + place // side
+                value = magnitude(rng, transform.band_level(x, y))
+                coefficients[y][x] = value if rng.randrange(2) else -value
+    return from_coefficients(coefficients)
+
+
+# more tiles that reach the decision cap at lowest plane 0 within a budget of 63
+def pairs():
+    return scattered(21, 4, 2, lambda rng, level: SPARSE_MAGNITUDES[level])
+
+
+def scatter():
+    return scattered(37, 2, 1, lambda rng, level: 1 << rng.randint(3, 9))
+
+
+# a smooth tile about mid-scale, its magnitudes cut to whole multiples of 2^shift and scaled up
+def coarse(seed, shift, scale):
+    pixels = smooth(seed)
+    mean = sum(pixels) // len(pixels)
+    coefficients = transform.forward([p - mean + 2048 for p in pixels])
+    for row in coefficients:
+        for x, value in enumerate(row):
+            magnitude = (abs(value) >> shift) << (shift + scale)
+            row[x] = -magnitude if value < 0 else magnitude
+    return from_coefficients(coefficients)
 
 
 # one 4x4 block of HH1, all significant at the top plane
@@ -94,10 +132,7 @@ def full_block():
     for y in range(FULL_BLOCK_ORIGIN, FULL_BLOCK_ORIGIN + 4):
         for x in range(FULL_BLOCK_ORIGIN, FULL_BLOCK_ORIGIN + 4):
             coefficients[y][x] = -FULL_BLOCK_MAGNITUDE if (x + y) & 1 else FULL_BLOCK_MAGNITUDE
-    pixels = transform.inverse(coefficients)
-    assert all(0 <= p <= PIXEL_MAX for p in pixels), (min(pixels), max(pixels))
-    assert transform.forward(pixels) == coefficients
-    return pixels
+    return from_coefficients(coefficients)
 
 
 def peak():
@@ -118,5 +153,9 @@ def all_tiles():
         ("sparse", sparse()),
         ("peak", peak()),
         ("full_block", full_block()),
+        ("pairs", pairs()),
+        ("scatter", scatter()),
+        ("coarse2", coarse(102, 3, 2)),
+        ("coarse3", coarse(103, 3, 1)),
     ]
     return tiles
