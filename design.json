@@ -68,6 +68,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=capped",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=extremes",

@@ -26,7 +26,8 @@ second review of the plan against the requirements.
        group's pixels); the upper pyramid levels are in flops; the decision
        order is fixed in the specification.
      - Bench run ``workload`` (sparse tile at the cap): ``tile_cycles`` at
-       most 4,096 and ``set_test_cycles`` at most 5.
+       most 4,096 and ``set_test_cycles`` at most 5. Bench run ``capped``
+       (tiles at the cap back to back): ``tile_cycles_max`` at most 4,096.
    * - 2
      - The octave set had no pyramid entry, so its first test needed five
        or more pyramid reads on every plane until it became significant.

@@ -251,6 +251,46 @@ word. It has ``ceil((S + 9) / 32)`` words for a tile with ``S`` range
 renormalizations, padded with zeros. A tile with no decisions has a payload
 of one word (the 9 bits of the flush).
 
+Throughput figures
+~~~~~~~~~~~~~~~~~~
+
+The top-level testbench measures throughput on the coded stream. A record
+ends in the cycle in which its last word, with ``code_tlast`` high, is
+accepted, and intervals are counted in ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Definition
+   * - ``tile_cycles``
+     - ``workload``
+     - the cycles from the first record's end to the last record's end,
+       divided by the number of records less one and rounded to the nearest
+       cycle
+   * - ``tile_cycles_max``
+     - ``capped``
+     - the longest interval between the ends of two successive records,
+       taken over every pair of successive records from the first record's
+       end on
+   * - ``set_test_cycles``
+     - every run
+     - ``SET_LATENCY`` as read at the end of the run
+
+The ``capped`` run sends ten tiles that each end at the 4,096-decision cap
+with ``BUDGET`` 63 and ``PLANES.MIN`` 0, five cases twice, one in each
+tile-buffer half. The source offers a beat in every cycle and the first beat
+of the next tile straight after a tile's last, and ``code_tready`` stays
+high. Each tile is built at least 64 cycles before the header of the record
+ahead leaves, otherwise the run fails, so an interval holds the coder's time
+for the later tile and the switch between the two tiles. The header carries
+the decision count, so a record can leave only after its tile's last
+decision, at one word a cycle. An interval therefore also holds the
+difference in length between the two records, up to 38 words for these
+cases. The run's log lists every interval together with the interval
+between the two headers, which holds the coder's time alone.
+
 Register port
 -------------
 
