@@ -279,7 +279,7 @@ accepted, and intervals are counted in ``clk`` cycles.
      - ``SET_LATENCY`` as read at the end of the run
 
 The ``capped`` run sends ten tiles that each end at the 4,096-decision cap
-with ``BUDGET`` 63 and ``PLANES.MIN`` 0, five cases twice, one in each
+with ``BUDGET`` 63 and ``PLANES.MIN`` 0, five cases once in either
 tile-buffer half. The source offers a beat in every cycle and the first beat
 of the next tile straight after a tile's last, and ``code_tready`` stays
 high. Each tile is built at least 64 cycles before the header of the record
