@@ -28,6 +28,8 @@ second review of the plan against the requirements.
      - Bench run ``workload`` (sparse tile at the cap): ``tile_cycles`` at
        most 4,096 and ``set_test_cycles`` at most 5. Bench run ``capped``
        (tiles at the cap back to back): ``tile_cycles_max`` at most 4,096.
+       The pace check of every bench run: each paced tile at most 4,096
+       cycles from the header ahead.
    * - 2
      - The octave set had no pyramid entry, so its first test needed five
        or more pyramid reads on every plane until it became significant.

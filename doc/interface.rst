@@ -278,18 +278,31 @@ accepted, and intervals are counted in ``clk`` cycles.
      - every run
      - ``SET_LATENCY`` as read at the end of the run
 
-The ``capped`` run sends ten tiles that each end at the 4,096-decision cap
-with ``BUDGET`` 63 and ``PLANES.MIN`` 0, five cases once in either
-tile-buffer half. The source offers a beat in every cycle and the first beat
-of the next tile straight after a tile's last, and ``code_tready`` stays
-high. Each tile is built at least 64 cycles before the header of the record
-ahead leaves, otherwise the run fails, so an interval holds the coder's time
-for the later tile and the switch between the two tiles. The header carries
-the decision count, so a record can leave only after its tile's last
-decision, at one word a cycle. An interval therefore also holds the
-difference in length between the two records, up to 38 words for these
-cases. The run's log lists every interval together with the interval
-between the two headers, which holds the coder's time alone.
+The ``capped`` run sends the ``coarse2`` tile ten times with ``BUDGET`` 63
+and ``PLANES.MIN`` 0, in alternate tile-buffer halves, and each of the ten
+ends at the 4,096-decision cap. The source offers a beat in every cycle and
+the first beat of the next tile straight after a tile's last, and
+``code_tready`` stays high. Each tile is built at least 64 cycles before the
+header of the record ahead leaves, otherwise the run fails, so an interval
+holds the coder's time for the later tile and the switch between the two
+tiles.
+
+The run repeats one tile because the figure counts record ends. The header
+carries the decision count, so a record can leave only after its tile's last
+decision, at one word a cycle. The interval between two record ends is
+therefore the later tile's coding time plus the difference in length between
+the two records, and it equals the tile time only when the records are of
+equal length. The run fails if any record's length differs from the first
+record's. Of the cases that end at the cap, ``coarse2`` took the longest from
+header to header when each was sent back to back. The run's log lists every
+interval together with the interval between the two headers.
+
+Each case at the cap is also held to 4,096 cycles tile by tile, in every run
+of the testbench, by the pace check. A tile is paced when it was built at
+least 64 cycles before the header ahead left and ``code_tready`` stayed high,
+with no core reset, from that header to its own. The interval between the
+two headers is then the tile's coding time, and it must be at most 4,096
+cycles for a tile of any number of decisions.
 
 Register port
 -------------
