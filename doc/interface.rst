@@ -251,6 +251,59 @@ word. It has ``ceil((S + 9) / 32)`` words for a tile with ``S`` range
 renormalizations, padded with zeros. A tile with no decisions has a payload
 of one word (the 9 bits of the flush).
 
+Throughput figures
+~~~~~~~~~~~~~~~~~~
+
+The top-level testbench measures throughput on the coded stream. A record
+ends in the cycle in which its last word, with ``code_tlast`` high, is
+accepted, and intervals are counted in ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Definition
+   * - ``tile_cycles``
+     - ``workload``
+     - the cycles from the first record's end to the last record's end,
+       divided by the number of records less one and rounded to the nearest
+       cycle
+   * - ``tile_cycles_max``
+     - ``capped``
+     - the longest interval between the ends of two successive records,
+       taken over every pair of successive records from the first record's
+       end on
+   * - ``set_test_cycles``
+     - every run
+     - ``SET_LATENCY`` as read at the end of the run
+
+The ``capped`` run sends the ``coarse2`` tile ten times with ``BUDGET`` 63
+and ``PLANES.MIN`` 0, in alternate tile-buffer halves, and each of the ten
+ends at the 4,096-decision cap. The source offers a beat in every cycle and
+the first beat of the next tile straight after a tile's last, and
+``code_tready`` stays high. Each tile is built at least 64 cycles before the
+header of the record ahead leaves, otherwise the run fails, so an interval
+holds the coder's time for the later tile and the switch between the two
+tiles.
+
+The run repeats one tile because the figure counts record ends. The header
+carries the decision count, so a record can leave only after its tile's last
+decision, at one word a cycle. The interval between two record ends is
+therefore the later tile's coding time plus the difference in length between
+the two records, and it equals the tile time only when the records are of
+equal length. The run fails if any record's length differs from the first
+record's. Of the cases that end at the cap, ``coarse2`` took the longest from
+header to header when each was sent back to back. The run's log lists every
+interval together with the interval between the two headers.
+
+Each case at the cap is also held to 4,096 cycles tile by tile, in every run
+of the testbench, by the pace check. A tile is paced when it was built at
+least 64 cycles before the header ahead left and ``code_tready`` stayed high,
+with no core reset, from that header to its own. The interval between the
+two headers is then the tile's coding time, and it must be at most 4,096
+cycles for a tile of any number of decisions.
+
 Register port
 -------------
 
