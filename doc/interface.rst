@@ -302,7 +302,15 @@ of the testbench, by the pace check. A tile is paced when it was built at
 least 64 cycles before the header ahead left and ``code_tready`` stayed high,
 with no core reset, from that header to its own. The interval between the
 two headers is then the tile's coding time, and it must be at most 4,096
-cycles for a tile of any number of decisions.
+cycles for a tile of any number of decisions. The header is written eight
+cycles after the coder takes the tile's last decision, or nine when the
+packer's last part-word has to wait a cycle because the last chunk also
+completed a word. Two headers may therefore stand one cycle further apart
+than the ends of their tiles, and the check allows 4,097. The check cannot
+tell that extra cycle from an idle coder cycle, so a tile with one idle cycle
+and the shorter header delay would pass it. The ``capped`` run, whose records
+are equal, and the set engine's unit testbench, which times every tile from
+the coder's takes, have no such allowance.
 
 Register port
 -------------
