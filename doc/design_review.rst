@@ -4,8 +4,12 @@ Design review
 The plan was reviewed against the requirements before design work began,
 by working concrete cases through it. Each finding below was fixed in the
 plan, and the last column names the test or run that covers it. Findings
-1 to 9 come from the first review of the plan, and findings 10 to 12 from a
-second review of the plan against the requirements.
+1 to 9 come from the first review of the plan, findings 10 to 12 from a
+second review of the plan against the requirements, and findings 13 to 18
+from a review of the set engine's armed-front schedule, which was made
+after RTL freeze so that every tile at the decision cap takes at most 4,096
+cycles. The unit bench plans named below are those of the set engine's
+unit testbench.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +90,9 @@ second review of the plan against the requirements.
        after the scan swap with taps (47 to 48%) disagree.
      - medium
      - 46% is defined as standard cells after the scan swap, taps excluded,
-       plus macros, over the core; the floorplan script sizes the die from
-       it.
+       plus macros, over the core; the die was sized from it at RTL freeze
+       and is fixed since, and the floorplan check prints the figure for
+       the current netlist.
      - The floorplan check in CI, seen to fail on an outline 5% too small.
    * - 10
      - Two sets popped in one queue word: the second waits behind the
@@ -120,3 +125,62 @@ second review of the plan against the requirements.
      - The configuration is taken when a tile's first beat is accepted and
        travels with its tile-buffer half to every unit.
      - Bench run ``config``.
+   * - 13
+     - The next tile's half is armed again in the cycle after its own
+       release, because ownership is seen one cycle late, so a later tile
+       starts from the released tile's settings and pyramid nodes.
+     - high
+     - A half is armed only while its released flag is clear (set by the
+       release, cleared once the transform side takes the half back) and
+       no release of it falls in the same cycle.
+     - Unit bench: every plan fails on a tile-buffer or pyramid read of a
+       half that the coding side does not own; seen to fail with the fix
+       taken out (plans ``even`` and ``stop``).
+   * - 14
+     - A tile launched in the cycle of a budget stop meets the stopped
+       tile's queue reads in flight and its push-back on the one queue
+       write port.
+     - medium
+     - The launch clears the queues, the list and the old front, every read
+       tag with them, and the queue write ports take only the launch's
+       push in that cycle.
+     - Unit bench plan ``stops`` (12 stops, each followed by a tile at the
+       cap, 9 of them with reads in flight); bench run ``caps`` (budget
+       stops followed by tiles at the cap).
+   * - 15
+     - Near the end of a tile the current front holds the pyramid port, so
+       a half handed over 13 cycles before that end is not read in time and
+       the next tile at the cap takes 4,097 cycles.
+     - medium
+     - The current front is cleared once its tile has queued its last
+       decision. A hand-over between 13 and 21 cycles before the end can
+       still cost up to 8 cycles by analysis; the specification states it.
+     - Unit bench plan ``lead`` (each tile at the cap handed over 13
+       decisions before the end of the tile ahead): 4,096 cycles each. The
+       8-cycle case was not reproduced by a test.
+   * - 16
+     - The cycle in which the coder stops a tile at its budget takes no
+       decision, so a tile at the cap after a budget stop takes 4,097
+       cycles from the stopped tile's last decision.
+     - medium
+     - None in the set engine: removing the cycle would change the budget
+       rule and so the coded output. A tile after a stop is counted from
+       the stop, and the specification says so.
+     - Unit bench plans ``stop`` and ``stops``: every tile at the cap after
+       a stop takes 4,096 cycles from the stop.
+   * - 17
+     - A fixed wait of 12 cycles before a launch is longer than a tile whose
+       first walk needs no split reads requires.
+     - low
+     - A front that has read all it can is ready at once; otherwise the
+       wait remains, and the hand-over must come 13 cycles before the end
+       of the tile ahead.
+     - Unit bench plan ``lead``: a lead of 12 gives one idle cycle in each
+       tile at the cap and 13 none.
+   * - 18
+     - Several cycle counts in the schedule's examples disagreed with each
+       other.
+     - low
+     - Corrected in the specification's cycle tables, which are taken from
+       unit bench runs.
+     - Unit bench plans ``even``, ``switch`` and ``stop``.
