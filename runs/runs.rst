@@ -220,3 +220,23 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``rtl_02``
+   * - 21
+     - 9ad0887
+     - routed; power and drop alone, integration tables
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``integration_01``
+   * - 23
+     - 2c37f34
+     - unit and top-level benches of the armed-front schedule; synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench_02``
