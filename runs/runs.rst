@@ -231,7 +231,7 @@ placer's estimate. Areas are standard cells without fill.
      -
      - ``integration_01``
    * - 23
-     - 2c37f34
+     - 1ce0763 (unit bench), a301f58 (top-level bench)
      - unit and top-level benches of the armed-front schedule; synthesis
      -
      -
