@@ -125,6 +125,9 @@ module set_engine (
   assign half = !next_half;
   assign list_next = (list_count != 2'd0 && list_half[0] == next_half)
                      || (list_count == 2'd2 && list_half[1] == next_half);
+
+  // two halves, so the list never holds a third tile
+  assert property (@(posedge gclk) disable iff (!rst_n) list_count != 2'd3);
   assign arm_go    = !arm_active && coder_half[next_half] && !blocked[next_half] && !tile_release[next_half]
                      && !list_next;
   assign awake     = (tile_state != T_IDLE) || (list_count != 2'd0) || arm_active || arm_go
