@@ -293,8 +293,9 @@ decision, at one word a cycle. The interval between two record ends is
 therefore the later tile's coding time plus the difference in length between
 the two records, and it equals the tile time only when the records are of
 equal length. The run fails if any record's length differs from the first
-record's. Of the cases that end at the cap, ``coarse2`` took the longest from
-header to header when each was sent back to back. The run's log lists every
+record's, or if any interval exceeds 4,096 cycles. Of the cases that end at
+the cap, ``coarse2`` took the longest from header to header when each was
+sent back to back. The run's log lists every
 interval together with the interval between the two headers.
 
 Each case at the cap is also held to 4,096 cycles tile by tile, in every run
