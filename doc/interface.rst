@@ -313,6 +313,11 @@ and the shorter header delay would pass it. The ``capped`` run, whose records
 are equal, and the set engine's unit testbench, which times every tile from
 the coder's takes, have no such allowance.
 
+A tile built only after the tile ahead has ended meets an idle coder and is
+not paced. The ``caps`` run sends the ``coarse2`` tile in this way twice, once
+into each half, and fails unless both headers leave equally long after their
+tiles were built.
+
 Register port
 -------------
 
