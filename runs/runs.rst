@@ -220,3 +220,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``rtl_02``
+   * - 22
+     - 51d61af
+     - design, bench, coverage and mutants only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants_02``
