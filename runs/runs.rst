@@ -230,6 +230,16 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``integration_01``
+   * - 22
+     - 51d61af
+     - design, bench, coverage and mutants only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants_02``
    * - 23
      - 1ce0763 (unit bench), a301f58 (top-level bench)
      - unit and top-level benches of the armed-front schedule; synthesis
