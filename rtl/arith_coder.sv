@@ -93,18 +93,18 @@ module arith_coder
   logic       cur_mps;
   logic       cur_bin;
   logic [3:0] cur_ctx;
-  logic [5:0] row_low [4];
-  logic [2:0] row_high [4];
-  logic [2:0] row_high_carry [4];
-  logic [7:0] row_lps_range [4];
-  logic [2:0] row_lps_shift [4];
+  logic [5:0] row_low [3:0];
+  logic [2:0] row_high [3:0];
+  logic [2:0] row_high_carry [3:0];
+  logic [7:0] row_lps_range [3:0];
+  logic [2:0] row_lps_shift [3:0];
   logic       loop_decision;
   logic       loop_first;
   logic       loop_end;
 
   // context states
-  logic [4:0] ctx_state [16];
-  logic       ctx_mps [16];
+  logic [4:0] ctx_state [15:0];
+  logic       ctx_mps [15:0];
 
   // range loop
   logic [1:0] quarter;
@@ -186,10 +186,10 @@ module arith_coder
   // table row of the next decision
   // each quarter q of the range gets 256 + 64q - r, to which the loop adds range bits
   // 5:0 with the top three bits carry-selected, and r is kept normalized for the lps
-  logic [8:0] mps_base [4];
-  logic [7:0] lps_range [4];
-  logic [7:0] lps_norm [4];
-  logic [2:0] lps_shift [4];
+  logic [8:0] mps_base [3:0];
+  logic [7:0] lps_range [3:0];
+  logic [7:0] lps_norm [3:0];
+  logic [2:0] lps_shift [3:0];
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin

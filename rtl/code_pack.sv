@@ -35,7 +35,7 @@ module code_pack #(
   } phase_t;
 
   // control flops on the free-running clock
-  logic                  queue_valid [EVENT_DEPTH];
+  logic                  queue_valid [EVENT_DEPTH-1:0];
   logic [INDEX_BITS-1:0] queue_write;
   logic [INDEX_BITS-1:0] queue_read;
   logic                  cur_valid;
@@ -69,12 +69,12 @@ module code_pack #(
   // event queue
   // an event writes ~bit when head is set, then run copies of bit, then tail_len bits
   // of tail from bit 14 down
-  logic        queue_head [EVENT_DEPTH];
-  logic        queue_bit [EVENT_DEPTH];
-  logic [10:0] queue_run [EVENT_DEPTH];
-  logic [14:0] queue_tail [EVENT_DEPTH];
-  logic [3:0]  queue_tail_len [EVENT_DEPTH];
-  logic        queue_end [EVENT_DEPTH];
+  logic        queue_head [EVENT_DEPTH-1:0];
+  logic        queue_bit [EVENT_DEPTH-1:0];
+  logic [10:0] queue_run [EVENT_DEPTH-1:0];
+  logic [14:0] queue_tail [EVENT_DEPTH-1:0];
+  logic [3:0]  queue_tail_len [EVENT_DEPTH-1:0];
+  logic        queue_end [EVENT_DEPTH-1:0];
   logic        queue_pop;
 
   // each slot is written under its own select, so the slots stay named flops
@@ -218,7 +218,7 @@ module code_pack #(
   end
 
   // header queue
-  logic [31:0] header_word [2];
+  logic [31:0] header_word [1:0];
 
   assign hdr_done = rec_valid;
 

@@ -11,7 +11,7 @@ module lift_pipe (
   output logic [15:0]        out
 );
 
-  logic signed [15:0] win [8];
+  logic signed [15:0] win [7:0];
   logic signed [15:0] near_right;
   logic signed [15:0] far_left;
   logic signed [15:0] far_right;

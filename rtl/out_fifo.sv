@@ -42,7 +42,7 @@ module out_fifo (
   );
 
   // record lengths, by slot
-  logic [5:0] last_word [4];
+  logic [5:0] last_word [3:0];
   logic [1:0] length_slot;
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -90,8 +90,8 @@ module out_fifo (
   // reads run up to three words ahead of the output register, which covers the read
   // latency at one word a cycle. the wrapper's flop holds a word until the next read
   // lands on it, and only then is the word moved to a spare.
-  logic [31:0] spare_data [2];
-  logic        spare_last [2];
+  logic [31:0] spare_data [1:0];
+  logic        spare_last [1:0];
   logic        read_word_last;
   logic        output_load;
   logic        head_ready;

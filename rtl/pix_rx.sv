@@ -40,11 +40,11 @@ module pix_rx (
   logic [3:0]  in_min_plane;
 
   logic [1:0]  held;
-  logic [11:0] hold_data [2];
-  logic        hold_user [2];
-  logic        hold_last [2];
-  logic [5:0]  hold_budget [2];
-  logic [3:0]  hold_min_plane [2];
+  logic [11:0] hold_data [1:0];
+  logic        hold_user [1:0];
+  logic        hold_last [1:0];
+  logic [5:0]  hold_budget [1:0];
+  logic [3:0]  hold_min_plane [1:0];
 
   logic        head_valid;
   logic [11:0] head_data;

@@ -27,7 +27,7 @@ module pyr_build (
   logic [7:0]  bottom_word;
 
   logic        read_valid [3:1];
-  logic [7:0]  read_block [3];
+  logic [7:0]  read_block [2:0];
   logic [63:0] words;
   logic [14:0] magnitudes;
   logic [3:0]  block_idx;

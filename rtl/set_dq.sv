@@ -52,7 +52,7 @@ module set_dq #(
     logic [7:0] tag;
   } entry_t;
 
-  entry_t queue [DEPTH];
+  entry_t queue [DEPTH-1:0];
 
   // A stop drops the head's tile: up to the next tile's first entry, which a
   // launch never puts behind more than two entries, or else everything.
@@ -120,7 +120,7 @@ module set_dq #(
   end
 
   // new entries: the packet, or a launch's first two entries
-  entry_t merged [DEPTH+2];
+  entry_t merged [DEPTH+1:0];
   entry_t slot0;
   entry_t slot1;
   logic   take;
@@ -193,7 +193,7 @@ module set_dq #(
   end
 
   // after a stop that drops everything, only a launch's entries remain
-  entry_t fresh [2];
+  entry_t fresh [1:0];
 
   always_comb begin
     fresh[0] = launch ? slot0 : '0;

@@ -119,7 +119,7 @@ module set_engine (
   logic       clear_back;
   logic       awake;
   logic [1:0] list_count;
-  logic       list_half [2];
+  logic       list_half [1:0];
   logic       list_next;
 
   assign half = !next_half;
@@ -144,19 +144,19 @@ module set_engine (
   logic [3:0]  plane;
   logic [3:0]  check_plane;
   logic [3:0]  arm_plane;
-  logic [3:0]  front_plane [2];
-  logic [1:0]  walk_side [2];
-  logic [5:0]  walk_node [2];
-  logic [3:0]  walk_idx [2];
-  logic        walk_sig [2];
-  logic [63:0] sig4 [2];
-  logic [15:0] sig8 [2];
-  logic [3:0]  sig16 [2];
-  logic [3:0]  ll3_idx [2];
-  logic [3:0]  tile_idx [2];
-  logic [3:0]  level1_idx [2];
-  logic [3:0]  level2_bands_idx [2];
-  logic [3:0]  level3_bands_idx [2];
+  logic [3:0]  front_plane [1:0];
+  logic [1:0]  walk_side [1:0];
+  logic [5:0]  walk_node [1:0];
+  logic [3:0]  walk_idx [1:0];
+  logic        walk_sig [1:0];
+  logic [63:0] sig4 [1:0];
+  logic [15:0] sig8 [1:0];
+  logic [3:0]  sig16 [1:0];
+  logic [3:0]  ll3_idx [1:0];
+  logic [3:0]  tile_idx [1:0];
+  logic [3:0]  level1_idx [1:0];
+  logic [3:0]  level2_bands_idx [1:0];
+  logic [3:0]  level3_bands_idx [1:0];
 
   assign front_plane[0] = half ? arm_plane : check_plane;
   assign front_plane[1] = half ? check_plane : arm_plane;
@@ -183,53 +183,53 @@ module set_engine (
   );
 
   // fronts
-  logic        front_clear   [2];
-  logic        front_start   [2];
-  logic [1:0]  front_root    [2];
-  logic [2:0]  front_x4      [2];
-  logic [2:0]  front_y4      [2];
-  logic        front_final   [2];
-  logic        front_token_take [2];
-  logic        front_request [2];
-  logic [5:0]  front_node    [2];
-  logic [3:0]  front_request_plane [2];
-  logic        front_child_take [2];
+  logic        front_clear   [1:0];
+  logic        front_start   [1:0];
+  logic [1:0]  front_root    [1:0];
+  logic [2:0]  front_x4      [1:0];
+  logic [2:0]  front_y4      [1:0];
+  logic        front_final   [1:0];
+  logic        front_token_take [1:0];
+  logic        front_request [1:0];
+  logic [5:0]  front_node    [1:0];
+  logic [3:0]  front_request_plane [1:0];
+  logic        front_child_take [1:0];
 
-  logic        front_token_valid [2];
-  logic [1:0]  front_token_side  [2];
-  logic [5:0]  front_token_node  [2];
-  logic [3:0]  front_token_idx   [2];
-  logic        front_token_sig   [2];
-  logic        front_token_final [2];
-  logic        front_token_end   [2];
-  logic [1:0]  front_walker_root [2];
-  logic        front_walker_idle [2];
-  logic        front_scan_request [2];
-  logic [5:0]  front_scan_node   [2];
-  logic        front_scan_ready  [2];
-  logic        front_quad_room   [2];
-  logic        front_quad_idle [2];
-  logic [2:0]  tb_tag_valid  [2];
-  logic        front_walker_full [2];
-  logic        front_scan_waiting [2];
-  logic        front_py_want     [2];
-  logic        front_py_grant    [2];
-  logic        front_py_cs       [2];
-  logic [9:0]  front_py_addr     [2];
-  logic        front_tb_request  [2];
-  logic [7:0]  front_tb_block    [2];
-  logic [3:0]  front_tb_id       [2];
-  logic        front_tb_grant    [2];
-  logic        front_tb_return   [2];
-  logic [3:0]  front_tb_return_id [2];
-  logic [19:0] front_tb_pixels   [2];
-  logic        front_child_valid [2];
-  logic [7:0]  front_child_block [2];
-  logic [3:0]  front_child_idx   [2];
-  logic        front_child_sig   [2];
-  logic [19:0] front_child_pixels [2];
-  logic [3:0]  front_child_pixel_sig [2];
-  logic        front_child_last  [2];
+  logic        front_token_valid [1:0];
+  logic [1:0]  front_token_side  [1:0];
+  logic [5:0]  front_token_node  [1:0];
+  logic [3:0]  front_token_idx   [1:0];
+  logic        front_token_sig   [1:0];
+  logic        front_token_final [1:0];
+  logic        front_token_end   [1:0];
+  logic [1:0]  front_walker_root [1:0];
+  logic        front_walker_idle [1:0];
+  logic        front_scan_request [1:0];
+  logic [5:0]  front_scan_node   [1:0];
+  logic        front_scan_ready  [1:0];
+  logic        front_quad_room   [1:0];
+  logic        front_quad_idle [1:0];
+  logic [2:0]  tb_tag_valid  [1:0];
+  logic        front_walker_full [1:0];
+  logic        front_scan_waiting [1:0];
+  logic        front_py_want     [1:0];
+  logic        front_py_grant    [1:0];
+  logic        front_py_cs       [1:0];
+  logic [9:0]  front_py_addr     [1:0];
+  logic        front_tb_request  [1:0];
+  logic [7:0]  front_tb_block    [1:0];
+  logic [3:0]  front_tb_id       [1:0];
+  logic        front_tb_grant    [1:0];
+  logic        front_tb_return   [1:0];
+  logic [3:0]  front_tb_return_id [1:0];
+  logic [19:0] front_tb_pixels   [1:0];
+  logic        front_child_valid [1:0];
+  logic [7:0]  front_child_block [1:0];
+  logic [3:0]  front_child_idx   [1:0];
+  logic        front_child_sig   [1:0];
+  logic [19:0] front_child_pixels [1:0];
+  logic [3:0]  front_child_pixel_sig [1:0];
+  logic        front_child_last  [1:0];
 
   for (genvar h = 0; h < 2; h++) begin : g_front
     set_walker u_walker (
@@ -458,10 +458,10 @@ module set_engine (
 
   // tiles with entries in the decision queue, oldest first; the decision
   // queue's settings outputs are those of the oldest
-  logic [5:0] list_budget [2];
-  logic [3:0] list_min    [2];
-  logic [3:0] list_top    [2];
-  logic [4:0] list_seq    [2];
+  logic [5:0] list_budget [1:0];
+  logic [3:0] list_min    [1:0];
+  logic [3:0] list_top    [1:0];
+  logic [4:0] list_seq    [1:0];
   logic       tile_over;
   logic       launch_ok;
 
@@ -605,13 +605,13 @@ module set_engine (
   logic [4:0] count8;
   logic [2:0] count16;
   logic [2:0] big_head_valid;
-  logic [5:0] big_head_node [3];
-  logic [3:0] big_head_idx [3];
-  logic [6:0] ahead_limit [3];
+  logic [5:0] big_head_node [2:0];
+  logic [3:0] big_head_idx [2:0];
+  logic [6:0] ahead_limit [2:0];
   logic [2:0] ahead_ask;
   logic [2:0] ahead_room;
   logic [2:0] ahead_request;
-  logic [5:0] ahead_node [3];
+  logic [5:0] ahead_node [2:0];
   logic [2:0] head_asked;
   logic [2:0] ahead_checked;
   logic       head_requested;
@@ -774,12 +774,12 @@ module set_engine (
   localparam logic [1:0] SOURCE_QUAD = 2'd1;
   localparam logic [1:0] SOURCE_REF  = 2'd2;
 
-  logic       grant        [2];
-  logic [1:0] grant_source [2];
-  logic [7:0] grant_block  [2];
-  logic [7:0] bank_word    [2][2];
-  logic [1:0] bank_read    [2];
-  logic       bank_swap    [2];
+  logic       grant        [1:0];
+  logic [1:0] grant_source [1:0];
+  logic [7:0] grant_block  [1:0];
+  logic [7:0] bank_word    [1:0][1:0];
+  logic [1:0] bank_read    [1:0];
+  logic       bank_swap    [1:0];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -858,8 +858,8 @@ module set_engine (
   end
 
   // bank words differ only in the row bit, and both banks of a half share them
-  logic [6:0] word_common [2];
-  logic [1:0] word_row    [2];
+  logic [6:0] word_common [1:0];
+  logic [1:0] word_row    [1:0];
 
   always_ff @(posedge gclk) begin
     for (int h = 0; h < 2; h++) begin
@@ -875,12 +875,12 @@ module set_engine (
     end
   end
 
-  logic [1:0] tb_tag_source [2][3];
-  logic [3:0] tb_tag_id     [2][3];
-  logic [2:0] tb_tag_swap   [2];
-  logic [2:0] tb_tag_high   [2];
-  logic [2:0] tb_tag_fresh  [2];
-  logic [3:0] tb_tag_plane  [2][3];
+  logic [1:0] tb_tag_source [1:0][2:0];
+  logic [3:0] tb_tag_id     [1:0][2:0];
+  logic [2:0] tb_tag_swap   [1:0];
+  logic [2:0] tb_tag_high   [1:0];
+  logic [2:0] tb_tag_fresh  [1:0];
+  logic [3:0] tb_tag_plane  [1:0][2:0];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -922,12 +922,12 @@ module set_engine (
     return length;
   endfunction
 
-  logic [31:0] top_word    [2];
-  logic [31:0] bottom_word [2];
-  logic [15:0] coefficient [2][4];
-  logic [15:0] refine_coefficient [2];
-  logic [19:0] path_pixels [2];
-  logic        path_bin    [2];
+  logic [31:0] top_word    [1:0];
+  logic [31:0] bottom_word [1:0];
+  logic [15:0] coefficient [1:0][3:0];
+  logic [15:0] refine_coefficient [1:0];
+  logic [19:0] path_pixels [1:0];
+  logic        path_bin    [1:0];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin

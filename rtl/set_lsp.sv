@@ -39,7 +39,7 @@ module set_lsp (
   localparam int CREDITS = 16;
 
   // appends waiting for the write port
-  logic [9:0]  append_fifo [4];
+  logic [9:0]  append_fifo [3:0];
   logic [1:0]  append_write;
   logic [2:0]  append_count;
   logic [10:0] written;
@@ -120,7 +120,7 @@ module set_lsp (
   logic [2:0] read_tag_macro;
   logic [2:0] read_tag_high;
   logic [2:0] read_tag_fresh;
-  logic [3:0] read_tag_plane [3];
+  logic [3:0] read_tag_plane [2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,9 +169,9 @@ module set_lsp (
   end
 
   // positions read back, waiting for the tile buffer
-  logic [9:0] pos_fifo   [16];
-  logic       pos_fresh  [16];
-  logic [3:0] pos_plane  [16];
+  logic [9:0] pos_fifo   [15:0];
+  logic       pos_fresh  [15:0];
+  logic [3:0] pos_plane  [15:0];
   logic [3:0] pos_write;
   logic [3:0] pos_read;
   logic [4:0] pos_count;
@@ -213,8 +213,8 @@ module set_lsp (
   assign tb_plane   = pos_plane[pos_read];
 
   // refinement bins in order
-  logic       result_bin   [16];
-  logic       result_fresh [16];
+  logic       result_bin   [15:0];
+  logic       result_fresh [15:0];
   logic [3:0] result_write;
   logic [3:0] result_read;
   logic [4:0] result_count;

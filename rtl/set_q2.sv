@@ -115,12 +115,12 @@ module set_q2 (
   assign sq_cs1 = read_tag[0];
 
   // read-ahead slots
-  logic [31:0] slot_entry  [SLOTS];
-  logic [19:0] slot_pixels [SLOTS];
-  logic        slot_filled [SLOTS];
-  logic        slot_need   [SLOTS];
-  logic        slot_checked[SLOTS];
-  logic        slot_loaded [SLOTS];
+  logic [31:0] slot_entry  [SLOTS-1:0];
+  logic [19:0] slot_pixels [SLOTS-1:0];
+  logic        slot_filled [SLOTS-1:0];
+  logic        slot_need   [SLOTS-1:0];
+  logic        slot_checked[SLOTS-1:0];
+  logic        slot_loaded [SLOTS-1:0];
 
   logic        fill;
   logic [31:0] fill_entry;

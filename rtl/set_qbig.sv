@@ -15,14 +15,14 @@ module set_qbig (
   output logic [4:0]  count8,
   output logic [2:0]  count16,
   output logic [2:0]  head_valid,
-  output logic [5:0]  head_node [3],
-  output logic [3:0]  head_idx [3],
+  output logic [5:0]  head_node [2:0],
+  output logic [3:0]  head_idx [2:0],
 
-  input  logic [6:0]  ahead_limit [3],
+  input  logic [6:0]  ahead_limit [2:0],
   input  logic [2:0]  ahead_ask,
   input  logic [2:0]  ahead_room,
   output logic [2:0]  ahead_request,
-  output logic [5:0]  ahead_node [3],
+  output logic [5:0]  ahead_node [2:0],
   output logic [2:0]  head_requested,
   output logic [2:0]  ahead_checked,
   output logic        ahead_done,
@@ -36,14 +36,14 @@ module set_qbig (
 );
 
   // Q4 and Q8 read five words ahead to pop one a cycle, and Q16 never holds more than three
-  localparam int SLOTS [3] = '{8, 8, 4};
-  localparam int WORDS [3] = '{64, 16, 4};
+  localparam int SLOTS [2:0] = '{4, 8, 8};
+  localparam int WORDS [2:0] = '{4, 16, 64};
 
-  logic [6:0] write_addr [3];
-  logic [6:0] read_addr  [3];
-  logic [6:0] stored     [3];
-  logic [3:0] claimed    [3];
-  logic [3:0] filled     [3];
+  logic [6:0] write_addr [2:0];
+  logic [6:0] read_addr  [2:0];
+  logic [6:0] stored     [2:0];
+  logic [3:0] claimed    [2:0];
+  logic [3:0] filled     [2:0];
 
   // read ahead for the first queue with room, smallest side first
   logic       read;
@@ -61,7 +61,7 @@ module set_qbig (
   end
 
   logic [2:0] read_tag;
-  logic [1:0] read_tag_side [3];
+  logic [1:0] read_tag_side [2:0];
   logic [6:0] push_word;
   logic [6:0] read_word;
 
@@ -128,9 +128,9 @@ module set_qbig (
     logic [SPAN-1:0] write_ptr;
     logic [SPAN-1:0] read_ptr;
 
-    logic [5:0]     slot_node  [DEPTH];
-    logic [3:0]     slot_idx   [DEPTH];
-    logic           slot_asked [DEPTH];
+    logic [5:0]     slot_node  [DEPTH-1:0];
+    logic [3:0]     slot_idx   [DEPTH-1:0];
+    logic           slot_asked [DEPTH-1:0];
     logic [PTR-1:0] fill_ptr;
     logic [PTR-1:0] take_ptr;
     logic [PTR-1:0] check_slot;

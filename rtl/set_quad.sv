@@ -38,29 +38,29 @@ module set_quad #(
   localparam int SLOTS = 4;
 
   // requests waiting for a slot
-  logic [5:0] pending       [4];
-  logic [3:0] pending_plane [4];
+  logic [5:0] pending       [3:0];
+  logic [3:0] pending_plane [3:0];
   logic [1:0] pending_write;
   logic [1:0] pending_read;
   logic [2:0] pending_count;
 
   // slots, filled in request order and emptied in the same order
-  logic        slot_busy   [SLOTS];
-  logic [5:0]  slot_node   [SLOTS];
-  logic [3:0]  slot_plane  [SLOTS];
-  logic [3:0]  slot_idx    [SLOTS][4];
-  logic [1:0]  slot_known  [SLOTS];
-  logic [3:0]  slot_need   [SLOTS];
-  logic [19:0] slot_pixels [SLOTS][4];
-  logic [3:0]  slot_psig   [SLOTS][4];
-  logic [3:0]  slot_loaded [SLOTS];
-  logic [2:0]  slot_check  [SLOTS];
+  logic        slot_busy   [SLOTS-1:0];
+  logic [5:0]  slot_node   [SLOTS-1:0];
+  logic [3:0]  slot_plane  [SLOTS-1:0];
+  logic [3:0]  slot_idx    [SLOTS-1:0][3:0];
+  logic [1:0]  slot_known  [SLOTS-1:0];
+  logic [3:0]  slot_need   [SLOTS-1:0];
+  logic [19:0] slot_pixels [SLOTS-1:0][3:0];
+  logic [3:0]  slot_psig   [SLOTS-1:0][3:0];
+  logic [3:0]  slot_loaded [SLOTS-1:0];
+  logic [2:0]  slot_check  [SLOTS-1:0];
 
   logic       fill_byte;
   logic [1:0] fill_slot;
   logic [6:0] py_word;
   logic [2:0] py_tag_valid;
-  logic [1:0] py_tag_slot [3];
+  logic [1:0] py_tag_slot [2:0];
   logic [2:0] py_tag_byte;
   logic [1:0] use_slot;
   logic [1:0] use_child;

@@ -6,27 +6,27 @@ module set_upper (
   input  logic [6:0]  write_node,
   input  logic [3:0]  write_idx,
 
-  input  logic [3:0]  plane [2],
+  input  logic [3:0]  plane [1:0],
 
-  input  logic [1:0]  walk_side [2],
-  input  logic [5:0]  walk_node [2],
-  output logic [3:0]  walk_idx [2],
-  output logic        walk_sig [2],
-  output logic [63:0] sig4 [2],
-  output logic [15:0] sig8 [2],
-  output logic [3:0]  sig16 [2],
+  input  logic [1:0]  walk_side [1:0],
+  input  logic [5:0]  walk_node [1:0],
+  output logic [3:0]  walk_idx [1:0],
+  output logic        walk_sig [1:0],
+  output logic [63:0] sig4 [1:0],
+  output logic [15:0] sig8 [1:0],
+  output logic [3:0]  sig16 [1:0],
 
-  output logic [3:0]  ll3_idx [2],
-  output logic [3:0]  tile_idx [2],
-  output logic [3:0]  level1_idx [2],
-  output logic [3:0]  level2_bands_idx [2],
-  output logic [3:0]  level3_bands_idx [2]
+  output logic [3:0]  ll3_idx [1:0],
+  output logic [3:0]  tile_idx [1:0],
+  output logic [3:0]  level1_idx [1:0],
+  output logic [3:0]  level2_bands_idx [1:0],
+  output logic [3:0]  level3_bands_idx [1:0]
 );
 
   // 4x4, 8x8 and 16x16 nodes of both halves
-  logic [3:0] nodes4  [2][64];
-  logic [3:0] nodes8  [2][16];
-  logic [3:0] nodes16 [2][4];
+  logic [3:0] nodes4  [1:0][63:0];
+  logic [3:0] nodes8  [1:0][15:0];
+  logic [3:0] nodes16 [1:0][3:0];
 
   always_ff @(posedge clk) begin
     if (write) begin

@@ -96,12 +96,12 @@ module set_walker (
   localparam int DEPTH = 8;
   localparam int PTR = $clog2(DEPTH);
 
-  logic [1:0] fifo_side  [DEPTH];
-  logic [5:0] fifo_node  [DEPTH];
-  logic [3:0] fifo_idx   [DEPTH];
-  logic       fifo_sig   [DEPTH];
-  logic       fifo_final [DEPTH];
-  logic       fifo_end   [DEPTH];
+  logic [1:0] fifo_side  [DEPTH-1:0];
+  logic [5:0] fifo_node  [DEPTH-1:0];
+  logic [3:0] fifo_idx   [DEPTH-1:0];
+  logic       fifo_sig   [DEPTH-1:0];
+  logic       fifo_final [DEPTH-1:0];
+  logic       fifo_end   [DEPTH-1:0];
   logic [PTR-1:0] write_ptr;
   logic [PTR-1:0] read_ptr;
   logic [PTR:0]   count;

@@ -232,9 +232,9 @@ module xform_ctrl #(
   logic       pair0_bank;
   logic       pair1_used;
   logic [1:0] pass_bank_cs;
-  logic [7:0] pass_word [2];
+  logic [7:0] pass_word [1:0];
   logic [3:0] pass_cs;
-  logic [7:0] pass_addr [2];
+  logic [7:0] pass_addr [1:0];
 
   assign pair0      = {1'b0, sline[4:1]};
   assign pair1      = pair0 + 5'd1;
@@ -304,8 +304,8 @@ module xform_ctrl #(
   logic [4:0]  f3_line;
   logic [1:0]  f3_level;
   logic [1:0]  row_sel;
-  logic [1:0]  col_sel [LANES];
-  logic [4:0]  lane_col [LANES];
+  logic [1:0]  col_sel [LANES-1:0];
+  logic [4:0]  lane_col [LANES-1:0];
 
   assign feed_row       = (seq_pass & ~seq_col) | (row_drain != 3'd0);
   assign feed_col       = (seq_pass & seq_col) | (col_drain != 3'd0);
@@ -487,8 +487,8 @@ module xform_ctrl #(
   assign col_tag_j    = col_offset[4:1];
 
   // every even window position moves a unit's high-pass delay, valid or not
-  logic        row_tick [3];
-  logic        col_tick [3];
+  logic        row_tick [2:0];
+  logic        col_tick [2:0];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -512,11 +512,11 @@ module xform_ctrl #(
   end
 
   // entry k of the slot chain describes the slot that entered k + 1 steps ago
-  logic        ch_valid [CHAIN];
-  logic        ch_col   [CHAIN];
-  logic [1:0]  ch_level [CHAIN];
-  logic [4:0]  ch_line  [CHAIN];
-  logic [3:0]  ch_j     [CHAIN];
+  logic        ch_valid [CHAIN-1:0];
+  logic        ch_col   [CHAIN-1:0];
+  logic [1:0]  ch_level [CHAIN-1:0];
+  logic [4:0]  ch_line  [CHAIN-1:0];
+  logic [3:0]  ch_j     [CHAIN-1:0];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -559,7 +559,7 @@ module xform_ctrl #(
   logic        first;
   logic [4:0]  final_from;
   logic [15:0] row_out;
-  logic [15:0] col_out [LANES];
+  logic [15:0] col_out [LANES-1:0];
 
   assign rd         = xf_half ? tb_rdata1[127:64] : tb_rdata1[63:0];
   assign first      = (ch_j[2] == 4'd0);
@@ -619,16 +619,16 @@ module xform_ctrl #(
   logic [4:0]  wr_pos;
   logic [4:0]  wr_pair0;
   logic        wr_pair0_bank;
-  logic [4:0]  wr_pair [2];
+  logic [4:0]  wr_pair [1:0];
   logic [5:0]  wr_x;
   logic [1:0]  wr_bank_cs;
-  logic [7:0]  wr_word [2];
-  logic [3:0]  wr_bytes [2];
-  logic [31:0] wr_word_data [2];
+  logic [7:0]  wr_word [1:0];
+  logic [3:0]  wr_bytes [1:0];
+  logic [31:0] wr_word_data [1:0];
   logic [3:0]  wr_cs;
-  logic [7:0]  wr_addr [2];
-  logic [3:0]  wr_mask [2];
-  logic [31:0] wr_data [2];
+  logic [7:0]  wr_addr [1:0];
+  logic [3:0]  wr_mask [1:0];
+  logic [31:0] wr_data [1:0];
 
   // the stream fills its own half while the half before may still be in its pyramid scan
   assign wr_half   = post ? xf_half : fill_half;
