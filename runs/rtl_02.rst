@@ -118,18 +118,164 @@ listed whole, as ``u_code_pack.queue_read`` is.
    * - 2 to 6 flags
      - passes
 
+Descending declarations
+-----------------------
+
+The set engine's rework added many more ascending arrays, two-dimensional
+ones (``tb_tag_id [2][3]``) and arrays inside generate blocks
+(``g_front[0].u_quad.slot_busy``) among them. A whole sign-off at 8e0ee8b
+reported 364 registers that differ, 506 on each side that the comparison
+could not pair (``u_set_engine.u_dq.queue[159]``,
+``u_set_engine.tb_tag_id[0][0]``, ``u_qbig.stored``) and 2,000 more whose
+next states it could not match because they read those.
+
+At d64810b every unpacked dimension in the RTL is declared descending
+(``[N-1:0]``). The pyramid builder's ``read_valid [3:1]`` was descending
+already and is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Declarations changed
+     - Of them ports
+   * - ``set_engine.sv``
+     - 88 (5 of them two-dimensional)
+     - 0
+   * - ``xform_ctrl.sv``
+     - 19
+     - 0
+   * - ``set_upper.sv``
+     - 16 (3 two-dimensional)
+     - 13
+   * - ``set_qbig.sv``
+     - 15 (2 of them localparams)
+     - 4
+   * - ``set_quad.sv``
+     - 13 (3 two-dimensional)
+     - 0
+   * - ``arith_coder.sv``
+     - 11
+     - 0
+   * - ``code_pack.sv``
+     - 8
+     - 0
+   * - ``set_lsp.sv``
+     - 7
+     - 0
+   * - ``set_q2.sv``, ``set_walker.sv``
+     - 6 each
+     - 0
+   * - ``pix_rx.sv``
+     - 5
+     - 0
+   * - ``out_fifo.sv``, ``set_dq.sv``
+     - 3 each
+     - 0
+   * - ``lift_pipe.sv``, ``pyr_build.sv``
+     - 1 each
+     - 0
+   * - total
+     - 202 declarations, 213 dimensions
+     - 17
+
+The RTL was first searched for every construct whose meaning depends on the
+direction: assignment patterns, streaming and casts of unpacked arrays,
+``$left`` and the other range functions, ``foreach``, array methods, slices,
+and whole-array assignments and comparisons. Only the large-set unit's
+queue sizes needed more than the declaration. A positional assignment
+pattern fills from the left, so ``SLOTS`` and ``WORDS`` are now written
+``'{4, 8, 8}`` and ``'{4, 16, 64}`` to keep 8, 8 and 4 slots for Q4, Q8 and
+Q16. The only whole-array uses are port connections from the set engine to
+its upper-pyramid and large-set units, and both sides of each changed
+together.
+
+The synthesized netlists of the two commits are not byte-identical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Cells
+     - Registers
+     - Area (um2)
+     - Estimated slack (ns)
+   * - 8e0ee8b
+     - 25,219
+     - 8,311
+     - 2,254,684.9
+     - +0.32
+   * - d64810b
+     - 25,143
+     - 8,311
+     - 2,254,607.4
+     - +0.30
+
+Both hold the same 8,326 storage cells under the same instance names.
+Synthesis names the elements of a one-dimensional array by index, but it
+flattens the inner dimension of a two-dimensional array (the quad units'
+``slot_idx``, ``slot_pixels`` and ``slot_psig``, the upper pyramid's
+``nodes4``, ``nodes8`` and ``nodes16``) and an unpacked output port that a
+register drives (the upper pyramid's ``sig4``, ``sig8`` and ``sig16``) into
+one vector and names each register by its bit in that vector. Element 0
+was at the top of that vector and is now at the bottom, so 1,736 registers
+change names within their own arrays. Compared by name, the equivalence
+checker reports 2,185 points that differ. With the old netlist's register
+names permuted in the same way, it proved the two netlists equal register
+by register from the first frame. The cell counts differ because synthesis
+meets the same logic with its bits in another order.
+
+On d64810b the benches pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Result
+   * - Top-level bench in Verilator (``make bench-verilator``)
+     - 12 of 12 runs pass
+   * - Top-level bench in the simulator (``make bench``)
+     - 12 of 12 runs pass
+   * - Set engine (``make unit-set-engine``)
+     - 10 of 10 runs pass
+   * - Coder (``make unit-coder``)
+     - 12 of 12 runs pass
+   * - Transform (``make unit-xform``)
+     - passes at 2, 3 and 4 lanes
+   * - Four-state reset check (``make xcheck``)
+     - passes, 200 cycles with every control output known
+   * - Clock gating (``make bench-gating``)
+     - passes
+   * - Design description (``make check-design``)
+     - 0 problems
+
+The comparison was run alone on the synthesized netlist of d64810b, linked
+into a database as the final netlist, with the sign-off configuration
+otherwise as committed:
+
+::
+
+    PASS  rtl          6 of 6 items passed, 101 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 4 more
+            note: nothing fails under the pending row sepiolite_enc:rtl:registers in signoff 1.6d: remove the row if its fault is mended
+
+It proved 8,316 of 8,316 registers' next states, clocks and resets, 68 of
+68 outputs and 547 of 547 macro inputs equal to the RTL. No register was
+left unpaired.
+
 Outcome
 -------
 
-The RTL is unambiguous and synthesis reads it correctly, so the report is a
-fault of the sign-off tool and not of the design. The RTL is left as it is,
-and ``[[retimed]]`` is removed from the sign-off configuration because no
-register was moved. With it gone the ``rtl`` check fails on the 363
-registers. That failure stands in the pending list as a ``tool:`` item, with
-the equivalence checker's proofs of the synthesized and the placed netlist
-against the RTL (``make equiv``, ``make equiv-placed``) standing in. The
-descending declarations above avoid the fault if the team prefers a clean
-comparison to a pending item.
+The ascending RTL was unambiguous and synthesis read it correctly, so the
+report was a fault of the sign-off tool and not of the design. Whether the
+comparison shows the fault depends on unrelated parts of the design, as the
+reduced case and the narrowing down above found. Every unpacked array in
+the RTL is now declared with a descending range, so an element's index and
+its position agree in every reading, and the comparison passes on the
+synthesized netlist with ``[[retimed]]`` removed from the sign-off
+configuration, because no register was moved. New unpacked arrays must be
+declared the same way.
 
 .. list-table::
    :header-rows: 1
@@ -155,14 +301,24 @@ comparison to a pending item.
      - bba2267 with the five arrays declared ``[N-1:0]``
      - synthesized, identical to the one above
      - passes, 6 of 6 items, 113 s
+   * - whole sign-off
+     - 8e0ee8b
+     - layout
+     - 364 registers differ, 506 unpaired on each side, 2,000 unmatched
+   * - descending declarations
+     - d64810b, every array declared ``[N-1:0]``
+     - synthesized
+     - passes, 6 of 6 items, 101 s
 
 Not checked
 -----------
 
-The comparisons of run 20 used the synthesized netlist, without scan,
-and no whole sign-off was run. The comparison shows the fault only in some
-designs. In the small cases that takes an undriven net and at least seven
-flags. In the block the transform fails only with the pyramid builder and
-its clock gate present, and what exposes the fault there was not narrowed
-down further. The benches of the changed RTL were run in Verilator
-alone, not in the simulator.
+The comparisons of run 20 and the one of d64810b used the synthesized
+netlist, without scan. No layout or whole sign-off was run on d64810b, and
+the equivalence checker compared its netlist with the old netlist, not with
+the RTL (``make equiv`` was not run). The comparison shows the fault only in
+some designs. In the small cases that takes an undriven net and at least
+seven flags. In the block the transform fails only with the pyramid builder
+and its clock gate present, and what exposes the fault there was not
+narrowed down further. The benches of run 20's five changed arrays were run
+in Verilator alone, not in the simulator.
