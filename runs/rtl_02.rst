@@ -223,7 +223,8 @@ change names within their own arrays. Compared by name, the equivalence
 checker reports 2,185 points that differ. With the old netlist's register
 names permuted in the same way, it proved the two netlists equal register
 by register from the first frame. The cell counts differ because synthesis
-meets the same logic with its bits in another order.
+meets the same logic with its bits in another order. The checker also proved the
+new netlist equal to the RTL of d64810b (``make equiv``).
 
 On d64810b the benches pass:
 
@@ -314,11 +315,10 @@ Not checked
 -----------
 
 The comparisons of run 20 and the one of d64810b used the synthesized
-netlist, without scan. No layout or whole sign-off was run on d64810b, and
-the equivalence checker compared its netlist with the old netlist, not with
-the RTL (``make equiv`` was not run). The comparison shows the fault only in
-some designs. In the small cases that takes an undriven net and at least
-seven flags. In the block the transform fails only with the pyramid builder
+netlist, without scan. No layout or whole sign-off was run on d64810b, so
+``make equiv-placed`` was not run either. The comparison shows the fault
+only in some designs. In the small cases that takes an undriven net and at
+least seven flags. In the block the transform fails only with the pyramid builder
 and its clock gate present, and what exposes the fault there was not
 narrowed down further. The benches of run 20's five changed arrays were run
 in Verilator alone, not in the simulator.
