@@ -302,8 +302,8 @@ declared the same way.
      - bba2267 with the five arrays declared ``[N-1:0]``
      - synthesized, identical to the one above
      - passes, 6 of 6 items, 113 s
-   * - whole sign-off
-     - 8e0ee8b
+   * - whole sign-off, run 24
+     - a301f58
      - layout
      - 364 registers differ, 506 unpaired on each side, 2,000 unmatched
    * - descending declarations

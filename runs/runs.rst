@@ -250,3 +250,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``bench_02``
+   * - 24
+     - a301f58
+     - whole sign-off, clean clone: record failed (figures moved), RTL comparison open
+     - +1.157
+     - 0
+     - +0.133
+     -
+     - 0
+     - 443,210
+     - ``signoff_06``
