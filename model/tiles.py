@@ -135,6 +135,27 @@ def full_block():
     return from_coefficients(coefficients)
 
 
+# a few coefficients of random size in the level 1 and level 2 bands
+def bands(seed):
+    rng = random.Random(seed)
+    while True:
+        coefficients = [[0] * SIZE for _ in range(SIZE)]
+        for _ in range(rng.randint(3, 14)):
+            if rng.randrange(4) == 0:
+                x, y = rng.choice([(rng.randrange(8, 16), rng.randrange(8)), (rng.randrange(8), rng.randrange(8, 16)),
+                                   (rng.randrange(8, 16), rng.randrange(8, 16))])
+            else:
+                x, y = rng.choice([(rng.randrange(16, 32), rng.randrange(16)), (rng.randrange(16), rng.randrange(16, 32)),
+                                   (rng.randrange(16, 32), rng.randrange(16, 32))])
+            coefficients[y][x] = rng.choice((-1, 1)) * (1 << rng.randint(4, 9))
+        if rng.randrange(3) == 0:
+            coefficients[rng.randrange(16)][rng.randrange(16, 32)] = 1024
+        try:
+            return from_coefficients(coefficients)
+        except AssertionError:
+            continue
+
+
 def peak():
     _, _, _, candidates = bound.peak_tile()
     return candidates[-1][2]
@@ -157,5 +178,6 @@ def all_tiles():
         ("scatter", scatter()),
         ("coarse2", coarse(102, 3, 2)),
         ("coarse3", coarse(103, 3, 1)),
+        ("bands", bands(509)),
     ]
     return tiles
