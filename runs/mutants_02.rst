@@ -171,3 +171,63 @@ All twelve top-level runs pass in Verilator, as do the set engine's unit
 benches in the simulator and in Verilator, with the assertion in place. The probes and the
 hand-applied mutants were scratch copies and are not kept. Survivors 29 and
 94 have no test, and 28 rests on the argument above.
+
+Run 23: survivors 29 and 94
+---------------------------
+
+The set engine does leave the coder idle inside a tile. During the walk of
+an octave band, a split 4x4 set waits for the quad unit's reads with
+nothing else to code, and the decision queue runs empty. A scratch probe in
+the arithmetic coder saw the byte budget test take its ``2'b00`` arm 17
+times in 40 tiles of a few coefficients, placed at random in the level 1
+and level 2 bands, and never in the existing tiles of the ``workload``,
+``capped``, ``stalls``, ``extremes`` and ``caps`` runs. The earlier search
+looked only for stalls of the event queue, which still never fills (at
+most 6 entries were counted inside a tile in those runs).
+
+One such tile, ``bands`` (``tiles.bands(509)``, 1,129 decisions at budget 63
+and lowest plane 0), was added to the generator and to the ``extremes`` run.
+The coder is idle twice inside it, first after 434 decisions, during the
+octave walk at plane 5. With mutant 29 the test passes only while the credit
+is negative, so the tile is stopped there. The run's idle limit was raised
+from 80,000 to 100,000 cycles to hold the extra tile::
+
+   ERROR at 221218.8 ns: record of bands with budget 63 and lowest plane 0, word 0: fc2ce1b2, expected fc2ce469
+
+Mutant 94 was applied by hand to a scratch copy, with ``head_requested[2]``
+tied to 1. The ``workload`` run with six hand-made tiles ahead of its own
+passed, with the same records and record end cycles as the design. A probe
+in the set engine found no cycle in the ``Q16`` step with a significant head
+that was not asked for while no block, quad or walk was active, in six of
+the twelve runs and in 120 random tiles. The walker becomes ready at
+least one cycle before the last token of its walk is taken, and in that
+cycle the ``Q16`` head is checked and asked for. The probe saw this race 9
+times in the seven runs, each with the walk still active, so the pop could
+not take precedence. An unasked pop would need the head's slot to be filled
+only after the step has reached it, behind the reads of the ``Q4`` and
+``Q8`` queues, and no tile that does so was found. Mutant 94 remains a
+survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``bands`` record, word 0
+     - ``extremes``
+   * - design
+     - fc2ce469 (1,129 decisions)
+     - pass
+   * - mutant 29
+     - fc2ce1b2 (434 decisions)
+     - fail
+   * - mutant 94 (sign-off)
+     - as the design
+     - pass
+
+The sign-off with ``--only design,bench,coverage,mutants`` on commit
+7b04d16 passed all four checks. Mutant 29 was caught by ``extremes``, and
+the survivors are 28 and 94. The design's own bench caught 90.0% of the
+draw over all modules and 95.0% of the control draw. Lines and branches were
+covered to 98.7% and 97.8%. All twelve runs pass in Verilator in 5.6 s
+together (``extremes`` 0.66 s). The probes and the hand-applied mutants were
+scratch copies and are not kept.
