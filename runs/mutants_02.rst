@@ -172,7 +172,7 @@ benches in the simulator and in Verilator, with the assertion in place. The prob
 hand-applied mutants were scratch copies and are not kept. Survivors 29 and
 94 have no test, and 28 rests on the argument above.
 
-Run 23: survivors 29 and 94
+Run 25: survivors 29 and 94
 ---------------------------
 
 The set engine does leave the coder idle inside a tile. During the walk of

@@ -260,3 +260,13 @@ placer's estimate. Areas are standard cells without fill.
      - 0
      - 443,210
      - ``signoff_06``
+   * - 25
+     - 7b04d16
+     - design, bench, coverage and mutants only: survivor 29 caught by a new tile
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants_02``
