@@ -49,7 +49,7 @@ include tools/tools.mk
 -include $(sort $(wildcard tb/unit/*.mk))
 -include tb/bench.mk
 
-.PHONY: all kit synth counts equiv equiv-placed signoff-early check-design ci final picture signoff clean
+.PHONY: all kit synth counts equiv equiv-placed signoff-early check-design ci final picture signoff own-checks clean
 
 all: synth
 
@@ -108,12 +108,18 @@ signoff: kit
 	$(MAKE) final
 	$(MAKE) picture
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full
-	$(MAKE) check-floorplan
-	$(MAKE) scan-shift
-	$(MAKE) xcheck
-	$(MAKE) check-views
-	$(MAKE) equiv
-	$(MAKE) equiv-placed
+	$(MAKE) own-checks
+
+# every own check runs, and the target fails if any of them failed
+OWN_CHECKS := check-floorplan scan-shift xcheck check-views equiv equiv-placed
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/eq $(BUILD)/signoff-*

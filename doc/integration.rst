@@ -61,7 +61,7 @@ Supply straps
 ~~~~~~~~~~~~~
 
 The supplies ``VDD`` and ``VSS`` are the block's met5 straps, which run
-the full width of the block east to west. In the routed DEF of run 21 they
+the full width of the block east to west. In the routed DEF of run 26 they
 lie as follows, measured from the die's south edge:
 
 .. list-table::
@@ -96,7 +96,7 @@ met3 on the west and east edges, and 0.14 by 0.485 um on met2 on the south
 edge. The table gives each pin's centre in the block's coordinates, with
 the origin at the die's south-west corner. It is written from the routed DEF
 by ``make integration-tables``, which rewrites the tables of this section
-and of Port budgets, and this copy comes from run 21.
+and of Port budgets, and this copy comes from run 26.
 
 .. generated pin table
 
@@ -105,22 +105,22 @@ and of Port budgets, and this copy comes from run 21.
    :widths: 30, 12, 10, 10, 14, 14
 
    ``pix_tdata[0]``, input, west, met3, 0.40, 549.78
-   ``pix_tdata[10]``, input, west, met3, 0.40, 551.14
-   ``pix_tdata[11]``, input, west, met3, 0.40, 552.50
-   ``pix_tdata[1]``, input, west, met3, 0.40, 553.86
-   ``pix_tdata[2]``, input, west, met3, 0.40, 555.22
-   ``pix_tdata[3]``, input, west, met3, 0.40, 556.58
-   ``pix_tdata[4]``, input, west, met3, 0.40, 557.94
-   ``pix_tdata[5]``, input, west, met3, 0.40, 559.30
-   ``pix_tdata[6]``, input, west, met3, 0.40, 560.66
-   ``pix_tdata[7]``, input, west, met3, 0.40, 562.02
-   ``pix_tdata[8]``, input, west, met3, 0.40, 563.38
-   ``pix_tdata[9]``, input, west, met3, 0.40, 564.74
-   ``pix_tlast``, input, west, met3, 0.40, 566.10
-   ``pix_tready``, output, west, met3, 0.40, 567.46
-   ``pix_tuser``, input, west, met3, 0.40, 568.82
-   ``pix_tvalid``, input, west, met3, 0.40, 570.18
-   ``pix_tdata[15]``, input, west, met3, 0.40, 571.54
+   ``pix_tdata[11]``, input, west, met3, 0.40, 551.14
+   ``pix_tlast``, input, west, met3, 0.40, 552.50
+   ``pix_tuser``, input, west, met3, 0.40, 553.86
+   ``pix_tdata[10]``, input, west, met3, 0.40, 555.22
+   ``pix_tdata[2]``, input, west, met3, 0.40, 556.58
+   ``pix_tdata[1]``, input, west, met3, 0.40, 557.94
+   ``pix_tdata[3]``, input, west, met3, 0.40, 559.30
+   ``pix_tready``, output, west, met3, 0.40, 560.66
+   ``pix_tvalid``, input, west, met3, 0.40, 562.02
+   ``pix_tdata[15]``, input, west, met3, 0.40, 563.38
+   ``pix_tdata[5]``, input, west, met3, 0.40, 564.74
+   ``pix_tdata[6]``, input, west, met3, 0.40, 566.10
+   ``pix_tdata[4]``, input, west, met3, 0.40, 567.46
+   ``pix_tdata[7]``, input, west, met3, 0.40, 568.82
+   ``pix_tdata[8]``, input, west, met3, 0.40, 570.18
+   ``pix_tdata[9]``, input, west, met3, 0.40, 571.54
    ``pix_tdata[14]``, input, west, met3, 0.40, 572.90
    ``pix_tdata[13]``, input, west, met3, 0.40, 983.62
    ``pix_tdata[12]``, input, west, met3, 0.40, 984.98
@@ -159,103 +159,103 @@ and of Port budgets, and this copy comes from run 21.
    ``code_tlast``, output, east, met3, 3147.84, 593.30
    ``code_tready``, input, east, met3, 3147.84, 594.66
    ``code_tvalid``, output, east, met3, 3147.84, 596.02
-   ``reg_wdata[10]``, input, south, met2, 1291.91, 0.2425
-   ``reg_wdata[11]``, input, south, met2, 1292.83, 0.2425
-   ``reg_wdata[12]``, input, south, met2, 1293.75, 0.2425
-   ``reg_wdata[13]``, input, south, met2, 1294.67, 0.2425
-   ``reg_wdata[14]``, input, south, met2, 1295.59, 0.2425
+   ``test_mode``, input, south, met2, 1290.99, 0.2425
+   ``reg_wdata[11]``, input, south, met2, 1291.91, 0.2425
+   ``reg_wdata[12]``, input, south, met2, 1292.83, 0.2425
+   ``reg_wdata[13]``, input, south, met2, 1293.75, 0.2425
+   ``reg_wdata[14]``, input, south, met2, 1294.67, 0.2425
+   ``reg_wdata[10]``, input, south, met2, 1295.59, 0.2425
    ``reg_wdata[15]``, input, south, met2, 1296.51, 0.2425
    ``reg_wdata[16]``, input, south, met2, 1297.43, 0.2425
    ``reg_wdata[17]``, input, south, met2, 1298.35, 0.2425
-   ``reg_wdata[18]``, input, south, met2, 1299.27, 0.2425
-   ``reg_wdata[19]``, input, south, met2, 1300.19, 0.2425
-   ``reg_wdata[20]``, input, south, met2, 1301.11, 0.2425
-   ``reg_wdata[21]``, input, south, met2, 1302.03, 0.2425
-   ``reg_wdata[22]``, input, south, met2, 1302.95, 0.2425
-   ``reg_wdata[23]``, input, south, met2, 1303.87, 0.2425
-   ``reg_wdata[24]``, input, south, met2, 1304.79, 0.2425
-   ``reg_wdata[25]``, input, south, met2, 1305.71, 0.2425
-   ``reg_wdata[26]``, input, south, met2, 1306.63, 0.2425
-   ``reg_wdata[27]``, input, south, met2, 1307.55, 0.2425
-   ``reg_wdata[28]``, input, south, met2, 1308.47, 0.2425
-   ``reg_wdata[29]``, input, south, met2, 1309.39, 0.2425
-   ``reg_wdata[30]``, input, south, met2, 1310.31, 0.2425
-   ``reg_wdata[31]``, input, south, met2, 1311.23, 0.2425
-   ``reg_wdata[6]``, input, south, met2, 1312.15, 0.2425
-   ``reg_wdata[7]``, input, south, met2, 1313.07, 0.2425
-   ``reg_wdata[8]``, input, south, met2, 1313.99, 0.2425
-   ``reg_wdata[9]``, input, south, met2, 1314.91, 0.2425
-   ``scan_in[0]``, input, south, met2, 1315.83, 0.2425
-   ``scan_in[1]``, input, south, met2, 1316.75, 0.2425
-   ``scan_in[2]``, input, south, met2, 1317.67, 0.2425
-   ``scan_out[0]``, output, south, met2, 1395.87, 0.2425
-   ``scan_out[1]``, output, south, met2, 1396.79, 0.2425
-   ``scan_out[2]``, output, south, met2, 1397.71, 0.2425
-   ``scan_out[3]``, output, south, met2, 1398.63, 0.2425
-   ``scan_out[4]``, output, south, met2, 1399.55, 0.2425
-   ``scan_out[5]``, output, south, met2, 1400.47, 0.2425
-   ``scan_out[6]``, output, south, met2, 1401.39, 0.2425
-   ``scan_out[7]``, output, south, met2, 1402.31, 0.2425
-   ``scan_out[8]``, output, south, met2, 1403.23, 0.2425
-   ``reg_addr[4]``, input, south, met2, 1405.99, 0.2425
-   ``reg_addr[5]``, input, south, met2, 1406.91, 0.2425
+   ``scan_en``, input, south, met2, 1299.27, 0.2425
+   ``reg_wdata[18]``, input, south, met2, 1300.19, 0.2425
+   ``reg_wdata[19]``, input, south, met2, 1301.11, 0.2425
+   ``reg_wdata[20]``, input, south, met2, 1302.03, 0.2425
+   ``reg_wdata[21]``, input, south, met2, 1302.95, 0.2425
+   ``reg_wdata[22]``, input, south, met2, 1303.87, 0.2425
+   ``reg_wdata[23]``, input, south, met2, 1304.79, 0.2425
+   ``reg_wdata[24]``, input, south, met2, 1305.71, 0.2425
+   ``reg_wdata[25]``, input, south, met2, 1306.63, 0.2425
+   ``reg_wdata[26]``, input, south, met2, 1307.55, 0.2425
+   ``reg_wdata[27]``, input, south, met2, 1308.47, 0.2425
+   ``reg_wdata[28]``, input, south, met2, 1309.39, 0.2425
+   ``reg_wdata[29]``, input, south, met2, 1310.31, 0.2425
+   ``reg_wdata[30]``, input, south, met2, 1311.23, 0.2425
+   ``reg_wdata[31]``, input, south, met2, 1312.15, 0.2425
+   ``reg_wdata[6]``, input, south, met2, 1313.07, 0.2425
+   ``reg_wdata[7]``, input, south, met2, 1313.99, 0.2425
+   ``reg_wdata[8]``, input, south, met2, 1314.91, 0.2425
+   ``reg_wdata[9]``, input, south, met2, 1315.83, 0.2425
+   ``scan_in[0]``, input, south, met2, 1316.75, 0.2425
+   ``scan_in[1]``, input, south, met2, 1317.67, 0.2425
+   ``scan_in[2]``, input, south, met2, 1318.59, 0.2425
+   ``scan_in[3]``, input, south, met2, 1319.51, 0.2425
+   ``scan_in[4]``, input, south, met2, 1320.43, 0.2425
+   ``scan_out[0]``, output, south, met2, 1390.35, 0.2425
+   ``scan_out[1]``, output, south, met2, 1391.27, 0.2425
+   ``scan_out[2]``, output, south, met2, 1392.19, 0.2425
+   ``scan_out[3]``, output, south, met2, 1393.11, 0.2425
+   ``scan_out[4]``, output, south, met2, 1394.03, 0.2425
+   ``scan_out[5]``, output, south, met2, 1394.95, 0.2425
+   ``scan_out[6]``, output, south, met2, 1395.87, 0.2425
+   ``scan_out[7]``, output, south, met2, 1396.79, 0.2425
+   ``scan_out[8]``, output, south, met2, 1397.71, 0.2425
+   ``reg_addr[2]``, input, south, met2, 1410.59, 0.2425
    ``hk_clk``, input, south, met2, 1411.51, 0.2425
-   ``reg_rdata[29]``, output, south, met2, 1412.43, 0.2425
-   ``hk_rst_n``, input, south, met2, 1413.35, 0.2425
+   ``reg_addr[4]``, input, south, met2, 1412.43, 0.2425
+   ``reg_addr[5]``, input, south, met2, 1413.35, 0.2425
    ``reg_req``, input, south, met2, 1414.27, 0.2425
-   ``reg_rdata[16]``, output, south, met2, 1415.19, 0.2425
-   ``reg_wdata[1]``, input, south, met2, 1416.11, 0.2425
-   ``reg_wdata[5]``, input, south, met2, 1417.03, 0.2425
-   ``reg_rdata[24]``, output, south, met2, 1417.95, 0.2425
-   ``reg_rdata[31]``, output, south, met2, 1418.87, 0.2425
-   ``reg_wdata[4]``, input, south, met2, 1419.79, 0.2425
-   ``reg_wdata[3]``, input, south, met2, 1420.71, 0.2425
-   ``reg_we``, input, south, met2, 1421.63, 0.2425
-   ``reg_wdata[0]``, input, south, met2, 1422.55, 0.2425
-   ``reg_addr[2]``, input, south, met2, 1423.47, 0.2425
-   ``reg_addr[3]``, input, south, met2, 1424.39, 0.2425
-   ``reg_addr[0]``, input, south, met2, 1425.31, 0.2425
-   ``reg_addr[1]``, input, south, met2, 1426.23, 0.2425
-   ``reg_wdata[2]``, input, south, met2, 1427.15, 0.2425
-   ``reg_rdata[26]``, output, south, met2, 1428.07, 0.2425
+   ``reg_we``, input, south, met2, 1415.19, 0.2425
+   ``reg_wdata[5]``, input, south, met2, 1416.11, 0.2425
+   ``reg_wdata[3]``, input, south, met2, 1417.03, 0.2425
+   ``reg_wdata[0]``, input, south, met2, 1417.95, 0.2425
+   ``reg_addr[3]``, input, south, met2, 1418.87, 0.2425
+   ``reg_rdata[17]``, output, south, met2, 1419.79, 0.2425
+   ``reg_rdata[16]``, output, south, met2, 1420.71, 0.2425
+   ``reg_addr[1]``, input, south, met2, 1421.63, 0.2425
+   ``reg_wdata[4]``, input, south, met2, 1422.55, 0.2425
+   ``reg_addr[0]``, input, south, met2, 1423.47, 0.2425
+   ``reg_wdata[1]``, input, south, met2, 1424.39, 0.2425
+   ``reg_wdata[2]``, input, south, met2, 1425.31, 0.2425
+   ``reg_rdata[21]``, output, south, met2, 1426.23, 0.2425
+   ``reg_rdata[0]``, output, south, met2, 1427.15, 0.2425
+   ``reg_rdata[22]``, output, south, met2, 1428.07, 0.2425
    ``reg_ack``, output, south, met2, 1428.99, 0.2425
-   ``reg_rdata[6]``, output, south, met2, 1429.91, 0.2425
-   ``reg_rdata[27]``, output, south, met2, 1430.83, 0.2425
-   ``reg_rdata[7]``, output, south, met2, 1431.75, 0.2425
-   ``reg_rdata[8]``, output, south, met2, 1432.67, 0.2425
-   ``reg_rdata[0]``, output, south, met2, 1433.59, 0.2425
-   ``reg_rdata[14]``, output, south, met2, 1434.51, 0.2425
-   ``reg_rdata[15]``, output, south, met2, 1435.43, 0.2425
-   ``reg_rdata[28]``, output, south, met2, 1436.35, 0.2425
-   ``reg_rdata[20]``, output, south, met2, 1437.27, 0.2425
-   ``reg_rdata[9]``, output, south, met2, 1438.19, 0.2425
-   ``reg_rdata[13]``, output, south, met2, 1439.11, 0.2425
-   ``reg_rdata[25]``, output, south, met2, 1440.03, 0.2425
-   ``reg_rdata[30]``, output, south, met2, 1440.95, 0.2425
-   ``reg_rdata[1]``, output, south, met2, 1441.87, 0.2425
-   ``reg_rdata[10]``, output, south, met2, 1442.79, 0.2425
-   ``reg_rdata[11]``, output, south, met2, 1443.71, 0.2425
-   ``reg_rdata[12]``, output, south, met2, 1444.63, 0.2425
-   ``reg_rdata[3]``, output, south, met2, 1445.55, 0.2425
-   ``reg_rdata[17]``, output, south, met2, 1446.47, 0.2425
-   ``reg_rdata[2]``, output, south, met2, 1447.39, 0.2425
-   ``reg_rdata[5]``, output, south, met2, 1448.31, 0.2425
-   ``reg_rdata[4]``, output, south, met2, 1449.23, 0.2425
-   ``scan_en``, input, south, met2, 1450.15, 0.2425
-   ``reg_rdata[18]``, output, south, met2, 1451.07, 0.2425
-   ``reg_rdata[22]``, output, south, met2, 1451.99, 0.2425
-   ``reg_rdata[19]``, output, south, met2, 1452.91, 0.2425
-   ``reg_rdata[23]``, output, south, met2, 1453.83, 0.2425
-   ``reg_rdata[21]``, output, south, met2, 1454.75, 0.2425
-   ``scan_in[3]``, input, south, met2, 1455.67, 0.2425
-   ``scan_in[4]``, input, south, met2, 1456.59, 0.2425
-   ``scan_in[5]``, input, south, met2, 1457.51, 0.2425
-   ``scan_in[6]``, input, south, met2, 1458.43, 0.2425
-   ``scan_in[7]``, input, south, met2, 1459.35, 0.2425
-   ``scan_in[8]``, input, south, met2, 1460.27, 0.2425
-   ``test_mode``, input, south, met2, 1462.11, 0.2425
-   ``rst_n``, input, south, met2, 1464.87, 0.2425
-   ``clk``, input, south, met2, 1469.47, 0.2425
+   ``reg_rdata[14]``, output, south, met2, 1429.91, 0.2425
+   ``reg_rdata[15]``, output, south, met2, 1430.83, 0.2425
+   ``hk_rst_n``, input, south, met2, 1431.75, 0.2425
+   ``reg_rdata[12]``, output, south, met2, 1432.67, 0.2425
+   ``reg_rdata[18]``, output, south, met2, 1433.59, 0.2425
+   ``reg_rdata[9]``, output, south, met2, 1434.51, 0.2425
+   ``reg_rdata[8]``, output, south, met2, 1435.43, 0.2425
+   ``reg_rdata[10]``, output, south, met2, 1436.35, 0.2425
+   ``reg_rdata[11]``, output, south, met2, 1437.27, 0.2425
+   ``reg_rdata[13]``, output, south, met2, 1438.19, 0.2425
+   ``reg_rdata[19]``, output, south, met2, 1439.11, 0.2425
+   ``reg_rdata[1]``, output, south, met2, 1440.03, 0.2425
+   ``reg_rdata[5]``, output, south, met2, 1440.95, 0.2425
+   ``reg_rdata[23]``, output, south, met2, 1441.87, 0.2425
+   ``reg_rdata[24]``, output, south, met2, 1442.79, 0.2425
+   ``reg_rdata[4]``, output, south, met2, 1443.71, 0.2425
+   ``reg_rdata[3]``, output, south, met2, 1444.63, 0.2425
+   ``reg_rdata[2]``, output, south, met2, 1445.55, 0.2425
+   ``reg_rdata[25]``, output, south, met2, 1446.47, 0.2425
+   ``reg_rdata[7]``, output, south, met2, 1447.39, 0.2425
+   ``reg_rdata[30]``, output, south, met2, 1448.31, 0.2425
+   ``reg_rdata[26]``, output, south, met2, 1449.23, 0.2425
+   ``reg_rdata[6]``, output, south, met2, 1450.15, 0.2425
+   ``scan_in[5]``, input, south, met2, 1451.07, 0.2425
+   ``reg_rdata[20]``, output, south, met2, 1451.99, 0.2425
+   ``reg_rdata[28]``, output, south, met2, 1452.91, 0.2425
+   ``reg_rdata[27]``, output, south, met2, 1453.83, 0.2425
+   ``scan_in[6]``, input, south, met2, 1454.75, 0.2425
+   ``reg_rdata[29]``, output, south, met2, 1455.67, 0.2425
+   ``reg_rdata[31]``, output, south, met2, 1456.59, 0.2425
+   ``scan_in[7]``, input, south, met2, 1457.51, 0.2425
+   ``scan_in[8]``, input, south, met2, 1458.43, 0.2425
+   ``clk``, input, south, met2, 1468.55, 0.2425
+   ``rst_n``, input, south, met2, 1469.47, 0.2425
 
 .. end of generated pin table
 
@@ -264,11 +264,11 @@ IR drop
 
 The sign-off's static analysis feeds each rail over the block's met5 pins
 from an ideal supply and loads it with the power of the bench's workload run
-on the final netlist, 116.2 mW at tt_025C_1v80 (run 21). Of that power,
+on the final netlist, 120.6 mW at tt_025C_1v80 (run 26). Of that power,
 90.7 mW are the SRAMs, each counted with its typical view's power and the
 6 mW of the budget. The drops are therefore estimates.
 
-.. list-table:: Static drop per rail against the limit of 2% of 1.80 V, 36 mV (run 21)
+.. list-table:: Static drop per rail against the limit of 2% of 1.80 V, 36 mV (run 26)
    :header-rows: 1
 
    * - Rail
@@ -284,7 +284,7 @@ on the final netlist, 116.2 mW at tt_025C_1v80 (run 21). Of that power,
      - ``u_sl1`` macro, (2636.03, 1333.85) um
      - 35.19 mV (1.955%)
 
-Run 13 gave the same worst drop, 0.045% (0.81 mV). The chip's drop to the
+Runs 13 and 21 gave the same worst drop, 0.045% (0.81 mV). The chip's drop to the
 block's met5 straps adds to the block's own, so the chip's grid must hold
 its static drop at every strap of the block within the remainder of each
 rail.
@@ -365,7 +365,7 @@ not observed.
 
 At the pins the Liberty views turn the budgets into constraints from the
 clock pin's rising edge. The tables give them at ss_100C_1v60 and
-ff_n40C_1v95 from the views of run 21. Each constraint is read at the edges
+ff_n40C_1v95 from the views of run 26. Each constraint is read at the edges
 that a ``sky130_fd_sc_hd__buf_4`` gives into the pin's own capacitance, and
 each output delay at a load of 20 fF. A bus's row gives its worst bit, and
 the larger of the rising and falling figures. A negative setup lets the
@@ -383,29 +383,29 @@ slews.
 .. csv-table:: Input constraints at the pins, from the clock pin's rising edge
    :header: Port, Clock, Setup at ss_100C_1v60 (ns), Hold at ss_100C_1v60 (ns), Setup at ff_n40C_1v95 (ns), Hold at ff_n40C_1v95 (ns)
 
-   ``code_tready``, ``clk``, 0.518, 2.577, -0.114, 1.023
-   ``hk_rst_n``, ``hk_clk``, -1.135, , -0.376, 
-   ``pix_tdata[11:0]``, ``clk``, -1.639, 3.116, -0.696, 1.180
-   ``pix_tlast``, ``clk``, -1.650, 2.514, -0.700, 0.957
-   ``pix_tuser``, ``clk``, -1.659, 2.527, -0.703, 0.961
-   ``pix_tvalid``, ``clk``, -2.110, 3.091, -0.870, 1.171
-   ``reg_addr[5:0]``, ``hk_clk``, 0.202, 0.327, 0.054, 0.095
-   ``reg_req``, ``hk_clk``, 0.349, 0.221, 0.085, 0.070
-   ``reg_wdata[5:0]``, ``hk_clk``, 0.188, 0.475, 0.050, 0.190
-   ``reg_we``, ``hk_clk``, 0.131, 0.270, 0.032, 0.085
-   ``rst_n``, ``clk``, -3.286, , -1.198, 
+   ``code_tready``, ``clk``, 0.821, 2.842, -0.007, 1.110
+   ``hk_rst_n``, ``hk_clk``, -0.769, , -0.273, 
+   ``pix_tdata[11:0]``, ``clk``, -1.682, 3.145, -0.692, 1.171
+   ``pix_tlast``, ``clk``, -1.699, 2.585, -0.698, 0.958
+   ``pix_tuser``, ``clk``, -1.710, 2.588, -0.701, 0.960
+   ``pix_tvalid``, ``clk``, -2.166, 3.162, -0.870, 1.173
+   ``reg_addr[5:0]``, ``hk_clk``, -0.023, 0.639, -0.040, 0.271
+   ``reg_req``, ``hk_clk``, 0.177, 0.429, 0.007, 0.161
+   ``reg_wdata[5:0]``, ``hk_clk``, 0.265, 0.654, 0.001, 0.261
+   ``reg_we``, ``hk_clk``, -0.018, 0.452, -0.038, 0.169
+   ``rst_n``, ``clk``, -2.424, , -0.885, 
 
 .. csv-table:: Output delays at the pins, from the clock pin's rising edge
    :header: Port, Clock, Latest at ss_100C_1v60 (ns), Earliest at ss_100C_1v60 (ns), Latest at ff_n40C_1v95 (ns), Earliest at ff_n40C_1v95 (ns)
 
-   ``code_tdata[31:0]``, ``clk``, 5.374, 5.102, 1.908, 1.813
-   ``code_tlast``, ``clk``, 5.122, 5.064, 1.853, 1.810
-   ``code_tvalid``, ``clk``, 5.092, 5.050, 1.843, 1.810
-   ``pix_tready``, ``clk``, 5.601, 5.540, 1.978, 1.966
-   ``reg_ack``, ``hk_clk``, 2.480, 2.414, 0.856, 0.808
-   ``reg_rdata[31:0]``, ``hk_clk``, 2.853, 2.235, 0.970, 0.762
-   ``scan_out[7:0]``, ``clk``, 5.960, 5.499, 2.116, 2.000
-   ``scan_out[8]``, ``hk_clk``, 2.813, 2.738, 0.954, 0.911
+   ``code_tdata[31:0]``, ``clk``, 5.587, 5.100, 1.944, 1.799
+   ``code_tlast``, ``clk``, 5.322, 5.217, 1.906, 1.850
+   ``code_tvalid``, ``clk``, 5.257, 5.228, 1.891, 1.860
+   ``pix_tready``, ``clk``, 5.581, 5.545, 1.962, 1.942
+   ``reg_ack``, ``hk_clk``, 2.877, 2.804, 1.010, 0.956
+   ``reg_rdata[31:0]``, ``hk_clk``, 2.992, 2.468, 1.029, 0.846
+   ``scan_out[7:0]``, ``clk``, 6.266, 5.417, 2.196, 1.937
+   ``scan_out[8]``, ``hk_clk``, 3.018, 2.891, 1.004, 0.991
 
 .. end of generated port constraints
 
@@ -540,7 +540,7 @@ Scan
 
 The block has full scan in nine chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. The stitching step reports each chain's length in the
-layout log, and these are the lengths of run 21:
+layout log, and these are the lengths of run 26:
 
 .. list-table::
    :header-rows: 1
@@ -548,12 +548,12 @@ layout log, and these are the lengths of run 21:
    * - Chain
      - Clock
      - Flops
-   * - 0, 1, 2, 4, 6
+   * - 0, 1, 2, 4, 5, 6
      - ``clk``
-     - 862
-   * - 3, 5, 7
+     - 1,022
+   * - 3, 7
      - ``clk``
-     - 861
+     - 1,021
    * - 8
      - ``hk_clk``
      - 137

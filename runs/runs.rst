@@ -270,3 +270,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``mutants_02``
+   * - 26
+     - b7cd654
+     - whole sign-off, clean clone: SIGNOFF PASS; own checks but the view read-back pass
+     - +0.731
+     - 0
+     - +0.123
+     - 1 track after global routing, 0 after detailed routing
+     - 0
+     - 446,990
+     - ``signoff_07``
