@@ -484,7 +484,7 @@ direction at a top level of one instance, with the LEF and the slow and fast
 Liberty views, and compares its slack with the flat timing of the routed
 block under the constraint view of the same corner. Both then see the same
 budgets, drivers, loads and derates, and neither has a common-path credit.
-Three effects separate them, and the tolerance of each path is their sum and
+Four effects separate them, and the tolerance of each path is their sum and
 0.2 ps for the rounding of the reported slacks.
 
 Table interpolation
@@ -509,7 +509,26 @@ Port edges
    difference of the slews times the slope of the arc, or of the clock
    latency, against that slew is the third term.
 
-.. list-table:: Top level against flat timing, worst port path of each interface (run 16)
+Port drivers
+   The same shielding makes the driving cell itself faster in the flat
+   timing, so the clock reaches the block's clock pin, and an input its data
+   pin, a little earlier there. At ss_100C_1v60 the driver's delay is
+   2.5 ps shorter on ``hk_clk`` (0.1087 against 0.1112 ns, early derate)
+   and 0.7 ps shorter on ``clk``. The fourth term is
+   the difference of the driver delays in the two timings, at the clock port
+   and, for an input, at the data port. It shifts the slack by that amount
+   directly, which the edge term does not count.
+
+The clock-to-output arcs of the Liberty views are indexed by the load
+outside the block, while the views also give each output pin the
+capacitance of its port net inside the block (1.4 fF on ``code_tdata``). A
+timer adds that capacitance to the load, so it reads those arcs about 1.4 fF
+too far along the load axis, some 12 ps late at ss_100C_1v60 on
+``code_tdata``. Until the views are written with the two consistent, the
+outputs' delays at a top level carry this error, and the check fails on the
+``code_*`` setup path.
+
+.. list-table:: Top level against flat timing, worst port path of each interface (run 27)
    :header-rows: 1
 
    * - Corner
@@ -519,14 +538,14 @@ Port edges
      - Smallest margin (ps)
    * - ss_100C_1v60
      - 12
-     - -5.1 to +2.6
-     - 2.8 to 8.7
-     - 0.2 (``code_tready``, setup and hold)
+     - -7.0 to +5.0
+     - 3.9 to 10.6
+     - -2.4 (``code_tdata[30]``, setup, failed), then 0.5 (``reg_wdata[3]``, setup)
    * - ff_n40C_1v95
      - 12
-     - -1.2 to +0.7
-     - 1.0 to 5.8
-     - 0.5 (``reg_wdata``, hold)
+     - -2.1 to +1.5
+     - 1.9 to 6.3
+     - 1.0 (``reg_req``, setup)
 
 Source rate
 -----------

@@ -322,8 +322,13 @@ def parse_results(path):
             group, direction, side = words[1:4]
             found["rows"][(group, direction, side)] = {
                 "slack": float(words[4]), "start": words[5], "end": words[6], "credit": float(words[7]),
-                "memory": words[8] == "1", "clock": words[9], "clock_slew": float(words[10]), "data_slew": float(words[11])}
+                "memory": words[8] == "1", "clock": words[9], "clock_slew": float(words[10]), "data_slew": float(words[11]),
+                "clock_delay": port_delay(words[12]), "data_delay": port_delay(words[13])}
     return found
+
+
+def port_delay(word):
+    return None if word == "none" else float(word)
 
 
 def constraint_warnings(log):
@@ -401,12 +406,20 @@ def check_budgets(report, view_sdc, limits, corner):
 
 def row_tolerance(arcs, row, flat_row, direction, side, pin_capacitance, load):
     """Error allowed between the abstract and the flat slack of one port path, with its parts: table
-    interpolation, the clock latency on the delay tables' coarse slew axis, and the boundary slews."""
+    interpolation, the clock latency on the delay tables' coarse slew axis, the boundary slews, and
+    the delays of the port drivers."""
     port = row["start"] if direction == "input" else row["end"]
     clock = row["clock"]
     clock_slew, data_slew = row["clock_slew"], row["data_slew"]
     clock_shift = abs(clock_slew - flat_row["clock_slew"])
     data_shift = abs(data_slew - flat_row["data_slew"])
+
+    # drivers of the ports, lumped load at the top against the shielded one in the flat timing
+    delays = ["clock_delay", "data_delay"] if direction == "input" else ["clock_delay"]
+    missing = [name for name in delays for found in (row, flat_row) if found[name] is None]
+    if missing:
+        raise SystemExit(f"check_views: no driver delay at the {' and '.join(sorted(set(missing)))} port of {port}")
+    drivers = sum(abs(row[name] - flat_row[name]) for name in delays)
     if direction == "input":
         kind = "setup_rising" if side == "max" else "hold_rising"
         tables = [table for (pin, related, timing, _), group in arcs.items() if pin == port and related == clock and timing == kind
@@ -416,7 +429,7 @@ def row_tolerance(arcs, row, flat_row, direction, side, pin_capacitance, load):
         clock_slope = max(abs(slope(table, point, "related_pin_transition")) for table in tables)
         data_slope = max(abs(slope(table, point, "constrained_pin_transition")) for table in tables)
         boundary = clock_shift * clock_slope + data_shift * data_slope
-        return interpolation + boundary + PRINTED, (interpolation, 0.0, boundary)
+        return interpolation + boundary + drivers + PRINTED, (interpolation, 0.0, boundary, drivers)
     tables = [table for (pin, related, timing, early), group in arcs.items()
               if pin == port and related == clock and timing == "rising_edge" and early == (side == "min")
               for kind, table in group.items() if kind.startswith("cell_")]
@@ -436,7 +449,7 @@ def row_tolerance(arcs, row, flat_row, direction, side, pin_capacitance, load):
                       + fine.curvature_error({"input_net_transition": clock_slew}))
         clock_slope = max(clock_slope, abs(slope(fine, {"input_net_transition": clock_slew}, "input_net_transition")))
     boundary = clock_shift * clock_slope
-    return interpolation + latency + boundary + PRINTED, (interpolation, latency, boundary)
+    return interpolation + latency + boundary + drivers + PRINTED, (interpolation, latency, boundary, drivers)
 
 
 def slope(table, point, variable, step=0.005):
@@ -585,14 +598,14 @@ def main():
 
     print()
     print(f"{'corner':7s} {'interface':10s} {'dir':6s} {'check':5s} {'flat':>9s} {'flat,view':>9s} {'abstract':>9s} "
-          f"{'diff ps':>8s} {'tol ps':>7s} {'table':>6s} {'clock':>6s} {'edge':>6s}")
+          f"{'diff ps':>8s} {'tol ps':>7s} {'table':>6s} {'clock':>6s} {'edge':>6s} {'driver':>6s}")
     for corner, group, direction, check, signoff_slack, flat_slack, top_slack, difference, tolerance, parts, estimate, ok in table:
         print(f"{corner:7s} {group:10s} {direction:6s} {check:5s} {signoff_slack:+9.4f} {flat_slack:+9.4f} {top_slack:+9.4f} "
-              f"{difference * 1000:+8.1f} {tolerance * 1000:7.1f} {parts[0] * 1000:6.1f} {parts[1] * 1000:6.1f} {parts[2] * 1000:6.1f}"
+              f"{difference * 1000:+8.1f} {tolerance * 1000:7.1f} {parts[0] * 1000:6.1f} {parts[1] * 1000:6.1f} {parts[2] * 1000:6.1f} {parts[3] * 1000:6.1f}"
               f" {'' if ok else 'FAIL'} {estimate}".rstrip())
     print("Slack in ns: flat with the sign-off constraints (and their common-path credit), flat with the block's own constraints "
-          "of the corner, and at the top with the abstract. The tolerance is the sum of the table, clock latency and edge "
-          "terms and 0.2 ps of rounding. A slack marked estimate has an SRAM on its path, or a row so marked on one of "
+          "of the corner, and at the top with the abstract. The tolerance is the sum of the table, clock latency, edge "
+          "and driver terms and 0.2 ps of rounding. A slack marked estimate has an SRAM on its path, or a row so marked on one of "
           "its paths, which rest on the SRAM's typical view.")
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

@@ -24,16 +24,28 @@ if {$::env(SOURCE_CONSTRAINTS)} {
   set_propagated_clock [all_clocks]
 }
 
-# common-path credit in a path's report, 0 where it has none
-proc path_credit {arguments} {
-  report_checks {*}$arguments -digits 4 > $::scratch/path.rpt
+# common-path credit in a path's report, 0 where it has none, and the delays of
+# the drivers at its clock and data ports, none for a port without a driver
+proc path_report {arguments clock_port data_port} {
+  report_checks {*}$arguments -format full_clock_expanded -digits 4 > $::scratch/path.rpt
   set in [open $::scratch/path.rpt]
   set text [read $in]
   close $in
+  set found {}
   if {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
-    return [expr {abs($credit)}]
+    lappend found [expr {abs($credit)}]
+  } else {
+    lappend found 0.0
   }
-  return 0.0
+  foreach port [list $clock_port $data_port] {
+    set pattern "(-?\[0-9.\]+)\\s+-?\[0-9.\]+\\s+\[v^\]\\s+[string map {[ \\[ ] \\]} $port] \\(in\\)"
+    if {[regexp $pattern $text -> delay]} {
+      lappend found $delay
+    } else {
+      lappend found none
+    }
+  }
+  return $found
 }
 
 set memories [get_cells -quiet -filter "is_memory == 1" *]
@@ -88,12 +100,13 @@ foreach pattern $::env(PORT_GROUPS) {
       set port [get_property $path [expr {$direction eq "input" ? "startpoint" : "endpoint"}]]
       set clock [get_property $path [expr {$direction eq "input" ? "endpoint_clock" : "startpoint_clock"}]]
       set clock_port [get_property $clock sources]
-      puts $results [format "port %s %s %s %.4f %s %s %.4f %d %s %.4f %.4f" $pattern $direction $side \
+      lassign [path_report [list $end [get_full_name $port] -path_delay $side] \
+        [get_full_name $clock_port] [get_full_name $port]] credit clock_delay data_delay
+      puts $results [format "port %s %s %s %.4f %s %s %.4f %d %s %.4f %.4f %s %s" $pattern $direction $side \
         [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-        [get_full_name [get_property $path endpoint]] \
-        [path_credit [list $end [get_full_name $port] -path_delay $side]] \
+        [get_full_name [get_property $path endpoint]] $credit \
         [meets_memory $end $ports $direction $side] [get_name $clock] \
-        [get_property $clock_port slew_${side}_rise] [port_slew $port $side]]
+        [get_property $clock_port slew_${side}_rise] [port_slew $port $side] $clock_delay $data_delay]
     }
   }
 }
