@@ -280,3 +280,13 @@ placer's estimate. Areas are standard cells without fill.
      - 0
      - 446,990
      - ``signoff_07``
+   * - 27
+     - 63c857c on the build of run 26
+     - view read-back only: the register port's misses closed by a driver term, the coded stream's left to the Liberty view
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``views_02``
