@@ -77,6 +77,7 @@ module reg_file (
   logic        cfg_ack_sync;
   logic        cfg_want_sync;
   logic        cfg_dirty;
+  logic        cfg_settled;
   logic        config_write;
   logic [10:0] shadow;
   logic        cfg_ack;
@@ -131,7 +132,7 @@ module reg_file (
 
   // configuration transfer, register side
   assign config_write = write_access & ((addr_q == ADDR_CTRL) | (addr_q == ADDR_BUDGET) | (addr_q == ADDR_PLANES));
-  assign shadow_load  = ~cfg_req & ~cfg_ack_sync & (cfg_dirty | cfg_want_sync);
+  assign shadow_load  = cfg_settled & ~cfg_req & ~cfg_ack_sync & (cfg_dirty | cfg_want_sync);
 
   sync_bit u_cfg_ack_sync (
     .clk   (hk_clk),
@@ -146,6 +147,16 @@ module reg_file (
     .d     (cfg_want),
     .q     (cfg_want_sync)
   );
+
+  // A reset drops the request while the core may still be copying the shadow,
+  // so the shadow stays frozen until one cycle after the reset's release.
+  always_ff @(posedge hk_clk or negedge hk_rst_n) begin
+    if (!hk_rst_n) begin
+      cfg_settled <= 1'b0;
+    end else begin
+      cfg_settled <= 1'b1;
+    end
+  end
 
   // the reset values must reach the core too, so a reset leaves the shadow dirty
   always_ff @(posedge hk_clk or negedge hk_rst_n) begin
