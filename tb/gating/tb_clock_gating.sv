@@ -396,8 +396,10 @@ module tb_clock_gating;
       run_watchdog();
     join_none
 
-    // resets fall from 1, because a two-state simulator applies an asynchronous reset only on its edge
-    #(1.0);
+    // Resets fall from 1 once the clocks have lifted the block's reset synchronizers, because a
+    // two-state simulator applies an asynchronous reset only on its edge.
+    repeat (3) @(posedge hk_clk);
+    @(negedge hk_clk);
     rst_n = 1'b0;
     hk_rst_n = 1'b0;
     repeat (4) @(posedge hk_clk);
