@@ -34,7 +34,27 @@ report_checks -path_delay max -group_path_count 3 -digits 3 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
 puts [exec head -n 4 $report]
 
-write_timing_model -library_name sepiolite_enc_$corner $view_dir/sepiolite_enc_$corner.lib
+write_timing_model -library_name sepiolite_enc_$corner $view_dir/sepiolite_enc_$corner.model.lib
+
+# Clock-to-output arrivals at an ideal clock edge, with no derate and no
+# outside load, to which the model's tables are shifted afterwards.
+unset_timing_derate
+set_input_transition 0 [get_ports {clk hk_clk}]
+set_load 0 [all_outputs]
+set out [open $view_dir/$corner.anchors w]
+foreach clock {clk hk_clk} {
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set path [lindex [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $side -${edge}_to $port] 0]
+        if {$path ne ""} {
+          puts $out [format "%s %s %s %s %.6f" [get_name $port] $clock $edge $side [get_property $path arrival]]
+        }
+      }
+    }
+  }
+}
+close $out
 
 # the libraries that the session timed with, for the view checks
 set out [open $view_dir/$corner.libraries w]

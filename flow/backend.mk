@@ -87,9 +87,10 @@ $(VIEW_DIR)/func_views.sdc: $(SDC_FUNC)
 	mkdir -p $(VIEW_DIR)
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
 
-$(VIEW_DIR)/sepiolite_enc_%.lib: $(BACKEND_DIR)/6_final.odb $(VIEW_DIR)/func_views.sdc flow/7_views.tcl
+$(VIEW_DIR)/sepiolite_enc_%.lib: $(BACKEND_DIR)/6_final.odb $(VIEW_DIR)/func_views.sdc flow/7_views.tcl scripts/liberty_anchor.py
 	CORNER=$* RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(rcx_$*).calibre \
 	  $(PNR) flow/7_views.tcl > $(VIEW_DIR)/$*.log 2>&1 || { tail -n 30 $(VIEW_DIR)/$*.log; exit 1; }
+	$(PYTHON_EXE) scripts/liberty_anchor.py $(VIEW_DIR)/sepiolite_enc_$*.model.lib $(VIEW_DIR)/$*.anchors $@
 
 $(VIEW_DIR)/sepiolite_enc.lef: $(VIEW_DIR)/sepiolite_enc_typical.lib
 	test -s $@

@@ -310,12 +310,14 @@ def run_timing(env, timer, script, folder):
 
 
 def parse_results(path):
-    found = {"worst": {}, "on_memory": {}, "rows": {}, "memories": None}
+    found = {"worst": {}, "inner": {}, "on_memory": {}, "rows": {}, "memories": None}
     for line in path.read_text().splitlines():
         words = line.split()
         if words[0] == "worst":
             found["worst"][words[1]] = float(words[2])
             found["on_memory"][words[1]] = words[3] == "1"
+        elif words[0] == "inner" and words[2] != "none":
+            found["inner"][words[1]] = float(words[2])
         elif words[0] == "memories":
             found["memories"] = int(words[1])
         elif words[0] == "port" and words[4] != "none":
@@ -440,13 +442,18 @@ def row_tolerance(arcs, row, flat_row, direction, side, pin_capacitance, load):
             for kind, table in group.items() if kind == "cell_rise"]
     latency = 0.0
     clock_slope = 0.0
+    # each delay table has its own clock slew axis, and the coarsest one sets the error
     for fine in tree:
-        coarse_axis = tables[0].axes[0]
-        low, high = max(x for x in coarse_axis if x <= clock_slew), min(x for x in coarse_axis if x >= clock_slew)
-        share = 0.0 if high == low else (clock_slew - low) / (high - low)
-        coarse = fine.at({"input_net_transition": low}) * (1 - share) + fine.at({"input_net_transition": high}) * share
-        latency = max(latency, abs(coarse - fine.at({"input_net_transition": clock_slew}))
-                      + fine.curvature_error({"input_net_transition": clock_slew}))
+        for table in tables:
+            if "input_net_transition" not in table.variables:
+                continue
+            coarse_axis = table.axes[table.variables.index("input_net_transition")]
+            low = max(x for x in coarse_axis if x <= clock_slew)
+            high = min(x for x in coarse_axis if x >= clock_slew)
+            share = 0.0 if high == low else (clock_slew - low) / (high - low)
+            coarse = fine.at({"input_net_transition": low}) * (1 - share) + fine.at({"input_net_transition": high}) * share
+            latency = max(latency, abs(coarse - fine.at({"input_net_transition": clock_slew}))
+                          + fine.curvature_error({"input_net_transition": clock_slew}))
         clock_slope = max(clock_slope, abs(slope(fine, {"input_net_transition": clock_slew}, "input_net_transition")))
     boundary = clock_shift * clock_slope
     return interpolation + latency + boundary + drivers + PRINTED, (interpolation, latency, boundary, drivers)
@@ -545,8 +552,13 @@ def main():
             for side in ("max", "min"):
                 ours, theirs = view["worst"][side], signoff["worst"][side]
                 worst.append(f"{side} {theirs:+.4f} / {ours:+.4f}" + (" (estimate)" if signoff["on_memory"][side] else ""))
-                if corner == "slow" and abs(ours - theirs) > PRINTED:
-                    problems.append(f"worst {side} slack {ours:+.4f} against {theirs:+.4f} ns")
+                # port paths lose their common-path credit with the view's delays, so the
+                # paths between registers and macros are the ones that must agree
+                inner_ours, inner_theirs = view["inner"].get(side), signoff["inner"].get(side)
+                if inner_ours is None or inner_theirs is None:
+                    problems.append(f"no worst {side} path between registers")
+                elif corner == "slow" and abs(inner_ours - inner_theirs) > PRINTED:
+                    problems.append(f"worst {side} slack between registers {inner_ours:+.4f} against {inner_theirs:+.4f} ns")
                 if ours > theirs + PRINTED:
                     problems.append(f"worst {side} slack {ours:+.4f} ns is above the sign-off constraints' {theirs:+.4f}")
             for key, row in signoff["rows"].items():

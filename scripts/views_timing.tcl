@@ -77,6 +77,17 @@ proc meets_memory {end ports direction side} {
   return [expr {[llength [find_timing_paths $end $ports $through $memory_pins -path_delay $side]] > 0}]
 }
 
+# worst path between registers and macros, which both constraint sets time alike
+set inner [concat [all_registers] $memories]
+foreach side {max min} {
+  set path [lindex [find_timing_paths -from $inner -to $inner -path_delay $side -sort_by_slack] 0]
+  if {$path eq ""} {
+    puts $results "inner $side none"
+  } else {
+    puts $results [format "inner %s %.4f" $side [get_property $path slack]]
+  }
+}
+
 proc port_slew {port side} {
   return [expr {max([get_property $port slew_${side}_rise], [get_property $port slew_${side}_fall])}]
 }
