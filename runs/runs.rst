@@ -290,3 +290,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``views_02``
+   * - 28
+     - 23e881a views and check on a build of 5ca384b
+     - views and view read-back only: clock-to-output tables anchored, read-back 27 of 27
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``views_03``
