@@ -498,9 +498,10 @@ Clock latency
    Every arc from a clock pin holds the block's clock latency. The
    clock-to-output tables index the clock pin's slew at three points only
    (0, 0.63 and 0.75 ns at ss_100C_1v60), the clock tree arcs at seven. The
-   latency's departure from a straight line between the three points, read
-   from the clock tree arc, is the error that the coarse axis leaves in the
-   clock-to-output arcs.
+   latency's departure from a straight line between the points, read from
+   the clock tree arc, is the error that the coarse axis leaves in the
+   clock-to-output arcs. The rising and falling tables of one arc may have
+   different axes, and the larger error counts.
 
 Port edges
    At the top level a port's driver sees the block's pin capacitance as one
@@ -519,14 +520,14 @@ Port drivers
    and, for an input, at the data port. It shifts the slack by that amount
    directly, which the edge term does not count.
 
-The clock-to-output arcs of the Liberty views are indexed by the load
-outside the block, while the views also give each output pin the
-capacitance of its port net inside the block (1.4 fF on ``code_tdata``). A
-timer adds that capacitance to the load, so it reads those arcs about 1.4 fF
-too far along the load axis, some 12 ps late at ss_100C_1v60 on
-``code_tdata``. Until the views are written with the two consistent, the
-outputs' delays at a top level carry this error, and the check fails on the
-``code_*`` setup path.
+The timing model's late clock-to-output tables read up to 11 ps above the
+flat timing at ss_100C_1v60, by an amount that is the same across each
+table, while its early tables agree to 2 ps (run 28). The view session
+therefore times every output flat with an ideal clock edge, no derate and
+no outside load, and each clock-to-output table is shifted so that it gives
+that arrival at a clock slew of 0 and the pin's own capacitance. The tables
+are indexed by the whole load on the pin, so a top level reads them at its
+own load plus the pin capacitance, as timers do.
 
 .. list-table:: Top level against flat timing, worst port path of each interface (run 27)
    :header-rows: 1
