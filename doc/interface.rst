@@ -453,10 +453,16 @@ Concurrent requests
 
 The table lists the cases in which two requests meet on one register, one
 transfer between the clock domains or one stream, and gives the outcome. The
-last column names the runs of the top-level bench that meet the case, as a
-monitor of the register file and the output stage counted them (run 21).
-Their checks cover the outcome unless the column says otherwise. Where it
-says none, no run meets the case.
+last column names the runs of the top-level testbench that meet the case, as
+a monitor of the register file and the output stage counted them. Their
+checks cover the outcome unless the column says otherwise.
+
+The cycle in which the core copies the shadow cannot be seen at the ports.
+The testbench finds it from a write of ``CTRL.ENABLE``, whose copy raises
+``pix_tready`` one cycle later because the receiver's ready is registered.
+Later writes are made with the request rising at the same phase of
+``hk_clk`` against ``clk``, so their copies land as many cycles after the
+request, and first beats and resets are placed against that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -479,24 +485,26 @@ says none, no run meets the case.
      - ``config``
    * - Tile's first beat in the ``clk`` cycle in which a copy lands
      - The tile takes the configuration that the core held before the copy.
-     - none
+     - ``config`` (first beats from 3 cycles before the copy to 3 after)
    * - ``STATUS`` read while a transfer closes
      - ``CFG_PENDING`` reads 1 until the register side has seen the core's
        acknowledge, and 0 from the next cycle on unless a later write is
        waiting.
-     - ``config``, ``reset_pulses`` (a read of 0 is checked, a read of 1 is
-       not)
+     - ``config``, ``reset_pulses`` (``config`` checks the reads of 1 and
+       0, ``reset_pulses`` only a read of 0)
    * - Register read in the ``hk_clk`` cycle in which a status snapshot
        lands, or while the read is acknowledged
      - The read returns the snapshot before the new one, whole.
        ``reg_rdata`` holds that value while ``reg_ack`` is high, and the
        next read returns the new snapshot.
-     - ``config`` (``STATUS`` only, and only the hold is checked)
+     - ``workload``, ``config`` (a count must lie within the status bound
+       and never fall below an earlier read, which cannot tell the
+       snapshot before the new one from the new one)
    * - ``rst_n`` during a configuration transfer
      - The registers keep their values. After the release the core answers
        the open transfer without copying it and asks for a fresh one, so
        ``pix_tready`` stays low until that copy has landed.
-     - ``reset_pulses`` (after the core's copy only)
+     - ``core_reset``, ``reset_pulses``
    * - ``rst_n`` during a status transfer
      - The status registers keep their last snapshot until the core is out
        of reset. The first snapshot after the release shows the counters
@@ -505,14 +513,14 @@ says none, no run meets the case.
    * - ``hk_rst_n`` during a configuration transfer
      - The transfer is abandoned. The core keeps the configuration it
        holds, or takes the one being sent if its copy is under way. The
-       shadow is reloaded with the reset values in the reset's first
-       ``hk_clk`` cycle, and a fresh transfer sends them after the release.
-     - ``reset_pulses`` (after the core's copy only)
+       shadow is loaded with the reset values two ``hk_clk`` cycles after
+       the block's reset has ended, and a fresh transfer sends them.
+     - ``hk_reset``, ``reset_pulses``
    * - ``hk_rst_n`` during a status transfer
      - The status registers read 0 from the reset until the first snapshot
        after the release. The core's counters go on.
-     - ``hk_reset``, ``reset_pulses`` (the counters after the reset are
-       checked, a read of 0 before the first snapshot is not)
+     - ``hk_reset``, ``reset_pulses`` (``hk_reset`` checks that the first
+       read after the release gives 0 or a snapshot taken after it)
    * - Pixel beat in the first ``clk`` cycle after ``rst_n`` rises
      - ``pix_tready`` is low, so the beat waits. It is accepted once the
        core holds its configuration.
@@ -532,7 +540,7 @@ says none, no run meets the case.
      - The register port does not see the core's reset. The request is
        acknowledged in 2 to 4 ``hk_clk`` cycles, and a write reaches the
        core within the bound given under Configuration.
-     - none
+     - ``core_reset``
    * - ``code_tready`` low while a record's header is written
      - The header goes into the record's slot of the output FIFO whatever
        the stream does, and the word on ``code_tdata`` holds. Records leave
@@ -540,13 +548,14 @@ says none, no run meets the case.
        open.
      - ``stalls``, ``core_reset``, ``hk_reset``
 
-Note that a ``hk_rst_n`` that falls after a transfer's request has risen and
-before the core has copied the shadow changes the shadow while the copy may
-still be under way. The core copies at most three ``clk`` cycles (37.5 ns)
-after the request rises, and the reload comes one ``hk_clk`` cycle (40 ns)
-after it, so the copy is clean only by that 2.5 ns at the nominal clocks,
-less the skew between the two clock trees. No bench run resets either
-domain in that phase of a transfer.
+A ``hk_rst_n`` that falls while the core may still be copying the shadow
+drops the request at once, but the shadow stays frozen until two ``hk_clk``
+cycles after the block's own reset has ended. That is more than three
+``hk_clk`` cycles (120 ns) after ``hk_rst_n`` falls, whereas a copy started
+before the reset lands at most four ``clk`` cycles (50 ns) after it, even
+when a synchronizer resolves a cycle late. A zero-delay simulation cannot
+show this margin, which rests on that reasoning. The ``hk_reset`` run checks
+only the outcome.
 
 Scan
 ----
