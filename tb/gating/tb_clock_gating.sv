@@ -396,8 +396,15 @@ module tb_clock_gating;
       run_watchdog();
     join_none
 
-    // Resets fall from 1 once the clocks have lifted the block's reset synchronizers, because a
-    // two-state simulator applies an asynchronous reset only on its edge.
+    // A short pulse before the first clock edge resets a four-state simulation, whose synchronizer
+    // outputs fall from X. A two-state simulator sees no edge there, so the resets fall again from 1
+    // once the clocks have lifted the block's reset synchronizers.
+    #(1.0);
+    rst_n = 1'b0;
+    hk_rst_n = 1'b0;
+    #(1.0);
+    rst_n = 1'b1;
+    hk_rst_n = 1'b1;
     repeat (3) @(posedge hk_clk);
     @(negedge hk_clk);
     rst_n = 1'b0;
