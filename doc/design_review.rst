@@ -8,8 +8,10 @@ plan, and the last column names the test or run that covers it. Findings
 second review of the plan against the requirements, and findings 13 to 18
 from a review of the set engine's armed-front schedule, which was made
 after RTL freeze so that every tile at the decision cap takes at most 4,096
-cycles. The unit bench plans named below are those of the set engine's
-unit testbench.
+cycles. Finding 19 comes from a reading of the register file's crossings
+against the reset outcomes of the interface specification, made after
+closure, and was fixed in the RTL. The unit bench plans named below are
+those of the set engine's unit testbench.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +186,19 @@ unit testbench.
      - Corrected in the specification's cycle tables, which are taken from
        unit bench runs.
      - Unit bench plans ``even``, ``switch`` and ``stop``.
+   * - 19
+     - A register-side reset while a configuration transfer is open drops
+       the request at once, and the shadow was reloaded with the reset
+       values in the reset's first ``hk_clk`` cycle. The core may still copy
+       the shadow up to three ``clk`` cycles after the request rose, four
+       when a synchronizer resolves late, so the copy was clean by 2.5 ns at
+       the nominal clocks, and not at all after a late resolution. The core
+       could then take a mix of two configurations.
+     - medium
+     - The shadow loads only from the second ``hk_clk`` cycle after the
+       register side's reset has ended, more than 120 ns after the reset
+       falls, against at most 50 ns for a copy under way.
+     - Runs ``hk_reset`` and ``reset_pulses`` check the outcome of a reset
+       swept across a transfer. The margin cannot show in a zero-delay
+       simulation and rests on the reasoning above: with the fix taken
+       out, every run still passes.
