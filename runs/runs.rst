@@ -300,3 +300,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``views_03``
+   * - 29
+     - 4bb264f
+     - whole sign-off, clean clone: SIGNOFF PASS; every own check passes
+     - +0.887
+     - 0
+     - +0.114
+     - 1 track after global routing, 0 after detailed routing
+     - 0
+     - 452,419
+     - ``signoff_08``
