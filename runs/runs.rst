@@ -310,3 +310,13 @@ placer's estimate. Areas are standard cells without fill.
      - 0
      - 452,419
      - ``signoff_08``
+   * - 30
+     - 9af467a on the build of run 29
+     - release bars: SIGNOFF PASS; tagged ``v1.0``
+     - +0.887
+     - 0
+     - +0.114
+     -
+     - 0
+     - 452,419
+     - ``release_01``
