@@ -141,3 +141,21 @@ tests the rest of each table and the tolerance's terms, not the model
 writer's offsets. The cause of the offsets was not found. The anchor
 measurement and the read-back use the same timer, so a fault that both
 share would not show.
+
+Fault for the register-path rule
+--------------------------------
+
+The rule on the worst slack between registers had not been seen to fail.
+A fifth damaged copy (``sdc_uncertainty_cut``) writes the setup
+uncertainty of ``func_slow.sdc`` as 0.3 ns in place of 0.375 ns. On the
+build of run 29 the check failed on it with
+the rule's own message first, and all five faults were caught::
+
+    caught sdc_uncertainty_cut: exit 2
+      FAIL sdc func timing slow: worst max slack between registers +0.8576 against +0.7826 ns; ...
+    caught lef_pin_edge: exit 2
+    caught liberty_arc_scaled: exit 2
+    caught fast_view_from_slow: exit 2
+    caught sdc_budget_moved: exit 2
+    caught sdc_uncertainty_cut: exit 2
+    0 faults missed

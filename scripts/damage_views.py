@@ -47,11 +47,21 @@ def late_budget(views, target):
     target.write_text(text[:line.start()] + later + text[line.end():])
 
 
+def small_uncertainty(views, target):
+    """The setup uncertainty 0.3 ns in place of 0.375, which moves every path between registers."""
+    text = (views / "func_slow.sdc").read_text()
+    line = "set_clock_uncertainty -setup 0.375 [all_clocks]"
+    if line not in text:
+        raise SystemExit(f"damage_views: no '{line}' in func_slow.sdc")
+    target.write_text(text.replace(line, "set_clock_uncertainty -setup 0.3 [all_clocks]"))
+
+
 FAULTS = [
     ("lef_pin_edge", "sepiolite_enc.lef", move_pin, "lef signal pins"),
     ("liberty_arc_scaled", "sepiolite_enc_slow.lib", scale_arc, "abstract slow"),
     ("fast_view_from_slow", "sepiolite_enc_fast.lib", slow_as_fast, "corner order"),
     ("sdc_budget_moved", "func_slow.sdc", late_budget, "sdc func timing slow"),
+    ("sdc_uncertainty_cut", "func_slow.sdc", small_uncertainty, "sdc func timing slow"),
 ]
 
 
