@@ -72,7 +72,6 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=extremes",
-      "+test=caps",
       "+test=framing",
       "+test=registers",
       "+test=config +seed=3",

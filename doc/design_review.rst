@@ -147,7 +147,7 @@ those of the set engine's unit testbench.
        tag with them, and the queue write ports take only the launch's
        push in that cycle.
      - Unit bench plan ``stops`` (12 stops, each followed by a tile at the
-       cap, 9 of them with reads in flight); bench run ``caps`` (budget
+       cap, 9 of them with reads in flight); bench run ``capped`` (budget
        stops followed by tiles at the cap).
    * - 15
      - Near the end of a tile the current front holds the pyramid port, so

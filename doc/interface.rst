@@ -314,9 +314,11 @@ are equal, and the set engine's unit testbench, which times every tile from
 the coder's takes, have no such allowance.
 
 A tile built only after the tile ahead has ended meets an idle coder and is
-not paced. The ``caps`` run sends the ``coarse2`` tile in this way twice, once
-into each half, and fails unless both headers leave equally long after their
-tiles were built.
+not paced. After its ten tiles back to back, the ``capped`` run sends the
+``coarse2`` tile in this way twice, once into each half, and fails unless both
+headers leave equally long after their tiles were built. It also sends budget
+stops with a tile at the cap behind them. ``tile_cycles_max`` is taken over
+the ten back-to-back records alone.
 
 Register port
 -------------

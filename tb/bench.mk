@@ -13,7 +13,6 @@ BENCH_RUNS := +test=workload \
               +test=stalls,+seed=1 \
               +test=stalls,+seed=2 \
               +test=extremes \
-              +test=caps \
               +test=framing \
               +test=registers \
               +test=config,+seed=3 \
