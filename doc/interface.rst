@@ -272,8 +272,8 @@ accepted, and intervals are counted in ``clk`` cycles.
    * - ``tile_cycles_max``
      - ``capped``
      - the longest interval between the ends of two successive records,
-       taken over every pair of successive records from the first record's
-       end on
+       taken over every pair of successive records among the ten that are
+       sent back to back
    * - ``set_test_cycles``
      - every run
      - ``SET_LATENCY`` as read at the end of the run
@@ -317,8 +317,7 @@ A tile built only after the tile ahead has ended meets an idle coder and is
 not paced. After its ten tiles back to back, the ``capped`` run sends the
 ``coarse2`` tile in this way twice, once into each half, and fails unless both
 headers leave equally long after their tiles were built. It also sends budget
-stops with a tile at the cap behind them. ``tile_cycles_max`` is taken over
-the ten back-to-back records alone.
+stops with a tile at the cap behind them.
 
 Register port
 -------------
