@@ -69,6 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=capped",
+      "+test=paced",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=extremes",

@@ -50,7 +50,8 @@ those of the set engine's unit testbench.
      - The interface specification states the source's burst condition
        with its exact figure.
      - Bench run ``workload`` drives the source at the slowest rate that the
-       burst condition allows.
+       burst condition allows. Bench run ``paced`` sends tiles at the cap
+       from that source and holds them to 4,096 cycles a tile.
    * - 4
      - In shift mode a 0 shifted into a reset synchronizer's second flop
        resets the core and clears every chain.

@@ -274,6 +274,11 @@ accepted, and intervals are counted in ``clk`` cycles.
      - the longest interval between the ends of two successive records,
        taken over every pair of successive records among the ten that are
        sent back to back
+   * - ``tile_period_paced``
+     - ``paced``
+     - in each of the run's two phases, the cycles from the phase's first
+       record's end to its last record's end, divided by the number of
+       records less one and rounded up, and of the two phases the larger
    * - ``set_test_cycles``
      - every run
      - ``SET_LATENCY`` as read at the end of the run
@@ -318,6 +323,34 @@ not paced. After its ten tiles back to back, the ``capped`` run sends the
 ``coarse2`` tile in this way twice, once into each half, and fails unless both
 headers leave equally long after their tiles were built. It also sends budget
 stops with a tile at the cap behind them.
+
+The ``paced`` run sends the ``coarse2`` tile with ``BUDGET`` 63 and
+``PLANES.MIN`` 0, each ending at the 4,096-decision cap, from the slowest
+source that the burst condition allows, with ``code_tready`` high.
+Beat ``i`` of a tile (0 to 1,023) is offered from ``floor(i * (W - 1) /
+1,023)`` cycles after the cycle in which the tile's first beat was
+transferred, so the last beat is offered ``W - 1`` cycles after the first. A
+beat that ``pix_tready`` holds off is offered until it is taken, and the beats
+after it keep their own cycles, so the source then catches up at one beat a
+cycle. The run has two phases of twelve tiles, and between them the core is
+idle and every record has left.
+
+In the first phase a tile's first beat is offered from the cycle after the
+tile ahead's last beat was transferred. The receiver's ready is registered,
+so it can take and hold that beat before the tile can start, which opens the
+source's window early. In the second phase the first beat is offered from two
+cycles after that last beat and is taken only when the tile starts. Both
+sources meet the burst condition.
+
+The run fails if the figure of either phase or any interval between two
+record ends within a phase exceeds 4,096 cycles, if any record is not at the
+cap, or if the records differ in length. It also fails if a tile's last beat
+came less than ``W - 1`` cycles after its first, which would mean a source
+ahead of its pace. Because the records are equal and at the cap, an interval
+less 4,096 is the time in which the coder stood idle before the later tile's
+first take, as seen from the coded stream. The log lists this for every
+interval, with the interval and the number of cycles by which the tile was
+built before the header ahead, estimated from ``T_post``.
 
 Register port
 -------------

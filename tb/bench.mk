@@ -10,6 +10,7 @@ BENCH_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.s
 # one entry a run, its plusargs joined by commas
 BENCH_RUNS := +test=workload \
               +test=capped \
+              +test=paced \
               +test=stalls,+seed=1 \
               +test=stalls,+seed=2 \
               +test=extremes \
