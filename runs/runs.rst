@@ -320,3 +320,13 @@ placer's estimate. Areas are standard cells without fill.
      - 0
      - 452,419
      - ``release_01``
+   * - 31
+     - d59082f
+     - top-level bench with the run ``paced``: fails in its second phase, 4,102 cycles a tile (4,096 and 4,109 in turn)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench_03``
