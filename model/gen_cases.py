@@ -35,7 +35,7 @@ def check_tile(name, pyramid, results):
     if name == "noise":
         coded = results[(63, 0)]
         assert coded.cause == "budget" and coded.decisions < 3000, (coded.cause, coded.decisions)
-    if name in ("sparse", "pairs", "scatter", "coarse2", "coarse3"):
+    if name in ("sparse", "pairs", "scatter", "coarse2", "coarse3", "bands_capped"):
         coded = results[(63, 0)]
         assert coded.cause == "cap" and coded.decisions == 4096, (coded.cause, coded.decisions)
     if name == "full_block":

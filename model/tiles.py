@@ -1,6 +1,7 @@
 import random
 
 import bound
+import encoder
 import transform
 from transform import SIZE
 
@@ -135,25 +136,50 @@ def full_block():
     return from_coefficients(coefficients)
 
 
+# a coefficient of random size in a level 1 band, or in a level 2 band for one in four
+def band_coefficient(rng, coefficients):
+    if rng.randrange(4) == 0:
+        x, y = rng.choice([(rng.randrange(8, 16), rng.randrange(8)), (rng.randrange(8), rng.randrange(8, 16)),
+                           (rng.randrange(8, 16), rng.randrange(8, 16))])
+    else:
+        x, y = rng.choice([(rng.randrange(16, 32), rng.randrange(16)), (rng.randrange(16), rng.randrange(16, 32)),
+                           (rng.randrange(16, 32), rng.randrange(16, 32))])
+    coefficients[y][x] = rng.choice((-1, 1)) * (1 << rng.randint(4, 9))
+
+
 # a few coefficients of random size in the level 1 and level 2 bands
 def bands(seed):
     rng = random.Random(seed)
     while True:
         coefficients = [[0] * SIZE for _ in range(SIZE)]
         for _ in range(rng.randint(3, 14)):
-            if rng.randrange(4) == 0:
-                x, y = rng.choice([(rng.randrange(8, 16), rng.randrange(8)), (rng.randrange(8), rng.randrange(8, 16)),
-                                   (rng.randrange(8, 16), rng.randrange(8, 16))])
-            else:
-                x, y = rng.choice([(rng.randrange(16, 32), rng.randrange(16)), (rng.randrange(16), rng.randrange(16, 32)),
-                                   (rng.randrange(16, 32), rng.randrange(16, 32))])
-            coefficients[y][x] = rng.choice((-1, 1)) * (1 << rng.randint(4, 9))
+            band_coefficient(rng, coefficients)
         if rng.randrange(3) == 0:
             coefficients[rng.randrange(16)][rng.randrange(16, 32)] = 1024
         try:
             return from_coefficients(coefficients)
         except AssertionError:
             continue
+
+
+# The same pattern, one coefficient added at a time until the tile reaches the
+# decision cap at lowest plane 0. A coefficient that takes a pixel out of range
+# is drawn again.
+def bands_capped(seed):
+    rng = random.Random(seed)
+    coefficients = [[0] * SIZE for _ in range(SIZE)]
+    if rng.randrange(3) == 0:
+        coefficients[rng.randrange(16)][rng.randrange(16, 32)] = 1024
+    while True:
+        kept = [row[:] for row in coefficients]
+        band_coefficient(rng, coefficients)
+        try:
+            pixels = from_coefficients(coefficients)
+        except AssertionError:
+            coefficients = kept
+            continue
+        if encoder.decision_sequence(coefficients, 0)[1]:
+            return pixels
 
 
 def peak():
@@ -179,5 +205,6 @@ def all_tiles():
         ("coarse2", coarse(102, 3, 2)),
         ("coarse3", coarse(103, 3, 1)),
         ("bands", bands(509)),
+        ("bands_capped", bands_capped(509)),
     ]
     return tiles
