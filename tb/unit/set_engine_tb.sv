@@ -307,6 +307,108 @@ module set_engine_tb;
   int   capped_worst = 0;
   int   capped_over = 0;
 
+  // Hand-over runs (+handover) count a lead in cycles, from the cycle in which
+  // half_coder rises to the end of the tile ahead, and give every tile a row:
+  // lead, cycles of the lead in which the ending tile's front read the
+  // pyramid, cycles in which the armed front was refused the port, launch and
+  // first take after the end, idle cycles after the first take, and cycles
+  // from the end to the tile's own end. A hand-over off its planned lead, or
+  // an idle cycle after the first take, is an error.
+  localparam int PORT_WINDOW = 22;
+
+  logic handover = 1'b0;
+  int   ahead_end    [MAX_TILES];
+  int   ahead_reads  [MAX_TILES];
+  string ahead_map   [MAX_TILES];
+  int   first_cycle  [MAX_TILES];
+  int   launch_cycle [MAX_TILES];
+  int   refused      [MAX_TILES];
+  logic [3:0] port_history [32];
+  int   worst_busy = -1;
+  int   worst_idle = -1;
+
+  // pyramid port asks and reads of both fronts
+  function automatic logic [3:0] port_state();
+    return {dut.front_py_want[1], dut.front_py_want[0], dut.front_py_want[1] && dut.front_py_grant[1],
+            dut.front_py_want[0] && dut.front_py_grant[0]};
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      port_history[cycle % 32] <= port_state();
+      if (dut.arm_active && dut.front_py_want[dut.next_half] && !dut.front_py_grant[dut.next_half]) begin
+        refused[expect_tile[dut.next_half]]++;
+      end
+      if (dut.launch) begin
+        launch_cycle[expect_tile[dut.next_half]] = cycle;
+      end
+    end
+  end
+
+  // the port up to an end, oldest first, from the ending tile's half h:
+  // # its front reads, x it reads while the other is refused, a the other reads
+  task automatic note_end(input int t, input int h);
+    string      map;
+    int         reads;
+    logic [3:0] state;
+    byte        mark;
+    map   = "";
+    reads = 0;
+    for (int k = PORT_WINDOW - 1; k >= 0; k--) begin
+      state = (k == 0) ? port_state() : port_history[(cycle - k) % 32];
+      mark  = ".";
+      if (state[h]) begin
+        mark = state[2 + (1 - h)] ? "x" : "#";
+        reads |= 1 << k;
+      end else if (state[1 - h]) begin
+        mark = "a";
+      end
+      map = {map, $sformatf("%c", mark)};
+    end
+    ahead_end[t]   = cycle;
+    ahead_map[t]   = map;
+    ahead_reads[t] = reads;
+  endtask
+
+  task automatic handover_row(input int t, input int total, input int idle);
+    int    lead;
+    int    reads;
+    int    first;
+    string name;
+    name = plan_name[t];
+    while (name.len() < 12) begin
+      name = {name, " "};
+    end
+    lead  = ahead_end[t] - hand_cycle[t];
+    first = first_cycle[t] - ahead_end[t];
+    reads = 0;
+    for (int k = 0; k <= lead && k < PORT_WINDOW; k++) begin
+      reads += (ahead_reads[t] >> k) & 1;
+    end
+    $display("HANDOVER %4d %s p%02d %5d %5d %7d %6d %5d %5d %5d %6d  %s", t, name, plan_plane[t], lead,
+             reads, refused[t], launch_cycle[t] - ahead_end[t], first, first - 1, idle, total, ahead_map[t]);
+    if (plan_lead[t] < 0) begin
+      return;
+    end
+    if (lead != plan_lead[t]) begin
+      $display("ERROR tile %0d: handed over %0d cycles before the end of the tile ahead, planned %0d", t, lead,
+               plan_lead[t]);
+      errors++;
+    end
+    if (idle != 0) begin
+      $display("ERROR tile %0d: %0d idle coder cycles after its first take, lead %0d", t, idle, lead);
+      errors++;
+    end
+    if (taken == CAP && lead >= hand_margin) begin
+      if (reads != 0 && total - CAP > worst_busy) begin
+        worst_busy = total - CAP;
+      end
+      if (reads == 0 && total - CAP > worst_idle) begin
+        worst_idle = total - CAP;
+      end
+    end
+  endtask
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
@@ -354,6 +456,12 @@ module set_engine_tb;
         errors++;
       end
     end
+    if (handover && t > 0) begin
+      handover_row(t, usable - end_usable, bubbles);
+    end
+    if (t + 1 < tiles) begin
+      note_end(t + 1, h);
+    end
     end_cycle        = cycle;
     end_usable       = usable;
     ended[h]         = 1'b1;
@@ -393,6 +501,7 @@ module set_engine_tb;
         in_tile      = 1'b1;
         tile_cycles  = 1;
         first_usable = usable;
+        first_cycle[expect_tile[h]] = cycle;
       end
       if (dq_take) begin
         if (expect_count[h] == 0) begin
@@ -779,10 +888,18 @@ module set_engine_tb;
     end
   endtask
 
+  // cycles from now to the end of the tile in half h, if the coder takes in
+  // every one of them; a stop comes in the cycle after the last take
+  function automatic int cycles_left(input int h);
+    int stopped;
+    stopped = (expect_stop[h] >= 0 && expect_stop[h] < expect_count[h]) ? 1 : 0;
+    return target(h) - taken - 1 + stopped;
+  endfunction
+
   // hands a loaded half over, after the tile before it is down to its lead
   task automatic hand_over(input int t, input int h);
     if (plan_lead[t] >= 0) begin
-      while (coding_half != h && target(1 - h) - taken > plan_lead[t]) begin
+      while (coding_half != h && (handover ? cycles_left(1 - h) : target(1 - h) - taken) > plan_lead[t]) begin
         @(negedge clk);
       end
     end
@@ -821,6 +938,9 @@ module set_engine_tb;
     if ($test$plusargs("trace")) begin
       trace = 1'b1;
     end
+    if ($test$plusargs("handover")) begin
+      handover = 1'b1;
+    end
     void'($value$plusargs("bubble_limit=%d", bubble_limit));
     void'($value$plusargs("switch_limit=%d", switch_limit));
     void'($value$plusargs("hand_margin=%d", hand_margin));
@@ -828,6 +948,9 @@ module set_engine_tb;
       case_dir = "tests/cases";
     end
     load_plan(plan);
+    if (handover) begin
+      $display("HANDOVER tile case         plane  lead reads refused launch first delay  idle  total  port");
+    end
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
@@ -882,6 +1005,10 @@ module set_engine_tb;
     $display("COVERAGE %0d list clashes, %0d launches while a tile drains, %0d launches at a stop (%0d with the stopped tile's accesses in flight), %0d stops before a launched tile, %0d cycles with the clock gated",
              clashes, drain_launches, stop_launches, stop_in_flight, overlap_stops, gated);
     $display("CAPPED %0d tiles, worst %0d cycles, %0d over %0d", capped_tiles, capped_worst, capped_over, CAP);
+    if (handover) begin
+      $display("HANDOVER capped tiles with a lead of %0d or more, most cycles over %0d: %0d with the pyramid read in the lead, %0d without (-1 for none)",
+               hand_margin, CAP, worst_busy, worst_idle);
+    end
     if (debug) begin
       foreach (bubble_class[key]) begin
         $display("BUBBLES %s %0d", key, bubble_class[key]);
