@@ -133,11 +133,45 @@ $(SET_ENGINE_BUILD)/lead.plan: tb/unit/set_engine.mk
 		"smooth1 0 63 0 -1 13" "sparse 0 63 0 -1 13" "smooth3 0 63 0 -1 13" "noise 2 63 0 -1 13" \
 		"checker 2 63 0 -1" "peak 2 63 0 -1 13" "checker 2 63 0 -1" "smooth0 0 63 0 -1 13" > $@
 
+# Capped tiles back to back, the half of each handed over 0 to 21 cycles before
+# the end of the tile ahead. A front reads the pyramid only for a 4x4 set's
+# first split, so capped tiles end over a thousand cycles after its last read.
+SET_ENGINE_HANDOVER_CASES := smooth0 smooth2 smooth3 sparse peak scatter
+
+$(SET_ENGINE_BUILD)/handover.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	echo "smooth1 0 63 0 -1" > $@
+	set -- $(SET_ENGINE_HANDOVER_CASES); for lead in $$(seq 0 21); do \
+		echo "$$1 0 63 0 -1 $$lead" >> $@; shift; [ $$# -gt 0 ] || set -- $(SET_ENGINE_HANDOVER_CASES); done
+
+# The same leads while the front of the tile ahead reads the pyramid. No tile
+# ends so at the cap, so each capped tile follows noise stopped inside the
+# eight reads in a row (four quads) that its front makes after decision 912,
+# placed against the arming's first reads. The stops and tiles are the
+# costliest that a sweep over that placing and eleven capped cases found.
+$(SET_ENGINE_BUILD)/handover_busy.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	rm -f $@
+	lead=0; for pair in peak:912 peak:913 sparse:914 smooth3:915 smooth3:916 coarse3:917 coarse3:918 coarse3:919 \
+		coarse3:919 coarse3:919 sparse:919 sparse:920 sparse:921 smooth3:923 smooth3:924 smooth2:925 \
+		smooth2:926 sparse:927 smooth3:928 smooth3:929 smooth3:930 smooth0:931; do \
+		echo "noise 0 63 0 $${pair##*:}" >> $@; echo "$${pair%%:*} 0 63 0 -1 $$lead" >> $@; lead=$$((lead + 1)); done
+
+# the bands pattern at the cap: after capped tiles at leads of 13 and 21, at
+# once, with stalls, and below the cap, with the tile it grew from
+$(SET_ENGINE_BUILD)/bands.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	printf '%s\n' \
+		"smooth0 0 63 0 -1" "bands_capped 0 63 0 -1 13" "bands_capped 0 63 0 -1 21" "bands_capped 0 63 0 -1" \
+		"bands_capped 0 63 30 -1" "bands_capped 2 63 0 -1" "bands_capped 4 63 0 -1" "bands 0 63 0 -1" \
+		"bands_capped 0 63 0 -1 13" > $@
+
 # The stall plan runs with several seeds of the coder's stall pattern. Each
 # plan's idle coder cycles, inside tiles and between them, are held to its
 # measured figures plus 3% or 5 cycles, whichever is more, because the engine
 # is built to give the coder one decision a cycle.
-SET_ENGINE_RUNS := even:1 odd:1 stall:1 stall:2 stall:3 stop:1 directed:1 switch:1 stops:1 lead:1
+SET_ENGINE_RUNS := even:1 odd:1 stall:1 stall:2 stall:3 stop:1 directed:1 switch:1 stops:1 lead:1 \
+	handover:1 handover_busy:1 bands:1
 
 # one run in the simulator or in Verilator: $(call set_engine_run,PLUSARGS,SEED,LOG)
 set_engine_run = $(call sim_run,set_engine_tb,$(SET_ENGINE_FILES),$(1),,$(2),$(3))
@@ -158,19 +192,21 @@ define set_engine_runs
 			switch) limits="+bubble_limit=5 +switch_limit=126" ;; \
 			stops) limits="+bubble_limit=5 +switch_limit=70" ;; \
 			lead) limits="+bubble_limit=5" ;; \
+			handover | handover_busy) limits="+handover +hand_margin=13" ;; \
+			bands) limits="+handover +hand_margin=13 +debug" ;; \
 			directed) cases=$(SET_ENGINE_BUILD)/cases ;; \
 		esac; \
 		$(call set_engine_run$(1),+plan=$(SET_ENGINE_BUILD)/$$p.plan +cases=$$cases $$limits,$$seed,$$log); \
 		status=$$?; \
 		if [ $$status -eq 0 ] && grep -q '^PASS' $$log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 		echo "$$p seed $$seed: $$(grep '^SUMMARY' $$log || echo 'no summary, see '$$log)"; \
-		grep -E '^(COVERAGE|LATENCY|CAPPED)' $$log || true; \
+		grep -E '^(COVERAGE|LATENCY|CAPPED|HANDOVER)' $$log || true; \
 	done; \
 	echo "unit-set-engine: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
 
-SET_ENGINE_INPUTS := $(foreach p,$(SET_ENGINE_PLANS) directed switch stops lead,$(SET_ENGINE_BUILD)/$(p).plan) \
+SET_ENGINE_INPUTS := $(foreach p,$(SET_ENGINE_PLANS) directed switch stops lead handover handover_busy bands,$(SET_ENGINE_BUILD)/$(p).plan) \
 	$(SET_ENGINE_BUILD)/cases/full_block.coef
 
 unit-set-engine: $(SET_ENGINE_INPUTS)
