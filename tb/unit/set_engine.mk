@@ -152,9 +152,9 @@ $(SET_ENGINE_BUILD)/handover.plan: tb/unit/set_engine.mk
 $(SET_ENGINE_BUILD)/handover_busy.plan: tb/unit/set_engine.mk
 	mkdir -p $(SET_ENGINE_BUILD)
 	rm -f $@
-	lead=0; for pair in peak:912 peak:913 sparse:914 smooth3:915 smooth3:916 coarse3:917 coarse3:918 coarse3:919 \
+	lead=0; for pair in peak:912 peak:912 peak:913 sparse:914 smooth3:915 smooth3:916 coarse3:917 coarse3:918 coarse3:919 \
 		coarse3:919 coarse3:919 sparse:919 sparse:920 sparse:921 smooth3:923 smooth3:924 smooth2:925 \
-		smooth2:926 sparse:927 smooth3:928 smooth3:929 smooth3:930 smooth0:931; do \
+		smooth2:926 sparse:927 smooth3:928 smooth3:929 smooth3:930; do \
 		echo "noise 0 63 0 $${pair##*:}" >> $@; echo "$${pair%%:*} 0 63 0 -1 $$lead" >> $@; lead=$$((lead + 1)); done
 
 # the bands pattern at the cap: after capped tiles at leads of 13 and 21, at

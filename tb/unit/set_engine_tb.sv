@@ -293,12 +293,14 @@ module set_engine_tb;
   // A tile that reaches the decision cap must take at most CAP cycles in
   // which the coder could take, counted from the end of the tile before it
   // (its last take or its stop), or from its own first take when its half was
-  // handed over less than hand_margin cycles before that end. The engine
-  // needs 13 cycles to read a tile's first splits ahead, so a later half
-  // cannot start without a gap.
+  // handed over less than hand_margin cycles before that end. A half handed
+  // over L cycles before the end rises L clock edges before the edge that
+  // samples the last take or the stop, so L decisions are left when the tile
+  // ends at its last take. The engine needs 13 cycles to read a tile's first
+  // splits ahead, so a later half cannot start without a gap.
   localparam int CAP = 4096;
 
-  int   hand_margin = 0;
+  int   hand_margin = 1;
   int   usable = 0;
   int   first_usable = 0;
   int   end_usable = 0;
@@ -307,8 +309,8 @@ module set_engine_tb;
   int   capped_worst = 0;
   int   capped_over = 0;
 
-  // Hand-over runs (+handover) count a lead in cycles, from the cycle in which
-  // half_coder rises to the end of the tile ahead, and give every tile a row:
+  // Hand-over runs (+handover) count a lead in cycles before the end of the
+  // tile ahead, as above, and give every tile a row:
   // lead, cycles of the lead in which the ending tile's front read the
   // pyramid, cycles in which the armed front was refused the port, launch and
   // first take after the end, idle cycles after the first take, and cycles
@@ -332,18 +334,6 @@ module set_engine_tb;
     return {dut.front_py_want[1], dut.front_py_want[0], dut.front_py_want[1] && dut.front_py_grant[1],
             dut.front_py_want[0] && dut.front_py_grant[0]};
   endfunction
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      port_history[cycle % 32] <= port_state();
-      if (dut.arm_active && dut.front_py_want[dut.next_half] && !dut.front_py_grant[dut.next_half]) begin
-        refused[expect_tile[dut.next_half]]++;
-      end
-      if (dut.launch) begin
-        launch_cycle[expect_tile[dut.next_half]] = cycle;
-      end
-    end
-  end
 
   // the port up to an end, oldest first, from the ending tile's half h:
   // # its front reads, x it reads while the other is refused, a the other reads
@@ -379,10 +369,10 @@ module set_engine_tb;
     while (name.len() < 12) begin
       name = {name, " "};
     end
-    lead  = ahead_end[t] - hand_cycle[t];
+    lead  = ahead_end[t] - hand_cycle[t] + 1;
     first = first_cycle[t] - ahead_end[t];
     reads = 0;
-    for (int k = 0; k <= lead && k < PORT_WINDOW; k++) begin
+    for (int k = 0; k < lead && k < PORT_WINDOW; k++) begin
       reads += (ahead_reads[t] >> k) & 1;
     end
     $display("HANDOVER %4d %s p%02d %5d %5d %7d %6d %5d %5d %5d %6d  %s", t, name, plan_plane[t], lead,
@@ -440,7 +430,7 @@ module set_engine_tb;
     int t;
     int span;
     t = expect_tile[h];
-    if (end_cycle >= 0 && hand_cycle[t] + hand_margin <= end_cycle) begin
+    if (end_cycle >= 0 && end_cycle - hand_cycle[t] + 1 >= hand_margin) begin
       span = usable - end_usable;
     end else begin
       span = usable - first_usable + 1;
@@ -888,12 +878,12 @@ module set_engine_tb;
     end
   endtask
 
-  // cycles from now to the end of the tile in half h, if the coder takes in
+  // cycles left before the end of the tile in half h, if the coder takes in
   // every one of them; a stop comes in the cycle after the last take
   function automatic int cycles_left(input int h);
     int stopped;
     stopped = (expect_stop[h] >= 0 && expect_stop[h] < expect_count[h]) ? 1 : 0;
-    return target(h) - taken - 1 + stopped;
+    return target(h) - taken + stopped;
   endfunction
 
   // hands a loaded half over, after the tile before it is down to its lead
@@ -1020,6 +1010,20 @@ module set_engine_tb;
       $display("FAIL");
     end
     $finish;
+  end
+
+  // port history and launches for the hand-over rows; placed last so that
+  // the stall pattern of every seed stays as it was
+  always @(posedge clk) begin
+    if (rst_n) begin
+      port_history[cycle % 32] <= port_state();
+      if (dut.arm_active && dut.front_py_want[dut.next_half] && !dut.front_py_grant[dut.next_half]) begin
+        refused[expect_tile[dut.next_half]]++;
+      end
+      if (dut.launch) begin
+        launch_cycle[expect_tile[dut.next_half]] = cycle;
+      end
+    end
   end
 
 endmodule
