@@ -134,15 +134,18 @@ $(SET_ENGINE_BUILD)/lead.plan: tb/unit/set_engine.mk
 		"checker 2 63 0 -1" "peak 2 63 0 -1 13" "checker 2 63 0 -1" "smooth0 0 63 0 -1 13" > $@
 
 # Capped tiles back to back, the half of each handed over 0 to 21 cycles before
-# the end of the tile ahead. A front reads the pyramid only for a 4x4 set's
-# first split, so capped tiles end over a thousand cycles after its last read.
-SET_ENGINE_HANDOVER_CASES := smooth0 smooth2 smooth3 sparse peak scatter
+# the end of the tile ahead, then every other capped case at a lead of 13. A
+# front reads the pyramid only for a 4x4 set's first split, so capped tiles end
+# over a thousand cycles after its last read.
+SET_ENGINE_HANDOVER_CASES := scatter smooth0 smooth2 smooth3 sparse peak
 
 $(SET_ENGINE_BUILD)/handover.plan: tb/unit/set_engine.mk
 	mkdir -p $(SET_ENGINE_BUILD)
 	echo "smooth1 0 63 0 -1" > $@
 	set -- $(SET_ENGINE_HANDOVER_CASES); for lead in $$(seq 0 21); do \
 		echo "$$1 0 63 0 -1 $$lead" >> $@; shift; [ $$# -gt 0 ] || set -- $(SET_ENGINE_HANDOVER_CASES); done
+	for c in smooth1 smooth2 smooth3 sparse peak noise pairs scatter coarse2 coarse3; do \
+		echo "$$c 0 63 0 -1 13" >> $@; done
 
 # The same leads while the front of the tile ahead reads the pyramid. No tile
 # ends so at the cap, so each capped tile follows noise stopped inside the
