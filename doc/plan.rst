@@ -1307,7 +1307,24 @@ before the end of the tile ahead takes its first decision in the next cycle.
 The testbench counts one cycle between tiles at each such switch, 36 in the
 run. The other 1,446 of the run's 1,482 cycles between tiles follow its 15
 tiles of a single decision that have a successor, while the testbench loads
-the next half and the engine arms it.
+the next half and the engine arms it. The run ``handover`` hands tiles at the
+cap over 0 to 21 cycles before the end of a capped tile ahead, which is with
+as many of its decisions left, and that tile's front has stopped reading the
+pyramid over a thousand cycles earlier. From a lead of 13 cycles each takes
+4,096 cycles from that end. With a shorter lead the first decision comes 13
+minus the lead cycles late, and no idle cycle follows. The run
+``handover_busy`` gives the same leads before the stop of a ``noise`` tile
+whose front makes eight pyramid reads in a row, placed against the arming's
+first reads, and it fails. Tiles at the cap with leads of 13 to 17 cycles
+take 4,100, 4,100, 4,099, 4,098 and 4,097 cycles, and from 18 on 4,096, so the
+port costs at most 4 cycles. Tiles with leads of 6 to 13 cycles have 1 to 4
+idle cycles after their first take. In the run ``bands`` the tile
+``bands_capped``, the ``bands`` pattern grown until it reaches the cap at
+lowest plane 0, leaves the coder idle for one cycle after 548 and after 868
+decisions, each while a ``Q4`` set's quad waits for its reads, and takes 4,098
+cycles from the end of the tile ahead. That run fails as well. No octave walk
+idles the coder in ``bands_capped``, while the ``bands`` tile has six idle
+cycles, two of them in the octave walk at plane 5.
 
 Coder loop
 ~~~~~~~~~~
