@@ -309,13 +309,12 @@ module set_engine_tb;
   int   capped_worst = 0;
   int   capped_over = 0;
 
-  // Hand-over runs (+handover) count a lead in cycles before the end of the
-  // tile ahead, as above, and give every tile a row:
-  // lead, cycles of the lead in which the ending tile's front read the
-  // pyramid, cycles in which the armed front was refused the port, launch and
-  // first take after the end, idle cycles after the first take, and cycles
-  // from the end to the tile's own end. A hand-over off its planned lead, or
-  // an idle cycle after the first take, is an error.
+  // Hand-over runs (+handover) give every tile a row with its lead, the
+  // cycles of the lead in which the ending tile's front read the pyramid, the
+  // cycles in which the armed front was refused the port, its launch and first
+  // take after the end, its idle cycles after the first take, and its cycles
+  // from that end to its own. A hand-over off its planned lead, or an idle
+  // cycle after the first take, is an error.
   localparam int PORT_WINDOW = 22;
 
   logic handover = 1'b0;
