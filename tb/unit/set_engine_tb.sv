@@ -293,12 +293,14 @@ module set_engine_tb;
   // A tile that reaches the decision cap must take at most CAP cycles in
   // which the coder could take, counted from the end of the tile before it
   // (its last take or its stop), or from its own first take when its half was
-  // handed over less than hand_margin cycles before that end. The engine
-  // needs 13 cycles to read a tile's first splits ahead, so a later half
-  // cannot start without a gap.
+  // handed over less than hand_margin cycles before that end. A half handed
+  // over L cycles before the end rises L clock edges before the edge that
+  // samples the last take or the stop, so L decisions are left when the tile
+  // ends at its last take. The engine needs 13 cycles to read a tile's first
+  // splits ahead, so a later half cannot start without a gap.
   localparam int CAP = 4096;
 
-  int   hand_margin = 0;
+  int   hand_margin = 1;
   int   usable = 0;
   int   first_usable = 0;
   int   end_usable = 0;
@@ -306,6 +308,95 @@ module set_engine_tb;
   int   capped_tiles = 0;
   int   capped_worst = 0;
   int   capped_over = 0;
+
+  // Hand-over runs (+handover) give every tile a row with its lead, the
+  // cycles of the lead in which the ending tile's front read the pyramid, the
+  // cycles in which the armed front was refused the port, its launch and first
+  // take after the end, its idle cycles after the first take, and its cycles
+  // from that end to its own. A hand-over off its planned lead, or an idle
+  // cycle after the first take, is an error.
+  localparam int PORT_WINDOW = 22;
+
+  logic handover = 1'b0;
+  int   ahead_end    [MAX_TILES];
+  int   ahead_reads  [MAX_TILES];
+  string ahead_map   [MAX_TILES];
+  int   first_cycle  [MAX_TILES];
+  int   launch_cycle [MAX_TILES];
+  int   refused      [MAX_TILES];
+  logic [3:0] port_history [32];
+  int   worst_busy = -1;
+  int   worst_idle = -1;
+
+  // pyramid port asks and reads of both fronts
+  function automatic logic [3:0] port_state();
+    return {dut.front_py_want[1], dut.front_py_want[0], dut.front_py_want[1] && dut.front_py_grant[1],
+            dut.front_py_want[0] && dut.front_py_grant[0]};
+  endfunction
+
+  // the port up to an end, oldest first, from the ending tile's half h:
+  // # its front reads, x it reads while the other is refused, a the other reads
+  task automatic note_end(input int t, input int h);
+    string      map;
+    int         reads;
+    logic [3:0] state;
+    byte        mark;
+    map   = "";
+    reads = 0;
+    for (int k = PORT_WINDOW - 1; k >= 0; k--) begin
+      state = (k == 0) ? port_state() : port_history[(cycle - k) % 32];
+      mark  = ".";
+      if (state[h]) begin
+        mark = state[2 + (1 - h)] ? "x" : "#";
+        reads |= 1 << k;
+      end else if (state[1 - h]) begin
+        mark = "a";
+      end
+      map = {map, $sformatf("%c", mark)};
+    end
+    ahead_end[t]   = cycle;
+    ahead_map[t]   = map;
+    ahead_reads[t] = reads;
+  endtask
+
+  task automatic handover_row(input int t, input int total, input int idle);
+    int    lead;
+    int    reads;
+    int    first;
+    string name;
+    name = plan_name[t];
+    while (name.len() < 12) begin
+      name = {name, " "};
+    end
+    lead  = ahead_end[t] - hand_cycle[t] + 1;
+    first = first_cycle[t] - ahead_end[t];
+    reads = 0;
+    for (int k = 0; k < lead && k < PORT_WINDOW; k++) begin
+      reads += (ahead_reads[t] >> k) & 1;
+    end
+    $display("HANDOVER %4d %s p%02d %5d %5d %7d %6d %5d %5d %5d %6d  %s", t, name, plan_plane[t], lead,
+             reads, refused[t], launch_cycle[t] - ahead_end[t], first, first - 1, idle, total, ahead_map[t]);
+    if (plan_lead[t] < 0) begin
+      return;
+    end
+    if (lead != plan_lead[t]) begin
+      $display("ERROR tile %0d: handed over %0d cycles before the end of the tile ahead, planned %0d", t, lead,
+               plan_lead[t]);
+      errors++;
+    end
+    if (idle != 0) begin
+      $display("ERROR tile %0d: %0d idle coder cycles after its first take, lead %0d", t, idle, lead);
+      errors++;
+    end
+    if (taken == CAP && lead >= hand_margin) begin
+      if (reads != 0 && total - CAP > worst_busy) begin
+        worst_busy = total - CAP;
+      end
+      if (reads == 0 && total - CAP > worst_idle) begin
+        worst_idle = total - CAP;
+      end
+    end
+  endtask
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -338,7 +429,7 @@ module set_engine_tb;
     int t;
     int span;
     t = expect_tile[h];
-    if (end_cycle >= 0 && hand_cycle[t] + hand_margin <= end_cycle) begin
+    if (end_cycle >= 0 && end_cycle - hand_cycle[t] + 1 >= hand_margin) begin
       span = usable - end_usable;
     end else begin
       span = usable - first_usable + 1;
@@ -353,6 +444,12 @@ module set_engine_tb;
         capped_over++;
         errors++;
       end
+    end
+    if (handover && t > 0) begin
+      handover_row(t, usable - end_usable, bubbles);
+    end
+    if (t + 1 < tiles) begin
+      note_end(t + 1, h);
     end
     end_cycle        = cycle;
     end_usable       = usable;
@@ -393,6 +490,7 @@ module set_engine_tb;
         in_tile      = 1'b1;
         tile_cycles  = 1;
         first_usable = usable;
+        first_cycle[expect_tile[h]] = cycle;
       end
       if (dq_take) begin
         if (expect_count[h] == 0) begin
@@ -779,10 +877,18 @@ module set_engine_tb;
     end
   endtask
 
+  // cycles left before the end of the tile in half h, if the coder takes in
+  // every one of them; a stop comes in the cycle after the last take
+  function automatic int cycles_left(input int h);
+    int stopped;
+    stopped = (expect_stop[h] >= 0 && expect_stop[h] < expect_count[h]) ? 1 : 0;
+    return target(h) - taken + stopped;
+  endfunction
+
   // hands a loaded half over, after the tile before it is down to its lead
   task automatic hand_over(input int t, input int h);
     if (plan_lead[t] >= 0) begin
-      while (coding_half != h && target(1 - h) - taken > plan_lead[t]) begin
+      while (coding_half != h && (handover ? cycles_left(1 - h) : target(1 - h) - taken) > plan_lead[t]) begin
         @(negedge clk);
       end
     end
@@ -821,6 +927,9 @@ module set_engine_tb;
     if ($test$plusargs("trace")) begin
       trace = 1'b1;
     end
+    if ($test$plusargs("handover")) begin
+      handover = 1'b1;
+    end
     void'($value$plusargs("bubble_limit=%d", bubble_limit));
     void'($value$plusargs("switch_limit=%d", switch_limit));
     void'($value$plusargs("hand_margin=%d", hand_margin));
@@ -828,6 +937,9 @@ module set_engine_tb;
       case_dir = "tests/cases";
     end
     load_plan(plan);
+    if (handover) begin
+      $display("HANDOVER tile case         plane  lead reads refused launch first delay  idle  total  port");
+    end
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
@@ -882,6 +994,10 @@ module set_engine_tb;
     $display("COVERAGE %0d list clashes, %0d launches while a tile drains, %0d launches at a stop (%0d with the stopped tile's accesses in flight), %0d stops before a launched tile, %0d cycles with the clock gated",
              clashes, drain_launches, stop_launches, stop_in_flight, overlap_stops, gated);
     $display("CAPPED %0d tiles, worst %0d cycles, %0d over %0d", capped_tiles, capped_worst, capped_over, CAP);
+    if (handover) begin
+      $display("HANDOVER capped tiles with a lead of %0d or more, most cycles over %0d: %0d with the pyramid read in the lead, %0d without (-1 for none)",
+               hand_margin, CAP, worst_busy, worst_idle);
+    end
     if (debug) begin
       foreach (bubble_class[key]) begin
         $display("BUBBLES %s %0d", key, bubble_class[key]);
@@ -893,6 +1009,20 @@ module set_engine_tb;
       $display("FAIL");
     end
     $finish;
+  end
+
+  // port history and launches for the hand-over rows; placed last so that
+  // the stall pattern of every seed stays as it was
+  always @(posedge clk) begin
+    if (rst_n) begin
+      port_history[cycle % 32] <= port_state();
+      if (dut.arm_active && dut.front_py_want[dut.next_half] && !dut.front_py_grant[dut.next_half]) begin
+        refused[expect_tile[dut.next_half]]++;
+      end
+      if (dut.launch) begin
+        launch_cycle[expect_tile[dut.next_half]] = cycle;
+      end
+    end
   end
 
 endmodule
