@@ -330,3 +330,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``bench_03``
+   * - 32
+     - 36e8a27
+     - set engine unit bench with the plans ``handover``, ``handover_busy`` and ``bands``: the last two fail (4,100 and 4,098 cycles for tiles at the cap)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handover_01``

@@ -183,7 +183,7 @@ set_engine_run_verilator = $(SET_ENGINE_BIN) $(1) +verilator+seed+$(2) > $(3) 2>
 # every run: $(call set_engine_runs,SUFFIX,LOG_FOLDER), SUFFIX empty or _verilator
 define set_engine_runs
 	mkdir -p $(2)
-	passed=0; failed=0; \
+	passed=0; failed=0; missed=0; \
 	for run in $(SET_ENGINE_RUNS); do \
 		p=$${run%%:*}; seed=$${run##*:}; log=$(2)/$$p-$$seed.log; \
 		cases=tests/cases; limits=; \
@@ -201,11 +201,16 @@ define set_engine_runs
 		esac; \
 		$(call set_engine_run$(1),+plan=$(SET_ENGINE_BUILD)/$$p.plan +cases=$$cases $$limits,$$seed,$$log); \
 		status=$$?; \
-		if [ $$status -eq 0 ] && grep -q '^PASS' $$log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+		listed=no; grep -q "^unit-set-engine/$$p " signoff/pending && listed=yes; \
+		if [ $$status -eq 0 ] && grep -q '^PASS' $$log; then \
+			if [ $$listed = yes ]; then echo "$$p passes but is listed as a miss in signoff/pending"; failed=$$((failed + 1)); \
+			else passed=$$((passed + 1)); fi; \
+		elif [ $$listed = yes ]; then echo "$$p fails, a miss listed in signoff/pending"; missed=$$((missed + 1)); \
+		else failed=$$((failed + 1)); fi; \
 		echo "$$p seed $$seed: $$(grep '^SUMMARY' $$log || echo 'no summary, see '$$log)"; \
 		grep -E '^(COVERAGE|LATENCY|CAPPED|HANDOVER)' $$log || true; \
 	done; \
-	echo "unit-set-engine: $$passed passed, $$failed failed"; \
+	echo "unit-set-engine: $$passed passed, $$missed listed misses, $$failed failed"; \
 	test $$failed -eq 0
 endef
 
