@@ -276,9 +276,9 @@ accepted, and intervals are counted in ``clk`` cycles.
        sent back to back
    * - ``tile_period_paced``
      - ``paced``
-     - in each of the run's two phases, the cycles from the phase's first
+     - in each of the run's three phases, the cycles from the phase's first
        record's end to its last record's end, divided by the number of
-       records less one and rounded up, and of the two phases the larger
+       records less one and rounded up, and of the three phases the largest
    * - ``set_test_cycles``
      - every run
      - ``SET_LATENCY`` as read at the end of the run
@@ -332,25 +332,42 @@ Beat ``i`` of a tile (0 to 1,023) is offered from ``floor(i * (W - 1) /
 transferred, so the last beat is offered ``W - 1`` cycles after the first. A
 beat that ``pix_tready`` holds off is offered until it is taken, and the beats
 after it keep their own cycles, so the source then catches up at one beat a
-cycle. The run has two phases of twelve tiles, and between them the core is
-idle and every record has left.
+cycle. The run has three phases, of twelve, twelve and thirteen tiles, and
+between two phases the core is idle and every record has left.
 
 In the first phase a tile's first beat is offered from the cycle after the
 tile ahead's last beat was transferred. The receiver's ready is registered,
 so it can take and hold that beat before the tile can start, which opens the
 source's window early. In the second phase the first beat is offered from two
-cycles after that last beat and is taken only when the tile starts. Both
-sources meet the burst condition.
+cycles after that last beat and is taken only when the tile starts.
 
-The run fails if the figure of either phase or any interval between two
-record ends within a phase exceeds 4,096 cycles, if any record is not at the
-cap, or if the records differ in length. It also fails if a tile's last beat
-came less than ``W - 1`` cycles after its first, which would mean a source
-ahead of its pace. Because the records are equal and at the cap, an interval
-less 4,096 is the time in which the coder stood idle before the later tile's
-first take, as seen from the coded stream. The log lists this for every
-interval, with the interval and the number of cycles by which the tile was
-built before the header ahead, estimated from ``T_post``.
+In the third phase the source pauses between tiles. A tile's first beat is
+offered from two cycles and from ``4,096 - W`` cycles (931) after the tile
+ahead's last beat was transferred, in turn, and is offered until it is taken.
+The longer pause places the first beat in the latest cycle that the burst
+condition allows. The phase sends thirteen tiles, so its twelve intervals
+come in six pairs of the two pauses. All three sources meet the burst
+condition.
+
+The run fails if the figure of any phase or any interval between two record
+ends within a phase exceeds 4,096 cycles, if any record is not at the cap, or
+if the records differ in length. It also fails if a tile's last beat came
+less than ``W - 1`` cycles after its first, which would mean a source ahead
+of its pace. Because the records are equal and at the cap, an interval less
+4,096 is the time in which the coder stood idle before the later tile's first
+take, as seen from the coded stream. The log lists this for every interval,
+with the interval, the number of cycles by which the tile was built before
+the header ahead, estimated from ``T_post``, and the cycles for which the
+tile's first beat was offered before it was taken.
+
+The first two phases test their cases only while the receiver meets the
+first beats as planned, which the run checks at the ports. Every tile of a
+phase but the first counts, because the first meets an idle core. The run
+fails unless, in the first phase, at least one first beat was taken in the
+cycle in which it was first offered and its tile was then held with
+``pix_tready`` low before it started. It also fails unless, in the second
+phase, at least one first beat was offered in a cycle in which it was not
+taken.
 
 Register port
 -------------
