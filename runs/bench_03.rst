@@ -56,3 +56,13 @@ first beat saves phase 1. The pace check of every run did not catch phase
 ahead and so do not count as paced. The ``caps`` run's stimulus now
 follows the ``capped`` run's ten tiles in one run, which keeps the bench at
 twelve runs. Its log lines and figures are unchanged.
+
+A third phase was added on commit 3ef4859, still with the RTL of release
+1.0, after a review of the fix found that a source which pauses between
+tiles can lose more (finding 23 of the review table). Its first beats come
+2 and 931 cycles (4,096 - ``W``) after the last beat ahead, in turn. It
+gave intervals of 4,096 and 4,109 in turn, 4,103 cycles a tile, and the
+run's figure became 4,103. The run also checks now that phase 1 has a
+first beat held early and phase 2 one that waited for ``pix_tready``, so
+neither phase can drift off its case.
+

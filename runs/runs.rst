@@ -322,7 +322,7 @@ placer's estimate. Areas are standard cells without fill.
      - ``release_01``
    * - 31
      - d59082f
-     - top-level bench with the run ``paced``: fails in its second phase, 4,102 cycles a tile (4,096 and 4,109 in turn)
+     - top-level bench with the run ``paced``: fails in its second phase, 4,102 cycles a tile (4,096 and 4,109 in turn), and in its third phase (added at 3ef4859), 4,103
      -
      -
      -
