@@ -122,9 +122,11 @@ module sepiolite_enc #(
 
   // tile buffer: TB0 and TB1 hold half 0, TB2 and TB3 half 1
   logic [3:0]   tb_cs0;
+  logic [3:0]   tb_we0;
   logic [15:0]  tb_wmask0;
   logic [31:0]  tb_addr0;
   logic [127:0] tb_wdata0;
+  logic [127:0] tb_rdata0;
   logic [3:0]   tb_xf_cs1;
   logic [31:0]  tb_xf_addr1;
   logic [3:0]   tb_se_cs1;
@@ -168,9 +170,11 @@ module sepiolite_enc #(
     .px_seq         (px_seq),
     .half_free      (half_free),
     .tb_cs0         (tb_cs0),
+    .tb_we0         (tb_we0),
     .tb_wmask0      (tb_wmask0),
     .tb_addr0       (tb_addr0),
     .tb_wdata0      (tb_wdata0),
+    .tb_rdata0      (tb_rdata0),
     .tb_cs1         (tb_xf_cs1),
     .tb_addr1       (tb_xf_addr1),
     .tb_rdata1      (tb_rdata1),
@@ -378,9 +382,11 @@ module sepiolite_enc #(
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (tb_cs0[0]),
+    .we0       (tb_we0[0]),
     .wmask0    (tb_wmask0[3:0]),
     .addr0     (tb_addr0[7:0]),
     .wdata0    (tb_wdata0[31:0]),
+    .rdata0    (tb_rdata0[31:0]),
     .cs1       (tb_cs1[0]),
     .addr1     (tb_addr1[7:0]),
     .rdata1    (tb_rdata1[31:0])
@@ -390,9 +396,11 @@ module sepiolite_enc #(
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (tb_cs0[1]),
+    .we0       (tb_we0[1]),
     .wmask0    (tb_wmask0[7:4]),
     .addr0     (tb_addr0[15:8]),
     .wdata0    (tb_wdata0[63:32]),
+    .rdata0    (tb_rdata0[63:32]),
     .cs1       (tb_cs1[1]),
     .addr1     (tb_addr1[15:8]),
     .rdata1    (tb_rdata1[63:32])
@@ -402,9 +410,11 @@ module sepiolite_enc #(
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (tb_cs0[2]),
+    .we0       (tb_we0[2]),
     .wmask0    (tb_wmask0[11:8]),
     .addr0     (tb_addr0[23:16]),
     .wdata0    (tb_wdata0[95:64]),
+    .rdata0    (tb_rdata0[95:64]),
     .cs1       (tb_cs1[2]),
     .addr1     (tb_addr1[23:16]),
     .rdata1    (tb_rdata1[95:64])
@@ -414,9 +424,11 @@ module sepiolite_enc #(
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (tb_cs0[3]),
+    .we0       (tb_we0[3]),
     .wmask0    (tb_wmask0[15:12]),
     .addr0     (tb_addr0[31:24]),
     .wdata0    (tb_wdata0[127:96]),
+    .rdata0    (tb_rdata0[127:96]),
     .cs1       (tb_cs1[3]),
     .addr1     (tb_addr1[31:24]),
     .rdata1    (tb_rdata1[127:96])
@@ -426,9 +438,11 @@ module sepiolite_enc #(
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (sq_cs0[0]),
+    .we0       (1'b1),
     .wmask0    (4'hf),
     .addr0     (sq_addr0[7:0]),
     .wdata0    (sq_wdata0[31:0]),
+    .rdata0    (),
     .cs1       (sq_cs1[0]),
     .addr1     (sq_addr1[7:0]),
     .rdata1    (sq_rdata1[31:0])
@@ -438,9 +452,11 @@ module sepiolite_enc #(
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (sq_cs0[1]),
+    .we0       (1'b1),
     .wmask0    (4'hf),
     .addr0     (sq_addr0[15:8]),
     .wdata0    (sq_wdata0[63:32]),
+    .rdata0    (),
     .cs1       (sq_cs1[1]),
     .addr1     (sq_addr1[15:8]),
     .rdata1    (sq_rdata1[63:32])
@@ -450,9 +466,11 @@ module sepiolite_enc #(
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (sl_cs0[0]),
+    .we0       (1'b1),
     .wmask0    (sl_wmask0[3:0]),
     .addr0     (sl_addr0[7:0]),
     .wdata0    (sl_wdata0[31:0]),
+    .rdata0    (),
     .cs1       (sl_cs1[0]),
     .addr1     (sl_addr1[7:0]),
     .rdata1    (sl_rdata1[31:0])
@@ -462,9 +480,11 @@ module sepiolite_enc #(
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (sl_cs0[1]),
+    .we0       (1'b1),
     .wmask0    (sl_wmask0[7:4]),
     .addr0     (sl_addr0[15:8]),
     .wdata0    (sl_wdata0[63:32]),
+    .rdata0    (),
     .cs1       (sl_cs1[1]),
     .addr1     (sl_addr1[15:8]),
     .rdata1    (sl_rdata1[63:32])
@@ -485,9 +505,11 @@ module sepiolite_enc #(
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (of_cs0),
+    .we0       (1'b1),
     .wmask0    (4'hf),
     .addr0     (of_addr0),
     .wdata0    (of_wdata0),
+    .rdata0    (),
     .cs1       (of_cs1),
     .addr1     (of_addr1),
     .rdata1    (of_rdata1)

@@ -14,9 +14,11 @@ module xform_ctrl #(
   input  logic [4:0]         px_seq,
   output logic               half_free,
   output logic [3:0]         tb_cs0,
+  output logic [3:0]         tb_we0,
   output logic [15:0]        tb_wmask0,
   output logic [31:0]        tb_addr0,
   output logic [127:0]       tb_wdata0,
+  input  logic [127:0]       tb_rdata0,
   output logic [3:0]         tb_cs1,
   output logic [31:0]        tb_addr1,
   input  logic [127:0]       tb_rdata1,
@@ -48,12 +50,18 @@ module xform_ctrl #(
   localparam logic [4:0] GAP_CYCLES = 5'd6;
   localparam int         CHAIN      = 10;
 
+  // The pyramid scan reads port 0, which the level-3 columns write until 17 cycles after their
+  // last read. Its start is timed from that read so that its first read select comes in the
+  // cycle after the last write select.
+  localparam logic [4:0] SCAN_WAIT  = 5'd16;
+
   logic        gclk;
   logic        stream;
   logic        post;
   logic        post_busy;
   logic        tile_end;
   logic        chain_step;
+  logic [4:0]  scan_wait;
   logic        pyr_start;
   logic        pyr_done;
 
@@ -152,9 +160,15 @@ module xform_ctrl #(
       spos      <= 5'd0;
       sline     <= 5'd0;
       odd_round <= 1'b0;
+      scan_wait <= 5'd0;
       pyr_start <= 1'b0;
     end else begin
-      pyr_start <= (phase == COLS3) & last_pos & last_line;
+      if (phase == COLS3 && last_pos && last_line) begin
+        scan_wait <= SCAN_WAIT;
+      end else if (scan_wait != 5'd0) begin
+        scan_wait <= scan_wait - 5'd1;
+      end
+      pyr_start <= (scan_wait == 5'd1);
       cols_due  <= tile_end;
       if (cols_due) begin
         phase <= COLS1;
@@ -693,14 +707,10 @@ module xform_ctrl #(
     end
   end
 
-  assign tb_cs0    = wr_cs;
-  assign tb_addr0  = {wr_addr[1], wr_addr[0], wr_addr[1], wr_addr[0]};
-  assign tb_wmask0 = {wr_mask[1], wr_mask[0], wr_mask[1], wr_mask[0]};
-  assign tb_wdata0 = {wr_data[1], wr_data[0], wr_data[1], wr_data[0]};
-
   // pyramid
   logic [3:0]  pyr_cs;
-  logic [15:0] pyr_addr;
+  logic [15:0] pyr_addr0;
+  logic [15:0] pyr_addr1;
 
   pyr_build u_pyr (
     .clk       (clk),
@@ -708,9 +718,11 @@ module xform_ctrl #(
     .scan_en   (scan_en),
     .start     (pyr_start),
     .half      (xf_half),
+    .tb_rdata0 (tb_rdata0),
     .tb_rdata1 (tb_rdata1),
     .rd_cs     (pyr_cs),
-    .rd_addr   (pyr_addr),
+    .rd_addr0  (pyr_addr0),
+    .rd_addr1  (pyr_addr1),
     .py_cs0    (py_cs0),
     .py_addr0  (py_addr0),
     .py_wdata0 (py_wdata0),
@@ -721,9 +733,26 @@ module xform_ctrl #(
     .done      (pyr_done)
   );
 
+  // port 0 of a half reads for the scan and writes otherwise, while the other half may take
+  // the next tile's writes in the same cycle
+  assign tb_cs0    = wr_cs | pyr_cs;
+  assign tb_we0    = ~pyr_cs;
+  assign tb_wmask0 = {wr_mask[1], wr_mask[0], wr_mask[1], wr_mask[0]};
+  assign tb_wdata0 = {wr_data[1], wr_data[0], wr_data[1], wr_data[0]};
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      if (pyr_cs[2 * h]) begin
+        tb_addr0[16*h +: 16] = pyr_addr0;
+      end else begin
+        tb_addr0[16*h +: 16] = {wr_addr[1], wr_addr[0]};
+      end
+    end
+  end
+
   // the passes and the pyramid scan never read at the same time
   assign tb_cs1   = pass_cs | pyr_cs;
-  assign tb_addr1 = (pyr_cs != 4'd0) ? {2{pyr_addr}} : {2{pass_addr[1], pass_addr[0]}};
+  assign tb_addr1 = (pyr_cs != 4'd0) ? {2{pyr_addr1}} : {2{pass_addr[1], pass_addr[0]}};
 
   // halves
 
@@ -785,12 +814,13 @@ module xform_ctrl #(
 
   assign post_busy = (phase != IDLE) | (row_drain != 3'd0) | (col_drain != 3'd0) | (l1_drain != 3'd0)
                    | f1_row | f1_col | f2_row | f2_col | f3_row | f3_col | cols_due | row_pending | col_pending | row_tick[2] | col_tick[2] | pyr_start
-                   | (wr_cs != 4'd0) | ch_busy;
+                   | (scan_wait != 5'd0) | (wr_cs != 4'd0) | ch_busy;
 
   // the schedule keeps slots, writes and reads apart
   assert property (@(posedge gclk) disable iff (!rst_n) !(row_slot && col_slot));
   assert property (@(posedge gclk) disable iff (!rst_n) !(ch_valid[4] && ch_valid[9]));
   assert property (@(posedge gclk) disable iff (!rst_n) !((pass_cs != 4'd0) && (pyr_cs != 4'd0)));
+  assert property (@(posedge clk) disable iff (!rst_n) (wr_cs & pyr_cs) == 4'd0);
   assert property (@(posedge gclk) disable iff (!rst_n) !(px_valid && px_first && (stream || post)));
 
 endmodule

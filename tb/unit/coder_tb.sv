@@ -142,9 +142,11 @@ module coder_tb;
     .clk       (clk),
     .test_mode (1'b0),
     .cs0       (of_cs0),
+    .we0       (1'b1),
     .wmask0    (4'hf),
     .addr0     (of_addr0),
     .wdata0    (of_wdata0),
+    .rdata0    (),
     .cs1       (of_cs1),
     .addr1     (of_addr1),
     .rdata1    (of_rdata1)

@@ -99,22 +99,22 @@ module set_engine_tb;
   );
 
   // macros; port 0 of the tile buffer and the pyramid belong to the transform
-  sram_256x32 u_tb0 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
-                     .cs1(tb_cs1[0]), .addr1(tb_addr1[7:0]), .rdata1(tb_rdata1[31:0]));
-  sram_256x32 u_tb1 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
-                     .cs1(tb_cs1[1]), .addr1(tb_addr1[15:8]), .rdata1(tb_rdata1[63:32]));
-  sram_256x32 u_tb2 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
-                     .cs1(tb_cs1[2]), .addr1(tb_addr1[23:16]), .rdata1(tb_rdata1[95:64]));
-  sram_256x32 u_tb3 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
-                     .cs1(tb_cs1[3]), .addr1(tb_addr1[31:24]), .rdata1(tb_rdata1[127:96]));
-  sram_256x32 u_sq0 (.clk(clk), .test_mode(1'b0), .cs0(sq_cs0[0]), .wmask0(4'hf), .addr0(sq_addr0[7:0]),
-                     .wdata0(sq_wdata0[31:0]), .cs1(sq_cs1[0]), .addr1(sq_addr1[7:0]), .rdata1(sq_rdata1[31:0]));
-  sram_256x32 u_sq1 (.clk(clk), .test_mode(1'b0), .cs0(sq_cs0[1]), .wmask0(4'hf), .addr0(sq_addr0[15:8]),
-                     .wdata0(sq_wdata0[63:32]), .cs1(sq_cs1[1]), .addr1(sq_addr1[15:8]), .rdata1(sq_rdata1[63:32]));
-  sram_256x32 u_sl0 (.clk(clk), .test_mode(1'b0), .cs0(sl_cs0[0]), .wmask0(sl_wmask0[3:0]), .addr0(sl_addr0[7:0]),
-                     .wdata0(sl_wdata0[31:0]), .cs1(sl_cs1[0]), .addr1(sl_addr1[7:0]), .rdata1(sl_rdata1[31:0]));
-  sram_256x32 u_sl1 (.clk(clk), .test_mode(1'b0), .cs0(sl_cs0[1]), .wmask0(sl_wmask0[7:4]), .addr0(sl_addr0[15:8]),
-                     .wdata0(sl_wdata0[63:32]), .cs1(sl_cs1[1]), .addr1(sl_addr1[15:8]), .rdata1(sl_rdata1[63:32]));
+  sram_256x32 u_tb0 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .we0(1'b1), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
+                     .rdata0(), .cs1(tb_cs1[0]), .addr1(tb_addr1[7:0]), .rdata1(tb_rdata1[31:0]));
+  sram_256x32 u_tb1 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .we0(1'b1), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
+                     .rdata0(), .cs1(tb_cs1[1]), .addr1(tb_addr1[15:8]), .rdata1(tb_rdata1[63:32]));
+  sram_256x32 u_tb2 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .we0(1'b1), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
+                     .rdata0(), .cs1(tb_cs1[2]), .addr1(tb_addr1[23:16]), .rdata1(tb_rdata1[95:64]));
+  sram_256x32 u_tb3 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .we0(1'b1), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
+                     .rdata0(), .cs1(tb_cs1[3]), .addr1(tb_addr1[31:24]), .rdata1(tb_rdata1[127:96]));
+  sram_256x32 u_sq0 (.clk(clk), .test_mode(1'b0), .cs0(sq_cs0[0]), .we0(1'b1), .wmask0(4'hf), .addr0(sq_addr0[7:0]),
+                     .wdata0(sq_wdata0[31:0]), .rdata0(), .cs1(sq_cs1[0]), .addr1(sq_addr1[7:0]), .rdata1(sq_rdata1[31:0]));
+  sram_256x32 u_sq1 (.clk(clk), .test_mode(1'b0), .cs0(sq_cs0[1]), .we0(1'b1), .wmask0(4'hf), .addr0(sq_addr0[15:8]),
+                     .wdata0(sq_wdata0[63:32]), .rdata0(), .cs1(sq_cs1[1]), .addr1(sq_addr1[15:8]), .rdata1(sq_rdata1[63:32]));
+  sram_256x32 u_sl0 (.clk(clk), .test_mode(1'b0), .cs0(sl_cs0[0]), .we0(1'b1), .wmask0(sl_wmask0[3:0]), .addr0(sl_addr0[7:0]),
+                     .wdata0(sl_wdata0[31:0]), .rdata0(), .cs1(sl_cs1[0]), .addr1(sl_addr1[7:0]), .rdata1(sl_rdata1[31:0]));
+  sram_256x32 u_sl1 (.clk(clk), .test_mode(1'b0), .cs0(sl_cs0[1]), .we0(1'b1), .wmask0(sl_wmask0[7:4]), .addr0(sl_addr0[15:8]),
+                     .wdata0(sl_wdata0[63:32]), .rdata0(), .cs1(sl_cs1[1]), .addr1(sl_addr1[15:8]), .rdata1(sl_rdata1[63:32]));
   sram_1024x8 u_py (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .addr0(10'h0), .wdata0(8'h0),
                     .cs1(py_cs1), .addr1(py_addr1), .rdata1(py_rdata1));
 

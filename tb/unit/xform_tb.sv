@@ -34,9 +34,11 @@ module xform_tb;
   logic [4:0]         px_seq;
 
   logic [3:0]         tb_cs0;
+  logic [3:0]         tb_we0;
   logic [15:0]        tb_wmask0;
   logic [31:0]        tb_addr0;
   logic [127:0]       tb_wdata0;
+  logic [127:0]       tb_rdata0;
   logic [3:0]         tb_xf_cs1;
   logic [31:0]        tb_xf_addr1;
   logic [3:0]         tb_cs1;
@@ -99,9 +101,11 @@ module xform_tb;
     .px_seq         (px_seq),
     .half_free      (half_free),
     .tb_cs0         (tb_cs0),
+    .tb_we0         (tb_we0),
     .tb_wmask0      (tb_wmask0),
     .tb_addr0       (tb_addr0),
     .tb_wdata0      (tb_wdata0),
+    .tb_rdata0      (tb_rdata0),
     .tb_cs1         (tb_xf_cs1),
     .tb_addr1       (tb_xf_addr1),
     .tb_rdata1      (tb_rdata1),
@@ -130,9 +134,11 @@ module xform_tb;
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (tb_cs0[0]),
+    .we0       (tb_we0[0]),
     .wmask0    (tb_wmask0[3:0]),
     .addr0     (tb_addr0[7:0]),
     .wdata0    (tb_wdata0[31:0]),
+    .rdata0    (tb_rdata0[31:0]),
     .cs1       (tb_cs1[0]),
     .addr1     (tb_xf_addr1[7:0]),
     .rdata1    (tb_rdata1[31:0])
@@ -142,9 +148,11 @@ module xform_tb;
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (tb_cs0[1]),
+    .we0       (tb_we0[1]),
     .wmask0    (tb_wmask0[7:4]),
     .addr0     (tb_addr0[15:8]),
     .wdata0    (tb_wdata0[63:32]),
+    .rdata0    (tb_rdata0[63:32]),
     .cs1       (tb_cs1[1]),
     .addr1     (tb_xf_addr1[15:8]),
     .rdata1    (tb_rdata1[63:32])
@@ -154,9 +162,11 @@ module xform_tb;
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (tb_cs0[2]),
+    .we0       (tb_we0[2]),
     .wmask0    (tb_wmask0[11:8]),
     .addr0     (tb_addr0[23:16]),
     .wdata0    (tb_wdata0[95:64]),
+    .rdata0    (tb_rdata0[95:64]),
     .cs1       (tb_cs1[2]),
     .addr1     (tb_xf_addr1[23:16]),
     .rdata1    (tb_rdata1[95:64])
@@ -166,9 +176,11 @@ module xform_tb;
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (tb_cs0[3]),
+    .we0       (tb_we0[3]),
     .wmask0    (tb_wmask0[15:12]),
     .addr0     (tb_addr0[31:24]),
     .wdata0    (tb_wdata0[127:96]),
+    .rdata0    (tb_rdata0[127:96]),
     .cs1       (tb_cs1[3]),
     .addr1     (tb_xf_addr1[31:24]),
     .rdata1    (tb_rdata1[127:96])
