@@ -5,6 +5,9 @@ module xform_tb;
   localparam int MAX_CASES = 32;
   localparam int TIMEOUT   = 2_000_000;
 
+  // transform and pyramid cycles after a tile's last beat, by lane count
+  localparam int T_POST = (LANES == 4) ? 819 : (LANES == 3) ? 955 : (LANES == 2) ? 1155 : 0;
+
   logic               clk = 1'b0;
   logic               rst_n = 1'b1;
   logic               scan_en = 1'b0;
@@ -366,6 +369,54 @@ module xform_tb;
     end
   end
 
+  // Port 0 of a half reads only for the pyramid scan, both macros at once, and the scan's first
+  // read comes in the cycle after the half's last write select. From that read until the half is
+  // handed over no write may be selected for the half. The write selects are taken ahead of the
+  // port-0 multiplexer, because at the ports a read hides a write of the same cycle.
+  int     scan_cycles [2];
+  logic   scan_open [2];
+  longint last_write [2];
+  int     shared_cycles;
+
+  always @(posedge clk) begin
+    logic [1:0] port0_read;
+    logic [1:0] port0_write;
+    logic [1:0] write_select;
+    if (!rst_n) begin
+      for (int h = 0; h < 2; h++) begin
+        scan_cycles[h] = 0;
+        scan_open[h]   = 1'b0;
+      end
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        port0_read   = tb_cs0[2*h +: 2] & ~tb_we0[2*h +: 2];
+        port0_write  = tb_cs0[2*h +: 2] & tb_we0[2*h +: 2];
+        write_select = u_xform_ctrl.wr_cs[2*h +: 2];
+        if (port0_read != 2'b00 && port0_read != 2'b11) begin
+          fail($sformatf("port-0 read of one macro of half %0d, %b", h, port0_read));
+        end
+        if (port0_read != 2'b00 && !scan_open[h] && cycle - last_write[h] != 1) begin
+          fail($sformatf("half %0d scan starts %0d cycles after the last write select, expected 1", h,
+                         cycle - last_write[h]));
+        end
+        if ((port0_read != 2'b00 || scan_open[h]) && (port0_write != 2'b00 || write_select != 2'b00)) begin
+          fail($sformatf("port-0 write to half %0d during its scan, macros %b, selected %b", h, port0_write,
+                         write_select));
+        end
+        if (port0_read != 2'b00) begin
+          scan_open[h] = 1'b1;
+          scan_cycles[h]++;
+        end
+        if (port0_write != 2'b00 || write_select != 2'b00) begin
+          last_write[h] = cycle;
+        end
+      end
+      if (tb_cs0[1:0] != 2'b00 && tb_cs0[3:2] != 2'b00 && tb_we0[1:0] != tb_we0[3:2]) begin
+        shared_cycles++;
+      end
+    end
+  end
+
   function automatic logic [15:0] coefficient(input int half, input int x, input int y);
     int          macro;
     int          word;
@@ -393,11 +444,15 @@ module xform_tb;
       fail($sformatf("half %0d handed over, expected half %0d", half, next_half));
     end
     next_half = 1 - half;
-    if (t_post < 0) begin
-      t_post = cycle - tile.last_cycle;
-    end else if (cycle - tile.last_cycle != t_post) begin
-      fail($sformatf("T_post %0d, earlier %0d", cycle - tile.last_cycle, t_post));
+    t_post = cycle - tile.last_cycle;
+    if (t_post != T_POST) begin
+      fail($sformatf("T_post %0d, expected %0d", t_post, T_POST));
     end
+    if (scan_cycles[half] != 128) begin
+      fail($sformatf("half %0d scanned in %0d port-0 reads, expected 128", half, scan_cycles[half]));
+    end
+    scan_cycles[half] = 0;
+    scan_open[half]   = 1'b0;
     bad = 0;
     for (int i = 0; i < 1024; i++) begin
       if (coefficient(half, i % 32, i / 32) !== coef_ref[tile.index][i]) begin
@@ -441,8 +496,9 @@ module xform_tb;
   endtask
 
   initial begin
-    next_half = 0;
-    t_post    = -1;
+    next_half     = 0;
+    t_post        = -1;
+    shared_cycles = 0;
     for (int h = 0; h < 2; h++) begin
       for (int n = 0; n < 84; n++) begin
         up_count[h][n] = 0;
@@ -502,6 +558,9 @@ module xform_tb;
   // stimulus
   initial begin
     int order [MAX_CASES];
+    if (T_POST == 0) begin
+      $fatal(1, "no T_post given for %0d lanes", LANES);
+    end
     load_cases();
     accepted      = 0;
     frame_errors  = 0;
@@ -593,7 +652,12 @@ module xform_tb;
     if (stat_tiles_in != 16'd2) begin
       fail($sformatf("tiles in %0d after the reset, expected 2", stat_tiles_in));
     end
-    $display("LANES %0d: %0d tiles checked, T_post %0d cycles", LANES, total_checked, t_post);
+    // the scan must have met the next tile's writes into the other half
+    if (shared_cycles == 0) begin
+      fail("no cycle with a scan read in one half and a write in the other");
+    end
+    $display("LANES %0d: %0d tiles checked, T_post %0d cycles, %0d cycles with port 0 of both halves busy", LANES,
+             total_checked, t_post, shared_cycles);
     if (errors != 0) begin
       $fatal(1, "%0d failures", errors);
     end
