@@ -4,7 +4,8 @@ Sepiolite-ENC address map
 Ten macros hold the encoder's memories. Each 256x32 macro is a
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` behind ``sram_256x32`` and the pyramid
 is a ``sky130_sram_1kbyte_1rw1r_8x1024_8`` behind ``sram_1024x8``. Port 0
-only writes and port 1 only reads. In the tables, ``x`` and ``y`` are a
+writes and port 1 reads, except that the pyramid builder also reads the tile
+buffer through port 0 during its scan. In the tables, ``x`` and ``y`` are a
 coefficient's column and row in the 32x32 tile, and ``h`` is the tile-buffer
 half. A queue slot is the queue's write position, which wraps at the number
 of words the queue owns, and an LSP entry's number is its place in the list.
@@ -83,11 +84,19 @@ the block's ports, and each is settled as follows.
    * - Port
      - Users
      - Rule
-   * - Tile-buffer reads of a half
+   * - Tile-buffer port 1 of a half
      - transform passes, pyramid scan, set engine
-     - The half's read port follows its owner. The set engine takes a half
+     - The half's port 1 follows its owner. The set engine takes a half
        only once its pyramid is built, and the transform's passes and the
        pyramid scan never read in the same cycle.
+   * - Tile-buffer port 0 of a half
+     - transform (write), pyramid scan (read)
+     - The scan's first read select comes in the cycle after the level-3
+       column pass's last write select into the half, and the transform
+       writes the half again only for a later tile, once the set engine has
+       released it. Address, select and write enable are set for each macro,
+       so one half can read for the scan in a cycle in which the other takes
+       a write of the next tile.
    * - Set engine's tile-buffer reads
      - ``Q2`` read-ahead, split quads, refinement
      - One read a cycle, granted by the set engine's current step: in the

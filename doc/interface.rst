@@ -183,10 +183,12 @@ Burst condition
 The encoder holds two tiles: one that is being received and transformed,
 and one that is being coded. The coder needs at most 4,096 cycles a tile, so
 the source sustains 20 Mpixel/s only if each tile's 1,024 beats arrive
-within ``W`` cycles of its first beat, where ``W`` is 4,096 less the
-transform and pyramid work that follows a tile's last beat. That work takes
-a fixed ``T_post`` cycles, from the cycle in which the last beat is accepted
-to the cycle in which the tile is ready for coding:
+within ``W = 4,096 - T_post - M`` cycles of its first beat. ``T_post`` is the
+transform and pyramid work that follows a tile's last beat, a fixed number
+of cycles from the cycle in which the last beat is accepted to the cycle in
+which the tile is ready for coding. The margin ``M`` of 112 cycles leaves
+room to start the next tile and hand it to the coder. The specification
+derives both in its Tile flow section.
 
 .. list-table::
    :header-rows: 1
@@ -195,13 +197,13 @@ to the cycle in which the tile is ready for coding:
      - ``T_post``
      - ``W``
    * - 4 (as built)
-     - 931
+     - 819
      - 3,165
    * - 3
-     - 1,067
+     - 955
      - 3,029
    * - 2
-     - 1,267
+     - 1,155
      - 2,829
 
 A source that meets the condition is held off only while the coder is

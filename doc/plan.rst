@@ -508,23 +508,103 @@ tile's first pixel; the configuration travels with the half, so every unit
 uses the settings of the tile that it works on.
 
 Level 1's row pass follows the pixel stream at one pixel a cycle. The
-column passes use ``L`` = ``LANES`` lanes, and the pyramid builder then reads
-the finished tile once, two words a cycle, in 256 cycles. After a tile's last
-beat the transform and pyramid take
+column passes use ``L`` = ``LANES`` lanes. Intermediate values stay in two's
+complement, and only final values are written in sign-magnitude. A
+high-pass value is written five cycles after its low-pass partner, so an
+in-place write never overtakes a read.
+
+The pyramid builder then reads the finished half once, two 2x2 blocks a
+cycle, in 128 cycles. It takes the blocks as Morton pairs, from the last pair
+down. The two blocks of a pair lie in the same two words of each macro of the
+half, and the top row of a block lies in the bank given by its ``bx0``. The
+even block of the pair is therefore read through port 0 of both macros and
+the odd block through port 1, in the same cycle. Port 0 carries the
+transform's writes, so the scan waits until the level-3 column pass has
+drained. That pass makes its last write select (HH3, word 57 of both macros)
+17 cycles after its last read select, and the scan makes its first read
+select (words 247 and 255 on port 0) in the next cycle. Since the scan starts
+after the half's last write, the order of the pairs is free.
+
+The builder writes one pyramid byte a cycle and completes a 4x4 node every
+second cycle. An 8x8 node goes to the set engine in the free cycle after the
+4x4 node that completes it. A 16x16 node completes with an 8x8 node and goes
+in the next free cycle, two cycles after that 8x8 node, or in the cycle right
+after it when the scan's last 4x4 node has gone. The set engine thus takes at
+most one upper node a cycle, and every node of a half is written before its
+``half_coder`` rises. The builder may scan one half while the next tile
+streams into the other, so port 0 of both halves can be busy in one cycle,
+one reading and one writing.
+
+After a tile's last beat the transform and pyramid take
 
 .. code-block:: text
 
-   T_post = 32 * ceil(32 / L) + 16 * ceil(16 / L) + 8 * ceil(8 / L) + 595
+   T_post = 32 * ceil(32 / L) + 16 * ceil(16 / L) + 8 * ceil(8 / L) + 483
 
-cycles: the three column passes, 256 level-2 and 64 level-3 row reads, a
-6-cycle gap before the level-3 columns that keeps a read and a write of one
-word apart, the 256-cycle pyramid scan and 13 cycles of pipeline. With four
-lanes ``T_post`` is 931 cycles. Intermediate values stay in two's
-complement, and only final values are written in sign-magnitude. A
-high-pass value is written five cycles after its low-pass partner, so an
-in-place write never overtakes a read. The pyramid builder scans a half in
-reverse Morton order, so the level-3 corner, written last, is read last, and
-it may scan one half while the next tile streams into the other.
+cycles, from the cycle in which the last beat is accepted to the first cycle
+in which ``half_coder`` of the tile's half is high. The terms are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Work
+   * - 4
+     - from the last beat to the first column read
+   * - ``32 * ceil(32 / L) + 16 * ceil(16 / L) + 8 * ceil(8 / L)``
+     - column reads of the three levels
+   * - 256
+     - level-2 row reads
+   * - 64
+     - level-3 row reads
+   * - 6
+     - gap before the level-3 columns that keeps a read and a write of one
+       word apart
+   * - 17
+     - from the level-3 columns' last read select to their last write
+       select, which the scan's first read select follows at once
+   * - 128
+     - pyramid scan
+   * - 8
+     - from the scan's last read select to ``half_coder``
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``L``
+     - ``T_post``
+   * - 4 (as built)
+     - 819
+   * - 3
+     - 955
+   * - 2
+     - 1,155
+
+The interface specification's burst condition gives a source
+``W = 4,096 - T_post - M`` cycles for a tile's 1,024 beats, with a margin
+``M`` of 112 cycles. With every tile at the decision cap and the slowest
+source, the tile two places behind a tile streams into the half that this
+tile releases. Its first beat is transferred ``r`` cycles after the release,
+its last beat ``W`` cycles after its first, and its half is handed over
+``T_post`` cycles later, so ``M - r`` cycles before the tile ahead of it
+ends. ``M`` is the sum of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Part
+   * - 3
+     - ``r``, from a half's release (the coder's last take of the tile in
+       it, or its stop) to the first cycle in which the next tile's first
+       beat can be transferred: ``tile_release`` follows the release, the
+       half is free in the cycle after, and the receiver's registered
+       ``pix_tready`` is high in the next
+   * - 21
+     - the most that the set engine needs between a hand-over and the
+       launch of a tile at the cap (Decision schedule)
+   * - 88
+     - spare
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -571,7 +651,7 @@ The transform control hands finished halves to the set engine.
 
 Accepted tiles fill the halves alternately, starting with half 0 after a
 reset, and the set engine codes them in the same order. ``half_coder`` also
-selects the owner of each tile-buffer macro's read port.
+selects the owner of port 1 of each tile-buffer macro.
 
 The set engine gives the arithmetic coder the head of its decision queue.
 
@@ -1333,7 +1413,7 @@ Memories
    * - Tile buffer
      - TB0 to TB3 (256x32)
      - two tiles, two coefficients a word
-     - transform writes
+     - transform writes; pyramid builder reads during its scan
      - transform, pyramid builder or set engine reads, by ownership
    * - Set queues
      - SQ0, SQ1 (256x32)
@@ -1358,7 +1438,11 @@ Memories
 
 Each macro stands behind ``sram_256x32`` (``sky130_sram_1kbyte_1rw1r_32x256_8``)
 or ``sram_1024x8`` (``sky130_sram_1kbyte_1rw1r_8x1024_8``), which holds both
-chip selects inactive while ``test_mode`` is high. The macros have a
+chip selects inactive while ``test_mode`` is high. ``sram_256x32`` has a
+write enable for port 0 and captures port 0's read data as it does port 1's,
+in the cycle after a read only. The tile buffer's enables follow the
+pyramid builder's read selects, which are reset, so port 0 leaves reset as a
+write port. The other 256x32 macros tie the enable to write. The macros have a
 typical timing view only, so their timing figures are estimates. The memory
 set-up builds run-time views of these two macros alone, so an instance of the
 withdrawn 512x32 macro fails the build.
