@@ -10,7 +10,10 @@ from a review of the set engine's armed-front schedule, which was made
 after RTL freeze so that every tile at the decision cap takes at most 4,096
 cycles. Finding 19 comes from a reading of the register file's crossings
 against the reset outcomes of the interface specification, made after
-closure, and was fixed in the RTL. The unit bench plans named below are
+closure, and was fixed in the RTL. Finding 20 comes from the bench run
+``paced`` on the RTL of release 1.0, and findings 21 to 26 from a review of
+the change that fixed it (the pyramid scan at two blocks a cycle), made
+before the RTL change. The unit bench plans named below are
 those of the set engine's unit testbench.
 
 .. list-table::
@@ -159,8 +162,11 @@ those of the set engine's unit testbench.
        decision. A hand-over between 13 and 21 cycles before the end can
        still cost up to 8 cycles by analysis; the specification states it.
      - Unit bench plan ``lead`` (each tile at the cap handed over 13
-       decisions before the end of the tile ahead): 4,096 cycles each. The
-       8-cycle case was not reproduced by a test.
+       decisions before the end of the tile ahead): 4,096 cycles each. Plan
+       ``handover_busy`` (leads of 0 to 21 after a budget stop inside the
+       stopped tile's pyramid reads): at most 4 cycles late at leads of 13
+       to 21, so the 8-cycle case was not reproduced, and 1 to 4 idle
+       cycles after the first take at leads of 6 to 13, a listed miss.
    * - 16
      - The cycle in which the coder stops a tile at its budget takes no
        decision, so a tile at the cap after a budget stop takes 4,097
@@ -179,7 +185,8 @@ those of the set engine's unit testbench.
        wait remains, and the hand-over must come 13 cycles before the end
        of the tile ahead.
      - Unit bench plan ``lead``: a lead of 12 gives one idle cycle in each
-       tile at the cap and 13 none.
+       tile at the cap and 13 none. Plan ``handover``: leads of 0 to 21,
+       each lead below 13 delays the first take by 13 less the lead.
    * - 18
      - Several cycle counts in the schedule's examples disagreed with each
        other.
@@ -203,3 +210,82 @@ those of the set engine's unit testbench.
        swept across a transfer. The margin cannot show in a zero-delay
        simulation and rests on the reasoning above: with the fix taken
        out, every run still passes.
+   * - 20
+     - With every tile at the decision cap and each tile's beats spread
+       over ``W`` cycles, a source whose first beat is taken only when its
+       tile can start has tile k+2 handed over ``W`` + ``T_post`` cycles
+       after the end of tile k, which is the end of tile k+1. The set
+       engine needs 13 cycles more before the launch, so every other tile
+       takes 4,109 cycles and the mean is 4,102.
+     - high
+     - The pyramid scan reads two blocks a cycle, the second through the
+       tile buffer's port 0, which shortens ``T_post`` from 931 to the
+       specification's new figure. ``W`` is unchanged, and the margin that
+       it leaves covers the release-to-ready cycles and the launch.
+     - Bench run ``paced`` (12 tiles from a source whose first beat waits
+       for ``pix_tready``, 12 whose first beat is held early): failed at
+       4,102 cycles a tile on the RTL of release 1.0 (run 31).
+   * - 21
+     - The proposed change started the scan in the cycle of the level-3
+       column pass's last write. With four lanes that write goes to word
+       57 of both macros of the half while the scan's first even block
+       reads port 0 of the same macros, so coefficients or a pyramid byte
+       would be lost.
+     - medium
+     - The scan's first port-0 read comes at least one cycle after the
+       last port-0 write into the half, and ``T_post`` counts that cycle.
+     - The transform's unit bench fails on a port-0 write to a half during
+       its scan, and on any pyramid byte or upper node that differs from
+       the reference model; an assertion in the RTL forbids a read and a
+       write on one port in one cycle.
+   * - 22
+     - ``T_post`` and the margin were given only approximately, and the
+       bench's ``built`` estimate, last beat plus ``T_post``, kept the old
+       931. Tiles of the failing case then count as built late, and the
+       pace check skips them.
+     - medium
+     - The specification gives ``T_post`` exactly for 4, 3 and 2 lanes and
+       derives the margin from the release-to-ready cycles and the 21
+       cycles before a launch. The bench uses the new figure.
+     - The transform's unit bench fails when ``T_post`` differs from the
+       specification's figure for its lane count; bench run ``paced``.
+   * - 23
+     - A source that meets the burst condition tile by tile but pauses
+       between tiles, 100 and 1,700 cycles in turn, runs faster than 20
+       Mpixel/s on its own and still gets 4,266 cycles a tile: the tile
+       after the long pause is handed over 658 cycles after the end of
+       the tile ahead.
+     - medium
+     - The burst condition also asks that each first beat be offered no
+       later than 4,096 - ``W`` cycles after the previous tile's last beat,
+       and kept offered until taken. This is a new condition on the
+       readout block.
+     - Third phase of bench run ``paced``: first beats offered 2 and 931
+       cycles after the last beat ahead, in turn.
+   * - 24
+     - The burst condition said that the source sustains 20 Mpixel/s only
+       if it holds, and that a slower source gets a lower rate. With the
+       margin, a window somewhat longer than ``W`` still gives 4,096
+       cycles a tile.
+     - low
+     - The condition is stated as sufficient.
+     - None; a wording fix.
+   * - 25
+     - Port 0 of the two halves can be busy in one cycle (one half
+       scanned while a tile streams into the other), the port's mode must
+       be a write after a core reset in the middle of a scan, and a
+       capture flop on a gated clock would miss read data.
+     - low
+     - Port 0 is selected and addressed per macro by half, comes out of
+       reset as a write port, and the wrappers and their capture flops
+       run on the free-running clock.
+     - Bench runs ``capped`` and ``paced`` (a tile streams into one half
+       during the other's scan) and ``core_reset`` and ``reset_pulses``
+       (resets in mid-traffic), with every record compared.
+   * - 26
+     - The address map said that port 0 only writes, and the
+       specification's tile flow kept the old scan time and ``T_post``.
+     - low
+     - Both documents describe the new scan and its port sharing.
+     - None; a document fix.
+

@@ -181,14 +181,21 @@ Burst condition
 ~~~~~~~~~~~~~~~
 
 The encoder holds two tiles: one that is being received and transformed,
-and one that is being coded. The coder needs at most 4,096 cycles a tile, so
-the source sustains 20 Mpixel/s only if each tile's 1,024 beats arrive
-within ``W = 4,096 - T_post - M`` cycles of its first beat. ``T_post`` is the
-transform and pyramid work that follows a tile's last beat, a fixed number
-of cycles from the cycle in which the last beat is accepted to the cycle in
-which the tile is ready for coding. The margin ``M`` of 112 cycles leaves
-room to start the next tile and hand it to the coder. The specification
-derives both in its Tile flow section.
+and one that is being coded. The coder needs at most 4,096 cycles a tile.
+A source sustains 20 Mpixel/s, and is held off only while the coder is
+busy with the tile before, when it meets two conditions:
+
+* each tile's 1,024 beats arrive within ``W = 4,096 - T_post - M`` cycles
+  of its first beat;
+* each tile's first beat is offered no later than ``4,096 - W`` cycles
+  after the previous tile's last beat, and is kept offered until it is
+  taken.
+
+``T_post`` is the transform and pyramid work that follows a tile's last
+beat, a fixed number of cycles from the cycle in which the last beat is
+accepted to the cycle in which the tile is ready for coding. The margin
+``M`` of 112 cycles leaves room to start the next tile and hand it to the
+coder. The specification derives both in its Tile flow section.
 
 .. list-table::
    :header-rows: 1
@@ -206,8 +213,12 @@ derives both in its Tile flow section.
      - 1,155
      - 2,829
 
-A source that meets the condition is held off only while the coder is
-busy with the tile before. A slower source is accepted, at a lower rate.
+The conditions are sufficient, not necessary: a window somewhat longer
+than ``W`` still gives 4,096 cycles a tile, since the margin exceeds what
+the launch needs. A source that breaks them is accepted, at a lower rate.
+The second condition was added in release 1.1. Without it, a source that
+pauses 100 and 1,700 cycles between tiles in turn gets about 4,266 cycles
+a tile, by the analysis of finding 23 of the design review.
 
 The receiver's ready is registered. When a tile cannot start at once,
 because no tile buffer is free or ``CTRL.ENABLE`` is 0, the receiver may
