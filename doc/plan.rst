@@ -461,7 +461,7 @@ Size
 ~~~~
 
 Synthesis at the slow corner gives these counts, with four column lanes
-(``make synth`` on commit 80e762a):
+(``make synth`` on commit 59e5581):
 
 .. list-table::
    :header-rows: 1
@@ -469,28 +469,28 @@ Synthesis at the slow corner gives these counts, with four column lanes
    * - Unit
      - Cells
    * - Set engine
-     - 14,623
+     - 14,606
    * - Transform control with row unit, four lanes and pyramid builder
-     - 5,899
+     - 5,996
    * - Packer
-     - 1,585
+     - 1,613
    * - Arithmetic coder
-     - 1,412
+     - 1,425
    * - Register file
-     - 429
+     - 423
    * - Pixel receiver
-     - 397
+     - 390
    * - Output stage
-     - 383
+     - 381
    * - Wrappers, resets and top level
-     - 481
+     - 648
    * - Total
-     - 25,209
+     - 25,482
 
 A column lane is about 860 cells, so four lanes come nearest the planned
 36,000, and ``LANES`` is 4. The set engine holds a front (walker, scan, quad
 unit and tile-buffer path, about 1,650 cells) for each half. The design is
-still about 10,800 cells short of the plan. The plan's split assumed 2,000
+still about 10,500 cells short of the plan. The plan's split assumed 2,000
 cells a lane, 5,000 for the coder and 2,500 each for the register file and
 the transform control; the logic that the function needs is smaller, and it
 is neither padded nor cut.
