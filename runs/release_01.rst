@@ -50,5 +50,5 @@ lane's clock gate held high), which changes no output of the block, so no
 top-level test can see them. They stay listed here and in the README.
 Mutants 28 and 94 are the survivors of run 29.
 
-Commit 9af467a is tagged ``v1.0``. CI (``.ci/run`` with an empty ``HOME``)
+Release 1.0 is commit 9af467a. CI (``.ci/run`` with an empty ``HOME``)
 passed on a clean clone of it in 13 minutes 20 seconds.

@@ -312,7 +312,7 @@ placer's estimate. Areas are standard cells without fill.
      - ``signoff_08``
    * - 30
      - 9af467a on the build of run 29
-     - release bars: SIGNOFF PASS; tagged ``v1.0``
+     - release bars: SIGNOFF PASS; release 1.0
      - +0.887
      - 0
      - +0.114
