@@ -35,15 +35,17 @@ module set_qbig (
   input  logic [31:0] sq_rdata1
 );
 
-  // Q4 and Q8 read five words ahead to pop one a cycle, and Q16 never holds more than three
-  localparam int SLOTS [2:0] = '{4, 8, 8};
+  // Q8 reads five words ahead to pop one a cycle, and Q16 never holds more than three. Q4 holds
+  // sixteen, so that in a run of pops a quad is still asked for eleven cycles ahead of its pop,
+  // while a quad takes six from its request to a first child that splits.
+  localparam int SLOTS [2:0] = '{4, 8, 16};
   localparam int WORDS [2:0] = '{4, 16, 64};
 
   logic [6:0] write_addr [2:0];
   logic [6:0] read_addr  [2:0];
   logic [6:0] stored     [2:0];
-  logic [3:0] claimed    [2:0];
-  logic [3:0] filled     [2:0];
+  logic [4:0] claimed    [2:0];
+  logic [4:0] filled     [2:0];
 
   // read ahead for the first queue with room, smallest side first
   logic       read;
@@ -53,7 +55,7 @@ module set_qbig (
     read      = 1'b0;
     read_side = 2'd0;
     for (int j = 2; j >= 0; j--) begin
-      if (stored[j] != 7'd0 && claimed[j] < 4'(SLOTS[j])) begin
+      if (stored[j] != 7'd0 && claimed[j] < 5'(SLOTS[j])) begin
         read      = 1'b1;
         read_side = 2'(j);
       end
@@ -138,7 +140,7 @@ module set_qbig (
     logic           pop_here;
     logic           read_here;
     logic           fill_here;
-    logic [3:0]     checked;
+    logic [4:0]     checked;
     logic           check_step;
     logic           check_sig;
 
@@ -149,7 +151,7 @@ module set_qbig (
     assign check_slot = take_ptr + checked[PTR-1:0];
     assign check_sig  = slot_idx[check_slot] > plane;
     assign check_step = (checked < filled[j]) && (7'(checked) < ahead_limit[j])
-                        && !(pop_here && checked == 4'd0)
+                        && !(pop_here && checked == 5'd0)
                         && (!check_sig || (ahead_ask[j] && ahead_room[j]));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -183,8 +185,8 @@ module set_qbig (
           take_ptr <= take_ptr + 1'b1;
         end
         stored[j] <= stored[j] + 7'(push_here) - 7'(read_here);
-        claimed[j] <= claimed[j] + 4'(read_here) - 4'(pop_here);
-        filled[j] <= filled[j] + 4'(fill_here) - 4'(pop_here);
+        claimed[j] <= claimed[j] + 5'(read_here) - 5'(pop_here);
+        filled[j] <= filled[j] + 5'(fill_here) - 5'(pop_here);
       end
     end
 
@@ -204,18 +206,18 @@ module set_qbig (
       end else if (clear) begin
         checked <= '0;
       end else begin
-        checked <= checked + 4'(check_step) - 4'(pop_here && checked != 4'd0);
+        checked <= checked + 5'(check_step) - 5'(pop_here && checked != 5'd0);
       end
     end
 
     assign ahead_request[j]  = check_step && check_sig;
     assign ahead_node[j]     = slot_node[check_slot];
-    assign head_requested[j] = (checked != 4'd0) && slot_asked[take_ptr];
+    assign head_requested[j] = (checked != 5'd0) && slot_asked[take_ptr];
     assign check_done[j]     = (7'(checked) == ahead_limit[j]);
 
     assign write_addr[j] = BASE | 7'(write_ptr);
     assign read_addr[j]  = BASE | 7'(read_ptr);
-    assign head_valid[j] = (filled[j] != 4'd0);
+    assign head_valid[j] = (filled[j] != 5'd0);
     assign head_node[j]  = slot_node[take_ptr];
     assign head_idx[j]   = slot_idx[take_ptr];
   end
