@@ -136,6 +136,7 @@ module set_qbig (
     logic [PTR-1:0] fill_ptr;
     logic [PTR-1:0] take_ptr;
     logic [PTR-1:0] check_slot;
+    logic [PTR-1:0] check_ptr;
     logic           push_here;
     logic           pop_here;
     logic           read_here;
@@ -148,7 +149,7 @@ module set_qbig (
     assign pop_here   = pop && pop_side == 2'(j);
     assign read_here  = read && read_side == 2'(j);
     assign fill_here  = read_tag[2] && read_tag_side[2] == 2'(j);
-    assign check_slot = take_ptr + checked[PTR-1:0];
+    assign check_slot = check_ptr;
     assign check_sig  = slot_idx[check_slot] > plane;
     assign check_step = (checked < filled[j]) && (7'(checked) < ahead_limit[j])
                         && !(pop_here && checked == 5'd0)
@@ -200,13 +201,22 @@ module set_qbig (
       end
     end
 
+    // the slot looked at is the head plus the entries checked, kept in a
+    // register to keep the adder out of the look-ahead path
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        checked <= '0;
+        checked   <= '0;
+        check_ptr <= '0;
       end else if (clear) begin
-        checked <= '0;
+        checked   <= '0;
+        check_ptr <= '0;
       end else begin
         checked <= checked + 5'(check_step) - 5'(pop_here && checked != 5'd0);
+        if (pop_here && checked == 5'd0) begin
+          check_ptr <= take_ptr + 1'b1;
+        end else if (check_step) begin
+          check_ptr <= check_ptr + 1'b1;
+        end
       end
     end
 
