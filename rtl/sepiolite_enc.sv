@@ -136,9 +136,14 @@ module sepiolite_enc #(
   logic [127:0] tb_rdata1;
 
   // pyramid
+  logic       py_xf_cs0;
+  logic [9:0] py_xf_addr0;
+  logic [7:0] py_wdata0;
+  logic       py_se_cs0;
+  logic [9:0] py_se_addr0;
   logic       py_cs0;
   logic [9:0] py_addr0;
-  logic [7:0] py_wdata0;
+  logic [7:0] py_rdata0;
   logic       py_cs1;
   logic [9:0] py_addr1;
   logic [7:0] py_rdata1;
@@ -178,8 +183,8 @@ module sepiolite_enc #(
     .tb_cs1         (tb_xf_cs1),
     .tb_addr1       (tb_xf_addr1),
     .tb_rdata1      (tb_rdata1),
-    .py_cs0         (py_cs0),
-    .py_addr0       (py_addr0),
+    .py_cs0         (py_xf_cs0),
+    .py_addr0       (py_xf_addr0),
     .py_wdata0      (py_wdata0),
     .up_we          (up_we),
     .up_half        (up_half),
@@ -251,6 +256,9 @@ module sepiolite_enc #(
     .tb_cs1           (tb_se_cs1),
     .tb_addr1         (tb_se_addr1),
     .tb_rdata1        (tb_rdata1),
+    .py_cs0           (py_se_cs0),
+    .py_addr0         (py_se_addr0),
+    .py_rdata0        (py_rdata0),
     .py_cs1           (py_cs1),
     .py_addr1         (py_addr1),
     .py_rdata1        (py_rdata1),
@@ -490,12 +498,22 @@ module sepiolite_enc #(
     .rdata1    (sl_rdata1[63:32])
   );
 
+  // Pyramid port 0 takes the builder's writes and the armed front's reads. The
+  // builder writes only while it scans a half that the transform owns, and a
+  // front is armed only while the coding side owns both halves.
+  assign py_cs0   = py_xf_cs0 | py_se_cs0;
+  assign py_addr0 = py_xf_cs0 ? py_xf_addr0 : py_se_addr0;
+
+  assert property (@(posedge clk) disable iff (!core_rst_n) !(py_xf_cs0 && py_se_cs0));
+
   sram_1024x8 u_py (
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (py_cs0),
+    .we0       (py_xf_cs0),
     .addr0     (py_addr0),
     .wdata0    (py_wdata0),
+    .rdata0    (py_rdata0),
     .cs1       (py_cs1),
     .addr1     (py_addr1),
     .rdata1    (py_rdata1)

@@ -18,6 +18,9 @@ module set_engine (
   output logic [31:0]  tb_addr1,
   input  logic [127:0] tb_rdata1,
 
+  output logic         py_cs0,
+  output logic [9:0]   py_addr0,
+  input  logic [7:0]   py_rdata0,
   output logic         py_cs1,
   output logic [9:0]   py_addr1,
   input  logic [7:0]   py_rdata1,
@@ -212,9 +215,8 @@ module set_engine (
   logic [2:0]  tb_tag_valid  [1:0];
   logic        front_walker_full [1:0];
   logic        front_scan_waiting [1:0];
-  logic        front_py_want     [1:0];
-  logic        front_py_grant    [1:0];
-  logic        front_py_cs       [1:0];
+  logic        front_py_cs0      [1:0];
+  logic        front_py_cs1      [1:0];
   logic [9:0]  front_py_addr     [1:0];
   logic        front_tb_request  [1:0];
   logic [7:0]  front_tb_block    [1:0];
@@ -289,10 +291,11 @@ module set_engine (
       .request_plane   (front_request_plane[h]),
       .room            (front_quad_room[h]),
       .idle            (front_quad_idle[h]),
-      .py_want         (front_py_want[h]),
-      .py_grant        (front_py_grant[h]),
-      .py_cs1          (front_py_cs[h]),
-      .py_addr1        (front_py_addr[h]),
+      .armed           (1'(h) != half),
+      .py_cs0          (front_py_cs0[h]),
+      .py_cs1          (front_py_cs1[h]),
+      .py_addr         (front_py_addr[h]),
+      .py_rdata0       (py_rdata0),
       .py_rdata1       (py_rdata1),
       .tb_request      (front_tb_request[h]),
       .tb_block        (front_tb_block[h]),
@@ -312,11 +315,14 @@ module set_engine (
     );
   end
 
-  // pyramid port: the back's front first, the armed front in the cycles left
-  assign front_py_grant[0] = front_py_want[0] && !(half && front_py_want[1]);
-  assign front_py_grant[1] = front_py_want[1] && !(!half && front_py_want[0]);
-  assign py_cs1        = front_py_cs[0] || front_py_cs[1];
-  assign py_addr1      = front_py_cs[1] ? front_py_addr[1] : front_py_addr[0];
+  // pyramid ports: the back's front on port 1, the armed front on port 0
+  assign py_cs0   = front_py_cs0[0] || front_py_cs0[1];
+  assign py_addr0 = front_py_cs0[1] ? front_py_addr[1] : front_py_addr[0];
+  assign py_cs1   = front_py_cs1[0] || front_py_cs1[1];
+  assign py_addr1 = front_py_cs1[1] ? front_py_addr[1] : front_py_addr[0];
+
+  assert property (@(posedge gclk) disable iff (!rst_n) !(front_py_cs0[0] && front_py_cs0[1]));
+  assert property (@(posedge gclk) disable iff (!rst_n) !(front_py_cs1[0] && front_py_cs1[1]));
 
   // the back's front
   logic        token_valid;

@@ -11,10 +11,11 @@ module set_quad #(
   output logic        room,
   output logic        idle,
 
-  output logic        py_want,
-  input  logic        py_grant,
+  input  logic        armed,
+  output logic        py_cs0,
   output logic        py_cs1,
-  output logic [9:0]  py_addr1,
+  output logic [9:0]  py_addr,
+  input  logic [7:0]  py_rdata0,
   input  logic [7:0]  py_rdata1,
 
   output logic        tb_request,
@@ -60,6 +61,8 @@ module set_quad #(
   logic [1:0] fill_slot;
   logic [6:0] py_word;
   logic [2:0] py_tag_valid;
+  logic [2:0] py_tag_port;
+  logic [7:0] py_byte;
   logic [1:0] py_tag_slot [2:0];
   logic [2:0] py_tag_byte;
   logic [1:0] use_slot;
@@ -78,8 +81,7 @@ module set_quad #(
 
   assign issue_node  = (pending_count == 3'd0) ? request_node : pending[pending_read];
   assign issue_plane = (pending_count == 3'd0) ? request_plane : pending_plane[pending_read];
-  assign py_want    = (pending_count != 3'd0 || request) && (fill_byte || !slot_busy[fill_slot]);
-  assign issue      = py_want && py_grant;
+  assign issue      = (pending_count != 3'd0 || request) && (fill_byte || !slot_busy[fill_slot]);
   assign issue_done = issue && fill_byte;
   assign room       = (pending_count < 3'd4);
 
@@ -115,12 +117,17 @@ module set_quad #(
     end
   end
 
+  // The armed front reads on port 0 and the back's front on port 1. A read
+  // keeps the port of its issue cycle, so one in flight at a launch ends on
+  // the port it started on.
   always_ff @(posedge clk) begin
-    py_word <= {issue_node, fill_byte};
+    py_word     <= {issue_node, fill_byte};
+    py_tag_port <= {py_tag_port[1:0], armed};
   end
 
-  assign py_cs1   = py_tag_valid[0];
-  assign py_addr1 = {HALF, 2'b00, py_word};
+  assign py_cs0  = py_tag_valid[0] && py_tag_port[0];
+  assign py_cs1  = py_tag_valid[0] && !py_tag_port[0];
+  assign py_addr = {HALF, 2'b00, py_word};
 
   // read tags, aligned with the wrapper's data flop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -134,6 +141,8 @@ module set_quad #(
       py_tag_byte  <= {py_tag_byte[1:0], fill_byte};
     end
   end
+
+  assign py_byte = py_tag_port[2] ? py_rdata0 : py_rdata1;
 
   always_ff @(posedge clk) begin
     py_tag_slot[0] <= fill_slot;
@@ -156,7 +165,7 @@ module set_quad #(
   assign check_child  = slot_check[check_slot];
   assign check_active = slot_busy[check_slot] && (check_child != 3'd4);
   assign byte_here    = py_tag_valid[2] && (py_tag_slot[2] == check_slot) && (py_tag_byte[2] == check_child[1]);
-  assign byte_idx     = check_child[0] ? py_rdata1[7:4] : py_rdata1[3:0];
+  assign byte_idx     = check_child[0] ? py_byte[7:4] : py_byte[3:0];
   assign check_known  = slot_known[check_slot][check_child[1]] || byte_here;
   assign check_need   = slot_known[check_slot][check_child[1]] ? slot_need[check_slot][check_child[1:0]]
                                                                 : (byte_idx > slot_plane[check_slot]);
@@ -176,7 +185,7 @@ module set_quad #(
   end
 
   // nothing left to read until a slot is used
-  assign idle = !py_want && (py_tag_valid == 3'b000) && !check_active;
+  assign idle = !issue && (py_tag_valid == 3'b000) && !check_active;
 
   // consumer
   logic use_done;
@@ -253,10 +262,10 @@ module set_quad #(
         slot_plane[s] <= issue_plane;
       end
       if (byte_back) begin
-        slot_idx[s][{py_tag_byte[2], 1'b0}]  <= py_rdata1[3:0];
-        slot_idx[s][{py_tag_byte[2], 1'b1}]  <= py_rdata1[7:4];
-        slot_need[s][{py_tag_byte[2], 1'b0}] <= py_rdata1[3:0] > slot_plane[s];
-        slot_need[s][{py_tag_byte[2], 1'b1}] <= py_rdata1[7:4] > slot_plane[s];
+        slot_idx[s][{py_tag_byte[2], 1'b0}]  <= py_byte[3:0];
+        slot_idx[s][{py_tag_byte[2], 1'b1}]  <= py_byte[7:4];
+        slot_need[s][{py_tag_byte[2], 1'b0}] <= py_byte[3:0] > slot_plane[s];
+        slot_need[s][{py_tag_byte[2], 1'b1}] <= py_byte[7:4] > slot_plane[s];
       end
       if (pixels_back) begin
         slot_pixels[s][tb_return_id[1:0]] <= tb_pixels;

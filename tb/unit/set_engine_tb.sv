@@ -19,6 +19,9 @@ module set_engine_tb;
   logic [3:0]   tb_cs1;
   logic [31:0]  tb_addr1;
   logic [127:0] tb_rdata1;
+  logic         py_cs0;
+  logic [9:0]   py_addr0;
+  logic [7:0]   py_rdata0;
   logic         py_cs1;
   logic [9:0]   py_addr1;
   logic [7:0]   py_rdata1;
@@ -66,6 +69,9 @@ module set_engine_tb;
     .tb_cs1           (tb_cs1),
     .tb_addr1         (tb_addr1),
     .tb_rdata1        (tb_rdata1),
+    .py_cs0           (py_cs0),
+    .py_addr0         (py_addr0),
+    .py_rdata0        (py_rdata0),
     .py_cs1           (py_cs1),
     .py_addr1         (py_addr1),
     .py_rdata1        (py_rdata1),
@@ -98,7 +104,8 @@ module set_engine_tb;
     .stat_set_latency (stat_set_latency)
   );
 
-  // macros; port 0 of the tile buffer and the pyramid belong to the transform
+  // macros; port 0 of the tile buffer belongs to the transform, and the
+  // engine only reads on the pyramid's port 0
   sram_256x32 u_tb0 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .we0(1'b1), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
                      .rdata0(), .cs1(tb_cs1[0]), .addr1(tb_addr1[7:0]), .rdata1(tb_rdata1[31:0]));
   sram_256x32 u_tb1 (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .we0(1'b1), .wmask0(4'h0), .addr0(8'h0), .wdata0(32'h0),
@@ -115,8 +122,8 @@ module set_engine_tb;
                      .wdata0(sl_wdata0[31:0]), .rdata0(), .cs1(sl_cs1[0]), .addr1(sl_addr1[7:0]), .rdata1(sl_rdata1[31:0]));
   sram_256x32 u_sl1 (.clk(clk), .test_mode(1'b0), .cs0(sl_cs0[1]), .we0(1'b1), .wmask0(sl_wmask0[7:4]), .addr0(sl_addr0[15:8]),
                      .wdata0(sl_wdata0[63:32]), .rdata0(), .cs1(sl_cs1[1]), .addr1(sl_addr1[15:8]), .rdata1(sl_rdata1[63:32]));
-  sram_1024x8 u_py (.clk(clk), .test_mode(1'b0), .cs0(1'b0), .addr0(10'h0), .wdata0(8'h0),
-                    .cs1(py_cs1), .addr1(py_addr1), .rdata1(py_rdata1));
+  sram_1024x8 u_py (.clk(clk), .test_mode(1'b0), .cs0(py_cs0), .we0(1'b0), .addr0(py_addr0), .wdata0(8'h0),
+                    .rdata0(py_rdata0), .cs1(py_cs1), .addr1(py_addr1), .rdata1(py_rdata1));
 
   // tile plan: one line a tile, coded alternately in half 0 and half 1
   localparam int MAX_TILES = 64;
@@ -311,7 +318,7 @@ module set_engine_tb;
 
   // Hand-over runs (+handover) give every tile a row with its lead, the
   // cycles of the lead in which the ending tile's front read the pyramid, the
-  // cycles in which the armed front was refused the port, its launch and first
+  // reads of its armed front (all on port 0), its launch and first
   // take after the end, its idle cycles after the first take, and its cycles
   // from that end to its own. A hand-over off its planned lead, or an idle
   // cycle after the first take, is an error.
@@ -323,34 +330,34 @@ module set_engine_tb;
   string ahead_map   [MAX_TILES];
   int   first_cycle  [MAX_TILES];
   int   launch_cycle [MAX_TILES];
-  int   refused      [MAX_TILES];
+  int   armed_reads  [MAX_TILES];
   logic [3:0] port_history [32];
   int   worst_busy = -1;
   int   worst_idle = -1;
 
-  // pyramid port asks and reads of both fronts
+  // pyramid reads of both fronts, on port 0 (upper bits) and port 1
   function automatic logic [3:0] port_state();
-    return {dut.front_py_want[1], dut.front_py_want[0], dut.front_py_want[1] && dut.front_py_grant[1],
-            dut.front_py_want[0] && dut.front_py_grant[0]};
+    return {dut.front_py_cs0[1], dut.front_py_cs0[0], dut.front_py_cs1[1], dut.front_py_cs1[0]};
   endfunction
 
-  // the port up to an end, oldest first, from the ending tile's half h:
-  // # its front reads, x it reads while the other is refused, a the other reads
+  // the ports up to an end, oldest first, from the ending tile's half h:
+  // # its front reads, a the other front reads, x both read
   task automatic note_end(input int t, input int h);
     string      map;
     int         reads;
     logic [3:0] state;
+    logic       own;
+    logic       other;
     byte        mark;
     map   = "";
     reads = 0;
     for (int k = PORT_WINDOW - 1; k >= 0; k--) begin
       state = (k == 0) ? port_state() : port_history[(cycle - k) % 32];
-      mark  = ".";
-      if (state[h]) begin
-        mark = state[2 + (1 - h)] ? "x" : "#";
+      own   = state[h] || state[2 + h];
+      other = state[1 - h] || state[2 + (1 - h)];
+      mark  = own ? (other ? "x" : "#") : (other ? "a" : ".");
+      if (own) begin
         reads |= 1 << k;
-      end else if (state[1 - h]) begin
-        mark = "a";
       end
       map = {map, $sformatf("%c", mark)};
     end
@@ -375,7 +382,7 @@ module set_engine_tb;
       reads += (ahead_reads[t] >> k) & 1;
     end
     $display("HANDOVER %4d %s p%02d %5d %5d %7d %6d %5d %5d %5d %6d  %s", t, name, plan_plane[t], lead,
-             reads, refused[t], launch_cycle[t] - ahead_end[t], first, first - 1, idle, total, ahead_map[t]);
+             reads, armed_reads[t], launch_cycle[t] - ahead_end[t], first, first - 1, idle, total, ahead_map[t]);
     if (plan_lead[t] < 0) begin
       return;
     end
@@ -671,6 +678,8 @@ module set_engine_tb;
   end
 
   // the engine reads a half's tile buffer and pyramid only while it owns it
+  localparam int BUILDER_CLEAR = 64;
+
   always @(posedge clk) begin
     if (rst_n) begin
       for (int h = 0; h < 2; h++) begin
@@ -682,6 +691,24 @@ module set_engine_tb;
       if (py_cs1 && !half_coder[py_addr1[9]]) begin
         $display("ERROR: pyramid read of half %0d, which the coding side does not own, at cycle %0d", py_addr1[9],
                  cycle);
+        errors++;
+      end
+      if (py_cs0 && !half_coder[py_addr0[9]]) begin
+        $display("ERROR: pyramid port-0 read of half %0d, which the coding side does not own, at cycle %0d",
+                 py_addr0[9], cycle);
+        errors++;
+      end
+      // The armed front reads only on port 0. While the transform owns the
+      // other half, the builder can write there no sooner than 888 cycles after
+      // this half's hand-over (a whole tile of beats comes between), so such
+      // reads must end within BUILDER_CLEAR cycles of it.
+      if (dut.arm_active && dut.front_py_cs1[dut.next_half]) begin
+        $display("ERROR: the armed front reads on pyramid port 1 at cycle %0d", cycle);
+        errors++;
+      end
+      if (py_cs0 && !half_coder[!py_addr0[9]] && cycle - hand_cycle[expect_tile[py_addr0[9]]] > BUILDER_CLEAR) begin
+        $display("ERROR: pyramid port-0 read %0d cycles after its half's hand-over while the transform owns the other half, at cycle %0d",
+                 cycle - hand_cycle[expect_tile[py_addr0[9]]], cycle);
         errors++;
       end
     end
@@ -938,7 +965,7 @@ module set_engine_tb;
     end
     load_plan(plan);
     if (handover) begin
-      $display("HANDOVER tile case         plane  lead reads refused launch first delay  idle  total  port");
+      $display("HANDOVER tile case         plane  lead reads   armed launch first delay  idle  total  port");
     end
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -1016,8 +1043,8 @@ module set_engine_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       port_history[cycle % 32] <= port_state();
-      if (dut.arm_active && dut.front_py_want[dut.next_half] && !dut.front_py_grant[dut.next_half]) begin
-        refused[expect_tile[dut.next_half]]++;
+      if (dut.arm_active && dut.front_py_cs0[dut.next_half]) begin
+        armed_reads[expect_tile[dut.next_half]]++;
       end
       if (dut.launch) begin
         launch_cycle[expect_tile[dut.next_half]] = cycle;

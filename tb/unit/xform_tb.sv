@@ -193,8 +193,10 @@ module xform_tb;
     .clk       (clk),
     .test_mode (test_mode),
     .cs0       (py_cs0),
+    .we0       (1'b1),
     .addr0     (py_addr0),
     .wdata0    (py_wdata0),
+    .rdata0    (),
     .cs1       (1'b0),
     .addr1     (10'd0),
     .rdata1    (py_rdata1)
