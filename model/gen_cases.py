@@ -27,7 +27,7 @@ def write_lines(path, values, digits, count=None, count_digits=0):
         out.write("".join(f"{value:0{digits}x}\n" for value in values))
 
 
-def check_tile(name, pyramid, results):
+def check_tile(name, pyramid, results, sequences):
     if name == "flat":
         assert pyramid.top == 0 and all(r.decisions == 0 for r in results.values())
     if name == "flat_detail":
@@ -38,6 +38,14 @@ def check_tile(name, pyramid, results):
     if name in ("sparse", "pairs", "scatter", "coarse2", "coarse3", "bands_capped"):
         coded = results[(63, 0)]
         assert coded.cause == "cap" and coded.decisions == 4096, (coded.cause, coded.decisions)
+    if name in ("late_split", "late_split2"):
+        # the decisions reach the cap at plane 0, though a budget of 63 words stops the coder sooner
+        decisions, capped = sequences[0]
+        assert capped and len(decisions) == 4096, (capped, len(decisions))
+    if name == "ll3_bands":
+        # LL3 and the level-3 bands at the top plane
+        assert pyramid.node(4, 0, 0) == pyramid.top, "LL3 not significant at the top plane"
+        assert all(pyramid.node(4, x, y) == pyramid.top for x, y in ((1, 0), (0, 1), (1, 1)))
     if name == "full_block":
         # Q2 stays empty below the top plane
         span = slice(tiles.FULL_BLOCK_ORIGIN, tiles.FULL_BLOCK_ORIGIN + 4)
@@ -73,7 +81,7 @@ def generate(folder, quiet=False):
             summary.append(line)
             if not quiet:
                 print(line)
-        check_tile(name, pyramid, results)
+        check_tile(name, pyramid, results, sequences)
 
     with open(os.path.join(folder, "GENERATED.txt"), "w") as out:
         out.write(NOTE)

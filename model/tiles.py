@@ -182,6 +182,33 @@ def bands_capped(seed):
             return pixels
 
 
+# Every 8x8 node but node 0 has its top two 4x4 quadrants filled and its
+# bottom two empty, so Q4 holds 34 sets at plane 4, and one more coefficient
+# at (1, 21) makes 4x4 node 40 split after a long run of sets that do not.
+def late_split(seed, magnitude, extra):
+    rng = random.Random(seed)
+    coefficients = [[0] * SIZE for _ in range(SIZE)]
+    for y8 in range(4):
+        for x8 in range(4):
+            if x8 == 0 and y8 == 0:
+                continue
+            for qx in range(2):
+                for y in range(4):
+                    for x in range(4):
+                        value = rng.randint(magnitude // 4, magnitude)
+                        coefficients[8 * y8 + y][8 * x8 + 4 * qx + x] = value if rng.randrange(2) else -value
+    coefficients[21][1] = extra
+    return from_coefficients(coefficients)
+
+
+# LL3 and the three level-3 bands significant at the top plane
+def ll3_bands():
+    coefficients = [[0] * SIZE for _ in range(SIZE)]
+    for x, y in ((0, 0), (4, 0), (0, 4), (4, 4)):
+        coefficients[y][x] = 1000
+    return from_coefficients(coefficients)
+
+
 def peak():
     _, _, _, candidates = bound.peak_tile()
     return candidates[-1][2]
@@ -206,5 +233,8 @@ def all_tiles():
         ("coarse3", coarse(103, 3, 1)),
         ("bands", bands(509)),
         ("bands_capped", bands_capped(509)),
+        ("late_split", late_split(0, 255, 16)),
+        ("late_split2", late_split(2, 296, 2)),
+        ("ll3_bands", ll3_bands()),
     ]
     return tiles

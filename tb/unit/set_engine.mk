@@ -151,13 +151,19 @@ $(SET_ENGINE_BUILD)/handover.plan: tb/unit/set_engine.mk
 # ends so at the cap, so each capped tile follows noise stopped inside the
 # eight reads in a row (four quads) that its front makes after decision 912,
 # placed against the arming's first reads. The stops and tiles are the
-# costliest that a sweep over that placing and eleven capped cases found.
+# costliest that a sweep over that placing and eleven capped cases found. The
+# last nine capped tiles, at leads of 13 to 21, have no LL3 split at their top
+# plane, so their armed fronts walk the octave levels and read the pyramid
+# after their first ten armed cycles as well.
 $(SET_ENGINE_BUILD)/handover_busy.plan: tb/unit/set_engine.mk
 	mkdir -p $(SET_ENGINE_BUILD)
 	rm -f $@
 	lead=0; for pair in peak:912 peak:912 peak:913 sparse:914 smooth3:915 smooth3:916 coarse3:917 coarse3:918 coarse3:919 \
 		coarse3:919 coarse3:919 sparse:919 sparse:920 sparse:921 smooth3:923 smooth3:924 smooth2:925 \
 		smooth2:926 sparse:927 smooth3:928 smooth3:929 smooth3:930; do \
+		echo "noise 0 63 0 $${pair##*:}" >> $@; echo "$${pair%%:*} 0 63 0 -1 $$lead" >> $@; lead=$$((lead + 1)); done
+	lead=13; for pair in scatter:919 bands_capped:920 late_split:921 late_split2:922 scatter:923 bands_capped:924 \
+		late_split:925 late_split2:926 scatter:927; do \
 		echo "noise 0 63 0 $${pair##*:}" >> $@; echo "$${pair%%:*} 0 63 0 -1 $$lead" >> $@; lead=$$((lead + 1)); done
 
 # the bands pattern at the cap: after capped tiles at leads of 13 and 21, at
@@ -169,12 +175,27 @@ $(SET_ENGINE_BUILD)/bands.plan: tb/unit/set_engine.mk
 		"bands_capped 0 63 30 -1" "bands_capped 2 63 0 -1" "bands_capped 4 63 0 -1" "bands 0 63 0 -1" \
 		"bands_capped 0 63 0 -1 13" > $@
 
+# A Q4 split of the tile ahead while the next tile's front is armed.
+# late_split reaches the cap at plane 0, and at plane 4 its Q4 step holds 34
+# sets, where 4x4 node 40 splits after 18 that do not (its test is decision
+# 2,199). ll3_bands, whose LL3 and level-3 bands are significant at the top
+# plane, is handed over at every decision from 2,170 to 2,230 of it. In
+# late_split2 the same split is decision 4,084, and ll3_bands follows at
+# leads of 14 to 40. No idle coder cycle is allowed in either tile.
+$(SET_ENGINE_BUILD)/late_split.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	rm -f $@
+	for decision in $$(seq 2170 2230); do \
+		echo "late_split 0 63 0 -1" >> $@; echo "ll3_bands 0 63 0 -1 $$((4096 - decision))" >> $@; done
+	for lead in $$(seq 14 40); do \
+		echo "late_split2 0 63 0 -1" >> $@; echo "ll3_bands 0 63 0 -1 $$lead" >> $@; done
+
 # The stall plan runs with several seeds of the coder's stall pattern. Each
 # plan's idle coder cycles, inside tiles and between them, are held to its
 # measured figures plus 3% or 5 cycles, whichever is more, because the engine
 # is built to give the coder one decision a cycle.
 SET_ENGINE_RUNS := even:1 odd:1 stall:1 stall:2 stall:3 stop:1 directed:1 switch:1 stops:1 lead:1 \
-	handover:1 handover_busy:1 bands:1
+	handover:1 handover_busy:1 bands:1 late_split:1
 
 # one run in the simulator or in Verilator: $(call set_engine_run,PLUSARGS,SEED,LOG)
 set_engine_run = $(call sim_run,set_engine_tb,$(SET_ENGINE_FILES),$(1),,$(2),$(3))
@@ -197,6 +218,7 @@ define set_engine_runs
 			lead) limits="+bubble_limit=5" ;; \
 			handover | handover_busy) limits="+handover +hand_margin=13" ;; \
 			bands) limits="+handover +hand_margin=13 +debug" ;; \
+			late_split) limits="+handover +hand_margin=13 +bubble_limit=0" ;; \
 			directed) cases=$(SET_ENGINE_BUILD)/cases ;; \
 		esac; \
 		$(call set_engine_run$(1),+plan=$(SET_ENGINE_BUILD)/$$p.plan +cases=$$cases $$limits,$$seed,$$log); \
@@ -214,7 +236,7 @@ define set_engine_runs
 	test $$failed -eq 0
 endef
 
-SET_ENGINE_INPUTS := $(foreach p,$(SET_ENGINE_PLANS) directed switch stops lead handover handover_busy bands,$(SET_ENGINE_BUILD)/$(p).plan) \
+SET_ENGINE_INPUTS := $(foreach p,$(SET_ENGINE_PLANS) directed switch stops lead handover handover_busy bands late_split,$(SET_ENGINE_BUILD)/$(p).plan) \
 	$(SET_ENGINE_BUILD)/cases/full_block.coef
 
 unit-set-engine: $(SET_ENGINE_INPUTS)

@@ -126,7 +126,7 @@ module set_engine_tb;
                     .rdata0(py_rdata0), .cs1(py_cs1), .addr1(py_addr1), .rdata1(py_rdata1));
 
   // tile plan: one line a tile, coded alternately in half 0 and half 1
-  localparam int MAX_TILES = 64;
+  localparam int MAX_TILES = 256;
 
   string       plan_name   [MAX_TILES];
   int          plan_plane  [MAX_TILES];
