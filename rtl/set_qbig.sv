@@ -134,23 +134,39 @@ module set_qbig (
     logic [3:0]     slot_idx   [DEPTH-1:0];
     logic           slot_asked [DEPTH-1:0];
     logic [PTR-1:0] fill_ptr;
-    logic [PTR-1:0] take_ptr;
-    logic [PTR-1:0] check_slot;
+    logic [PTR-1:0] next_ptr;
     logic [PTR-1:0] check_ptr;
     logic           push_here;
     logic           pop_here;
     logic           read_here;
     logic           fill_here;
+    logic           fill_head;
     logic [4:0]     checked;
     logic           check_step;
     logic           check_sig;
+    logic [5:0]     check_node;
+    logic [3:0]     check_idx;
+    logic [5:0]     next_node;
+    logic [3:0]     next_idx;
+    logic           next_asked;
+    logic [5:0]     head_node_q;
+    logic [3:0]     head_idx_q;
+    logic           head_asked_q;
 
     assign push_here  = push && push_side == 2'(j);
     assign pop_here   = pop && pop_side == 2'(j);
     assign read_here  = read && read_side == 2'(j);
     assign fill_here  = read_tag[2] && read_tag_side[2] == 2'(j);
-    assign check_slot = check_ptr;
-    assign check_sig  = slot_idx[check_slot] > plane;
+    assign fill_head  = fill_here && (filled[j] == 5'd0 || (filled[j] == 5'd1 && pop_here));
+    assign check_node = slot_node[check_ptr];
+    assign check_idx  = slot_idx[check_ptr];
+
+    // the entry after the head, which only the head register takes
+    assign next_node  = slot_node[next_ptr];
+    assign next_idx   = slot_idx[next_ptr];
+    assign next_asked = slot_asked[next_ptr];
+
+    assign check_sig  = check_idx > plane;
     assign check_step = (checked < filled[j]) && (7'(checked) < ahead_limit[j])
                         && !(pop_here && checked == 5'd0)
                         && (!check_sig || (ahead_ask[j] && ahead_room[j]));
@@ -162,7 +178,7 @@ module set_qbig (
         stored[j]    <= '0;
         claimed[j]   <= '0;
         fill_ptr     <= '0;
-        take_ptr     <= '0;
+        next_ptr     <= PTR'(1);
         filled[j]    <= '0;
       end else if (clear) begin
         write_ptr    <= SPAN'(push_here);
@@ -170,7 +186,7 @@ module set_qbig (
         stored[j]    <= 7'(push_here);
         claimed[j]   <= '0;
         fill_ptr     <= '0;
-        take_ptr     <= '0;
+        next_ptr     <= PTR'(1);
         filled[j]    <= '0;
       end else begin
         if (push_here) begin
@@ -183,7 +199,7 @@ module set_qbig (
           fill_ptr <= fill_ptr + 1'b1;
         end
         if (pop_here) begin
-          take_ptr <= take_ptr + 1'b1;
+          next_ptr <= next_ptr + 1'b1;
         end
         stored[j] <= stored[j] + 7'(push_here) - 7'(read_here);
         claimed[j] <= claimed[j] + 5'(read_here) - 5'(pop_here);
@@ -197,12 +213,29 @@ module set_qbig (
         slot_idx[fill_ptr]  <= sq_rdata1[3:0];
       end
       if (check_step) begin
-        slot_asked[check_slot] <= check_sig;
+        slot_asked[check_ptr] <= check_sig;
       end
     end
 
-    // the slot looked at is the head plus the entries checked, kept in a
-    // register to keep the adder out of the look-ahead path
+    // The head is a register of its own, loaded in the pop cycle from the
+    // next slot or from the word being filled, so that the pop's compare
+    // starts at a flop.
+    always_ff @(posedge clk) begin
+      if (fill_head) begin
+        head_node_q <= sq_rdata1[13:8];
+        head_idx_q  <= sq_rdata1[3:0];
+      end else if (pop_here) begin
+        head_node_q <= next_node;
+        head_idx_q  <= next_idx;
+      end
+      if (pop_here) begin
+        head_asked_q <= (checked == 5'd1) ? check_sig : next_asked;
+      end else if (check_step && checked == 5'd0) begin
+        head_asked_q <= check_sig;
+      end
+    end
+
+    // the look-ahead's slot: the head plus the entries checked
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         checked   <= '0;
@@ -213,7 +246,7 @@ module set_qbig (
       end else begin
         checked <= checked + 5'(check_step) - 5'(pop_here && checked != 5'd0);
         if (pop_here && checked == 5'd0) begin
-          check_ptr <= take_ptr + 1'b1;
+          check_ptr <= next_ptr;
         end else if (check_step) begin
           check_ptr <= check_ptr + 1'b1;
         end
@@ -221,15 +254,15 @@ module set_qbig (
     end
 
     assign ahead_request[j]  = check_step && check_sig;
-    assign ahead_node[j]     = slot_node[check_slot];
-    assign head_requested[j] = (checked != 5'd0) && slot_asked[take_ptr];
+    assign ahead_node[j]     = check_node;
+    assign head_requested[j] = (checked != 5'd0) && head_asked_q;
     assign check_done[j]     = (7'(checked) == ahead_limit[j]);
 
     assign write_addr[j] = BASE | 7'(write_ptr);
     assign read_addr[j]  = BASE | 7'(read_ptr);
     assign head_valid[j] = (filled[j] != 5'd0);
-    assign head_node[j]  = slot_node[take_ptr];
-    assign head_idx[j]   = slot_idx[take_ptr];
+    assign head_node[j]  = head_node_q;
+    assign head_idx[j]   = head_idx_q;
   end
 
   // logical counts for the sorting steps
