@@ -5,7 +5,8 @@ Ten macros hold the encoder's memories. Each 256x32 macro is a
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` behind ``sram_256x32`` and the pyramid
 is a ``sky130_sram_1kbyte_1rw1r_8x1024_8`` behind ``sram_1024x8``. Port 0
 writes and port 1 reads, except that the pyramid builder also reads the tile
-buffer through port 0 during its scan. In the tables, ``x`` and ``y`` are a
+buffer through port 0 during its scan, and the set engine's armed front reads
+the pyramid through port 0. In the tables, ``x`` and ``y`` are a
 coefficient's column and row in the 32x32 tile, and ``h`` is the tile-buffer
 half. A queue slot is the queue's write position, which wraps at the number
 of words the queue owns, and an LSP entry's number is its place in the list.
@@ -102,9 +103,16 @@ the block's ports, and each is settled as follows.
      - One read a cycle, granted by the set engine's current step: in the
        ``Q2`` step the read-ahead first, in refinement the refinement reads
        first, and the quads first otherwise.
-   * - Pyramid
-     - pyramid builder (write), set engine (read)
-     - They work on different halves, so a read never meets a write.
+   * - Pyramid port 1
+     - set engine's back front (read)
+     - The front that codes the back's tile reads alone.
+   * - Pyramid port 0
+     - pyramid builder (write), set engine's armed front (read)
+     - The builder writes only while it scans a half that the transform
+       owns, and never during an arming, as the specification's decision
+       schedule derives. The builder's select and address take the port when
+       it writes, and an assertion in the top level fails if the set engine
+       selects it in the same cycle.
    * - ``u_sq1`` reads
      - ``Q4``, ``Q8`` and ``Q16`` read-ahead
      - One read a cycle, for the smallest side that has words stored and

@@ -461,7 +461,7 @@ Size
 ~~~~
 
 Synthesis at the slow corner gives these counts, with four column lanes
-(``make synth`` on commit 59e5581):
+(``make synth`` on commit 76ee3e6):
 
 .. list-table::
    :header-rows: 1
@@ -469,28 +469,28 @@ Synthesis at the slow corner gives these counts, with four column lanes
    * - Unit
      - Cells
    * - Set engine
-     - 14,606
+     - 15,158
    * - Transform control with row unit, four lanes and pyramid builder
-     - 5,996
+     - 5,881
    * - Packer
-     - 1,613
+     - 1,604
    * - Arithmetic coder
-     - 1,425
+     - 1,439
    * - Register file
-     - 423
+     - 428
    * - Pixel receiver
      - 390
    * - Output stage
-     - 381
+     - 382
    * - Wrappers, resets and top level
-     - 648
+     - 682
    * - Total
-     - 25,482
+     - 25,964
 
 A column lane is about 860 cells, so four lanes come nearest the planned
 36,000, and ``LANES`` is 4. The set engine holds a front (walker, scan, quad
 unit and tile-buffer path, about 1,650 cells) for each half. The design is
-still about 10,500 cells short of the plan. The plan's split assumed 2,000
+still about 10,000 cells short of the plan. The plan's split assumed 2,000
 cells a lane, 5,000 for the coder and 2,500 each for the register file and
 the transform control; the logic that the function needs is smaller, and it
 is neither padded nor cut.
@@ -716,8 +716,16 @@ Within a tile the reads run ahead of the pops as follows.
   every set that may split in this plane or the next. A push that finds
   nothing left to read in SQ0 also goes straight into the next slot, so an
   entry can be popped two cycles after its push.
+* SQ1 words are read ahead into slots, 16 for ``Q4``, 8 for ``Q8`` and 4
+  for ``Q16``. The head of each queue is a register of its own. It is loaded
+  in the pop cycle from the slot after it, or from SQ1's read flop when that
+  slot is being filled, so the pop's compare starts at a flop. A look-ahead
+  pointer, also a register, walks the slots in order.
 * The quad of every ``Q4`` entry that will split is asked for from the ``Q2``
-  step on. The walks of ``Q8`` entries that will split start once every
+  step on, up to 16 entries past the head. In a run of ``Q4`` pops, one a
+  cycle, a quad is asked for 11 cycles before its pop, and a quad takes 6
+  cycles from its request to a first child that splits. The walks of ``Q8``
+  entries that will split start once every
   ``Q4`` entry of the plane has been asked for, those of ``Q16`` entries once
   every ``Q8`` entry has, and the octave walks once all three have, so the
   requests keep the order of the decisions. A walk's scan asks for the quads
@@ -736,9 +744,22 @@ that ``half_coder`` is high, the half has not been released since, and none
 of its entries is left in the decision queue. The tile's settings are
 latched. In the first armed cycle the front asks for LL3's quad if LL3 is
 significant at the top plane, and from the next cycle it walks the octave
-levels that are significant there, 3 first. The back's front has the pyramid
-port first and the armed front takes it in any other cycle. An armed front
-writes no list.
+levels that are significant there, 3 first. An armed front writes no list.
+
+The armed front reads the pyramid on port 0 and the back's front on port 1,
+so neither waits for the other. A read keeps the port of its issue cycle, so
+at a launch the reads in flight end on port 0 and later ones use port 1.
+Port 0 also takes the pyramid builder's writes, which come only while the
+builder scans a half that the transform owns. While the back's half belongs
+to the coding side, the builder has no half to scan. A front is also armed
+while the back's half is the transform's, at the first tile and whenever the
+coder has ended the tile ahead before the hand-over. The back is then idle,
+so the tile launches as soon as its front is ready, and the unit testbench
+fails a port-0 read made more than 64 cycles after that half's hand-over.
+The builder cannot write to the other half sooner than 888 cycles after that
+hand-over: the next tile's 1,024 beats come first, and its scan's first write
+follows its last beat by more than ``T_post`` - 136 cycles. A half released
+during an arming is not written for at least 1,024 cycles either.
 
 The first two decisions of a tile follow from its upper nodes and LL3's first
 pyramid byte. They are LL3's test and, if LL3 is significant, the test of its
@@ -784,8 +805,9 @@ stops it), when its half was handed over at least 13 cycles before that end.
 A tile whose half comes later is armed first and then has no idle cycle from
 its own first take. The stop cycle itself has no take, and the set engine
 cannot remove it, because the coder decides the stop in place of a take. The
-back's front keeps the pyramid port first, so a half handed over while that
-front is reading can launch up to 8 cycles later than the 13 cycles allow.
+armed front is never refused the pyramid, so the reads of the tile ahead
+neither delay its arming nor are delayed by it, at any time during the
+arming.
 
 Each SRAM gives its read data after the falling edge. The wrapper captures
 it in a flop beside the macro at the next rising edge, and every select and
@@ -1395,16 +1417,24 @@ pyramid over a thousand cycles earlier. From a lead of 13 cycles each takes
 minus the lead cycles late, and no idle cycle follows. The run
 ``handover_busy`` gives the same leads before the stop of a ``noise`` tile
 whose front makes eight pyramid reads in a row, placed against the arming's
-first reads, and it fails. Tiles at the cap with leads of 13 to 17 cycles
-take 4,100, 4,100, 4,099, 4,098 and 4,097 cycles, and from 18 on 4,096, so the
-port costs at most 4 cycles. Tiles with leads of 6 to 13 cycles have 1 to 4
-idle cycles after their first take. In the run ``bands`` the tile
-``bands_capped``, the ``bands`` pattern grown until it reaches the cap at
-lowest plane 0, leaves the coder idle for one cycle after 548 and after 868
-decisions, each while a ``Q4`` set's quad waits for its reads, and takes 4,098
-cycles from the end of the tile ahead. That run fails as well. No octave walk
-idles the coder in ``bands_capped``, while the ``bands`` tile has six idle
-cycles, two of them in the octave walk at plane 5.
+first reads, and then leads of 13 to 21 cycles for nine tiles at the cap
+whose LL3 is not significant at the top plane, so that their armed fronts
+read the pyramid through the octave walks too. The results are those of the
+run ``handover``: 4,096 cycles from a lead of 13, and a first decision 13
+minus the lead cycles late below it, with no idle cycle after it. In the run
+``bands`` the tile ``bands_capped``, the ``bands`` pattern grown until it
+reaches the cap at lowest plane 0, takes 4,096 cycles from the end of the
+tile ahead with no idle cycle, and the ``bands`` tile has one idle cycle, at
+plane 5 while a quad waits for its reads.
+
+The run ``late_split`` codes ``late_split`` at the cap, whose plane-4 ``Q4``
+step holds 34 sets and splits 4x4 node 40 after 18 sets that do not (its test
+is decision 2,199). It hands ``ll3_bands``, whose LL3 and level-3 bands are
+significant at the top plane, over after each of decisions 2,170 to 2,230,
+so that the arming's pyramid reads meet that split's. It then hands the same
+tile over 14 to 40 cycles before the end of ``late_split2``, in which the
+split is decision 4,084. No tile of the run has an idle cycle, and each of
+the 88 tiles at the cap takes 4,096 cycles.
 
 Coder loop
 ~~~~~~~~~~
@@ -1445,8 +1475,9 @@ Memories
    * - Pyramid
      - PY (1024x8)
      - 2x2 level of both tiles, two nodes a byte
-     - pyramid builder writes
-     - set engine reads
+     - pyramid builder writes during its scan; the armed front of the set
+       engine reads
+     - the back's front of the set engine reads
    * - Output FIFO
      - OF (256x32)
      - four records of at most 64 words
@@ -1457,7 +1488,10 @@ Each macro stands behind ``sram_256x32`` (``sky130_sram_1kbyte_1rw1r_32x256_8``)
 or ``sram_1024x8`` (``sky130_sram_1kbyte_1rw1r_8x1024_8``), which holds both
 chip selects inactive while ``test_mode`` is high. ``sram_256x32`` has a
 write enable for port 0 and captures port 0's read data as it does port 1's,
-in the cycle after a read only. The tile buffer's enables follow the
+in the cycle after a read only, and ``sram_1024x8`` does the same. PY's port
+0 takes the builder's select and address when the builder writes and the set
+engine's otherwise, and an assertion in the top level fails if both select
+it in one cycle. The tile buffer's enables follow the
 pyramid builder's read selects, which are reset, so port 0 leaves reset as a
 write port. The other 256x32 macros tie the enable to write. The macros have a
 typical timing view only, so their timing figures are estimates. The memory
