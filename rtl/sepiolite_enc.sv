@@ -500,7 +500,8 @@ module sepiolite_enc #(
 
   // Pyramid port 0 takes the builder's writes and the armed front's reads. The
   // builder writes only while it scans a half that the transform owns, and a
-  // front is armed only while the coding side owns both halves.
+  // whole tile's beats come between a hand-over and the next such scan, so an
+  // arming never meets one.
   assign py_cs0   = py_xf_cs0 | py_se_cs0;
   assign py_addr0 = py_xf_cs0 ? py_xf_addr0 : py_se_addr0;
 
