@@ -13,7 +13,10 @@ against the reset outcomes of the interface specification, made after
 closure, and was fixed in the RTL. Finding 20 comes from the bench run
 ``paced`` on the RTL of release 1.0, and findings 21 to 26 from a review of
 the change that fixed it (the pyramid scan at two blocks a cycle), made
-before the RTL change. The unit bench plans named below are
+before the RTL change. Findings 27 and 28 come from the set engine's unit
+bench plans ``bands`` and ``handover_busy`` (run 32), and findings 29 to 32
+from a review of the schedule change proposed for them, made on a trial of
+the RTL before it was merged. The unit bench plans named below are
 those of the set engine's unit testbench.
 
 .. list-table::
@@ -159,14 +162,16 @@ those of the set engine's unit testbench.
        the next tile at the cap takes 4,097 cycles.
      - medium
      - The current front is cleared once its tile has queued its last
-       decision. A hand-over between 13 and 21 cycles before the end can
-       still cost up to 8 cycles by analysis; the specification states it.
+       decision. Since release 1.1 the armed front reads the pyramid on its
+       own port (finding 28), so the current front no longer delays it.
      - Unit bench plan ``lead`` (each tile at the cap handed over 13
        decisions before the end of the tile ahead): 4,096 cycles each. Plan
        ``handover_busy`` (leads of 0 to 21 after a budget stop inside the
-       stopped tile's pyramid reads): at most 4 cycles late at leads of 13
-       to 21, so the 8-cycle case was not reproduced, and 1 to 4 idle
-       cycles after the first take at leads of 6 to 13, a listed miss.
+       stopped tile's pyramid reads): on the RTL of release 1.0 up to 4
+       cycles late at leads of 13 to 21 (the 8-cycle case of the analysis
+       was not reproduced) and 1 to 4 idle cycles after the first take at
+       leads of 6 to 13 (run 32); since release 1.1, 4,096 cycles at every
+       lead of 13 or more and no idle cycle after a first take (run 34).
    * - 16
      - The cycle in which the coder stops a tile at its budget takes no
        decision, so a tile at the cap after a budget stop takes 4,097
@@ -288,4 +293,74 @@ those of the set engine's unit testbench.
      - low
      - Both documents describe the new scan and its port sharing.
      - None; a document fix.
+   * - 27
+     - The ``bands`` pattern at the cap (``bands_capped``) takes 4,098
+       cycles. The ``Q4`` look-ahead sees only the eight read-ahead slots,
+       three of which wait for queue reads while entries are popped one a
+       cycle, so a quad that splits is asked for three cycles before its
+       pop and needs six.
+     - medium
+     - The ``Q4`` read-ahead holds 16 entries, so a quad is asked for 11
+       cycles before its pop in a run of pops.
+     - Unit bench plan ``bands``: 4,096 cycles at the cap (run 34, 4,098 in
+       run 32).
+   * - 28
+     - A tile at the cap launched after a budget stop inside the stopped
+       tile's pyramid reads is refused the port for up to eight cycles, has
+       1 to 4 idle cycles after its first take at leads of 6 to 13 and takes
+       up to 4,100 cycles at leads of 13 to 17.
+     - medium
+     - The armed front reads the pyramid on port 0, which the pyramid
+       builder uses only while it scans a half that the transform owns, and
+       the back's front keeps port 1. Neither is refused.
+     - Unit bench plan ``handover_busy`` (run 34; it failed in run 32).
+   * - 29
+     - The trial first gave the armed front the pyramid port ahead of the
+       back's front for its first ten armed cycles. A hand-over falls
+       anywhere in the tile ahead, so eight refused reads of the tile ahead
+       delay a quad that its deeper read-ahead asked for only 11 cycles
+       before the pop: ``late_split`` with ``ll3_bands`` armed in its plane-4
+       ``Q4`` step takes 4,097 cycles.
+     - high
+     - The armed front's own port (finding 28) in place of the priority.
+       The review's reason, that a front is armed only while both halves
+       belong to the coding side, fails for the first tile and after the
+       tile ahead has ended. In those cases the tile launches within a few
+       cycles of its hand-over, and the builder's next write into the other
+       half comes at least 888 cycles after it.
+     - Unit bench plan ``late_split`` (``ll3_bands`` handed over at every
+       decision of the step, and at leads of 14 to 40 before
+       ``late_split2``): passes in run 34 and fails on the priority trial.
+       The unit bench fails a port-0 read made more than 64 cycles after its
+       half's hand-over while the transform owns the other half, and an
+       assertion at the top level forbids a builder write and a set engine
+       read on port 0 in one cycle.
+   * - 30
+     - With the priority, the statement that the reads of the tile ahead do
+       not delay the armed front was false for fronts that read the
+       pyramid after their first ten armed cycles.
+     - low
+     - With its own port the armed front is never refused, and the
+       specification says so.
+     - Plan ``handover_busy`` with nine more tiles whose LL3 is not
+       significant at their top plane.
+   * - 31
+     - The structure of the ``Q4`` look-ahead and head was given two ways,
+       which give leads of 11 and 10 cycles, and the 16-way head select
+       would sit in the pop's compare path at 12.5 ns.
+     - low
+     - Each read-ahead queue's head is a register loaded in the pop cycle;
+       the look-ahead keeps a binary pointer register and gives 11 cycles.
+     - Plan ``late_split``: all 88 quads of node 40 asked for 11 cycles
+       before their pop; the sign-off's timing (run 35).
+   * - 32
+     - The specification's cycle tables are unit bench outputs, and the
+       deeper read-ahead could change them.
+     - low
+     - The descent table, the idle table and the latency distribution of
+       plan ``even`` were run again and are unchanged, and the paragraph
+       after the idle table was rewritten. The tables of a run of
+       significant pixels, the octave set and the tile switch were not run
+       again.
+     - Plan ``even`` and a trace of ``noise`` at plane 11 (run 34).
 
