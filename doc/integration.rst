@@ -552,8 +552,13 @@ Source rate
 -----------
 
 To sustain 20 Mpixel/s the readout must deliver each tile's 1,024 beats
-within 3,165 ``clk`` cycles of the tile's first beat. The interface
-specification gives the derivation.
+within 3,165 ``clk`` cycles of the tile's first beat, and offer each tile's
+first beat no later than 931 cycles after the previous tile's last beat,
+holding it until it is taken. The interface specification gives the
+derivation. The second condition is new in release 1.1, and is a change to
+what the block asks of the readout block: in release 1.0 a source that
+paused longer between tiles could lose rate although each tile met the
+first condition.
 
 Scan
 ----

@@ -340,3 +340,23 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``handover_01``
+   * - 33
+     - 8ea86a1 (the faster pyramid scan alone)
+     - whole sign-off, clean clone, kept as a fall-back while the set engine change was reviewed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff_09``
+   * - 34
+     - 52df81d
+     - set engine unit bench after the deeper ``Q4`` read-ahead and the armed front's own pyramid port: every plan passes, ``bands``, ``handover_busy`` and ``late_split`` included
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handover_02``
