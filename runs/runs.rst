@@ -342,13 +342,13 @@ placer's estimate. Areas are standard cells without fill.
      - ``handover_01``
    * - 33
      - 8ea86a1 (the faster pyramid scan alone)
-     - whole sign-off, clean clone, kept as a fall-back while the set engine change was reviewed
+     - whole sign-off, clean clone, a fall-back while the set engine change was reviewed: SIGNOFF PASS; every own check passes
+     - +0.795
+     - 0
+     - +0.128
      -
-     -
-     -
-     -
-     -
-     -
+     - 0
+     - 455,840
      - ``signoff_09``
    * - 34
      - 52df81d
