@@ -360,3 +360,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``handover_02``
+   * - 35
+     - 52df81d
+     - whole sign-off, clean clone: SIGNOFF PASS; every own check passes; release 1.1 against 1.0
+     - +0.901
+     - 0
+     - +0.103
+     -
+     - 0
+     - 463,812
+     - ``signoff_10``
