@@ -12,7 +12,7 @@ empty ``HOME``::
 
     make signoff SIGNOFF_ARGS=--record
 
-It took 57 minutes and gave::
+It took 55 minutes and gave::
 
     SIGNOFF PASS sepiolite_enc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     own checks passed: check-floorplan scan-shift xcheck check-views equiv equiv-placed
