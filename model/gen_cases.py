@@ -4,6 +4,7 @@ import os
 import sys
 import time
 
+import arith
 import encoder
 import tiles
 import transform
@@ -46,6 +47,15 @@ def check_tile(name, pyramid, results, sequences):
         # LL3 and the level-3 bands at the top plane
         assert pyramid.node(4, 0, 0) == pyramid.top, "LL3 not significant at the top plane"
         assert all(pyramid.node(4, x, y) == pyramid.top for x, y in ((1, 0), (0, 1), (1, 1)))
+    if name == "carry":
+        # an outstanding run long enough to hold the packer for about ten cycles
+        coded = results[(63, 0)]
+        coder = arith.Encoder()
+        longest = 0
+        for decision in sequences[0][0][:coded.decisions]:
+            coder.encode(decision >> 4, decision & 0xF)
+            longest = max(longest, coder.outstanding)
+        assert longest >= tiles.CARRY_RUN, longest
     if name == "full_block":
         # Q2 stays empty below the top plane
         span = slice(tiles.FULL_BLOCK_ORIGIN, tiles.FULL_BLOCK_ORIGIN + 4)

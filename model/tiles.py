@@ -1,8 +1,10 @@
 import random
 
+import arith
 import bound
 import encoder
 import transform
+from set_engine import SetEngine
 from transform import SIZE
 
 PIXEL_MAX = 4095
@@ -214,6 +216,75 @@ def peak():
     return candidates[-1][2]
 
 
+def coder_copy(coder):
+    copy = arith.Encoder()
+    copy.state = coder.state[:]
+    copy.mps = coder.mps[:]
+    copy.low = coder.low
+    copy.range = coder.range
+    copy.first = coder.first
+    copy.outstanding = coder.outstanding
+    return copy
+
+
+# the coder after one more bin, or None if a renormalization writes a bit
+def coder_kept(coder, bin_value, context):
+    trial = coder_copy(coder)
+    trial.encode(bin_value, context)
+    return trial if trial.outstanding == coder.outstanding + trial.renorms else None
+
+
+# the most bins, up to depth, that leave every renormalization outstanding
+def outstanding_depth(coder, context, depth):
+    best = 0
+    for bin_value in (0, 1):
+        trial = coder_kept(coder, bin_value, context) if depth > 0 else None
+        if trial is not None:
+            best = max(best, 1 + outstanding_depth(trial, context, depth - 1))
+    return best
+
+
+# Positive coefficients of idx 7 in the level-1 bands. Their bit 5, refined in one run of
+# plane 5, is chosen so that the coder's interval straddles its midpoint until CARRY_RUN
+# renormalizations are outstanding, and then so that every bin writes bits. The packer spends
+# about ten cycles on the long event while an event a cycle queues up behind it.
+CARRY_COUNT = 340
+CARRY_PLANE = 5
+CARRY_RUN = 300
+CARRY_LOOK_AHEAD = 8
+
+
+def carry(seed):
+    rng = random.Random(seed)
+    coefficients = [[0] * SIZE for _ in range(SIZE)]
+    places = rng.sample([(x, y) for y in range(SIZE) for x in range(SIZE) if x >= 16 or y >= 16], CARRY_COUNT)
+    for x, y in places:
+        coefficients[y][x] = rng.randint(1 << (CARRY_PLANE + 1), (1 << (CARRY_PLANE + 2)) - 1)
+
+    engine = SetEngine(coefficients, 0)
+    decisions = engine.run()
+    refined = [(x, y) for x, y, added in engine.lsp if added == CARRY_PLANE + 1]
+    start = [number for number, decision in enumerate(decisions) if decision & 0xF == 9][0]
+    coder = arith.Encoder()
+    for decision in decisions[:start]:
+        coder.encode(decision >> 4, decision & 0xF)
+
+    reached = False
+    for x, y in refined:
+        reached = reached or coder.outstanding >= CARRY_RUN
+        choices = []
+        for bin_value in (0, 1):
+            trial = coder_kept(coder, bin_value, 9)
+            if reached:
+                choices.append((int(trial is None), bin_value))
+            else:
+                choices.append((-1 if trial is None else outstanding_depth(trial, 9, CARRY_LOOK_AHEAD), bin_value))
+        _, bin_value = max(choices)
+        coder.encode(bin_value, 9)
+        coefficients[y][x] = coefficients[y][x] & ~(1 << CARRY_PLANE) | bin_value << CARRY_PLANE
+    return from_coefficients(coefficients)
+
+
 def all_tiles():
     tiles = [(f"smooth{n}", smooth(100 + n)) for n in range(4)]
     tiles += [
@@ -236,5 +307,6 @@ def all_tiles():
         ("late_split", late_split(0, 255, 16)),
         ("late_split2", late_split(2, 296, 2)),
         ("ll3_bands", ll3_bands()),
+        ("carry", carry(0)),
     ]
     return tiles
