@@ -370,3 +370,13 @@ placer's estimate. Areas are standard cells without fill.
      - 0
      - 463,812
      - ``signoff_10``
+   * - 36
+     - 872697a (the ``carry`` tile in ``extremes``)
+     - design, bench and mutant checks: 27 of 30 and 17 of 20 caught by the design's own bench, mutant 29 by ``extremes``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants_03``
