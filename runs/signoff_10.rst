@@ -120,4 +120,12 @@ tile buffer, 9 of the pyramid, 155 in the set engine and 86 in the
 transform control, where synthesis named the pyramid builder's new
 registers) and 81 that only 1.0 has. Every register that both hold moved,
 since the layout was placed again, while the macros, pins, outline and
-grid are the same. The picture in ``doc/layout.png`` is that of run 35.
+grid are the same. The pictures below are release 1.0's (run 29, the
+picture that release committed) and release 1.1's (run 35, the one in
+``doc/layout.png``), each written by ``make picture``.
+
+.. image:: layout_release_1_0.png
+   :alt: routed layout of release 1.0
+
+.. image:: ../doc/layout.png
+   :alt: routed layout of release 1.1
