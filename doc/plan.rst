@@ -1209,8 +1209,9 @@ counted from the first tile's launch. The first tile ends with refinement bins
 of plane 0, and the second starts at plane 12, where LL3 is not significant.
 The second tile's half was armed at cycle 74. Its front walked the octave
 levels 3, 2 and 1 at cycles 76, 80 and 84, read the pyramid bytes of four
-quads under HH1 at cycles 88 to 95 and their children's words in the next
-cycles, all on half 1's ports while the first tile used half 0's.
+quads under HH1 on port 0 at cycles 88 to 95 and their children's words from
+half 1's tile buffer in the next cycles. The first tile read the pyramid on
+port 1 and half 0's tile buffer meanwhile.
 
 .. list-table:: Tile switch
    :header-rows: 1
