@@ -828,6 +828,9 @@ select reaches the macro and again, two cycles later, when its data sit in
 the wrapper's flop. *Written* gives the decisions that enter the decision
 queue, *Held* the entries in the queue during the cycle, and *Coder* the
 decision taken, with the latency of a set test in cycles after its pop.
+Rows leave out the reads and asks of later walks where they do not bear on
+the decisions shown. Run 38 took all four tables again on the set engine of
+commit f18d4df, and every listed cycle was unchanged.
 
 The first table is a run of significant pixels in the ``noise`` case with
 lowest plane 0, at plane 8 (decisions 3,782 to 3,795). The ``Q2`` set of
