@@ -1085,7 +1085,7 @@ when the ``Q8`` step begins.
 
 The walk and its quad run far ahead of the pop, so after the pop the
 quadrant, the block and its pixels follow one a cycle and the set test is
-taken four cycles after the pop. The quad of node 2 waits about 90 cycles
+taken four cycles after the pop. The quad of node 2, asked at cycle 269, waits 95 cycles
 for a slot, because the quads of the ``Q4`` entries asked before it are
 consumed first, in order.
 
