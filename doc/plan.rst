@@ -1085,9 +1085,9 @@ when the ``Q8`` step begins.
 
 The walk and its quad run far ahead of the pop, so after the pop the
 quadrant, the block and its pixels follow one a cycle and the set test is
-taken four cycles after the pop. The quad of node 2, asked at cycle 269, waits 95 cycles
-for a slot, because the quads of the ``Q4`` entries asked before it are
-consumed first, in order.
+taken four cycles after the pop. The quad of node 2, asked at cycle 269,
+waits 95 cycles for a slot, because the quads of the ``Q4`` entries asked
+before it are consumed first, in order.
 
 The third table is the octave step of the ``smooth3`` case with lowest plane
 0, at plane 8. The last ``Q2`` entry of the plane ends the sorting, ``I`` at
