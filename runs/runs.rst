@@ -380,3 +380,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``mutants_03``
+   * - 38
+     - f18d4df
+     - set engine unit testbench with a cycle probe: the four cycle tables of the specification, every listed cycle unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tables_01``
