@@ -380,6 +380,16 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``mutants_03``
+   * - 37
+     - f18d4df
+     - whole sign-off, clean clone on a new machine: SIGNOFF PASS; every own check passes; every figure equal to run 35
+     - +0.901
+     - 0
+     - +0.103
+     -
+     - 0
+     - 463,812
+     - ``signoff_11``
    * - 38
      - f18d4df
      - set engine unit testbench with a cycle probe: the four cycle tables of the specification, every listed cycle unchanged
