@@ -400,3 +400,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``tables_01``
+   * - 39
+     - 73e8217
+     - release bars on the build of run 37: SIGNOFF PASS, 29 passed; coverage 98.9% and 98.1%, mutants 27 of 30 and 17 of 20
+     - +0.901
+     - 0
+     - +0.103
+     -
+     - 0
+     - 463,812
+     - ``release_02``
