@@ -57,3 +57,5 @@ The ``record`` check compared the 17 figures of ``runs/signoff.csv`` with
 those that the run measured, and every one was equal.
 
 Release 1.1 is commit 73e8217.
+CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of 014a874,
+the commit that records this run, in 13 minutes 40 seconds.
