@@ -26,6 +26,7 @@
     "rtl/sram_1024x8.sv",
     "rtl/sram_256x32.sv",
     "rtl/sync_bit.sv",
+    "rtl/tie_bit.sv",
     "rtl/xform_ctrl.sv"
   ],
   "inc": [],
@@ -56,6 +57,7 @@
   "bench": {
     "top": "tb_sepiolite_enc",
     "files": [
+      "tb/models/sky130_fd_sc_hd__conb_1.v",
       "tb/models/sky130_fd_sc_hd__sdlclkp_2.v",
       "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
       "tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v",

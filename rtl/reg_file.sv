@@ -23,7 +23,9 @@ module reg_file (
   input  logic [7:0]  stat_set_latency
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5E10_0100;
+  // block code and interface version; the revision comes from tie cells
+  localparam logic [23:0] BLOCK_CODE = 24'h5E10_01;
+  localparam logic [7:0]  REVISION   = 8'h02;
 
   localparam logic [5:0] ADDR_ID          = 6'd0;
   localparam logic [5:0] ADDR_CTRL        = 6'd1;
@@ -340,12 +342,23 @@ module reg_file (
     end
   end
 
+  // revision, one tie cell a bit
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    tie_bit #(
+      .VALUE (REVISION[bit_index])
+    ) u_tie (
+      .q (revision[bit_index])
+    );
+  end
+
   // read data
   logic [31:0] read_value;
 
   always_comb begin
     case (addr_q)
-      ADDR_ID:          read_value = BLOCK_ID;
+      ADDR_ID:          read_value = {BLOCK_CODE, revision};
       ADDR_CTRL:        read_value = {31'd0, ctrl_enable};
       ADDR_BUDGET:      read_value = {26'd0, budget};
       ADDR_PLANES:      read_value = {28'd0, min_plane};

@@ -19,7 +19,7 @@ sdc = ["constraints/shift.sdc"]
 # this bench stays out of the netlist runs
 [[extra_bench]]
 top = "tb_clock_gating"
-files = ["tb/models/sky130_fd_sc_hd__sdlclkp_2.v", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+files = ["tb/models/sky130_fd_sc_hd__conb_1.v", "tb/models/sky130_fd_sc_hd__sdlclkp_2.v", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
          "tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v", "tb/gating/gating_pkg.sv", "tb/gating/gate_probe.sv",
          "tb/gating/tb_clock_gating.sv"]
 plusargs = [""]
