@@ -40,10 +40,11 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff $sdc
 
-# clock gates that are always enabled would otherwise be removed
-foreach gate [get_cells -quiet -hierarchical *u_cell] {
-  if {[get_property $gate ref_name] eq "sky130_fd_sc_hd__sdlclkp_2"} {
-    set_dont_touch $gate
+# clock gates that are always enabled would otherwise be removed, and the
+# revision's tie cells must stay one a bit for a metal-only change
+foreach cell [get_cells -quiet -hierarchical *u_cell] {
+  if {[get_property $cell ref_name] in {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__conb_1}} {
+    set_dont_touch $cell
   }
 }
 
