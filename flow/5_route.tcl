@@ -82,6 +82,23 @@ puts [exec cat $report]
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_antennas -report_file $backend_dir/5_antenna_global.rpt
 
+# decap in every gap that takes one, now that the diodes are placed and before
+# any wire is drawn
+filler_placement $decap_cells
+global_connect
+set counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {__(decap|fill)_} [$master getName]]} {
+    set kind [expr {[string match *__decap_* [$master getName]] ? "decap" : "fill"}]
+    dict incr counts $kind
+    dict incr counts ${kind}_area [expr {[$master getWidth] * [$master getHeight]}]
+  }
+}
+puts [format "route: %d decap cells of %.0f um2, %d fill cells of %.0f um2" \
+  [dict get $counts decap] [expr {[dict get $counts decap_area] / pow([[ord::get_db_block] getDefUnits], 2)}] \
+  [dict get $counts fill] [expr {[dict get $counts fill_area] / pow([[ord::get_db_block] getDefUnits], 2)}]]
+
 # detailed route
 # the router's result depends on its thread count, which is pinned here
 set_thread_count 4

@@ -8,10 +8,17 @@ foreach lib $::env(MACRO_LIBS) {
 }
 read_db $backend_dir/5_route.odb
 
-# fill
-# plain fill only, since decap cells placed after routing can break spacing
-# to the wires
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# the routing stage filled every gap, with decap wherever one fits, since
+# decap placed after routing can break spacing to the wires
+set gaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {__(fill|decap)_} [[$inst getMaster] getName]]} {
+    incr gaps
+  }
+}
+if {$gaps == 0} {
+  error "finish: the routed block holds no decap or fill"
+}
 
 # the power grid's rules travel in the database, and a trip through DEF loses them
 if {[llength [[ord::get_db_block] getGlobalConnects]] == 0} {

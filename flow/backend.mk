@@ -53,13 +53,13 @@ define pnr_stage
 	tail -n 1 $(2)
 endef
 
-$(BACKEND_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/4_cts.tcl $(SDC_FUNC)
+$(BACKEND_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/4_cts.tcl flow/settings.tcl $(SDC_FUNC)
 	$(call pnr_stage,flow/4_cts.tcl,$(BACKEND_DIR)/4_cts.log)
 
-$(BACKEND_DIR)/5_route.odb: $(BACKEND_DIR)/4_cts.odb flow/5_route.tcl $(SDC_FUNC)
+$(BACKEND_DIR)/5_route.odb: $(BACKEND_DIR)/4_cts.odb flow/5_route.tcl flow/settings.tcl $(SDC_FUNC)
 	$(call pnr_stage,flow/5_route.tcl,$(BACKEND_DIR)/5_route.log)
 
-$(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.def $(FINAL_NETLIST) &: $(BACKEND_DIR)/5_route.odb flow/6_finish.tcl
+$(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.def $(FINAL_NETLIST) &: $(BACKEND_DIR)/5_route.odb flow/6_finish.tcl flow/settings.tcl
 	$(call pnr_stage,flow/6_finish.tcl,$(BACKEND_DIR)/6_finish.log)
 
 $(BACKEND_DIR)/6_final.png: $(BACKEND_DIR)/6_final.def flow/6_picture.tcl

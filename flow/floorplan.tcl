@@ -6,6 +6,25 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design sepiolite_enc
 read_timing
 
+# the revision's tie cells and their nets are never resized, merged or buffered
+set ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach pattern $revision_ties {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+      incr ties
+    }
+  }
+}
+if {$ties != 8} {
+  error "floorplan: $ties revision tie cells found, 8 expected"
+}
+
 # cell and macro area, every flop counted at its scan twin
 set cell_area 0.0
 set macro_area 0.0

@@ -34,7 +34,7 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(SDC_FUNC) $(LAYOUT_COMMON) flo
 $(LAYOUT_DIR)/2_grid.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/grid.tcl flow/scan_swap.tcl flow/pdn.tcl
 	$(PNR) flow/grid.tcl > $(LAYOUT_DIR)/2_grid.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/2_grid.log; exit 1; }
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_grid.odb flow/place.tcl flow/scan_stitch.tcl
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 	$(PNR) flow/place.tcl > $(LAYOUT_DIR)/3_place.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/3_place.log; exit 1; }
 
 $(LAYOUT_DIR)/3_place.def: $(LAYOUT_DIR)/3_place.odb

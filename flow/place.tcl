@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_stage 2_grid
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
@@ -55,6 +56,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "place: $moved cells moved out of macro keep-outs"
+
+# spares join after the chains are stitched, so they stay out of them, and
+# are legalized with the rest in the next stage
+set spare_centres [insert_spares]
+report_spare_reach $spare_centres $layout_dir/3_place.spares.rpt
 
 estimate_parasitics -placement
 set report $layout_dir/3_place.timing.rpt

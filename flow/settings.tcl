@@ -63,6 +63,33 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_8
 set sync_first_stage {*stage\[0\]*}
 set sync_second_stage {*stage\[1\]*}
 
+# spare cells: one group in each square of spare_pitch that holds free rows,
+# every logic cell within spare_reach of a group; kind, master and count
+set spare_pitch 130.0
+set spare_step 5.0
+set spare_reach 100.0
+set spare_row_width 24.0
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_mix {
+  inv sky130_fd_sc_hd__inv_2 2
+  buf sky130_fd_sc_hd__buf_2 1
+  nand2 sky130_fd_sc_hd__nand2_2 2
+  nor2 sky130_fd_sc_hd__nor2_2 1
+  a21oi sky130_fd_sc_hd__a21oi_2 1
+  o21ai sky130_fd_sc_hd__o21ai_2 1
+  mux2 sky130_fd_sc_hd__mux2_2 1
+  dffr sky130_fd_sc_hd__sdfrtp_1 1
+  dff sky130_fd_sc_hd__sdfxtp_1 1
+}
+
+# revision tie cells, kept for metal-only changes
+set revision_ties {u_reg_file.g_revision*.u_tie.u_cell}
+
+# decap before detailed routing, widest first, and plain fill in the gaps of
+# one or two sites, which no decap cell fits
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
 # placement
 set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 set place_density 0.55
