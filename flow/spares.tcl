@@ -4,13 +4,15 @@
 # channels between macros and the edge channels get groups of their own. The
 # edge channels need them for the buffers that serve the macros' far pins.
 
+# macro keep-outs, widened by half a group's size so that no spare lands in one
 proc spare_keepouts {} {
   set keepouts {}
-  set halo [dbu $::macro_halo]
+  set margin_x [dbu [expr {$::macro_halo + $::spare_row_width / 2}]]
+  set margin_y [dbu [expr {$::macro_halo + 2 * $::row_height}]]
   foreach inst [macro_instances] {
     set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lappend keepouts [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+      [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
   }
   return $keepouts
 }

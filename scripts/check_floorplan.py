@@ -48,6 +48,7 @@ PASS_THROUGH = re.compile(r"__(clkbuf|buf|dlygate|clkdlybuf)")
 INVERTER = re.compile(r"__(clkinv|inv)")
 LAYOUT_BUFFER = re.compile(r"scan_en_l\d+_\d+_buf$")
 CLOCK_PATH = re.compile(r"__(clkbuf|clkinv|buf|inv|dlclkp|sdlclkp|clkdlybuf)")
+SPARE = re.compile(r"spare_(\d+)_(\w+?)(?:_(\d+))?$")
 EPS = 1e-3
 
 
@@ -92,11 +93,15 @@ def tcl_words(text):
 
 def read_settings(path):
     settings = {}
-    for line in open(path):
+    lines = iter(open(path))
+    for line in lines:
         match = re.match(r"set\s+(\w+)\s+(.*)$", line.strip())
         if not match:
             continue
         value = match.group(2).strip()
+        # a braced list may run over several lines
+        while value.startswith("{") and value.count("{") > value.count("}"):
+            value += " " + next(lines).strip()
         if value.startswith("{"):
             settings[match.group(1)] = tcl_words(value[1:-1])
         else:
@@ -336,13 +341,15 @@ def check_outline(report, design, sites, settings):
 
 
 def check_utilization(report, design, masters, core):
-    cells = added = taps = macros = 0.0
+    cells = added = taps = macros = spares = 0.0
     plain_flops = []
     for name, component in design["components"].items():
         master = masters[component["master"]]
         area = master["size"][0] * master["size"][1]
         if master["class"].startswith("BLOCK"):
             macros += area
+        elif SPARE.match(plain(name)):
+            spares += area
         elif FILLER.search(component["master"]) or master["class"] in ("CORE WELLTAP", "CORE SPACER"):
             if "tap" in component["master"]:
                 taps += area
@@ -354,13 +361,14 @@ def check_utilization(report, design, masters, core):
                 plain_flops.append(name)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cells + macros) / core_area
-    placed = (cells + added + macros) / core_area
-    with_taps = (cells + added + taps + macros) / core_area
-    # the outline is frozen, so the formula's figure is printed and not held to a band
+    placed = (cells + added + spares + macros) / core_area
+    with_taps = (cells + added + spares + taps + macros) / core_area
+    # the outline is frozen, so the formula's figure is printed and not held to a band;
+    # it counts the synthesized design, so the spares stand apart
     print(f"FIGURE utilization: {100 * utilization:.2f}% by the floorplan formula on the frozen core "
           f"(target {100 * UTILIZATION:.0f}% at RTL freeze); netlist cells {cells:.0f} um2, macros {macros:.0f} um2, "
-          f"core {core_area:.0f} um2; {100 * placed:.2f}% with {added:.0f} um2 of cells added in placement, "
-          f"{100 * with_taps:.2f}% with {taps:.0f} um2 of taps as well")
+          f"core {core_area:.0f} um2; {100 * placed:.2f}% with {added:.0f} um2 of cells added in placement and "
+          f"{spares:.0f} um2 of spares, {100 * with_taps:.2f}% with {taps:.0f} um2 of taps as well")
     report.check("scan swap", not plain_flops,
                  "every flop is a scan flop" if not plain_flops
                  else f"{len(plain_flops)} plain flops, such as {plain(plain_flops[0])}")
@@ -541,8 +549,10 @@ def check_layers(report, design, settings):
 def check_chains(report, design, masters):
     netlist = Netlist(design, masters)
     components = design["components"]
+    # spare flops join no chain until a change uses them
     flops = {name for name, c in components.items()
-             if "SCD" in masters[c["master"]]["pins"] and "SCE" in masters[c["master"]]["pins"]}
+             if "SCD" in masters[c["master"]]["pins"] and "SCE" in masters[c["master"]]["pins"]
+             and not SPARE.match(plain(name))}
     first_stages = {}
     for name in flops:
         if fnmatch.fnmatchcase(plain(name), SYNC_FIRST):
@@ -627,6 +637,73 @@ def check_chains(report, design, masters):
                  f"at most {widest} loads a net")
 
 
+def check_spares(report, design, masters, settings):
+    mix = settings.get("spare_mix", [])
+    wanted = {kind: (master, int(count)) for kind, master, count in zip(mix[0::3], mix[1::3], mix[2::3])}
+    tie = settings.get("spare_tie")
+    reach = float(settings.get("spare_reach", 0))
+    netlist = Netlist(design, masters)
+    groups = defaultdict(lambda: defaultdict(list))
+    for name, component in design["components"].items():
+        match = SPARE.match(plain(name))
+        if match:
+            groups[match.group(1)][match.group(2)].append(name)
+    problems = []
+    if not wanted or not tie or reach <= 0:
+        problems.append("the settings give no spare mix, tie cell or reach")
+    centres = []
+    for group, kinds in sorted(groups.items()):
+        label = f"spare_{group}"
+        if len(kinds.get("tie", [])) != 1 or design["components"][kinds["tie"][0]]["master"] != tie:
+            problems.append(f"{label} has no single {tie}")
+            continue
+        tie_name = kinds["tie"][0]
+        tied = {netlist.pin_net.get((tie_name, "LO")), netlist.pin_net.get((tie_name, "HI"))} - {None}
+        for kind, (master, count) in wanted.items():
+            cells = kinds.get(kind, [])
+            if len(cells) != count or any(design["components"][c]["master"] != master for c in cells):
+                problems.append(f"{label} holds {len(cells)} {kind}, not {count} {master}")
+        extra = set(kinds) - set(wanted) - {"tie"}
+        if extra:
+            problems.append(f"{label} holds unknown kinds {sorted(extra)}")
+        xs, ys = [], []
+        for kind, cells in kinds.items():
+            for cell in cells:
+                box = box_of(design["components"][cell], masters)
+                xs.append((box[0] + box[2]) / 2)
+                ys.append((box[1] + box[3]) / 2)
+                if kind == "tie":
+                    continue
+                for pin, direction in masters[design["components"][cell]["master"]]["pins"].items():
+                    if direction == "INPUT" and netlist.pin_net.get((cell, pin)) not in tied:
+                        problems.append(f"{plain(cell)} pin {pin} is not on its group's tie net")
+                    if direction == "OUTPUT" and netlist.pin_net.get((cell, pin)) is not None:
+                        problems.append(f"{plain(cell)} pin {pin} drives a net")
+        centres.append((sum(xs) / len(xs), sum(ys) / len(ys)))
+    worst, worst_name, beyond = 0.0, "", 0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if (master["class"].startswith("BLOCK") or FILLER.search(component["master"])
+                or master["class"] in ("CORE WELLTAP", "CORE SPACER") or SPARE.match(plain(name))
+                or component["status"] == "UNPLACED" or not centres):
+            continue
+        box = box_of(component, masters)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres)
+        if nearest > worst:
+            worst, worst_name = nearest, plain(name)
+        if nearest > reach:
+            beyond += 1
+    if beyond:
+        problems.append(f"{beyond} logic cells lie beyond {reach:.0f} um of a group, such as {worst_name}")
+    if not groups:
+        problems.append("no spare groups")
+    report.check("spare groups", not problems,
+                 f"{len(groups)} groups of {sum(c for m, c in wanted.values()) + 1} cells, inputs tied and outputs "
+                 f"open; every logic cell within {worst:.1f} um of a group (at most {reach:.0f})"
+                 if not problems else "; ".join(problems[:8]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -651,6 +728,7 @@ def main():
         check_pins(report, design, boxes)
     check_layers(report, design, settings)
     check_chains(report, design, masters)
+    check_spares(report, design, masters, settings)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 
