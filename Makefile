@@ -96,11 +96,15 @@ ci: kit
 
 final: finish gds views
 
-# the README's layout picture, reduced from the finishing stage's picture
-picture: doc/layout.png
+# the README's layout picture, reduced from the finishing stage's picture,
+# and the picture of the spare groups and decap
+picture: doc/layout.png doc/spares.png
 
 doc/layout.png: $(BACKEND_DIR)/6_final.png
 	convert $< -resize 640x -colors 32 $@
+
+doc/spares.png: $(BACKEND_DIR)/6_final.spares.png
+	convert $< -resize 800x -colors 16 $@
 
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff: kit

@@ -13,6 +13,11 @@ of words the queue owns, and an LSP entry's number is its place in the list.
 The set engine empties the queues and the list when a tile ends, so every
 tile starts at slot 0 and entry 0.
 
+No register lies in a macro. Software sees the macros only through the coded
+stream, and reads the release from ``ID.REVISION`` (register 0, bits 7:0) as
+the interface specification and the integration notes describe. The map
+below holds for release 1.2.
+
 .. list-table::
    :header-rows: 1
 

@@ -388,6 +388,126 @@ buffers, each placed at the centre of the at most 20 loads that it drives.
 The loads are grouped by halving along the longer side. The clock gates'
 test enables hang on the same tree.
 
+Spare cells
+-----------
+
+The base layers hold groups of spare cells, so that a fault found after
+tape-out can be fixed by a change of the metal and via masks alone. A group
+is one tie cell and eleven cells whose inputs it ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Number
+   * - ``inv``
+     - ``sky130_fd_sc_hd__inv_2``
+     - 2
+   * - ``buf``
+     - ``sky130_fd_sc_hd__buf_2``
+     - 1
+   * - ``nand2``
+     - ``sky130_fd_sc_hd__nand2_2``
+     - 2
+   * - ``nor2``
+     - ``sky130_fd_sc_hd__nor2_2``
+     - 1
+   * - ``a21oi``
+     - ``sky130_fd_sc_hd__a21oi_2``
+     - 1
+   * - ``o21ai``
+     - ``sky130_fd_sc_hd__o21ai_2``
+     - 1
+   * - ``mux2``
+     - ``sky130_fd_sc_hd__mux2_2``
+     - 1
+   * - ``dffr``
+     - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 1
+   * - ``dff``
+     - ``sky130_fd_sc_hd__sdfxtp_1``
+     - 1
+   * - ``tie``
+     - ``sky130_fd_sc_hd__conb_1``
+     - 1
+
+The gates cover the usual small fixes: an inverted or missing term, a
+changed condition (``a21oi``, ``o21ai``), a select (``mux2``) and a buffer
+for a long new net. The two flops are the design's own kinds, with and
+without a reset, and are scan flops like every other flop. A group takes
+about 121 um2 and 4 rows by 24 um.
+
+A fix must find its spares close to the logic that it changes, since a long
+new net costs delay and routing. The groups therefore stand on a regular
+grid. The core is cut into squares of 130 um, and each square that holds
+free rows gets one group at the free point nearest its centre. Free means
+clear of each macro's 10 um keep-out by half a group's size. On a full grid
+no point is then more than 92 um from a group, and the groups moved into
+channels and strips shorten the gaps that the macros leave. The west strip,
+the 60 um channels between macros, the pin gap, the east end and the edge
+channels get groups of their own. The edge channels need them because the
+buffers that serve the macros' far pins stand there. The grid gives 267
+groups and 3,204 cells, 32,405 um2 in all. Every logic cell of the placed
+design lies within 93.3 um of a group's centre, against a reach of 100 um
+(run 40).
+
+The spares are made after global placement, once the chains are stitched,
+so they join no chain. Their cells are placed as one block at the group's
+point and legalized with the rest in the clock tree stage. Each group's tie
+cell drives ``spare_NNN_low`` from ``LO`` and ``spare_NNN_high`` from
+``HI``. Every spare input is on ``spare_NNN_low``, except the reset pin of
+``dffr``, which is on ``spare_NNN_high`` so that the flop is out of reset.
+Outputs are open. Cells and tie nets are marked do-not-touch, so repair,
+resizing, buffering and the tree builder pass them over. Cells are named
+``spare_NNN_KIND_K`` and the tie cell ``spare_NNN_tie``, by which the ECO
+stage finds them.
+
+A fix that uses a spare flop moves its ``CLK`` pin from the tie net to a
+leaf net of the tree near it and its ``RESET_B`` pin to the reset net of the
+flops that it joins. A leaf net then carries one more sink of 2.4 fF (the pin at tt),
+which moves that leaf's arrival by a few picoseconds and which sign-off
+times with the rest. The flop keeps ``SCE`` and ``SCD`` on the tie net, so
+it captures its data in shift mode as well and stays out of the chains. The
+chains keep their lengths and the scan shift simulation is unchanged, but
+the flop's own faults are not tested by scan. A fix that needs it scanned
+moves ``SCD`` to a chain's flop and ``SCE`` to a branch of the ``scan_en``
+tree, and the chain table of the scan shift simulation grows by one flop.
+
+A group serves a fix of at most two flops and nine gates near it. A larger
+fix draws on the next groups, at up to 130 um more wire a group. A fix that
+needs a new clock gate, a new SRAM port or more than a few flops in one
+place cannot be made in metal.
+
+The floorplan's utilization counts the synthesized design and so leaves the
+spares out. Sign-off's cell counts include them: the placement's area and
+utilisation_pct count them with the other standard cells, and the final
+netlist holds them.
+
+Revision tie cells
+------------------
+
+Each bit of ``ID.REVISION`` comes from its own ``sky130_fd_sc_hd__conb_1``
+(``u_reg_file.g_revision[B].u_tie.u_cell``, behind the wrapper ``tie_bit``).
+The bit's net leaves from ``LO`` for a 0 and from ``HI`` for a 1, and the
+other pin is open. Synthesis and every layout step keep the eight cells and
+their nets as they are, and global placement puts them beside the register
+file's read multiplexer, which they drive. A metal-only release moves each
+changed bit's net from one pin to the other, which changes ``mcon``, met1
+and the vias above it, and no other layer.
+
+Decap
+-----
+
+The routing stage fills every gap in the rows before detailed routing, once
+the antenna diodes stand. ``sky130_fd_sc_hd__decap_12``, ``_8``, ``_6``,
+``_4`` and ``_3`` go into every gap that takes one, widest first, and
+``fill_2`` and ``fill_1`` only into gaps of one or two sites, which no decap
+cell fits. Placed before any wire, decap cannot break a spacing rule to one,
+which is why the finishing stage placed plain fill alone before. The
+finishing stage now only checks that the rows are filled. No cell can then
+be added in a metal-only change, which uses the spares and ties alone.
+
 Layout steps
 ------------
 
@@ -410,9 +530,10 @@ database cannot be read by OpenROAD, so the picture is drawn from the DEF.
      - ``flow/grid.tcl``, ``flow/scan_swap.tcl``, ``flow/pdn.tcl``
      - ``2_grid``
    * - Timing-driven global placement, scan stitching, ``scan_en`` tree,
-       design repair, cells moved out of keep-outs, timing report
-     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``
-     - ``3_place``, ``3_place.timing.rpt``
+       design repair, cells moved out of keep-outs, spare groups, timing
+       report
+     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``, ``flow/spares.tcl``
+     - ``3_place``, ``3_place.timing.rpt``, ``3_place.spares.rpt``
    * - Picture
      - ``flow/picture.tcl``
      - ``3_place.png``
@@ -482,13 +603,18 @@ closing count, and exits with 1 if any check fails.
        start at 13.6 um
    * - scan chains
      - nine chains run from ``scan_in[i]`` to ``scan_out[i]``, each in its
-       clock, together holding every scan flop once, without inversion,
-       and with each synchronizer whole
+       clock, together holding every scan flop but the spares once, without
+       inversion, and with each synchronizer whole
    * - scan balance
      - the longest ``clk`` chain is at most 5% longer than the shortest
    * - scan enable tree
-     - ``scan_en`` reaches every scan flop through buffers, with at most 20
-       loads on any net of the tree
+     - ``scan_en`` reaches every scan flop but the spares through buffers,
+       with at most 20 loads on any net of the tree
+   * - spare groups
+     - every group holds the mix of ``spare_mix`` and one tie cell, every
+       spare input is on its group's tie net, every spare output is open,
+       and every logic cell lies within ``spare_reach`` (100 um) of a
+       group's centre
 
 Sign-off's utilisation figure counts taps, and the check prints it beside
 the formula's value, together with the figure after placement's buffers.
@@ -502,3 +628,6 @@ failed on the placed DEF with its ``sdfxtp_1`` and ``sdfrtp_1`` flops
 changed to their ``_4`` sizes (46.13%). That check was removed afterwards,
 when the set engine's rework raised the figure, because the outline is
 frozen.
+
+The spare check was seen to fail in run 40, on the placed DEF with the
+reach set to 50 um in a copy of the settings (17,010 logic cells beyond).

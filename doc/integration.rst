@@ -560,6 +560,18 @@ what the block asks of the readout block: in release 1.0 a source that
 paused longer between tiles could lose rate although each tile met the
 first condition.
 
+Release identification
+----------------------
+
+Software should read ``ID`` (register 0) once after ``hk_rst_n`` and before
+it configures the block. ``ID[31:8]`` is ``0x5E10_01`` for every release.
+``ID[7:0]`` is the revision: ``0x02`` for release 1.2, and ``0x00`` for both
+1.0 and 1.1, which cannot be told apart. With ``0x00`` the readout must meet
+both conditions of the source rate above. The interface specification lists
+every release's value. A later release that changes only the metal layers
+also changes the revision, since its bits come from tie cells that a metal
+change can reconnect.
+
 Scan
 ----
 

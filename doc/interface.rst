@@ -404,8 +404,10 @@ rises. ``reg_rdata`` is 0 except while ``reg_ack`` is high after a read.
    * - 0
      - ``ID``
      - read
-     - ``0x5E10_0100``
-     - block identifier
+     - ``0x5E10_0102``
+     - bits 31:16 ``BLOCK``: ``0x5E10``;
+       bits 15:8 ``VERSION``: ``0x01``;
+       bits 7:0 ``REVISION``: the release (see below)
    * - 1
      - ``CTRL``
      - read, write
@@ -452,6 +454,40 @@ rises. ``reg_rdata`` is 0 except while ``reg_ack`` is high after a read.
 Bits that a register does not define read as 0 and ignore writes. Numbers 9
 to 63 read as 0 and ignore writes, and such an access is acknowledged like
 any other.
+
+Identification
+~~~~~~~~~~~~~~
+
+``ID.BLOCK`` names the block and ``ID.VERSION`` the register map, which has
+not changed since release 1.0. ``ID.REVISION`` tells software which release,
+and so which rules of this specification, the block follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - ``REVISION``
+   * - 1.0
+     - ``0x5E10_0100``
+     - ``0x00``
+   * - 1.1
+     - ``0x5E10_0100``
+     - ``0x00``
+   * - 1.2
+     - ``0x5E10_0102``
+     - ``0x02``
+
+Releases 1.0 and 1.1 read the same value, though 1.1 added the second clause
+of the burst condition (see Burst condition). Software that reads ``0x00``
+cannot tell the two apart, so the system must then drive the pixel stream by
+both clauses, which keeps the rate on either release. This is a known issue
+of both releases.
+
+Each ``REVISION`` bit comes from a tie cell of its own, so a release that
+changes the metal layers alone also sets a new ``REVISION``. Every later
+release takes the next value, whether it changes every mask or only the
+metal.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -65,6 +65,10 @@ $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.def $(FINAL_NETLIST) &: $(BACK
 $(BACKEND_DIR)/6_final.png: $(BACKEND_DIR)/6_final.def flow/6_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/6_picture.tcl > $(BACKEND_DIR)/6_picture.log 2>&1 || { tail -n 20 $(BACKEND_DIR)/6_picture.log; exit 1; }
 
+# spare groups over decap, logic and macros
+$(BACKEND_DIR)/6_final.spares.png: $(BACKEND_DIR)/6_final.def scripts/spare_picture.py scripts/check_floorplan.py
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(BACKEND_DIR)/6_final.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --out $@
+
 $(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/6_final.def scripts/gds_merge.py
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(BACKEND_DIR)/6_final.def --out $@ \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) > $(BACKEND_DIR)/6_gds.log 2>&1 \
