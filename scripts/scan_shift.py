@@ -13,6 +13,9 @@ STITCH_LINE = re.compile(r"^scan: chain (\d+) in (\S+), (\d+) flops")
 CELL_FILES = ("primitives.v", "sky130_fd_sc_hd.v")
 
 
+SPARE = re.compile(r"spare_\d+_")
+
+
 def parse_netlist(path):
     """Cells by instance name, with their master and pin-to-net map, and the assigns."""
     with open(path) as handle:
@@ -146,10 +149,18 @@ def main():
         on_chain.update(chain)
         print(f"scan shift: chain {index} traced, {len(chain)} flops{', inverted' if inverted else ''}")
 
+    # spare flops join no chain until a metal change uses them, and then only
+    # if the change stitches them in, so they are held to their tie nets instead
     flops = [name for name, (_, pins) in cells.items() if is_scan_flop(pins)]
-    stray = [name for name in flops if name not in on_chain]
+    spares = [name for name in flops if SPARE.match(name)]
+    stray = [name for name in flops if name not in on_chain and name not in spares]
     if stray:
         failures.append(f"{len(stray)} scan flops are on no chain, such as {stray[0]}")
+    for name in spares:
+        _, pins = cells[name]
+        if name in on_chain or pins.get("SCE") != pins.get("SCD") or not pins.get("SCE", "").startswith(name.rsplit("_", 2)[0]):
+            failures.append(f"the spare flop {name} is not held to its group's tie net")
+    print(f"scan shift: {len(spares)} spare flops off the chains, their scan pins tied")
 
     lengths = [len(chain) for chain, _ in traced]
     if args.chains:
