@@ -32,10 +32,10 @@ Stages
      - ``5_route.odb``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.rules.rpt``,
        ``6_final.sram_slew.rpt``
-   * - Picture
-     - ``flow/6_picture.tcl``
+   * - Pictures
+     - ``flow/6_picture.tcl``, ``scripts/spare_picture.py``
      - ``6_final.def``
-     - ``6_final.png``
+     - ``6_final.png``, ``6_final.spares.png``
    * - GDS
      - ``scripts/gds_merge.py``
      - ``6_final.def``, the kit's GDS
@@ -163,18 +163,21 @@ Timing is repaired again on the global routes, inside an incremental
 global route so that the moved and added cells are rerouted. Antennas are
 then repaired with ``diode_2`` cells, keeping 30% below each ratio. The SRAM
 inputs count as gates only in the run-time LEF of the kit, which carries an
-antenna gate area for them. Detailed routing runs with its thread count
+antenna gate area for them. Every gap in the rows is then filled, with decap
+cells wherever one fits and ``fill_2`` or ``fill_1`` elsewhere (see the
+floorplan document, Decap), before any wire is drawn. Detailed routing runs with its thread count
 fixed at 4, because its result depends on the count. The database and DEF
 are written before any extraction, which would drop the router's patches.
 
 Finishing
 ---------
 
-The rows are filled with ``fill_8``, ``fill_4``, ``fill_2`` and ``fill_1``.
-Decap cells are not used, because after routing they can break spacing to
-the wires. The global supply connections of the power grid are applied once
-more to the new cells, and the placement is checked. The final netlist leaves
-out the fill, tap and decap cells, which have no logic.
+The rows were filled in the routing stage, and the stage stops if the
+routed block holds no decap or fill. No decap is placed after routing, where
+it can break spacing to the wires. The global supply connections of the
+power grid are applied once more, and the placement is checked. The final
+netlist leaves out the fill, tap and decap cells, which have no logic, and
+keeps the spares, whose outputs are open.
 
 The GDS is streamed from the final DEF with the technology, cell and macro
 LEFs, and every placed cell takes its layout from the kit's GDS. Block pins

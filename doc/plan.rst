@@ -1557,3 +1557,28 @@ Scan is full. Eight chains in ``clk`` use ``scan_in[7:0]`` and
 ``scan_out[8]``. Flops are swapped for scan flops after the floorplan and
 stitched by location after global placement, with the eight core chains
 within 5% of each other in length.
+
+Floorplan
+---------
+
+The floorplan document gives the outline, the macro rows, the keep-outs, the
+logic placement, the pins, the power grid and the scan stitching. Its rules
+for metal-only changes belong to this specification:
+
+* Spare cells stand in groups on a regular grid of 130 um over the whole
+  standard-cell area, the west strip, the channels between macros and the
+  edge channels included, so that every logic cell has a group within
+  100 um. A group holds two ``inv_2``, a ``buf_2``, two ``nand2_2``, a
+  ``nor2_2``, an ``a21oi_2``, an ``o21ai_2``, a ``mux2_2``, an ``sdfrtp_1``
+  and an ``sdfxtp_1``, with one ``conb_1`` that ties every input. Outputs
+  are open. Spares are placed before detailed placement, kept out of every
+  repair, and named ``spare_NNN_KIND_K``.
+* Each bit of ``ID.REVISION`` comes from its own ``conb_1`` through the
+  wrapper ``tie_bit``, so that a change of ``mcon``, met1 and the vias above
+  sets a new revision.
+* Decap cells fill every gap of the rows that takes one, before detailed
+  routing, and plain fill the gaps of one or two sites.
+
+A metal-only change uses the spares and ties alone, since no cell can be
+added to the filled rows. Its ECO stage and sign-off are described in the
+back-end document.
