@@ -522,10 +522,18 @@ Port drivers
 
 The timing model's late clock-to-output tables read up to 11 ps above the
 flat timing at ss_100C_1v60, by an amount that is the same across each
-table, while its early tables agree to 2 ps (run 28). The view session
-therefore times every output flat with an ideal clock edge, no derate and
-no outside load, and each clock-to-output table is shifted so that it gives
-that arrival at a clock slew of 0 and the pin's own capacitance. The tables
+table, while its early tables agree to 2 ps (run 28). The model writer
+keeps only some index points of each table's load and clock slew axes, and
+it raises the late table by the largest amount that interpolation between
+the kept points falls short of the delay at a dropped point, and lowers the
+early table by the largest overshoot. That bound matched the offset of all
+816 clock-to-output tables of the three corners to 0.3 ps (run 41), and no
+setting of the session removes it. The view session therefore times every
+output flat with an ideal clock edge, no derate and no outside load, and
+each clock-to-output table is shifted so that it gives that arrival at a
+clock slew of 0 and the pin's own capacitance. Between its kept points an
+anchored table then reads up to 4.8 ps below the flat timing at ss, which
+the check's clock latency and table terms count. The tables
 are indexed by the whole load on the pin, so a top level reads them at its
 own load plus the pin capacitance, as timers do.
 

@@ -3,9 +3,11 @@
 
 The timing model's late clock-to-output tables read up to about 11 ps above the
 flat timing, by an amount that is the same at every index point of one table,
-while its early tables agree. Each table is shifted so that its value at an
-ideal clock edge and at the pin's own capacitance, which stands for no outside
-load, equals the flat arrival that the view session measured there.
+while its early tables agree. The model writer thins each table's axes and
+raises the late table by the largest miss of interpolation at a dropped point.
+Each table is shifted so that its value at an ideal clock edge and at the pin's
+own capacitance, which stands for no outside load, equals the flat arrival that
+the view session measured there.
 """
 
 import argparse
