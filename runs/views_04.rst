@@ -1,5 +1,5 @@
 Run 41: the late clock-to-output offset traced to the model's reduced tables
-=========================================================================
+============================================================================
 
 A clean build of 10c79f6 with ``make final`` at four threads took 4 minutes
 10 seconds, and ``make check-views`` then passed with 27 items and none
