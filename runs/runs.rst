@@ -410,3 +410,23 @@ placer's estimate. Areas are standard cells without fill.
      - 0
      - 463,812
      - ``release_02``
+   * - 40
+     - f3cc545
+     - layout of the 1.2 RTL with spare groups and decap; sign-off without the bench groups: SIGNOFF PARTIAL, 22 of 22 passed
+     - +1.037
+     - 0
+     - +0.119
+     -
+     - 0
+     - 496,700 (spares included)
+     - ``spares_01``
+   * - 41
+     - 10c79f6
+     - views of the same flow: read-back 27 of 27, smallest margin 0.5 ps; the timing model's late clock-to-output offset traced
+     - +0.93 (view session)
+     -
+     - +0.05 (view session)
+     -
+     -
+     -
+     - ``views_04``
