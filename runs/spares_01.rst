@@ -60,7 +60,7 @@ the netlists.
      - 297,214
      - 20,323
    * - Utilization by the formula
-     - 47.45%
+     - 47.47%
      - 47.46% (the spares left out)
    * - Worst setup slack at ss
      - +0.901 ns
