@@ -46,6 +46,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/backend.mk
+-include flow/eco.mk
 -include $(sort $(wildcard tb/unit/*.mk))
 -include tb/bench.mk
 
