@@ -1,0 +1,12 @@
+include = ["signoff/sepiolite_enc.limits.toml", "signoff/sepiolite_enc.common.toml"]
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/sepiolite_enc.v"
+def = "build/eco/backend/6_final.def"
+gds = "build/eco/backend/6_final.gds"
+
+[frozen]
+start = "build/backend/6_final.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "the change rewires a revision tie cell and spare cells of the routed base in metal, and adds, removes or moves no cell"
