@@ -217,6 +217,55 @@ added to it.
    * - ``func_slow.sdc``, ``shift_slow.sdc``, and the same for ``_typical`` and ``_fast``
      - constraints of each mode at that corner, every value a number
 
+Metal-only changes
+------------------
+
+A change after routing is made in metal alone, from the spare cells and the
+revision's tie cells of the routed block. The RTL change stands in a patch of
+``rtl/`` and ``tb/`` (``eco/NAME.patch``), which make applies to a copy in
+``build/eco/src``. That copy is synthesized into ``build/eco/synth`` and
+signed off as a variant of the block. The same change in cells stands in an
+edit list (``eco/NAME.eco``), which the ECO stage (``flow/eco.tcl``) applies
+to ``6_final.odb`` of the base. Its results go to ``build/eco/backend``, and
+the GDS, picture and views are made there by the rules of the base.
+
+The edit list has one statement a line, and ``#`` starts a comment. Names are
+written as the netlist writes them, and a pin is ``INSTANCE/PIN`` or
+``LABEL/PIN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Effect
+   * - ``spare LABEL KIND near INSTANCE``
+     - takes the unused spare of that kind (``inv``, ``buf``, ``nand2``,
+       ``nor2``, ``a21oi``, ``o21ai``, ``mux2``, ``dffr`` or ``dff``) whose
+       centre is nearest to the instance, or to a spare taken earlier in the
+       list, and names it ``LABEL``
+   * - ``connect PIN pin INSTANCE/PIN``
+     - moves the pin onto the net that the other pin has in the base
+   * - ``connect PIN net NAME``
+     - moves the pin onto a new net, made by the first statement that names it
+
+A spare is unused while none of its outputs has a net. Nets are read from
+the base before any edit, so two statements can swap the nets of a tie
+cell's ``HI`` and ``LO`` pins. Pins that the list does not name keep their
+nets, so a spare flop stays on its group's tie net at ``SCE`` and ``SCD``
+and out of the scan chains. A new register's output net is given the name
+that synthesis gives the register's output, so that the equivalence check
+pairs the spare flop with the register of the patched RTL.
+
+The stage lifts ``dont_touch`` from the spares and their tie nets for the
+edits alone. It fails if a touched net is left with other than one driver.
+The wires of every touched net are then removed, and the nets are routed
+again in an incremental global route and a detailed route with 4 threads,
+which cures antennas with metal bridges and adds no cell. The stage fails
+if any cell differs from the base in master, orientation or place, or if a
+routing or antenna violation is left. ``6_eco.rpt`` lists the spares used,
+the nets touched and every net whose wires differ from the base, with the
+stage's time.
+
 Scan shift simulation
 ---------------------
 
@@ -268,3 +317,9 @@ Make targets
    * - ``port-paths-final``
      - ``6_final.ports.rpt``, the port paths' slack and length at the slow
        corner with extracted parasitics
+   * - ``eco``
+     - the patched copy, its synthesis, and the ECO stage's ``6_final``
+       files, GDS, picture and views in ``build/eco``
+   * - ``eco-signoff``
+     - the variant's whole sign-off in ``build/signoff-eco``, from
+       ``signoff/sepiolite_enc_eco.toml``
