@@ -50,7 +50,7 @@ include tools/tools.mk
 -include $(sort $(wildcard tb/unit/*.mk))
 -include tb/bench.mk
 
-.PHONY: all kit synth counts equiv equiv-placed signoff-early check-design ci final picture signoff own-checks clean
+.PHONY: all kit synth counts equiv equiv-placed signoff-early check-design ci final picture signoff signoff-base own-checks clean
 
 all: synth
 
@@ -107,16 +107,21 @@ doc/layout.png: $(BACKEND_DIR)/6_final.png
 doc/spares.png: $(BACKEND_DIR)/6_final.spares.png
 	convert $< -resize 800x -colors 16 $@
 
-# the whole sign-off, then the project's own checks of what it does not measure
+# The whole sign-off of the block and of its metal-only variant, side by
+# side, then the project's own checks of what the sign-off does not measure.
 signoff: kit
 	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) picture
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full
+	$(MAKE) eco
+	$(MAKE) -j 2 --output-sync=target signoff-base eco-signoff
 	$(MAKE) own-checks
 
+signoff-base:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full
+
 # every own check runs, and the target fails if any of them failed
-OWN_CHECKS := check-floorplan scan-shift xcheck check-views equiv equiv-placed
+OWN_CHECKS := check-floorplan scan-shift xcheck check-views equiv equiv-placed eco-scan-shift
 
 own-checks:
 	@failed=""; \

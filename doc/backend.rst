@@ -282,6 +282,8 @@ The chains are traced first, from each ``scan_in`` port through the ``SCD``
 pins and any buffers or inverters to its ``scan_out`` port. The trace fails
 if a chain forks, breaks or ends on another port, or if a scan flop is on no
 chain, and each traced length must equal the one in the stitching step's log.
+Spare flops are the exception: they must be on no chain, with ``SCE`` and
+``SCD`` on their group's tie net.
 Both clocks then run in phase at the 50 ns shift period. Each chain is fed a
 pseudo-random stream of its own for its length plus 64 cycles, and from the
 cycle in which the first bit reaches its output the output must repeat the

@@ -9,7 +9,7 @@ ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
-.PHONY: eco eco-src eco-synth eco-signoff
+.PHONY: eco eco-src eco-synth eco-signoff eco-scan-shift
 
 eco: eco-synth $(ECO_BACKEND)/6_final.odb $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory BACKEND_DIR=$(ECO_BACKEND) -o $(ECO_BACKEND)/5_route.odb \
@@ -52,3 +52,8 @@ endif
 
 eco-signoff: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-eco
+
+# the scan shift simulation on the variant's netlist, whose chains must be
+# those of the base
+eco-scan-shift: eco
+	$(MAKE) --no-print-directory BACKEND_DIR=$(ECO_BACKEND) -o $(ECO_BACKEND)/5_route.odb scan-shift
