@@ -430,3 +430,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``views_04``
+   * - 42
+     - 9cf1320
+     - ECO rehearsal on the routed block: variant's whole sign-off SIGNOFF PASS, 29 passed, ``frozen`` with 0 cells added or moved and 10 nets rerouted
+     - +1.037
+     - 0
+     - +0.119
+     -
+     - 0
+     - 496,700
+     - ``eco_01``
