@@ -16,8 +16,10 @@ the change that fixed it (the pyramid scan at two blocks a cycle), made
 before the RTL change. Findings 27 and 28 come from the set engine's unit
 bench plans ``bands`` and ``handover_busy`` (run 32), and findings 29 to 32
 from a review of the schedule change proposed for them, made on a trial of
-the RTL before it was merged. The unit bench plans named below are
-those of the set engine's unit testbench.
+the RTL before it was merged. Findings 33 to 37 come from a reading of
+release 1.1 as it was handed over, made to prepare its base layers for a
+metal-only fix. The unit bench plans named below are those of the set
+engine's unit testbench.
 
 .. list-table::
    :header-rows: 1
@@ -363,4 +365,53 @@ those of the set engine's unit testbench.
        significant pixels, the octave set and the tile switch were not run
        again.
      - Plan ``even`` and a trace of ``noise`` at plane 11 (run 34).
-
+   * - 33
+     - ``ID`` reads ``0x5E10_0100`` in releases 1.0 and 1.1, though 1.1
+       asks more of the readout block (the burst condition's second
+       clause), so software cannot tell which rules apply.
+     - medium
+     - ``ID[7:0]`` is ``REVISION``, each bit from its own tie cell behind
+       ``tie_bit``; release 1.2 reads ``0x5E10_0102``. The interface
+       specification lists each release's value and the known issue of 1.0
+       and 1.1.
+     - Run ``registers``, which fails on any other ``ID`` (seen with
+       ``REVISION`` 0x03); the floorplan step stops unless it finds the
+       eight tie cells.
+   * - 34
+     - The base layers hold no spare cell, so any fix after tape-out needs
+       every mask again.
+     - medium
+     - Spare groups on a 130 um grid (267 groups of 12 cells), every logic
+       cell within 100 um of one, inputs tied, outputs open, kept out of
+       every repair.
+     - Floorplan check ``spare groups`` (seen to fail at a reach of 50 um,
+       run 40); scan shift check of the spare flops' tie nets (seen to
+       fail, run 40).
+   * - 35
+     - The finishing stage places plain fill only, so the block adds no
+       decoupling of its own.
+     - low
+     - Decap in every gap that takes one, placed after the antenna diodes
+       and before detailed routing, plain fill in the rest.
+     - DRC, LVS, routing and power of the sign-off (run 40): clean, with
+       183,289 decap cells and 0.6 uW of their leakage at tt.
+   * - 36
+     - The flow has no ECO stage, and nothing shows that a fix can be made
+       in metal and vias alone.
+     - high
+     - ``flow/eco.tcl`` maps an edit list onto spares and ties on the
+       routed base and reroutes only the touched nets, into a variant's
+       own build; the variant has its own sign-off configuration with
+       ``[frozen]`` base layers, pins and outline.
+     - The rehearsal change of ``eco/`` (revision bit 0, a spare
+       ``dffr``, ``nor2`` and ``inv``) signed off with ``frozen`` passing
+       (runs 42 and 44).
+   * - 37
+     - The run records give the worst slack but no path, so a reader of
+       ``runs/`` cannot see which paths bind or how close the next ones
+       are.
+     - low
+     - Each whole sign-off's record carries the five worst setup paths at
+       ss and the worst hold path at ff of each mode, taken from the
+       sign-off's reports by ``scripts/timing_excerpt.py``.
+     - Records of runs 40 and 43.

@@ -96,7 +96,10 @@ met3 on the west and east edges, and 0.14 by 0.485 um on met2 on the south
 edge. The table gives each pin's centre in the block's coordinates, with
 the origin at the die's south-west corner. It is written from the routed DEF
 by ``make integration-tables``, which rewrites the tables of this section
-and of Port budgets, and this copy comes from run 35.
+and of Port budgets, and this copy comes from run 43. The pins are placed
+from the netlist within their ranges, so their order changed in release 1.2
+and can change in any release that is built again. A metal-only release
+keeps them where they are.
 
 .. generated pin table
 
@@ -105,25 +108,25 @@ and of Port budgets, and this copy comes from run 35.
    :widths: 30, 12, 10, 10, 14, 14
 
    ``pix_tdata[15]``, input, west, met3, 0.40, 549.78
-   ``pix_tdata[1]``, input, west, met3, 0.40, 551.14
-   ``pix_tdata[14]``, input, west, met3, 0.40, 552.50
-   ``pix_tdata[7]``, input, west, met3, 0.40, 556.58
-   ``pix_tdata[11]``, input, west, met3, 0.40, 563.38
-   ``pix_tuser``, input, west, met3, 0.40, 564.74
-   ``pix_tlast``, input, west, met3, 0.40, 566.10
+   ``pix_tdata[14]``, input, west, met3, 0.40, 551.14
+   ``pix_tdata[13]``, input, west, met3, 0.40, 552.50
+   ``pix_tlast``, input, west, met3, 0.40, 555.22
+   ``pix_tuser``, input, west, met3, 0.40, 563.38
+   ``pix_tready``, output, west, met3, 0.40, 566.10
+   ``pix_tvalid``, input, west, met3, 0.40, 570.18
    ``pix_tdata[9]``, input, west, met3, 0.40, 571.54
-   ``pix_tvalid``, input, west, met3, 0.40, 574.26
-   ``pix_tdata[6]``, input, west, met3, 0.40, 575.62
-   ``pix_tdata[0]``, input, west, met3, 0.40, 576.98
-   ``pix_tready``, output, west, met3, 0.40, 579.70
-   ``pix_tdata[4]``, input, west, met3, 0.40, 583.78
-   ``pix_tdata[3]``, input, west, met3, 0.40, 586.50
-   ``pix_tdata[8]``, input, west, met3, 0.40, 593.30
-   ``pix_tdata[10]``, input, west, met3, 0.40, 594.66
-   ``pix_tdata[2]``, input, west, met3, 0.40, 596.02
-   ``pix_tdata[5]``, input, west, met3, 0.40, 597.38
-   ``pix_tdata[13]``, input, west, met3, 0.40, 983.62
-   ``pix_tdata[12]``, input, west, met3, 0.40, 984.98
+   ``pix_tdata[11]``, input, west, met3, 0.40, 575.62
+   ``pix_tdata[10]``, input, west, met3, 0.40, 579.70
+   ``pix_tdata[8]``, input, west, met3, 0.40, 582.42
+   ``pix_tdata[2]``, input, west, met3, 0.40, 583.78
+   ``pix_tdata[3]``, input, west, met3, 0.40, 590.58
+   ``pix_tdata[6]``, input, west, met3, 0.40, 591.94
+   ``pix_tdata[1]``, input, west, met3, 0.40, 598.74
+   ``pix_tdata[5]``, input, west, met3, 0.40, 601.46
+   ``pix_tdata[0]``, input, west, met3, 0.40, 602.82
+   ``pix_tdata[4]``, input, west, met3, 0.40, 604.18
+   ``pix_tdata[7]``, input, west, met3, 0.40, 605.54
+   ``pix_tdata[12]``, input, west, met3, 0.40, 983.62
    ``code_tdata[0]``, output, east, met3, 3147.84, 549.78
    ``code_tdata[10]``, output, east, met3, 3147.84, 551.14
    ``code_tdata[11]``, output, east, met3, 3147.84, 552.50
@@ -159,102 +162,102 @@ and of Port budgets, and this copy comes from run 35.
    ``code_tlast``, output, east, met3, 3147.84, 593.30
    ``code_tready``, input, east, met3, 3147.84, 594.66
    ``code_tvalid``, output, east, met3, 3147.84, 596.02
-   ``test_mode``, input, south, met2, 1290.99, 0.2425
    ``reg_wdata[10]``, input, south, met2, 1291.91, 0.2425
    ``reg_wdata[11]``, input, south, met2, 1292.83, 0.2425
    ``reg_wdata[12]``, input, south, met2, 1293.75, 0.2425
-   ``reg_wdata[13]``, input, south, met2, 1294.67, 0.2425
-   ``reg_wdata[14]``, input, south, met2, 1295.59, 0.2425
-   ``reg_wdata[15]``, input, south, met2, 1296.51, 0.2425
-   ``reg_wdata[16]``, input, south, met2, 1297.43, 0.2425
-   ``reg_wdata[17]``, input, south, met2, 1298.35, 0.2425
-   ``reg_wdata[18]``, input, south, met2, 1299.27, 0.2425
-   ``reg_wdata[19]``, input, south, met2, 1300.19, 0.2425
-   ``reg_wdata[20]``, input, south, met2, 1301.11, 0.2425
-   ``reg_wdata[21]``, input, south, met2, 1302.03, 0.2425
-   ``reg_wdata[22]``, input, south, met2, 1302.95, 0.2425
-   ``reg_wdata[23]``, input, south, met2, 1303.87, 0.2425
-   ``reg_wdata[24]``, input, south, met2, 1304.79, 0.2425
-   ``reg_wdata[25]``, input, south, met2, 1305.71, 0.2425
-   ``reg_wdata[26]``, input, south, met2, 1306.63, 0.2425
-   ``reg_wdata[27]``, input, south, met2, 1307.55, 0.2425
-   ``reg_wdata[28]``, input, south, met2, 1308.47, 0.2425
-   ``reg_wdata[29]``, input, south, met2, 1309.39, 0.2425
-   ``reg_wdata[30]``, input, south, met2, 1310.31, 0.2425
-   ``reg_wdata[31]``, input, south, met2, 1311.23, 0.2425
-   ``reg_wdata[6]``, input, south, met2, 1312.15, 0.2425
-   ``reg_wdata[7]``, input, south, met2, 1313.07, 0.2425
-   ``reg_wdata[8]``, input, south, met2, 1313.99, 0.2425
-   ``reg_wdata[9]``, input, south, met2, 1314.91, 0.2425
-   ``scan_in[0]``, input, south, met2, 1315.83, 0.2425
-   ``scan_in[1]``, input, south, met2, 1316.75, 0.2425
-   ``scan_in[2]``, input, south, met2, 1317.67, 0.2425
-   ``scan_in[3]``, input, south, met2, 1318.59, 0.2425
-   ``rst_n``, input, south, met2, 1357.23, 0.2425
-   ``scan_out[0]``, output, south, met2, 1390.35, 0.2425
-   ``scan_out[2]``, output, south, met2, 1391.27, 0.2425
-   ``scan_out[1]``, output, south, met2, 1392.19, 0.2425
-   ``scan_out[3]``, output, south, met2, 1393.11, 0.2425
-   ``scan_out[4]``, output, south, met2, 1394.03, 0.2425
-   ``scan_out[5]``, output, south, met2, 1394.95, 0.2425
-   ``scan_out[6]``, output, south, met2, 1395.87, 0.2425
-   ``hk_rst_n``, input, south, met2, 1396.79, 0.2425
-   ``scan_en``, input, south, met2, 1397.71, 0.2425
-   ``scan_out[7]``, output, south, met2, 1398.63, 0.2425
-   ``scan_out[8]``, output, south, met2, 1399.55, 0.2425
-   ``hk_clk``, input, south, met2, 1409.67, 0.2425
-   ``reg_wdata[4]``, input, south, met2, 1411.51, 0.2425
-   ``reg_req``, input, south, met2, 1412.43, 0.2425
-   ``reg_wdata[5]``, input, south, met2, 1413.35, 0.2425
-   ``reg_we``, input, south, met2, 1414.27, 0.2425
-   ``reg_addr[1]``, input, south, met2, 1415.19, 0.2425
-   ``reg_wdata[3]``, input, south, met2, 1416.11, 0.2425
-   ``reg_addr[5]``, input, south, met2, 1417.03, 0.2425
-   ``reg_wdata[1]``, input, south, met2, 1417.95, 0.2425
-   ``reg_addr[4]``, input, south, met2, 1418.87, 0.2425
-   ``reg_addr[2]``, input, south, met2, 1419.79, 0.2425
-   ``reg_addr[3]``, input, south, met2, 1420.71, 0.2425
-   ``reg_wdata[2]``, input, south, met2, 1421.63, 0.2425
-   ``reg_wdata[0]``, input, south, met2, 1422.55, 0.2425
+   ``test_mode``, input, south, met2, 1294.67, 0.2425
+   ``reg_wdata[13]``, input, south, met2, 1295.59, 0.2425
+   ``reg_wdata[14]``, input, south, met2, 1296.51, 0.2425
+   ``reg_wdata[15]``, input, south, met2, 1297.43, 0.2425
+   ``reg_wdata[16]``, input, south, met2, 1298.35, 0.2425
+   ``reg_wdata[17]``, input, south, met2, 1299.27, 0.2425
+   ``reg_wdata[18]``, input, south, met2, 1300.19, 0.2425
+   ``reg_wdata[19]``, input, south, met2, 1301.11, 0.2425
+   ``reg_wdata[20]``, input, south, met2, 1302.03, 0.2425
+   ``reg_wdata[21]``, input, south, met2, 1302.95, 0.2425
+   ``reg_wdata[22]``, input, south, met2, 1303.87, 0.2425
+   ``reg_wdata[23]``, input, south, met2, 1304.79, 0.2425
+   ``reg_wdata[24]``, input, south, met2, 1305.71, 0.2425
+   ``reg_wdata[25]``, input, south, met2, 1306.63, 0.2425
+   ``reg_wdata[26]``, input, south, met2, 1307.55, 0.2425
+   ``reg_wdata[27]``, input, south, met2, 1308.47, 0.2425
+   ``reg_wdata[28]``, input, south, met2, 1309.39, 0.2425
+   ``reg_wdata[29]``, input, south, met2, 1310.31, 0.2425
+   ``reg_wdata[30]``, input, south, met2, 1311.23, 0.2425
+   ``reg_wdata[31]``, input, south, met2, 1312.15, 0.2425
+   ``reg_wdata[6]``, input, south, met2, 1313.07, 0.2425
+   ``rst_n``, input, south, met2, 1313.99, 0.2425
+   ``reg_wdata[7]``, input, south, met2, 1314.91, 0.2425
+   ``reg_wdata[8]``, input, south, met2, 1315.83, 0.2425
+   ``reg_wdata[9]``, input, south, met2, 1316.75, 0.2425
+   ``scan_in[0]``, input, south, met2, 1317.67, 0.2425
+   ``scan_in[1]``, input, south, met2, 1318.59, 0.2425
+   ``scan_in[2]``, input, south, met2, 1319.51, 0.2425
+   ``scan_out[0]``, output, south, met2, 1397.71, 0.2425
+   ``scan_out[1]``, output, south, met2, 1398.63, 0.2425
+   ``scan_out[2]``, output, south, met2, 1399.55, 0.2425
+   ``scan_out[3]``, output, south, met2, 1400.47, 0.2425
+   ``scan_out[4]``, output, south, met2, 1401.39, 0.2425
+   ``scan_out[5]``, output, south, met2, 1402.31, 0.2425
+   ``scan_out[6]``, output, south, met2, 1403.23, 0.2425
+   ``scan_out[7]``, output, south, met2, 1404.15, 0.2425
+   ``scan_out[8]``, output, south, met2, 1405.07, 0.2425
+   ``reg_addr[5]``, input, south, met2, 1409.67, 0.2425
+   ``reg_addr[4]``, input, south, met2, 1410.59, 0.2425
+   ``hk_rst_n``, input, south, met2, 1413.35, 0.2425
+   ``reg_req``, input, south, met2, 1414.27, 0.2425
+   ``hk_clk``, input, south, met2, 1415.19, 0.2425
+   ``reg_wdata[4]``, input, south, met2, 1416.11, 0.2425
+   ``reg_we``, input, south, met2, 1417.03, 0.2425
+   ``reg_wdata[5]``, input, south, met2, 1417.95, 0.2425
+   ``reg_wdata[0]``, input, south, met2, 1418.87, 0.2425
+   ``reg_wdata[2]``, input, south, met2, 1419.79, 0.2425
+   ``reg_wdata[3]``, input, south, met2, 1420.71, 0.2425
+   ``reg_wdata[1]``, input, south, met2, 1421.63, 0.2425
+   ``reg_addr[2]``, input, south, met2, 1422.55, 0.2425
    ``reg_addr[0]``, input, south, met2, 1423.47, 0.2425
-   ``reg_rdata[25]``, output, south, met2, 1424.39, 0.2425
-   ``reg_rdata[27]``, output, south, met2, 1425.31, 0.2425
-   ``reg_rdata[20]``, output, south, met2, 1426.23, 0.2425
-   ``reg_rdata[28]``, output, south, met2, 1427.15, 0.2425
-   ``reg_rdata[26]``, output, south, met2, 1428.07, 0.2425
-   ``reg_ack``, output, south, met2, 1428.99, 0.2425
-   ``reg_rdata[8]``, output, south, met2, 1429.91, 0.2425
-   ``reg_rdata[30]``, output, south, met2, 1430.83, 0.2425
-   ``reg_rdata[0]``, output, south, met2, 1431.75, 0.2425
-   ``reg_rdata[1]``, output, south, met2, 1432.67, 0.2425
+   ``reg_addr[1]``, input, south, met2, 1424.39, 0.2425
+   ``reg_addr[3]``, input, south, met2, 1425.31, 0.2425
+   ``reg_rdata[27]``, output, south, met2, 1426.23, 0.2425
+   ``reg_rdata[26]``, output, south, met2, 1427.15, 0.2425
+   ``reg_ack``, output, south, met2, 1428.07, 0.2425
+   ``reg_rdata[28]``, output, south, met2, 1428.99, 0.2425
+   ``reg_rdata[30]``, output, south, met2, 1429.91, 0.2425
+   ``reg_rdata[8]``, output, south, met2, 1430.83, 0.2425
+   ``reg_rdata[20]``, output, south, met2, 1431.75, 0.2425
+   ``reg_rdata[25]``, output, south, met2, 1432.67, 0.2425
    ``reg_rdata[14]``, output, south, met2, 1433.59, 0.2425
-   ``reg_rdata[16]``, output, south, met2, 1434.51, 0.2425
-   ``reg_rdata[10]``, output, south, met2, 1435.43, 0.2425
-   ``reg_rdata[18]``, output, south, met2, 1436.35, 0.2425
-   ``reg_rdata[15]``, output, south, met2, 1437.27, 0.2425
-   ``reg_rdata[13]``, output, south, met2, 1438.19, 0.2425
-   ``reg_rdata[12]``, output, south, met2, 1439.11, 0.2425
-   ``reg_rdata[5]``, output, south, met2, 1440.03, 0.2425
-   ``reg_rdata[4]``, output, south, met2, 1440.95, 0.2425
-   ``reg_rdata[9]``, output, south, met2, 1441.87, 0.2425
-   ``reg_rdata[11]``, output, south, met2, 1442.79, 0.2425
-   ``reg_rdata[3]``, output, south, met2, 1443.71, 0.2425
-   ``reg_rdata[6]``, output, south, met2, 1444.63, 0.2425
-   ``reg_rdata[7]``, output, south, met2, 1445.55, 0.2425
-   ``reg_rdata[21]``, output, south, met2, 1446.47, 0.2425
-   ``reg_rdata[17]``, output, south, met2, 1447.39, 0.2425
-   ``reg_rdata[2]``, output, south, met2, 1448.31, 0.2425
-   ``reg_rdata[19]``, output, south, met2, 1449.23, 0.2425
-   ``scan_in[4]``, input, south, met2, 1450.15, 0.2425
-   ``scan_in[5]``, input, south, met2, 1451.07, 0.2425
-   ``scan_in[6]``, input, south, met2, 1451.99, 0.2425
-   ``scan_in[7]``, input, south, met2, 1452.91, 0.2425
-   ``scan_in[8]``, input, south, met2, 1453.83, 0.2425
-   ``reg_rdata[29]``, output, south, met2, 1455.67, 0.2425
-   ``reg_rdata[23]``, output, south, met2, 1456.59, 0.2425
-   ``reg_rdata[24]``, output, south, met2, 1457.51, 0.2425
-   ``reg_rdata[31]``, output, south, met2, 1458.43, 0.2425
-   ``reg_rdata[22]``, output, south, met2, 1459.35, 0.2425
+   ``reg_rdata[13]``, output, south, met2, 1434.51, 0.2425
+   ``reg_rdata[5]``, output, south, met2, 1435.43, 0.2425
+   ``reg_rdata[0]``, output, south, met2, 1436.35, 0.2425
+   ``reg_rdata[12]``, output, south, met2, 1437.27, 0.2425
+   ``reg_rdata[1]``, output, south, met2, 1438.19, 0.2425
+   ``reg_rdata[4]``, output, south, met2, 1439.11, 0.2425
+   ``reg_rdata[15]``, output, south, met2, 1440.03, 0.2425
+   ``reg_rdata[16]``, output, south, met2, 1440.95, 0.2425
+   ``reg_rdata[10]``, output, south, met2, 1441.87, 0.2425
+   ``reg_rdata[9]``, output, south, met2, 1442.79, 0.2425
+   ``reg_rdata[18]``, output, south, met2, 1443.71, 0.2425
+   ``reg_rdata[11]``, output, south, met2, 1444.63, 0.2425
+   ``scan_en``, input, south, met2, 1445.55, 0.2425
+   ``reg_rdata[22]``, output, south, met2, 1446.47, 0.2425
+   ``reg_rdata[7]``, output, south, met2, 1447.39, 0.2425
+   ``reg_rdata[3]``, output, south, met2, 1448.31, 0.2425
+   ``reg_rdata[2]``, output, south, met2, 1449.23, 0.2425
+   ``reg_rdata[19]``, output, south, met2, 1450.15, 0.2425
+   ``reg_rdata[6]``, output, south, met2, 1451.07, 0.2425
+   ``reg_rdata[17]``, output, south, met2, 1451.99, 0.2425
+   ``scan_in[3]``, input, south, met2, 1452.91, 0.2425
+   ``scan_in[4]``, input, south, met2, 1453.83, 0.2425
+   ``scan_in[5]``, input, south, met2, 1454.75, 0.2425
+   ``scan_in[6]``, input, south, met2, 1455.67, 0.2425
+   ``scan_in[7]``, input, south, met2, 1456.59, 0.2425
+   ``reg_rdata[23]``, output, south, met2, 1457.51, 0.2425
+   ``reg_rdata[21]``, output, south, met2, 1458.43, 0.2425
+   ``reg_rdata[29]``, output, south, met2, 1459.35, 0.2425
+   ``reg_rdata[24]``, output, south, met2, 1460.27, 0.2425
+   ``reg_rdata[31]``, output, south, met2, 1461.19, 0.2425
+   ``scan_in[8]``, input, south, met2, 1462.11, 0.2425
    ``clk``, input, south, met2, 1469.47, 0.2425
 
 .. end of generated pin table
@@ -264,11 +267,11 @@ IR drop
 
 The sign-off's static analysis feeds each rail over the block's met5 pins
 from an ideal supply and loads it with the power of the bench's workload run
-on the final netlist, 123.0 mW at tt_025C_1v80 (run 35). Of that power,
+on the final netlist, 122.4 mW at tt_025C_1v80 (run 43). Of that power,
 90.7 mW are the SRAMs, each counted with its typical view's power and the
 6 mW of the budget. The drops are therefore estimates.
 
-.. list-table:: Static drop per rail against the limit of 2% of 1.80 V, 36 mV (run 35)
+.. list-table:: Static drop per rail against the limit of 2% of 1.80 V, 36 mV (run 43)
    :header-rows: 1
 
    * - Rail
@@ -284,7 +287,7 @@ on the final netlist, 123.0 mW at tt_025C_1v80 (run 35). Of that power,
      - ``u_sl1`` macro, (2636.03, 1333.85) um
      - 35.19 mV (1.955%)
 
-Runs 13, 21, 26, 29 and 35 gave the same worst drop, 0.045% (0.81 mV). The chip's drop to the
+Runs 13, 21, 26, 29, 35 and 43 gave the same worst drop, 0.045% (0.81 mV). The chip's drop to the
 block's met5 straps adds to the block's own, so the chip's grid must hold
 its static drop at every strap of the block within the remainder of each
 rail.
@@ -365,7 +368,7 @@ not observed.
 
 At the pins the Liberty views turn the budgets into constraints from the
 clock pin's rising edge. The tables give them at ss_100C_1v60 and
-ff_n40C_1v95 from the views of run 35. Each constraint is read at the edges
+ff_n40C_1v95 from the views of run 43. Each constraint is read at the edges
 that a ``sky130_fd_sc_hd__buf_4`` gives into the pin's own capacitance, and
 each output delay at a load of 20 fF. A bus's row gives its worst bit, and
 the larger of the rising and falling figures. A negative setup lets the
@@ -383,29 +386,29 @@ slews.
 .. csv-table:: Input constraints at the pins, from the clock pin's rising edge
    :header: Port, Clock, Setup at ss_100C_1v60 (ns), Hold at ss_100C_1v60 (ns), Setup at ff_n40C_1v95 (ns), Hold at ff_n40C_1v95 (ns)
 
-   ``code_tready``, ``clk``, 0.647, 2.863, -0.019, 1.053
-   ``hk_rst_n``, ``hk_clk``, -0.800, , -0.289, 
-   ``pix_tdata[11:0]``, ``clk``, -1.612, 3.184, -0.672, 1.179
-   ``pix_tlast``, ``clk``, -2.363, 3.166, -0.912, 1.173
-   ``pix_tuser``, ``clk``, -2.336, 3.135, -0.904, 1.163
-   ``pix_tvalid``, ``clk``, -1.446, 2.489, -0.634, 0.930
-   ``reg_addr[5:0]``, ``hk_clk``, 0.029, 0.466, -0.021, 0.175
-   ``reg_req``, ``hk_clk``, 0.155, 0.447, -0.001, 0.168
-   ``reg_wdata[5:0]``, ``hk_clk``, 0.290, 0.607, 0.007, 0.271
-   ``reg_we``, ``hk_clk``, 0.061, 0.377, -0.012, 0.134
-   ``rst_n``, ``clk``, -3.687, , -1.305, 
+   ``code_tready``, ``clk``, 1.332, 2.167, 0.175, 0.876
+   ``hk_rst_n``, ``hk_clk``, -1.143, , -0.383, 
+   ``pix_tdata[11:0]``, ``clk``, -2.277, 3.198, -0.918, 1.212
+   ``pix_tlast``, ``clk``, -2.421, 3.232, -0.960, 1.222
+   ``pix_tuser``, ``clk``, -2.374, 3.193, -0.946, 1.211
+   ``pix_tvalid``, ``clk``, -2.182, 3.152, -0.900, 1.199
+   ``reg_addr[5:0]``, ``hk_clk``, -0.027, 0.586, -0.028, 0.193
+   ``reg_req``, ``hk_clk``, 0.086, 0.506, -0.008, 0.171
+   ``reg_wdata[5:0]``, ``hk_clk``, 0.224, 0.675, -0.007, 0.280
+   ``reg_we``, ``hk_clk``, -0.154, 0.576, -0.068, 0.190
+   ``rst_n``, ``clk``, -3.492, , -1.276, 
 
 .. csv-table:: Output delays at the pins, from the clock pin's rising edge
    :header: Port, Clock, Latest at ss_100C_1v60 (ns), Earliest at ss_100C_1v60 (ns), Latest at ff_n40C_1v95 (ns), Earliest at ff_n40C_1v95 (ns)
 
-   ``code_tdata[31:0]``, ``clk``, 5.533, 5.254, 1.929, 1.834
-   ``code_tlast``, ``clk``, 5.243, 5.233, 1.867, 1.824
-   ``code_tvalid``, ``clk``, 5.298, 5.205, 1.868, 1.853
-   ``pix_tready``, ``clk``, 5.553, 5.506, 1.948, 1.939
-   ``reg_ack``, ``hk_clk``, 2.677, 2.609, 0.941, 0.893
-   ``reg_rdata[31:0]``, ``hk_clk``, 3.125, 2.417, 1.057, 0.836
-   ``scan_out[7:0]``, ``clk``, 6.378, 5.714, 2.243, 2.028
-   ``scan_out[8]``, ``hk_clk``, 3.139, 3.019, 1.041, 1.021
+   ``code_tdata[31:0]``, ``clk``, 5.514, 5.220, 1.906, 1.809
+   ``code_tlast``, ``clk``, 5.372, 5.302, 1.897, 1.849
+   ``code_tvalid``, ``clk``, 5.244, 5.212, 1.876, 1.844
+   ``pix_tready``, ``clk``, 5.526, 5.497, 1.967, 1.953
+   ``reg_ack``, ``hk_clk``, 2.778, 2.772, 0.945, 0.929
+   ``reg_rdata[31:0]``, ``hk_clk``, 3.047, 2.390, 1.036, 0.827
+   ``scan_out[7:0]``, ``clk``, 6.418, 5.476, 2.252, 1.971
+   ``scan_out[8]``, ``hk_clk``, 3.064, 2.961, 1.021, 1.000
 
 .. end of generated port constraints
 
@@ -537,7 +540,7 @@ the check's clock latency and table terms count. The tables
 are indexed by the whole load on the pin, so a top level reads them at its
 own load plus the pin capacitance, as timers do.
 
-.. list-table:: Top level against flat timing, worst port path of each interface (run 35)
+.. list-table:: Top level against flat timing, worst port path of each interface (run 43)
    :header-rows: 1
 
    * - Corner
@@ -547,14 +550,14 @@ own load plus the pin capacitance, as timers do.
      - Smallest margin (ps)
    * - ss_100C_1v60
      - 12
-     - -6.2 to +5.8
-     - 4.3 to 11.7
-     - 0.1 (``reg_*`` input, setup)
+     - -3.2 to +2.9
+     - 3.5 to 6.8
+     - 0.7 (``reg_*`` output, setup)
    * - ff_n40C_1v95
      - 12
-     - -1.8 to +1.7
-     - 1.7 to 6.2
-     - 0.9 (``reg_*`` input, setup)
+     - -0.8 to +0.6
+     - 1.2 to 4.7
+     - 0.5 (``code_*`` input, hold)
 
 Source rate
 -----------
@@ -585,7 +588,7 @@ Scan
 
 The block has full scan in nine chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. The stitching step reports each chain's length in the
-layout log, and these are the lengths of run 35:
+layout log, and these are the lengths of run 43:
 
 .. list-table::
    :header-rows: 1

@@ -440,3 +440,23 @@ placer's estimate. Areas are standard cells without fill.
      - 0
      - 496,700
      - ``eco_01``
+   * - 43
+     - b4ee238
+     - whole sign-off of release 1.2, clean clone: SIGNOFF PASS, 28 passed; every own check passes; every figure equal to run 40
+     - +1.037
+     - 0
+     - +0.119
+     -
+     - 0
+     - 496,700 (spares included)
+     - ``signoff_12``
+   * - 44
+     - b4ee238
+     - the same ``make signoff``: the ECO rehearsal's variant, SIGNOFF PASS, 29 passed, ``frozen`` with 0 cells changed and 10 nets rerouted
+     - +1.037
+     - 0
+     - +0.119
+     -
+     - 0
+     - 496,700
+     - ``signoff_12``
