@@ -479,6 +479,10 @@ fix draws on the next groups, at up to 130 um more wire a group. A fix that
 needs a new clock gate, a new SRAM port or more than a few flops in one
 place cannot be made in metal.
 
+The sign-off configuration needs no entry for the spares. Its structure
+check passes with their tied inputs and open outputs, and its equivalence
+checks and the project's own pass with the spares in the netlists (run 40).
+
 The floorplan's utilization counts the synthesized design and so leaves the
 spares out. Sign-off's cell counts include them: the placement's area and
 utilisation_pct count them with the other standard cells, and the final
