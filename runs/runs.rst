@@ -460,3 +460,23 @@ placer's estimate. Areas are standard cells without fill.
      - 0
      - 496,700
      - ``signoff_12``
+   * - 45
+     - d5b1963
+     - release bars on the build of run 43: SIGNOFF PASS, 29 passed; coverage 98.9% and 98.1%, mutants 27 of 30 and 18 of 20
+     - +1.037
+     - 0
+     - +0.119
+     -
+     - 0
+     - 496,700
+     - ``release_03``
+   * - 46
+     - d5b1963
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone: passed in 15 minutes 1 second
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_03``
