@@ -9,8 +9,9 @@ comma := ,
 RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
 RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 
-SDC_FUNC := constraints/func.sdc
-SDC_SHIFT := constraints/shift.sdc
+# The layout is closed at 10 ns, the 100 MHz grade, and signed off at both grades.
+SDC_FUNC := constraints/func_f100.sdc
+SDC_SHIFT := constraints/shift_f100.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # run-time views of the kit

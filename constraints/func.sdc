@@ -1,7 +1,10 @@
 # functional mode
 
+# functional core clock period, 80 MHz grade
+set core_period 12.5
+
 # clocks
-create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hk_clk -period 40.0 [get_ports hk_clk]
 set_clock_uncertainty -setup 0.375 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -76,7 +79,7 @@ set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # rst_n is asynchronous and is released through reset_sync
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # no hold relation to either clock
 set_false_path -hold -from [get_ports rst_n]
 # hk_rst_n alike, bounded by its own clock's period
@@ -84,14 +87,15 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_ports hk_rst_n]
 # no hold relation to either clock
 set_false_path -hold -from [get_ports hk_rst_n]
 
-# The configuration shadow and the status snapshot are held until a request or
-# acknowledge level has passed a sync_bit. Every path between the clocks is one
-# of these words or levels, and is bounded to one clk period so that a word has
-# settled before its synchronized level is seen.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hk_clk] -to [get_clocks clk]
+# The configuration shadow and the status snapshot are loaded with their
+# request or acknowledge level, which a sync_bit passes on no sooner than two
+# clk periods later (20 ns at 100 MHz, 25 ns at 80 MHz). Every path between the
+# clocks is one of these words or levels, bounded to one clk period, so a word
+# has settled a full period before it is copied.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hk_clk] -to [get_clocks clk]
 # asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks hk_clk] -to [get_clocks clk]
 # status snapshot and acknowledge levels, back to hk_clk
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hk_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hk_clk]
 # asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hk_clk]

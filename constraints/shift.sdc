@@ -1,5 +1,8 @@
 # scan shift mode
 
+# functional core clock period, 80 MHz grade
+set core_period 12.5
+
 # clocks
 create_clock -name clk -period 50.0 [get_ports clk]
 create_clock -name hk_clk -period 50.0 [get_ports hk_clk]
@@ -56,10 +59,10 @@ set_output_delay {*}$hk_clock -min 0.0 $hk_out
 
 # Before the chains are stitched the functional crossings are still timed here.
 # They are bounded as in functional mode, to one period of the faster clock.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hk_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hk_clk] -to [get_clocks clk]
 # asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks hk_clk] -to [get_clocks clk]
 # crossings back to hk_clk
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hk_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hk_clk]
 # asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hk_clk]

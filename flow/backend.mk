@@ -1,7 +1,7 @@
 SYNTH_NETLIST ?= build/synth/sepiolite_enc.v
 KIT_DIR ?= build/kit
-SDC_FUNC ?= constraints/func.sdc
-SDC_SHIFT ?= constraints/shift.sdc
+SDC_FUNC ?= constraints/func_f100.sdc
+SDC_SHIFT ?= constraints/shift_f100.sdc
 THREADS ?= 4
 PNR ?= openroad -no_init -exit -threads $(THREADS)
 LAYOUT_VIEWER ?= openroad -no_init -exit

@@ -1,7 +1,7 @@
 # layout from floorplan to global placement; the Makefile gives these first
 SYNTH_NETLIST ?= build/synth/sepiolite_enc.v
 KIT_DIR ?= build/kit
-SDC_FUNC ?= constraints/func.sdc
+SDC_FUNC ?= constraints/func_f100.sdc
 KIT_TECH_LEF ?= $(KIT_DIR)/sky130_fd_sc_hd.tlef
 KIT_CELL_LEF ?= $(KIT_DIR)/sky130_fd_sc_hd_merged.lef
 KIT_LIB_SLOW ?= $(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # the idle clock gates, seen only through the design's own gate outputs, so
 # this bench stays out of the netlist runs
 [[extra_bench]]

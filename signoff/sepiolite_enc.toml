@@ -5,3 +5,12 @@ design = "design.json"
 synth = "build/synth/sepiolite_enc.v"
 def = "build/backend/6_final.def"
 gds = "build/backend/6_final.gds"
+
+# 80 MHz grade
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

@@ -1,0 +1,17 @@
+include = ["signoff/sepiolite_enc_f100.limits.toml", "signoff/sepiolite_enc.common.toml"]
+design = "design.json"
+
+# the same layout as the 80 MHz grade
+[files]
+synth = "build/synth/sepiolite_enc.v"
+def = "build/backend/6_final.def"
+gds = "build/backend/6_final.gds"
+
+# 100 MHz grade
+[[mode]]
+name = "func"
+sdc = ["constraints/func_f100.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_f100.sdc"]
