@@ -153,3 +153,21 @@ $(SCAN_DIR)/result.txt: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_shift.py tb/
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR) --chains $(SCAN_REPORT) \
 	  --cells $(CELL_VERILOG_DIR) --models $(SCAN_MODELS) --bench tb/scan/scan_shift_tb.sv \
 	  --simulator '$(SIM_GATES)'
+
+# worst path of every endpoint below SLACK_MAX, sorted by unit and cause:
+# setup at the slow corner and hold at the fast one, against the SDC of TABLE_SDC
+TABLE_SDC ?= $(SDC_FUNC)
+SLACK_MAX ?= 0
+TABLE_DIR := $(BACKEND_DIR)/endpoints
+
+endpoint-table: $(BACKEND_DIR)/6_final.odb scripts/endpoint_paths.tcl scripts/endpoint_table.py
+	mkdir -p $(TABLE_DIR)
+	DB=$(BACKEND_DIR)/6_final.odb SDC=$(TABLE_SDC) CELL_LIB=$(LIB_SLOW) RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
+	  CHECK=max SLACK_MAX=$(SLACK_MAX) REPORT=$(TABLE_DIR)/setup.json $(PNR) scripts/endpoint_paths.tcl > $(TABLE_DIR)/setup.log 2>&1 \
+	  || { tail -n 30 $(TABLE_DIR)/setup.log; exit 1; }
+	DB=$(BACKEND_DIR)/6_final.odb SDC=$(TABLE_SDC) CELL_LIB=$(LIB_FAST) RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.min.calibre \
+	  CHECK=min SLACK_MAX=$(SLACK_MAX) REPORT=$(TABLE_DIR)/hold.json $(PNR) scripts/endpoint_paths.tcl > $(TABLE_DIR)/hold.log 2>&1 \
+	  || { tail -n 30 $(TABLE_DIR)/hold.log; exit 1; }
+	$(PYTHON_EXE) scripts/endpoint_table.py $(TABLE_DIR)/setup.json > $(TABLE_DIR)/setup.txt
+	$(PYTHON_EXE) scripts/endpoint_table.py $(TABLE_DIR)/hold.json > $(TABLE_DIR)/hold.txt
+	cat $(TABLE_DIR)/setup.txt $(TABLE_DIR)/hold.txt

@@ -52,3 +52,12 @@ port-paths: $(LAYOUT_DIR)/3_place.odb scripts/port_paths.tcl
 	DB=$(LAYOUT_DIR)/3_place.odb REPORT=$(LAYOUT_DIR)/3_place.ports.rpt \
 	  $(PNR) scripts/port_paths.tcl > $(LAYOUT_DIR)/3_place.ports.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/3_place.ports.log; exit 1; }
 	cat $(LAYOUT_DIR)/3_place.ports.rpt
+
+# worst path of every endpoint below SLACK_MAX after placement, ideal clocks
+PLACE_SLACK_MAX ?= 0
+place-table: $(LAYOUT_DIR)/3_place.odb scripts/endpoint_paths.tcl scripts/endpoint_table.py
+	DB=$(LAYOUT_DIR)/3_place.odb SDC=$(SDC_FUNC) CELL_LIB=$(KIT_LIB_SLOW) CHECK=max SLACK_MAX=$(PLACE_SLACK_MAX) \
+	  REPORT=$(LAYOUT_DIR)/3_place.endpoints.json $(PNR) scripts/endpoint_paths.tcl > $(LAYOUT_DIR)/3_place.endpoints.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/3_place.endpoints.log; exit 1; }
+	python3 scripts/endpoint_table.py $(LAYOUT_DIR)/3_place.endpoints.json > $(LAYOUT_DIR)/3_place.endpoints.txt
+	cat $(LAYOUT_DIR)/3_place.endpoints.txt
