@@ -171,3 +171,16 @@ endpoint-table: $(BACKEND_DIR)/6_final.odb scripts/endpoint_paths.tcl scripts/en
 	$(PYTHON_EXE) scripts/endpoint_table.py $(TABLE_DIR)/setup.json > $(TABLE_DIR)/setup.txt
 	$(PYTHON_EXE) scripts/endpoint_table.py $(TABLE_DIR)/hold.json > $(TABLE_DIR)/hold.txt
 	cat $(TABLE_DIR)/setup.txt $(TABLE_DIR)/hold.txt
+
+# insertion delay, skew and depth of the trees, and the port registers'
+# clock arrivals against the mean, at the slow and the fast corner
+clock-report: $(BACKEND_DIR)/6_final.odb scripts/clock_report.tcl
+	mkdir -p $(TABLE_DIR)
+	DB=$(BACKEND_DIR)/6_final.odb SDC=$(TABLE_SDC) CELL_LIB=$(LIB_SLOW) RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
+	  CORNER=ss_100C_1v60 REPORT=$(TABLE_DIR)/clock_slow.txt $(PNR) scripts/clock_report.tcl > $(TABLE_DIR)/clock_slow.log 2>&1 \
+	  || { tail -n 30 $(TABLE_DIR)/clock_slow.log; exit 1; }
+	DB=$(BACKEND_DIR)/6_final.odb SDC=$(TABLE_SDC) CELL_LIB=$(LIB_FAST) RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.min.calibre \
+	  CORNER=ff_n40C_1v95 REPORT=$(TABLE_DIR)/clock_fast.txt $(PNR) scripts/clock_report.tcl > $(TABLE_DIR)/clock_fast.log 2>&1 \
+	  || { tail -n 30 $(TABLE_DIR)/clock_fast.log; exit 1; }
+	head -n 12 $(TABLE_DIR)/clock_slow.txt
+	head -n 12 $(TABLE_DIR)/clock_fast.txt
