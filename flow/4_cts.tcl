@@ -52,11 +52,16 @@ proc read_constraints {} {
 read_constraints
 
 # trees
+# A unit's clock gate stands with its logic, and its sinks may lie across
+# the die, so the gated tree doubled back on the main one. Copies of a gate
+# beside its far sinks took the mean insertion at ss from 4.45 to 4.11 ns,
+# which the port paths pay as OCV with no shared clock path (run 49).
 set cts_start [clock seconds]
 clock_tree_synthesis \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -max_skew 0.15
+  -max_skew 0.15 \
+  -clone_clock_gates
 puts "cts: tree built in [expr {[clock seconds] - $cts_start}] s"
 
 # SRAMs against their capture flops
