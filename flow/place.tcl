@@ -17,6 +17,27 @@ buffer_scan_enable
 buffer_ports -inputs -outputs
 insert_buffer -net test_mode -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+# The pixel inputs keep 1.9 ns of a 10 ns period inside the block, too little
+# for a hold delay cell, so the nets from each port to its buffer and on to
+# its register take no repair cell. Hold there is met by the register's
+# clock, which stands at or just before the mean arrival.
+set held_nets 0
+foreach port_name $pixel_input_ports {
+  set port [[ord::get_db_block] findBTerm $port_name]
+  set port_net [$port getNet]
+  foreach iterm [$port_net getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match *buf* [[$buffer getMaster] getName]]} {
+      error "place: $port_name reaches [$buffer getName] without a port buffer"
+    }
+    set buffer_net [[$buffer findITerm X] getNet]
+    $port_net setDoNotTouch 1
+    $buffer_net setDoNotTouch 1
+    incr held_nets 2
+  }
+}
+puts "place: $held_nets pixel input nets kept free of repair cells"
+
 estimate_parasitics -placement
 repair_design
 
