@@ -13,6 +13,7 @@ RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/
 SDC_FUNC := constraints/func_f100.sdc
 SDC_SHIFT := constraints/shift_f100.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG_F100 := signoff/$(TOP)_f100.toml
 
 # run-time views of the kit
 KIT_DIR := $(BUILD)/kit
@@ -51,7 +52,7 @@ include tools/tools.mk
 -include $(sort $(wildcard tb/unit/*.mk))
 -include tb/bench.mk
 
-.PHONY: all kit synth counts equiv equiv-placed signoff-early check-design ci final picture signoff signoff-base own-checks clean
+.PHONY: all kit synth counts equiv equiv-placed signoff-early signoff-early-f100 check-design ci final picture signoff signoff-base signoff-f100 own-checks clean
 
 all: synth
 
@@ -80,6 +81,9 @@ equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
+signoff-early-f100: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG_F100) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early-f100
+
 # a bench run with several plusargs is written with commas between them in BENCH_RUNS
 check-design:
 	python3 scripts/check_design_json.py design.json --rtl $(RTL_FILES) \
@@ -94,6 +98,7 @@ ci: kit
 	$(MAKE) place
 	$(MAKE) equiv-placed
 	$(MAKE) signoff-early
+	$(MAKE) signoff-early-f100
 	$(MAKE) check-floorplan
 
 final: finish gds views
@@ -108,18 +113,22 @@ doc/layout.png: $(BACKEND_DIR)/6_final.png
 doc/spares.png: $(BACKEND_DIR)/6_final.spares.png
 	convert $< -resize 800x -colors 16 $@
 
-# The whole sign-off of the block and of its metal-only variant, side by
-# side, then the project's own checks of what the sign-off does not measure.
+# The whole sign-off of the block at both grades and of its metal-only
+# variant, side by side, then the project's own checks of what the sign-off
+# does not measure.
 signoff: kit
 	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) picture
 	$(MAKE) eco
-	$(MAKE) -j 2 --output-sync=target signoff-base eco-signoff
+	$(MAKE) -j 3 --output-sync=target signoff-base signoff-f100 eco-signoff
 	$(MAKE) own-checks
 
 signoff-base:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full
+
+signoff-f100:
+	signoff run $(SIGNOFF_CONFIG_F100) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-f100
 
 # every own check runs, and the target fails if any of them failed
 OWN_CHECKS := check-floorplan scan-shift xcheck check-views equiv equiv-placed eco-scan-shift
