@@ -1,5 +1,5 @@
 Rehearsal of a metal-only change, made to qualify the ECO stage on the routed
-block of release 1.2. No release contains it. It needs a revision bit, two
+block of release 2.0. No release contains it. It needs a revision bit, two
 kinds of spare gate and one spare flop on clk: revision 0x03, and FRAME_ERR
 bit 15 becomes ERR_SEEN, set by the first framing error since the core's reset.
 

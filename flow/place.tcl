@@ -20,7 +20,9 @@ insert_buffer -net test_mode -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name te
 # The pixel inputs keep 1.9 ns of a 10 ns period inside the block, too little
 # for a hold delay cell, so the nets from each port to its buffer and on to
 # its register take no repair cell. Hold there is met by the register's
-# clock, which stands at or just before the mean arrival.
+# clock, at or just before the mean arrival, and by the port buffer, which
+# stays the smallest: with the eight-fold buffers that setup repair chose,
+# hold at ff had no margin left (run 50).
 set held_nets 0
 foreach port_name $pixel_input_ports {
   set port [[ord::get_db_block] findBTerm $port_name]
@@ -30,6 +32,8 @@ foreach port_name $pixel_input_ports {
     if {![string match *buf* [[$buffer getMaster] getName]]} {
       error "place: $port_name reaches [$buffer getName] without a port buffer"
     }
+    replace_cell [$buffer getName] $pixel_port_buffer
+    set_dont_touch [$buffer getName]
     set buffer_net [[$buffer findITerm X] getNet]
     $port_net setDoNotTouch 1
     $buffer_net setDoNotTouch 1

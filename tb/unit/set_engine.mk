@@ -223,11 +223,11 @@ define set_engine_runs
 		esac; \
 		$(call set_engine_run$(1),+plan=$(SET_ENGINE_BUILD)/$$p.plan +cases=$$cases $$limits,$$seed,$$log); \
 		status=$$?; \
-		listed=no; grep -q "^unit-set-engine/$$p " signoff/pending && listed=yes; \
+		listed=no; grep -q "^unit-set-engine/$$p " tb/pending && listed=yes; \
 		if [ $$status -eq 0 ] && grep -q '^PASS' $$log; then \
-			if [ $$listed = yes ]; then echo "$$p passes but is listed as a miss in signoff/pending"; failed=$$((failed + 1)); \
+			if [ $$listed = yes ]; then echo "$$p passes but is listed as a miss in tb/pending"; failed=$$((failed + 1)); \
 			else passed=$$((passed + 1)); fi; \
-		elif [ $$listed = yes ]; then echo "$$p fails, a miss listed in signoff/pending"; missed=$$((missed + 1)); \
+		elif [ $$listed = yes ]; then echo "$$p fails, a miss listed in tb/pending"; missed=$$((missed + 1)); \
 		else failed=$$((failed + 1)); fi; \
 		echo "$$p seed $$seed: $$(grep '^SUMMARY' $$log || echo 'no summary, see '$$log)"; \
 		grep -E '^(COVERAGE|LATENCY|CAPPED|HANDOVER)' $$log || true; \
