@@ -469,6 +469,7 @@ def slope(table, point, variable, step=0.005):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--sdc-views", help="folder of the constraint views, the views folder unless given")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--settings", required=True)
@@ -485,6 +486,7 @@ def main():
     args = parser.parse_args()
 
     views = Path(args.views)
+    sdc_views = Path(args.sdc_views or args.views)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     settings = read_settings(args.settings)
@@ -513,7 +515,7 @@ def main():
     for corner in CORNERS:
         flat_libs = " ".join([kit_libs[corner]] + args.macro_libs)
         for mode in MODES:
-            for source, sdc in (("signoff", constraints[mode]), ("view", str(views / f"{mode}_{corner}.sdc"))):
+            for source, sdc in (("signoff", constraints[mode]), ("view", str(sdc_views / f"{mode}_{corner}.sdc"))):
                 sessions.append((f"flat {mode} {corner} {source}", {
                     "LEFS": flat_lefs, "LIBS": flat_libs, "NETLIST": str(netlist), "TOP": args.top,
                     "SPEF": str(views / f"{args.top}_{corner}.spef"), "SDC": sdc,
@@ -521,8 +523,8 @@ def main():
                     "PORT_GROUPS": " ".join(groups) if mode == "func" else ""}))
     for corner in TOP_CORNERS:
         top_sdc = out / f"top_{corner}.sdc"
-        top_constraints(views / f"func_{corner}.sdc", top_sdc)
-        check_budgets(report, views / f"func_{corner}.sdc", limits, corner)
+        top_constraints(sdc_views / f"func_{corner}.sdc", top_sdc)
+        check_budgets(report, sdc_views / f"func_{corner}.sdc", limits, corner)
         sessions.append((f"top func {corner}", {
             "LEFS": " ".join([args.tech_lef, args.cell_lef, str(views / f"{args.top}.lef")]),
             "LIBS": " ".join([kit_libs[corner], str(views / f"{args.top}_{corner}.lib")]),
@@ -585,7 +587,7 @@ def main():
         cell = library.cells()["sepiolite_enc"]
         pins = library.pins(cell)
         arcs = library.arcs(cell)
-        load = float(re.search(r"^set_load (\S+)", Path(views / f"func_{corner}.sdc").read_text(), re.M).group(1))
+        load = float(re.search(r"^set_load (\S+)", (sdc_views / f"func_{corner}.sdc").read_text(), re.M).group(1))
         problems = []
         for key in sorted(flat_signoff):
             group, direction, side = key
