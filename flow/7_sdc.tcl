@@ -2,7 +2,7 @@ set backend_dir $::env(BACKEND_DIR)
 set view_dir $backend_dir/views
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set source_sdc $::env(SDC_[string toupper $mode])
+set source_sdc $::env(SOURCE_SDC)
 set cell_lib $::env(LIB_[string toupper $corner])
 
 read_liberty $cell_lib
@@ -240,7 +240,7 @@ proc port_delay_lines {command arguments} {
   return $lines
 }
 
-set out_path $view_dir/${mode}_$corner.sdc
+set out_path $::env(SDC_VIEW_DIR)/${mode}_$corner.sdc
 set out [open $out_path.tmp w]
 puts $out "# [join $title { }] at [regsub {^.*__} [file rootname [file tail $cell_lib]] {}], from the routed block"
 foreach call $calls {

@@ -30,6 +30,8 @@ CELL_VERILOG_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 VIEW_DIR := $(BACKEND_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
+# constraint views of the 100 MHz grade; the 80 MHz grade's stand in VIEW_DIR
+VIEW_F100_DIR := $(VIEW_DIR)/f100
 FINAL_NETLIST := $(BACKEND_DIR)/6_final.v
 SCAN_DIR := $(BACKEND_DIR)/scan
 # the netlist that the scan shift simulation reads; the placed one serves before routing
@@ -43,7 +45,7 @@ finish: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.png
 gds: $(BACKEND_DIR)/6_final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/sepiolite_enc_$(corner).lib $(VIEW_DIR)/sepiolite_enc_$(corner).spef) \
   $(VIEW_DIR)/sepiolite_enc.lef $(VIEW_DIR)/sepiolite_enc.v \
-  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(mode)_$(corner).sdc))
+  $(foreach folder,$(VIEW_DIR) $(VIEW_F100_DIR),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(folder)/$(mode)_$(corner).sdc)))
 scan-shift: $(SCAN_DIR)/result.txt
 
 # $(call pnr_stage,SCRIPT,LOG)
@@ -106,14 +108,20 @@ $(VIEW_DIR)/sepiolite_enc.v: $(FINAL_NETLIST)
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-# Each mode's constraints at each corner, written from the routed block with
-# the port budgets resolved to delays from the clock edge. The budgets count
-# from the tree's mean arrival, which differs by corner.
-$(VIEW_DIR)/func_%.sdc: $(VIEW_DIR)/sepiolite_enc_%.spef $(SDC_FUNC) flow/7_sdc.tcl
-	CORNER=$* MODE=func $(PNR) flow/7_sdc.tcl > $(VIEW_DIR)/func_$*.log 2>&1 || { tail -n 30 $(VIEW_DIR)/func_$*.log; exit 1; }
+# Each mode's constraints at each corner and speed grade, written from the
+# routed block with the port budgets resolved to delays from the clock edge.
+# The budgets count from the tree's mean arrival, which differs by corner.
+# $(call sdc_views,FOLDER,MODE,SOURCE)
+define sdc_views
+$(1)/$(2)_%.sdc: $(VIEW_DIR)/sepiolite_enc_%.spef $(3) flow/7_sdc.tcl
+	mkdir -p $(1)
+	CORNER=$$* MODE=$(2) SOURCE_SDC=$(3) SDC_VIEW_DIR=$(1) $$(PNR) flow/7_sdc.tcl > $(1)/$(2)_$$*.log 2>&1 || { tail -n 30 $(1)/$(2)_$$*.log; exit 1; }
+endef
 
-$(VIEW_DIR)/shift_%.sdc: $(VIEW_DIR)/sepiolite_enc_%.spef $(SDC_SHIFT) flow/7_sdc.tcl
-	CORNER=$* MODE=shift $(PNR) flow/7_sdc.tcl > $(VIEW_DIR)/shift_$*.log 2>&1 || { tail -n 30 $(VIEW_DIR)/shift_$*.log; exit 1; }
+$(eval $(call sdc_views,$(VIEW_DIR),func,constraints/func.sdc))
+$(eval $(call sdc_views,$(VIEW_DIR),shift,constraints/shift.sdc))
+$(eval $(call sdc_views,$(VIEW_F100_DIR),func,constraints/func_f100.sdc))
+$(eval $(call sdc_views,$(VIEW_F100_DIR),shift,constraints/shift_f100.sdc))
 
 # pin and port tables of the integration notes, from the routed DEF and the
 # slow and fast Liberty views
@@ -129,12 +137,25 @@ CHECKED_GDS ?= $(BACKEND_DIR)/6_final.gds
 VIEW_CHECK_DIR ?= $(BACKEND_DIR)/check_views
 VIEW_FAULT_DIR := $(BACKEND_DIR)/view_faults
 
+# Each speed grade is checked with its own constraint views, source
+# constraints and limits, and both grades run before the target fails.
+# $(call check_grade,SDC_VIEWS,FUNC_SDC,SHIFT_SDC,LIMITS,OUT)
+check_grade = $(PYTHON_EXE) scripts/check_views.py --views $(CHECKED_VIEWS) --sdc-views $(1) --gds $(CHECKED_GDS) \
+  --def $(BACKEND_DIR)/6_final.def --settings flow/settings.tcl --limits $(4) \
+  --sdc func $(2) --sdc shift $(3) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lefs $(MACRO_LEFS) \
+  --cell-libs $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) --macro-libs $(MACRO_LIBS) \
+  --timer '$(PNR)' --out $(5)
+
 check-views: views $(BACKEND_DIR)/6_final.gds
-	$(PYTHON_EXE) scripts/check_views.py --views $(CHECKED_VIEWS) --gds $(CHECKED_GDS) --def $(BACKEND_DIR)/6_final.def \
-	  --settings flow/settings.tcl --limits signoff/sepiolite_enc.limits.toml \
-	  --sdc func $(SDC_FUNC) --sdc shift $(SDC_SHIFT) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lefs $(MACRO_LEFS) \
-	  --cell-libs $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) --macro-libs $(MACRO_LIBS) \
-	  --timer '$(PNR)' --out $(VIEW_CHECK_DIR)
+	@failed=""; \
+	echo "80 MHz grade"; \
+	$(call check_grade,$(CHECKED_VIEWS),constraints/func.sdc,constraints/shift.sdc,signoff/sepiolite_enc.limits.toml,$(VIEW_CHECK_DIR)) \
+	  || failed="$$failed 80"; \
+	echo "100 MHz grade"; \
+	$(call check_grade,$(CHECKED_VIEWS)/f100,constraints/func_f100.sdc,constraints/shift_f100.sdc,signoff/sepiolite_enc_f100.limits.toml,$(VIEW_CHECK_DIR)/f100) \
+	  || failed="$$failed 100"; \
+	if [ -n "$$failed" ]; then echo "view check failed at$$failed MHz"; exit 1; fi; \
+	echo "view check passed at 80 and 100 MHz"
 
 # each damaged copy of the views must fail its check
 check-views-faults: views $(BACKEND_DIR)/6_final.gds
