@@ -406,6 +406,24 @@ def check_budgets(report, view_sdc, limits, corner):
                  if not problems else "; ".join(problems))
 
 
+def check_clocks(report, sdc_views, limits):
+    """The clock periods of every constraint view against the limits of its mode."""
+    problems = []
+    wanted = {}
+    for mode in MODES:
+        wanted[mode] = {entry["name"]: float(entry["period_ns"]) for entry in limits["timing"]["clock"]
+                        if mode in entry.get("modes", [mode])}
+        for corner in CORNERS:
+            text = (sdc_views / f"{mode}_{corner}.sdc").read_text()
+            found = {name: float(period) for name, period in re.findall(r"^create_clock -name (\S+) -period (\S+)", text, re.M)}
+            if set(found) != set(wanted[mode]) or any(abs(found[name] - period) > EPS for name, period in wanted[mode].items()):
+                problems.append(f"{mode}_{corner}.sdc has {found or 'no clocks'}, the limits {wanted[mode]}")
+    report.check("sdc clocks", not problems,
+                 "; ".join(f"{mode} " + ", ".join(f"{name} {period:g} ns" for name, period in clocks.items())
+                           for mode, clocks in wanted.items()) + f" in the views of {sdc_views}, as the limits state"
+                 if not problems else "; ".join(problems[:4]))
+
+
 def row_tolerance(arcs, row, flat_row, direction, side, pin_capacitance, load):
     """Error allowed between the abstract and the flat slack of one port path, with its parts: table
     interpolation, the clock latency on the delay tables' coarse slew axis, the boundary slews, and
@@ -506,6 +524,7 @@ def main():
     check_stream(report, args.gds, design, args.top)
     libraries = check_corners(report, views, kit_libs, ports, abstract)
     check_parasitics(report, views)
+    check_clocks(report, sdc_views, limits)
 
     # timing runs, flat with both constraints and at the top with the abstract
     flat_lefs = " ".join([args.tech_lef, args.cell_lef] + args.macro_lefs)
