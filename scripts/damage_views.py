@@ -39,12 +39,25 @@ def slow_as_fast(views, target):
     shutil.copyfile(views / "sepiolite_enc_slow.lib", target)
 
 
-def late_budget(views, target):
-    """The pixel inputs' late delay 0.1 ns later than the budget."""
-    text = (views / "func_slow.sdc").read_text()
+def later_pixel_inputs(text):
     line = re.search(r"^set_input_delay -clock clk -max (\S+) \[get_ports \{pix_tdata.*$", text, re.M)
     later = line.group(0).replace(line.group(1), f"{float(line.group(1)) + 0.1:.4f}", 1)
-    target.write_text(text[:line.start()] + later + text[line.end():])
+    return text[:line.start()] + later + text[line.end():]
+
+
+def late_budget(views, target):
+    """The pixel inputs' late delay 0.1 ns later than the budget."""
+    target.write_text(later_pixel_inputs((views / "func_slow.sdc").read_text()))
+
+
+def late_budget_f100(views, target):
+    """The same in the 100 MHz grade's constraints."""
+    target.write_text(later_pixel_inputs((views / "f100" / "func_slow.sdc").read_text()))
+
+
+def grade_swapped(views, target):
+    """The 80 MHz grade's constraints in place of the 100 MHz grade's, at the slow corner."""
+    shutil.copyfile(views / "func_slow.sdc", target)
 
 
 def small_uncertainty(views, target):
@@ -62,6 +75,8 @@ FAULTS = [
     ("fast_view_from_slow", "sepiolite_enc_fast.lib", slow_as_fast, "corner order"),
     ("sdc_budget_moved", "func_slow.sdc", late_budget, "sdc func timing slow"),
     ("sdc_uncertainty_cut", "func_slow.sdc", small_uncertainty, "sdc func timing slow"),
+    ("f100_sdc_budget_moved", "f100/func_slow.sdc", late_budget_f100, "sdc func timing slow"),
+    ("f100_sdc_from_80_mhz", "f100/func_slow.sdc", grade_swapped, "sdc clocks"),
 ]
 
 
@@ -82,9 +97,12 @@ def main():
         shutil.rmtree(folder, ignore_errors=True)
         copy = folder / "views"
         copy.mkdir(parents=True)
-        for view in views.iterdir():
-            if view.is_file() and view.name != damaged:
-                (copy / view.name).symlink_to(view)
+        for view in views.rglob("*"):
+            name = view.relative_to(views)
+            if view.is_file() and name != Path(damaged):
+                (copy / name).parent.mkdir(parents=True, exist_ok=True)
+                (copy / name).symlink_to(view)
+        (copy / damaged).parent.mkdir(parents=True, exist_ok=True)
         damage(views, copy / damaged)
 
         command = args.check.format(views=copy, out=folder / "check")
