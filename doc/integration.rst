@@ -29,9 +29,42 @@ checkout:
      - ``views/sepiolite_enc_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - Parasitics
      - ``views/sepiolite_enc_slow.spef``, ``_typical.spef``, ``_fast.spef``
-   * - Constraints
+   * - Constraints, 80 MHz
      - ``views/func_slow.sdc``, ``views/shift_slow.sdc``, and the same for
        ``_typical`` and ``_fast``
+   * - Constraints, 100 MHz
+     - ``views/f100/func_slow.sdc``, ``views/f100/shift_slow.sdc``, and the
+       same for ``_typical`` and ``_fast``
+
+The block has two speed grades on one layout, 80 MHz (``clk`` at 12.5 ns)
+and 100 MHz (10 ns). The grades share every view but the constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Abstract, netlist, timing and parasitics
+     - Constraints
+   * - 80 MHz
+     - 12.5 ns
+     - ``views/sepiolite_enc.*``
+     - ``views/func_CORNER.sdc``, ``views/shift_CORNER.sdc``
+   * - 100 MHz
+     - 10 ns
+     - ``views/sepiolite_enc.*``
+     - ``views/f100/func_CORNER.sdc``, ``views/f100/shift_CORNER.sdc``
+
+The timing views are written once, from the 100 MHz constraints at which the
+layout is closed, and serve both grades because the timing model does not
+depend on the clock period. Its arcs are the delays and checks of the port
+paths and the clock tree, and its ``minimum_period`` is the period less the
+worst setup slack. On a build of 25929da the views were written from the
+12.5 ns and the 10 ns constraints. The slow and fast views were equal byte
+for byte, and the typical view differed in one value, in the last printed
+digit of a ``clk`` pulse-width entry (1.16395 against 1.16396 ns). The
+``minimum_period`` of ``clk`` read 10.080 ns at ss_100C_1v60 from both,
+while the two sessions' worst setup slacks were +2.42 and -0.08 ns.
 
 Each timing view is written in a session of its own, with only its corner
 loaded. The views' SRAM timing rests on the macros' typical view and is an
@@ -302,7 +335,7 @@ Clocks and resets
      - Functional use
      - Scan shift
    * - ``clk``
-     - 80 MHz (12.5 ns)
+     - 80 MHz (12.5 ns) or 100 MHz (10 ns), by grade
      - 20 MHz (50 ns)
    * - ``hk_clk``
      - 25 MHz (40 ns), asynchronous to ``clk``
@@ -337,31 +370,35 @@ come to this:
 Port budgets
 ------------
 
-.. list-table::
+.. list-table:: Input and output delay of each interface, of its clock's period
    :header-rows: 1
 
    * - Interface
      - Clock
-     - Input delay
-     - Output delay
+     - 80 MHz grade
+     - 100 MHz grade
    * - ``pix_*``
      - ``clk``
-     - 8.1 ns
-     - 8.1 ns
+     - 8.1 of 12.5 ns
+     - 8.1 of 10 ns
    * - ``code_*``
      - ``clk``
-     - 5.6 ns
-     - 5.6 ns
+     - 5.6 of 12.5 ns
+     - 5.6 of 10 ns
    * - ``reg_*``
      - ``hk_clk``
-     - 16 ns
-     - 16 ns
+     - 16 of 40 ns
+     - 16 of 40 ns
    * - every port in shift
      - both
-     - 20 ns
-     - 20 ns
+     - 20 of 50 ns
+     - 20 of 50 ns
 
-Budgets count from the mean clock arrival at the block's registers.
+The budgets are the same in both grades, because the logic and wires outside
+the block do not get faster with its clock. At 100 MHz the block therefore
+keeps 1.9 ns of the ``clk`` period for the pixel port and 4.4 ns for the
+coded stream, against 4.4 and 6.9 ns at 80 MHz. Budgets count from the mean
+clock arrival at the block's registers.
 ``code_tready`` is the one input that drives logic before a flop, the output
 register's load enable. In functional mode ``scan_in`` and ``scan_out`` are
 not observed.
@@ -421,7 +458,8 @@ budgets count from the mean clock arrival at the block's registers, so each
 view adds that corner's arrival at a register near the mean to the budgets:
 the late arrival to input maximum and output minimum delays, and the early
 arrival to the others. The clocks are propagated. A parent design reads the
-view of the corner that it times.
+view of its grade and of the corner that it times. The arrivals are the same
+in both grades, so the port delays of the two grades' views are equal.
 
 .. list-table:: Clock arrival that the budgets count from, from the clock port driven by ``sky130_fd_sc_hd__buf_4`` (run 16)
    :header-rows: 1
@@ -488,7 +526,10 @@ Liberty views, and compares its slack with the flat timing of the routed
 block under the constraint view of the same corner. Both then see the same
 budgets, drivers, loads and derates, and neither has a common-path credit.
 Four effects separate them, and the tolerance of each path is their sum and
-0.2 ps for the rounding of the reported slacks.
+0.2 ps for the rounding of the reported slacks. The check runs once for each
+grade, with that grade's constraint views, its source constraints and its
+sign-off limits, whose clock periods every constraint view must carry, and
+it fails if either grade fails.
 
 Table interpolation
    The timer interpolates linearly between index points *a* and *b*, which
@@ -558,6 +599,10 @@ own load plus the pin capacitance, as timers do.
      - -0.8 to +0.6
      - 1.2 to 4.7
      - 0.5 (``code_*`` input, hold)
+
+On the build of 25929da both grades gave the same difference and tolerance
+on each of the 24 paths, with the smallest margin 0.5 ps on the fast
+corner's ``code_*`` input setup.
 
 Source rate
 -----------
