@@ -191,18 +191,21 @@ Hand-off views
 Each Liberty view is written in a session of its own, with only that
 corner's library loaded, because a session with several corners gives the
 fast view the slow clock-to-output delays. The views are timed from the
-functional constraints less their ``set_driving_cell`` lines, since a
-driving cell on the clock port would be counted into every arc of the model.
-Parasitics are extracted from the routed metal with the kit's rules. Each
-session lists the libraries that it timed with in ``CORNER.libraries``.
+functional constraints of the layout less their ``set_driving_cell`` lines,
+since a driving cell on the clock port would be counted into every arc of
+the model. Parasitics are extracted from the routed metal with the kit's
+rules. Each session lists the libraries that it timed with in
+``CORNER.libraries``.
 
-The constraint views are written in a session of their own for each mode and
-corner, from the routed block and that corner's parasitics. The constraints
-are run once with every constraint command recorded, and each call is then
-written out with its objects by name and its reason comment from the
-constraints. A port delay that counts from a register's clock arrival is
-written as a delay from the clock edge, with the arrival at that corner
-added to it.
+The constraint views are written in a session of their own for each speed
+grade, mode and corner, from the grade's constraints, the routed block and
+that corner's parasitics. The timing views do not depend on the clock
+period, so both grades share them (the integration notes give the evidence).
+The constraints are run once with every constraint command recorded, and
+each call is then written out with its objects by name and its reason
+comment from the constraints. A port delay that counts from a register's
+clock arrival is written as a delay from the clock edge, with the arrival at
+that corner added to it.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +221,9 @@ added to it.
    * - ``sepiolite_enc.v``
      - final netlist
    * - ``func_slow.sdc``, ``shift_slow.sdc``, and the same for ``_typical`` and ``_fast``
-     - constraints of each mode at that corner, every value a number
+     - constraints of each mode at that corner, every value a number, 80 MHz
+   * - ``f100/func_slow.sdc``, ``f100/shift_slow.sdc``, and the same for ``_typical`` and ``_fast``
+     - the same at 100 MHz
 
 Metal-only changes
 ------------------
@@ -312,10 +317,10 @@ Make targets
    * - ``views``
      - every file under ``views/``
    * - ``check-views``
-     - the views read back at the top level and against the layout, and a
-       failing exit code on any difference beyond its tolerance
+     - the views read back at the top level and against the layout for each
+       grade, and a failing exit code on any difference beyond its tolerance
    * - ``check-views-faults``
-     - the same check on four damaged copies of the views, failing if any
+     - the same check on seven damaged copies of the views, failing if any
        copy passes
    * - ``scan-shift``
      - ``scan/result.txt``, and a failing exit code on any mismatch
