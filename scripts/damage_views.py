@@ -98,10 +98,10 @@ def main():
         copy = folder / "views"
         copy.mkdir(parents=True)
         for view in views.rglob("*"):
-            name = view.relative_to(views)
-            if view.is_file() and name != Path(damaged):
-                (copy / name).parent.mkdir(parents=True, exist_ok=True)
-                (copy / name).symlink_to(view)
+            link = copy / view.relative_to(views)
+            if view.is_file() and link != copy / damaged:
+                link.parent.mkdir(parents=True, exist_ok=True)
+                link.symlink_to(view)
         (copy / damaged).parent.mkdir(parents=True, exist_ok=True)
         damage(views, copy / damaged)
 
