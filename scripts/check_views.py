@@ -320,12 +320,12 @@ def parse_results(path):
             found["inner"][words[1]] = float(words[2])
         elif words[0] == "memories":
             found["memories"] = int(words[1])
-        elif words[0] == "port" and words[4] != "none":
-            group, direction, side = words[1:4]
-            found["rows"][(group, direction, side)] = {
-                "slack": float(words[4]), "start": words[5], "end": words[6], "credit": float(words[7]),
-                "memory": words[8] == "1", "clock": words[9], "clock_slew": float(words[10]), "data_slew": float(words[11]),
-                "clock_delay": port_delay(words[12]), "data_delay": port_delay(words[13])}
+        elif words[0] == "port" and words[5] != "none":
+            group, direction, side, edge = words[1:5]
+            found["rows"][(group, direction, side, edge)] = {
+                "slack": float(words[5]), "start": words[6], "end": words[7], "credit": float(words[8]),
+                "memory": words[9] == "1", "clock": words[10], "clock_slew": float(words[11]), "data_slew": float(words[12]),
+                "clock_delay": port_delay(words[13]), "data_delay": port_delay(words[14])}
     return found
 
 
@@ -609,7 +609,7 @@ def main():
         load = float(re.search(r"^set_load (\S+)", (sdc_views / f"func_{corner}.sdc").read_text(), re.M).group(1))
         problems = []
         for key in sorted(flat_signoff):
-            group, direction, side = key
+            group, direction, side, edge = key
             if key not in top or key not in flat_view:
                 problems.append(f"no {' '.join(key)} path at the top")
                 continue
@@ -620,20 +620,20 @@ def main():
             difference = row["slack"] - flat["slack"]
             estimate = flat_signoff[key]["memory"]
             ok = abs(difference) <= tolerance
-            table.append((corner, group, direction, "setup" if side == "max" else "hold", flat_signoff[key]["slack"],
+            table.append((corner, group, direction, "setup" if side == "max" else "hold", edge, flat_signoff[key]["slack"],
                           flat["slack"], row["slack"], difference, tolerance, parts, "estimate" if estimate else "", ok))
             if not ok:
-                problems.append(f"{group} {direction} {side}: {row['slack']:+.4f} against {flat['slack']:+.4f} ns, "
+                problems.append(f"{group} {direction} {side} {edge}: {row['slack']:+.4f} against {flat['slack']:+.4f} ns, "
                                 f"beyond {tolerance * 1000:.1f} ps")
         report.check(f"abstract {corner}", not problems,
                      f"port slack at the top within the derived tolerance of the flat timing, {len(flat_signoff)} paths"
                      if not problems else "; ".join(problems[:4]))
 
     print()
-    print(f"{'corner':7s} {'interface':10s} {'dir':6s} {'check':5s} {'flat':>9s} {'flat,view':>9s} {'abstract':>9s} "
+    print(f"{'corner':7s} {'interface':10s} {'dir':6s} {'check':5s} {'port':4s} {'flat':>9s} {'flat,view':>9s} {'abstract':>9s} "
           f"{'diff ps':>8s} {'tol ps':>7s} {'table':>6s} {'clock':>6s} {'edge':>6s} {'driver':>6s}")
-    for corner, group, direction, check, signoff_slack, flat_slack, top_slack, difference, tolerance, parts, estimate, ok in table:
-        print(f"{corner:7s} {group:10s} {direction:6s} {check:5s} {signoff_slack:+9.4f} {flat_slack:+9.4f} {top_slack:+9.4f} "
+    for corner, group, direction, check, edge, signoff_slack, flat_slack, top_slack, difference, tolerance, parts, estimate, ok in table:
+        print(f"{corner:7s} {group:10s} {direction:6s} {check:5s} {edge:4s} {signoff_slack:+9.4f} {flat_slack:+9.4f} {top_slack:+9.4f} "
               f"{difference * 1000:+8.1f} {tolerance * 1000:7.1f} {parts[0] * 1000:6.1f} {parts[1] * 1000:6.1f} {parts[2] * 1000:6.1f} {parts[3] * 1000:6.1f}"
               f" {'' if ok else 'FAIL'} {estimate}".rstrip())
     print("Slack in ns: flat with the sign-off constraints (and their common-path credit), flat with the block's own constraints "

@@ -92,8 +92,10 @@ proc port_slew {port side} {
   return [expr {max([get_property $port slew_${side}_rise], [get_property $port slew_${side}_fall])}]
 }
 
-# worst port path of each interface by direction, late and early, with the
-# slews at its clock and data ports
+# Worst port path of each interface by direction, late and early, with the
+# slews at its clock and data ports. Each edge at the port has its own row,
+# because the rising and falling tables of a pin are separate arcs and the
+# worst edge alone would leave the other unread.
 foreach pattern $::env(PORT_GROUPS) {
   foreach direction {input output} {
     set ports [get_ports -quiet -filter "direction == $direction" $pattern]
@@ -102,22 +104,25 @@ foreach pattern $::env(PORT_GROUPS) {
     }
     set end [expr {$direction eq "input" ? "-from" : "-to"}]
     foreach side {max min} {
-      set paths [find_timing_paths $end $ports -path_delay $side]
-      if {[llength $paths] == 0} {
-        puts $results "port $pattern $direction $side none"
-        continue
+      foreach edge {rise fall} {
+        set edge_end [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
+        set paths [find_timing_paths $edge_end $ports -path_delay $side]
+        if {[llength $paths] == 0} {
+          puts $results "port $pattern $direction $side $edge none"
+          continue
+        }
+        set path [lindex $paths 0]
+        set port [get_property $path [expr {$direction eq "input" ? "startpoint" : "endpoint"}]]
+        set clock [get_property $path [expr {$direction eq "input" ? "endpoint_clock" : "startpoint_clock"}]]
+        set clock_port [get_property $clock sources]
+        lassign [path_report [list $edge_end [get_full_name $port] -path_delay $side] \
+          [get_full_name $clock_port] [get_full_name $port]] credit clock_delay data_delay
+        puts $results [format "port %s %s %s %s %.4f %s %s %.4f %d %s %.4f %.4f %s %s" $pattern $direction $side $edge \
+          [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]] $credit \
+          [meets_memory $end $ports $direction $side] [get_name $clock] \
+          [get_property $clock_port slew_${side}_rise] [port_slew $port $side] $clock_delay $data_delay]
       }
-      set path [lindex $paths 0]
-      set port [get_property $path [expr {$direction eq "input" ? "startpoint" : "endpoint"}]]
-      set clock [get_property $path [expr {$direction eq "input" ? "endpoint_clock" : "startpoint_clock"}]]
-      set clock_port [get_property $clock sources]
-      lassign [path_report [list $end [get_full_name $port] -path_delay $side] \
-        [get_full_name $clock_port] [get_full_name $port]] credit clock_delay data_delay
-      puts $results [format "port %s %s %s %.4f %s %s %.4f %d %s %.4f %.4f %s %s" $pattern $direction $side \
-        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-        [get_full_name [get_property $path endpoint]] $credit \
-        [meets_memory $end $ports $direction $side] [get_name $clock] \
-        [get_property $clock_port slew_${side}_rise] [port_slew $port $side] $clock_delay $data_delay]
     }
   }
 }
