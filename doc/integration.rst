@@ -520,16 +520,18 @@ address pin.
 Accuracy of the timing views
 ----------------------------
 
-``make check-views`` times the worst port path of each interface and
-direction at a top level of one instance, with the LEF and the slow and fast
-Liberty views, and compares its slack with the flat timing of the routed
-block under the constraint view of the same corner. Both then see the same
-budgets, drivers, loads and derates, and neither has a common-path credit.
-Four effects separate them, and the tolerance of each path is their sum and
-0.2 ps for the rounding of the reported slacks. The check runs once for each
-grade, with that grade's constraint views, its source constraints and its
-sign-off limits, whose clock periods every constraint view must carry, and
-it fails if either grade fails.
+At a top level of one instance, ``make check-views`` times the worst port
+path of each interface, direction and edge at the port, with the LEF and the
+slow and fast Liberty views, and compares its slack with the flat timing of
+the routed block under the constraint view of the same corner. The rising
+and falling edges count apart because they read separate tables of the pin,
+and the worst edge alone leaves the other unread. The two timings then see
+the same budgets, drivers, loads and derates, and neither has a common-path
+credit. Four effects separate them, and the tolerance of each path is their
+sum and 0.2 ps for the rounding of the reported slacks. The check runs once
+for each grade, with that grade's constraint views, its source constraints
+and its sign-off limits, whose clock periods every constraint view must
+carry, and it fails if either grade fails.
 
 Table interpolation
    The timer interpolates linearly between index points *a* and *b*, which
@@ -600,9 +602,27 @@ own load plus the pin capacitance, as timers do.
      - 1.2 to 4.7
      - 0.5 (``code_*`` input, hold)
 
-On the build of 25929da both grades gave the same difference and tolerance
-on each of the 24 paths, with the smallest margin 0.5 ps on the fast
-corner's ``code_*`` input setup.
+The rows for each edge were added after run 43. On a build of 25929da both
+grades gave the same difference and tolerance on every path:
+
+.. list-table:: Top level against flat timing, each edge, both grades (build of 25929da)
+   :header-rows: 1
+
+   * - Corner
+     - Paths
+     - Differences (ps)
+     - Tolerances (ps)
+     - Smallest margin (ps)
+   * - ss_100C_1v60
+     - 24
+     - -3.8 to +3.2
+     - 3.1 to 14.6
+     - 1.2 (``reg_*`` input, setup, falling)
+   * - ff_n40C_1v95
+     - 24
+     - -0.8 to +0.9
+     - 1.2 to 6.6
+     - 0.5 (``code_*`` input, setup)
 
 Source rate
 -----------
