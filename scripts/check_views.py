@@ -320,12 +320,12 @@ def parse_results(path):
             found["inner"][words[1]] = float(words[2])
         elif words[0] == "memories":
             found["memories"] = int(words[1])
-        elif words[0] == "port" and words[4] != "none":
-            group, direction, side = words[1:4]
-            found["rows"][(group, direction, side)] = {
-                "slack": float(words[4]), "start": words[5], "end": words[6], "credit": float(words[7]),
-                "memory": words[8] == "1", "clock": words[9], "clock_slew": float(words[10]), "data_slew": float(words[11]),
-                "clock_delay": port_delay(words[12]), "data_delay": port_delay(words[13])}
+        elif words[0] == "port" and words[5] != "none":
+            group, direction, side, edge = words[1:5]
+            found["rows"][(group, direction, side, edge)] = {
+                "slack": float(words[5]), "start": words[6], "end": words[7], "credit": float(words[8]),
+                "memory": words[9] == "1", "clock": words[10], "clock_slew": float(words[11]), "data_slew": float(words[12]),
+                "clock_delay": port_delay(words[13]), "data_delay": port_delay(words[14])}
     return found
 
 
@@ -406,6 +406,24 @@ def check_budgets(report, view_sdc, limits, corner):
                  if not problems else "; ".join(problems))
 
 
+def check_clocks(report, sdc_views, limits):
+    """The clock periods of every constraint view against the limits of its mode."""
+    problems = []
+    wanted = {}
+    for mode in MODES:
+        wanted[mode] = {entry["name"]: float(entry["period_ns"]) for entry in limits["timing"]["clock"]
+                        if mode in entry.get("modes", [mode])}
+        for corner in CORNERS:
+            text = (sdc_views / f"{mode}_{corner}.sdc").read_text()
+            found = {name: float(period) for name, period in re.findall(r"^create_clock -name (\S+) -period (\S+)", text, re.M)}
+            if set(found) != set(wanted[mode]) or any(abs(found[name] - period) > EPS for name, period in wanted[mode].items()):
+                problems.append(f"{mode}_{corner}.sdc has {found or 'no clocks'}, the limits {wanted[mode]}")
+    report.check("sdc clocks", not problems,
+                 "; ".join(f"{mode} " + ", ".join(f"{name} {period:g} ns" for name, period in clocks.items())
+                           for mode, clocks in wanted.items()) + f" in the views of {sdc_views}, as the limits state"
+                 if not problems else "; ".join(problems[:4]))
+
+
 def row_tolerance(arcs, row, flat_row, direction, side, pin_capacitance, load):
     """Error allowed between the abstract and the flat slack of one port path, with its parts: table
     interpolation, the clock latency on the delay tables' coarse slew axis, the boundary slews, and
@@ -469,6 +487,7 @@ def slope(table, point, variable, step=0.005):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--sdc-views", help="folder of the constraint views, the views folder unless given")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--settings", required=True)
@@ -485,6 +504,7 @@ def main():
     args = parser.parse_args()
 
     views = Path(args.views)
+    sdc_views = Path(args.sdc_views or args.views)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     settings = read_settings(args.settings)
@@ -504,6 +524,7 @@ def main():
     check_stream(report, args.gds, design, args.top)
     libraries = check_corners(report, views, kit_libs, ports, abstract)
     check_parasitics(report, views)
+    check_clocks(report, sdc_views, limits)
 
     # timing runs, flat with both constraints and at the top with the abstract
     flat_lefs = " ".join([args.tech_lef, args.cell_lef] + args.macro_lefs)
@@ -513,7 +534,7 @@ def main():
     for corner in CORNERS:
         flat_libs = " ".join([kit_libs[corner]] + args.macro_libs)
         for mode in MODES:
-            for source, sdc in (("signoff", constraints[mode]), ("view", str(views / f"{mode}_{corner}.sdc"))):
+            for source, sdc in (("signoff", constraints[mode]), ("view", str(sdc_views / f"{mode}_{corner}.sdc"))):
                 sessions.append((f"flat {mode} {corner} {source}", {
                     "LEFS": flat_lefs, "LIBS": flat_libs, "NETLIST": str(netlist), "TOP": args.top,
                     "SPEF": str(views / f"{args.top}_{corner}.spef"), "SDC": sdc,
@@ -521,8 +542,8 @@ def main():
                     "PORT_GROUPS": " ".join(groups) if mode == "func" else ""}))
     for corner in TOP_CORNERS:
         top_sdc = out / f"top_{corner}.sdc"
-        top_constraints(views / f"func_{corner}.sdc", top_sdc)
-        check_budgets(report, views / f"func_{corner}.sdc", limits, corner)
+        top_constraints(sdc_views / f"func_{corner}.sdc", top_sdc)
+        check_budgets(report, sdc_views / f"func_{corner}.sdc", limits, corner)
         sessions.append((f"top func {corner}", {
             "LEFS": " ".join([args.tech_lef, args.cell_lef, str(views / f"{args.top}.lef")]),
             "LIBS": " ".join([kit_libs[corner], str(views / f"{args.top}_{corner}.lib")]),
@@ -585,10 +606,10 @@ def main():
         cell = library.cells()["sepiolite_enc"]
         pins = library.pins(cell)
         arcs = library.arcs(cell)
-        load = float(re.search(r"^set_load (\S+)", Path(views / f"func_{corner}.sdc").read_text(), re.M).group(1))
+        load = float(re.search(r"^set_load (\S+)", (sdc_views / f"func_{corner}.sdc").read_text(), re.M).group(1))
         problems = []
         for key in sorted(flat_signoff):
-            group, direction, side = key
+            group, direction, side, edge = key
             if key not in top or key not in flat_view:
                 problems.append(f"no {' '.join(key)} path at the top")
                 continue
@@ -599,20 +620,20 @@ def main():
             difference = row["slack"] - flat["slack"]
             estimate = flat_signoff[key]["memory"]
             ok = abs(difference) <= tolerance
-            table.append((corner, group, direction, "setup" if side == "max" else "hold", flat_signoff[key]["slack"],
+            table.append((corner, group, direction, "setup" if side == "max" else "hold", edge, flat_signoff[key]["slack"],
                           flat["slack"], row["slack"], difference, tolerance, parts, "estimate" if estimate else "", ok))
             if not ok:
-                problems.append(f"{group} {direction} {side}: {row['slack']:+.4f} against {flat['slack']:+.4f} ns, "
+                problems.append(f"{group} {direction} {side} {edge}: {row['slack']:+.4f} against {flat['slack']:+.4f} ns, "
                                 f"beyond {tolerance * 1000:.1f} ps")
         report.check(f"abstract {corner}", not problems,
                      f"port slack at the top within the derived tolerance of the flat timing, {len(flat_signoff)} paths"
                      if not problems else "; ".join(problems[:4]))
 
     print()
-    print(f"{'corner':7s} {'interface':10s} {'dir':6s} {'check':5s} {'flat':>9s} {'flat,view':>9s} {'abstract':>9s} "
+    print(f"{'corner':7s} {'interface':10s} {'dir':6s} {'check':5s} {'port':4s} {'flat':>9s} {'flat,view':>9s} {'abstract':>9s} "
           f"{'diff ps':>8s} {'tol ps':>7s} {'table':>6s} {'clock':>6s} {'edge':>6s} {'driver':>6s}")
-    for corner, group, direction, check, signoff_slack, flat_slack, top_slack, difference, tolerance, parts, estimate, ok in table:
-        print(f"{corner:7s} {group:10s} {direction:6s} {check:5s} {signoff_slack:+9.4f} {flat_slack:+9.4f} {top_slack:+9.4f} "
+    for corner, group, direction, check, edge, signoff_slack, flat_slack, top_slack, difference, tolerance, parts, estimate, ok in table:
+        print(f"{corner:7s} {group:10s} {direction:6s} {check:5s} {edge:4s} {signoff_slack:+9.4f} {flat_slack:+9.4f} {top_slack:+9.4f} "
               f"{difference * 1000:+8.1f} {tolerance * 1000:7.1f} {parts[0] * 1000:6.1f} {parts[1] * 1000:6.1f} {parts[2] * 1000:6.1f} {parts[3] * 1000:6.1f}"
               f" {'' if ok else 'FAIL'} {estimate}".rstrip())
     print("Slack in ns: flat with the sign-off constraints (and their common-path credit), flat with the block's own constraints "
