@@ -55,11 +55,14 @@ foreach mode {func shift} {
 }
 
 # repair on the global routes, with the hold margin of the clock tree stage
+# Extraction after detailed routing read the set engine's and the coder's
+# worst paths 0.1 ns below this estimate (run 54), so setup keeps that much.
 set hold_margin 0.15
+set setup_margin 0.1
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

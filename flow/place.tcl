@@ -22,7 +22,7 @@ insert_buffer -net test_mode -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name te
 # its register take no repair cell. Hold there is met by the register's
 # clock, at or just before the mean arrival, and by the port buffer, which
 # stays the smallest: with the eight-fold buffers that setup repair chose,
-# hold at ff had no margin left (run 50).
+# hold at ff had no margin left (run 52).
 set held_nets 0
 foreach port_name $pixel_input_ports {
   set port [[ord::get_db_block] findBTerm $port_name]
@@ -41,6 +41,28 @@ foreach port_name $pixel_input_ports {
   }
 }
 puts "place: $held_nets pixel input nets kept free of repair cells"
+
+# Each pixel input's buffer goes beside its pin and its register beside the
+# buffer. Left to the placer, the buffers gathered 110 um below the pins, and
+# the loops of 200 to 290 um spread the inputs' setup at ss from 0.09 to
+# 0.24 ns, and their hold at ff from -0.004 to +0.038 ns (run 53).
+set pixel_gap [dbu 1.0]
+foreach port_name $pixel_input_ports {
+  set port [[ord::get_db_block] findBTerm $port_name]
+  set pin_box [$port getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+  set register ""
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set register [$iterm getInst]
+    }
+  }
+  set buffer_width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {[dbu $core_margin_x] + $pixel_gap}] [expr {$pin_y - [dbu [expr {$row_height / 2}]]}]
+  $register setLocation [expr {[dbu $core_margin_x] + $buffer_width + 2 * $pixel_gap}] [expr {$pin_y - [dbu [expr {$row_height / 2}]]}]
+}
+puts "place: pixel input buffers and registers set beside their pins"
 
 estimate_parasitics -placement
 repair_design
