@@ -79,9 +79,12 @@ engine's unit testbench.
      - Taking ``code_tready`` through a flop first sends a word twice after
        ready goes 0 then 1, or loses one after 1 then 0.
      - medium
-     - ``code_tready`` drives the output register's load enable and the FIFO
-       read advance directly.
-     - Bench runs ``stalls`` with single-cycle ready pulses.
+     - ``code_tready`` drives the output register's load enable directly.
+       Since the 100 MHz grade a skid register takes the word that the FIFO
+       read advance passes on while the output register is held, so the
+       advance follows flops alone.
+     - Bench runs ``stalls`` with single-cycle ready pulses; the coder's
+       unit bench with random ready and single-cycle ready pulses.
    * - 7
      - A latency register counting stall cycles reads thousands when the
        output FIFO fills, and 6 for a decision queued behind two others.

@@ -449,7 +449,7 @@ Units
      - bits to words, header, record into the output FIFO
    * - Output stage
      - ``out_fifo``
-     - output FIFO control and AXI4-Stream master with a prefetch register
+     - output FIFO control and AXI4-Stream master with output and skid registers
    * - Register file
      - ``reg_file``
      - register port, configuration and status crossings
@@ -1449,6 +1449,47 @@ registered ahead of the loop, and a bypass gives the state just written
 when two decisions in a row use one context. ``low``, the outstanding count
 and the bit output are pipelined behind the loop and never feed it. The
 budget test compares a register with a constant, so it stays out of the loop.
+
+Output stage
+~~~~~~~~~~~~
+
+The output stage reads a record from its slot of the output FIFO once the
+packer has written the record's header, and sends it on the coded stream at
+one word a cycle. Port 1 of OF returns a word two cycles after its read is
+issued, so up to three words may be read and not yet passed on to the skid
+or output register, a bound that a credit count keeps. The oldest of them
+is the head. It is held in the wrapper's read flop, or in one of two spare
+registers that take a word still held there when the next read lands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loads
+     - From
+   * - Skid register (``skid_data``, ``skid_last``, ``skid_valid``)
+     - whenever it is empty and the head holds a word
+     - the head
+   * - Output register (``code_tdata``, ``code_tlast``, ``code_tvalid``)
+     - while it is empty or ``code_tready`` is high
+     - the skid register when it holds a word, else the head
+
+A word at the head moves on in every cycle in which the skid register is
+empty. It goes into the output register if that loads in the same cycle, and
+into the skid register otherwise. While the skid register is full the head
+waits, and the output register takes the skid register's word at its next
+load. The read issue, the spare registers and the credits therefore follow
+flops alone. ``code_tready`` drives only the 33 load enables of the output
+register, the valid flops of the two registers and ``record_done``, 36 loads
+in all. At 10 ns the coded stream's budget of 5.6 ns leaves about 4.0 ns
+inside the block at ss for that fan-out.
+
+``code_tready`` is never taken through a flop first, since that repeats or
+loses a word (finding 6 of the design review). No word is lost or sent twice
+under any pattern of ``code_tready``, single-cycle pulses included, and a
+word leaves in every cycle while ``code_tready`` stays high. The skid
+register adds no cycle at the ports, so the stream is the one that the
+interface specification gives.
 
 Memories
 --------

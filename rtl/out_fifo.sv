@@ -27,12 +27,13 @@ module out_fifo (
   logic       spare_write;
   logic       spare_read;
   logic [1:0] credits;
+  logic       skid_valid;
 
   // clock gate
   logic gclk;
   logic clock_enable;
 
-  assign clock_enable = rec_valid | of_cs1 | arrive | read_fresh | (spare_count != 2'd0) | record_done;
+  assign clock_enable = rec_valid | of_cs1 | arrive | read_fresh | (spare_count != 2'd0) | skid_valid | record_done;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -87,27 +88,31 @@ module out_fifo (
     end
   end
 
-  // reads run up to three words ahead of the output register, which covers the read
-  // latency at one word a cycle. the wrapper's flop holds a word until the next read
-  // lands on it, and only then is the word moved to a spare.
+  // reads run up to three words ahead of the head's move into the output stage, which
+  // covers the read latency at one word a cycle. the wrapper's flop holds a word until
+  // the next read lands on it, and only then is the word moved to a spare.
   logic [31:0] spare_data [1:0];
   logic        spare_last [1:0];
   logic        read_word_last;
-  logic        output_load;
   logic        head_ready;
-  logic        take;
+  logic [31:0] head_data;
+  logic        head_last;
+  logic        advance;
   logic        take_read;
   logic        keep_read;
   logic        take_spare;
   logic        issue;
 
-  assign output_load = ~code_tvalid | code_tready;
   assign head_ready = (spare_count != 2'd0) | read_fresh;
-  assign take = output_load & head_ready;
-  assign take_read = take & (spare_count == 2'd0);
-  assign take_spare = take & (spare_count != 2'd0);
+  assign head_data = (spare_count != 2'd0) ? spare_data[spare_read] : of_rdata1;
+  assign head_last = (spare_count != 2'd0) ? spare_last[spare_read] : read_word_last;
+
+  // the head moves while the skid register is empty, so only flops steer the reads
+  assign advance = head_ready & ~skid_valid;
+  assign take_read = advance & (spare_count == 2'd0);
+  assign take_spare = advance & (spare_count != 2'd0);
   assign keep_read = arrive & read_fresh & ~take_read;
-  assign issue = more & ((credits != 2'd3) | take);
+  assign issue = more & ((credits != 2'd3) | advance);
 
   always_ff @(posedge gclk) begin
     if (arrive) begin
@@ -141,7 +146,27 @@ module out_fifo (
       if (take_spare) begin
         spare_read <= ~spare_read;
       end
-      credits <= credits + 2'(issue) - 2'(take);
+      credits <= credits + 2'(issue) - 2'(advance);
+    end
+  end
+
+  // skid register, filled while the output register is held
+  logic [31:0] skid_data;
+  logic        skid_last;
+  logic        output_load;
+  logic        word_ready;
+  logic        take;
+
+  // code_tready drives only the output stage's enables and its valid flops, which keeps
+  // its port path to one gate and a buffer tree
+  assign output_load = ~code_tvalid | code_tready;
+  assign word_ready = skid_valid | head_ready;
+  assign take = output_load & word_ready;
+
+  always_ff @(posedge gclk) begin
+    if (advance) begin
+      skid_data <= head_data;
+      skid_last <= head_last;
     end
   end
 
@@ -149,21 +174,23 @@ module out_fifo (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
       record_done <= 1'b0;
     end else begin
       if (output_load) begin
-        code_tvalid <= head_ready;
+        code_tvalid <= word_ready;
       end
+      skid_valid <= ~output_load & word_ready;
       record_done <= code_tvalid & code_tready & code_tlast;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (take) begin
-      if (spare_count != 2'd0) begin
-        code_tdata <= spare_data[spare_read];
+      if (skid_valid) begin
+        code_tdata <= skid_data;
       end else begin
-        code_tdata <= of_rdata1;
+        code_tdata <= head_data;
       end
     end
   end
@@ -172,10 +199,10 @@ module out_fifo (
     if (!rst_n) begin
       code_tlast <= 1'b0;
     end else if (take) begin
-      if (spare_count != 2'd0) begin
-        code_tlast <= spare_last[spare_read];
+      if (skid_valid) begin
+        code_tlast <= skid_last;
       end else begin
-        code_tlast <= read_word_last;
+        code_tlast <= head_last;
       end
     end
   end
