@@ -1450,6 +1450,19 @@ when two decisions in a row use one context. ``low``, the outstanding count
 and the bit output are pipelined behind the loop and never feed it. The
 budget test compares a register with a constant, so it stays out of the loop.
 
+Pixel receiver
+~~~~~~~~~~~~~~
+
+Every pixel input goes from its pin straight into a flop of the input
+register (``in_data``, ``in_valid``, ``in_user``, ``in_last``), with no logic
+between. The flop that drives ``pix_tready`` drives the pin alone. A second
+flop, ``ready``, takes the same input and feeds the receiver's own logic,
+the input register's copy of the ready (``in_ready``) and the clock enable.
+The pin's flop therefore sees only the port's load. At 10 ns the pixel
+port's budget of 8.1 ns and the setup uncertainty leave about 1.5 ns for
+the flop and the wire to the pin. The floorplan document gives the placement
+guide that holds the input register and the pin's flop at the west pins.
+
 Output stage
 ~~~~~~~~~~~~
 
@@ -1574,7 +1587,9 @@ has been taken and no tile is in flight, the gated clocks of the transform
 controller, the row unit, every column lane, the pyramid builder, the set
 engine, the coder, the packer and the output FIFO stay stopped until the
 next tile's first beat. The pixel receiver's clock runs while it waits for
-that beat, so that it can accept it in the first cycle.
+that beat, so that it can accept it in the first cycle. With ``CTRL.ENABLE``
+at 0 in the core and no tile or held beat in the receiver, no tile can
+start, and the receiver's clock stops as well.
 
 ``rst_n`` resets the ``clk`` domain and ``hk_rst_n`` the ``hk_clk`` domain.
 Both are active low, asserted asynchronously and released through

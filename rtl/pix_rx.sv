@@ -64,10 +64,12 @@ module pix_rx (
   logic        consume;
   logic        in_tile_next;
   logic [1:0]  held_next;
+  logic        ready;
+  logic        ready_next;
 
   // clock enable
   assign start_ok = cfg_valid & cfg_enable & half_free;
-  assign busy     = pix_tready | in_beat | (held != 2'd0) | in_tile | px_valid | px_abort;
+  assign busy     = ready | in_beat | (held != 2'd0) | in_tile | px_valid | px_abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,7 +101,7 @@ module pix_rx (
       in_ready <= 1'b0;
     end else begin
       in_valid <= pix_tvalid;
-      in_ready <= pix_tready;
+      in_ready <= ready;
     end
   end
 
@@ -182,11 +184,16 @@ module pix_rx (
   end
 
   // the ready lags by a cycle, so a beat that cannot start a tile and the beat behind it are held
+  assign ready_next = in_tile_next | ((held_next == 2'd0) & start_ok);
+
+  // the pin's flop drives nothing else, and the receiver's own logic reads the copy
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       pix_tready <= 1'b0;
+      ready      <= 1'b0;
     end else begin
-      pix_tready <= in_tile_next | ((held_next == 2'd0) & start_ok);
+      pix_tready <= ready_next;
+      ready      <= ready_next;
     end
   end
 

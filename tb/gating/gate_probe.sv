@@ -37,6 +37,7 @@ module gate_probe (
     path = gate_path($sformatf("%m"));
     traffic_edges[path] = 0;
     idle_edges[path] = 0;
+    disabled_edges[path] = 0;
   end
 
   always @(posedge gclk) begin
@@ -44,6 +45,8 @@ module gate_probe (
       traffic_edges[path] = traffic_edges[path] + 1;
     end else if (phase == IDLE) begin
       idle_edges[path] = idle_edges[path] + 1;
+    end else if (phase == DISABLED) begin
+      disabled_edges[path] = disabled_edges[path] + 1;
     end
   end
 

@@ -5,6 +5,8 @@ package gating_pkg;
     TRAFFIC,
     SETTLE,
     IDLE,
+    DISABLE,
+    DISABLED,
     DONE
   } phase_t;
 
@@ -13,5 +15,6 @@ package gating_pkg;
   // rising edges of each gate cell's output, by the gate's instance path below the design
   int traffic_edges [string];
   int idle_edges [string];
+  int disabled_edges [string];
 
 endpackage

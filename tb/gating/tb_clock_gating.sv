@@ -16,6 +16,7 @@ module tb_clock_gating;
   // windows and bounds, in cycles of their own clock
   localparam int SETTLE_CYCLES = 500;
   localparam int IDLE_CYCLES = 2000;
+  localparam int DISABLED_CYCLES = 1000;
   localparam int WATCHDOG_CYCLES = 100000;
   localparam int ACK_WAIT_CYCLES = 12;
   localparam int STATUS_POLLS = 40;
@@ -88,6 +89,7 @@ module tb_clock_gating;
   int          record_words [TILES];
   logic [31:0] record_header [TILES];
   int          idle_clk_edges;
+  int          disabled_clk_edges;
   int          faults;
   string       fault_list;
 
@@ -154,10 +156,14 @@ module tb_clock_gating;
 
   int traffic_count [CLOCKS];
   int idle_count [CLOCKS];
+  int disabled_count [CLOCKS];
 
   always @(posedge clk) begin
     if (phase == IDLE) begin
       idle_clk_edges++;
+    end
+    if (phase == DISABLED) begin
+      disabled_clk_edges++;
     end
   end
 
@@ -224,13 +230,9 @@ module tb_clock_gating;
   endtask
 
   // STATUS is read until CFG_PENDING is 0 and CORE_CFG is 1
-  task automatic configure();
+  task automatic wait_configuration();
     logic [31:0] status;
     int polls;
-    reg_write(REG_BUDGET, 32'(BUDGET));
-    reg_write(REG_PLANES, 32'(MIN_PLANE));
-    reg_write(REG_CTRL, 32'd1);
-
     polls = 0;
     do begin
       reg_access(1'b0, REG_STATUS, 32'd0, status);
@@ -240,6 +242,13 @@ module tb_clock_gating;
       stop($sformatf("configuration not taken, STATUS reads %08h after %0d reads", status, polls));
     end
     $display("configuration taken after %0d STATUS reads", polls);
+  endtask
+
+  task automatic configure();
+    reg_write(REG_BUDGET, 32'(BUDGET));
+    reg_write(REG_PLANES, 32'(MIN_PLANE));
+    reg_write(REG_CTRL, 32'd1);
+    wait_configuration();
   endtask
 
   // pixel source
@@ -330,13 +339,15 @@ module tb_clock_gating;
       end
       traffic_count[index] = gating_pkg::traffic_edges[unit_path(index)];
       idle_count[index] = gating_pkg::idle_edges[unit_path(index)];
+      disabled_count[index] = gating_pkg::disabled_edges[unit_path(index)];
     end
 
-    $display("%s %8s %8s", pad("gated clock", 22), "traffic", "idle");
+    $display("%s %8s %8s %8s", pad("gated clock", 22), "traffic", "idle", "disabled");
     for (int index = 0; index < CLOCKS; index++) begin
-      $display("%s %8d %8d", pad(unit_name(index), 22), traffic_count[index], idle_count[index]);
+      $display("%s %8d %8d %8d", pad(unit_name(index), 22), traffic_count[index], idle_count[index],
+               disabled_count[index]);
     end
-    $display("%s %8s %8d", pad("clk", 22), "", idle_clk_edges);
+    $display("%s %8s %8d %8d", pad("clk", 22), "", idle_clk_edges, disabled_clk_edges);
 
     for (int index = 0; index < STOPPED; index++) begin
       if (traffic_count[index] == 0) begin
@@ -355,6 +366,17 @@ module tb_clock_gating;
     if (idle_count[RECEIVER] != idle_clk_edges) begin
       fault($sformatf("pixel receiver clock ran %0d edges in %0d idle cycles", idle_count[RECEIVER],
                       idle_clk_edges));
+    end
+
+    // with CTRL.ENABLE at 0 no beat can come, so every clock stops, the receiver's included
+    if (disabled_clk_edges == 0) begin
+      fault("no clk cycle with CTRL.ENABLE at 0");
+    end
+    for (int index = 0; index < CLOCKS; index++) begin
+      if (disabled_count[index] != 0) begin
+        fault($sformatf("%s clock ran %0d edges in %0d cycles with CTRL.ENABLE at 0", unit_name(index),
+                        disabled_count[index], disabled_clk_edges));
+      end
     end
   endtask
 
@@ -378,6 +400,7 @@ module tb_clock_gating;
     words = 0;
     late_words = 0;
     idle_clk_edges = 0;
+    disabled_clk_edges = 0;
     faults = 0;
     fault_list = "";
     for (int tile = 0; tile < TILES; tile++) begin
@@ -428,6 +451,14 @@ module tb_clock_gating;
     repeat (SETTLE_CYCLES) @(negedge clk);
     phase = IDLE;
     repeat (IDLE_CYCLES) @(negedge clk);
+
+    // the receiver stops waiting for a first beat once the core holds CTRL.ENABLE at 0
+    phase = DISABLE;
+    reg_write(REG_CTRL, 32'd0);
+    wait_configuration();
+    repeat (SETTLE_CYCLES) @(negedge clk);
+    phase = DISABLED;
+    repeat (DISABLED_CYCLES) @(negedge clk);
     phase = DONE;
 
     check_records();
