@@ -215,4 +215,7 @@ module out_fifo (
     end
   end
 
+  // three credits cover a fresh word and two spares, so no read lands while both spares are full
+  assert property (@(posedge clk) disable iff (!rst_n) !(arrive && spare_count == 2'd2));
+
 endmodule
