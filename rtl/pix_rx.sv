@@ -87,8 +87,11 @@ module pix_rx (
   );
 
   // input register, straight from the pins; a tile keeps the settings of the cycle in which its first beat is transferred
+  // in_valid has no reset, which gives it the plain scan flop's shorter
+  // setup; in_ready is cleared by the reset and gates every use of in_valid
   always_ff @(posedge gclk) begin
     in_data      <= pix_tdata[11:0];
+    in_valid     <= pix_tvalid;
     in_user      <= pix_tuser;
     in_last      <= pix_tlast;
     in_budget    <= cfg_budget;
@@ -97,10 +100,8 @@ module pix_rx (
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      in_valid <= pix_tvalid;
       in_ready <= ready;
     end
   end
