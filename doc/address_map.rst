@@ -16,7 +16,7 @@ tile starts at slot 0 and entry 0.
 No register lies in a macro. Software sees the macros only through the coded
 stream, and reads the release from ``ID.REVISION`` (register 0, bits 7:0) as
 the interface specification and the integration notes describe. The map
-below holds for release 1.2.
+below holds for releases 1.2 and 2.0.
 
 .. list-table::
    :header-rows: 1

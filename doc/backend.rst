@@ -112,8 +112,13 @@ Clock tree
 
 Trees are built for ``clk`` and ``hk_clk`` from the legalized placement, with
 ``clkbuf_16`` at the roots and ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``
-below. The tree builder balances the branches behind the units' clock gates
-(``sdlclkp``) against the free branches. Its skew is bounded to 0.15 ns,
+below. The ``clk`` tree is rooted at its pin in the south gap. The tree
+builder balances the branches behind the units' clock gates (``sdlclkp``)
+against the free branches, and may copy a gate beside a far group of its
+sinks, since a unit's gate stands with its logic and its gated tree would
+otherwise run back across the die (the pixel receiver's gate at x = 1,000 um
+fed its port registers at x = 100 um). The sign-off's equivalence checks take
+a copied gate as an enable. Its skew is bounded to 0.15 ns,
 because the builder otherwise spends skew on timing, and the port budgets
 count from the mean arrival at the registers. The bound lies below what the
 builder keeps back for legalizing and routing, so it balances as closely as
@@ -136,6 +141,18 @@ clock arrival at the registers. Once the tree exists, ``::clock_tree_built``
 is set and the constraints of both modes are read again, so that each budget
 takes its reference pin. Then the design rules and setup are repaired, hold
 is repaired with its margin, and the cells are legalized.
+
+No part of the tree is shared between a port register and the mean arrival
+that its budget counts from, so a port path pays the OCV of the whole
+insertion, about 0.45 ns at ss and 0.16 ns at ff for the 4.5 ns and 1.6 ns
+of the 10 ns layout. On the pixel port, with 1.9 ns inside the block, that
+leaves a window of about 0.27 ns for setup at ss and 2.6 times hold at ff
+together. The pixel port's registers are clocked just before the mean
+(0.06 ns at ss, 0.03 ns at ff), and their hold is met with no delay cell:
+the placement stage keeps repair cells off their nets and their port buffers
+at the smallest size. ``make clock-report`` gives the insertion, skew and
+depth of each tree by kind of sink, and each port register's arrival against
+the mean, at the slow and fast corners.
 
 Routing
 -------
@@ -160,7 +177,10 @@ cells' own metal crowd the tracks.
      - 10%
 
 Timing is repaired again on the global routes, inside an incremental
-global route so that the moved and added cells are rerouted. Antennas are
+global route so that the moved and added cells are rerouted. Setup repair
+there keeps 0.1 ns in hand, because extraction after detailed routing read
+the set engine's and the coder's worst paths that much below the
+global-route estimate. Antennas are
 then repaired with ``diode_2`` cells, keeping 30% below each ratio. The SRAM
 inputs count as gates only in the run-time LEF of the kit, which carries an
 antenna gate area for them. Every gap in the rows is then filled, with decap

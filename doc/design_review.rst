@@ -18,8 +18,10 @@ bench plans ``bands`` and ``handover_busy`` (run 32), and findings 29 to 32
 from a review of the schedule change proposed for them, made on a trial of
 the RTL before it was merged. Findings 33 to 37 come from a reading of
 release 1.1 as it was handed over, made to prepare its base layers for a
-metal-only fix. The unit bench plans named below are those of the set
-engine's unit testbench.
+metal-only fix. Findings 38 to 40 are findings DR-10, DR-10a and DR-10b of
+the review of the 100 MHz speed grade, made on its limits and on release
+1.2 as built before the grade's design work. The unit bench plans named
+below are those of the set engine's unit testbench.
 
 .. list-table::
    :header-rows: 1
@@ -418,3 +420,40 @@ engine's unit testbench.
        ss and the worst hold path at ff of each mode, taken from the
        sign-off's reports by ``scripts/timing_excerpt.py``.
      - Records of runs 40 and 43.
+   * - 38 (DR-10)
+     - The first draft of the 100 MHz limits scaled the port budgets with
+       the period (pixel 6.5 ns, coded stream 4.5 ns), though the readout
+       block's logic and the wires across the die do not get faster with
+       the block's clock, so the chip's paths would miss by 1.6 ns and
+       1.1 ns while the block's sign-off passed.
+     - high
+     - The 100 MHz limits keep 8.1 ns, 5.6 ns and 16 ns, and both ports
+       join the paths to close. ``constraints/func_f100.sdc`` differs from
+       ``constraints/func.sdc`` in the core clock's period alone.
+     - The timing and ``sdc`` checks of the ``sepiolite_enc_f100``
+       sign-off against the locked budgets (run 57).
+   * - 39 (DR-10a)
+     - At 10 ns with 8.1 ns outside, the pixel port keeps 1.9 ns inside
+       the block; release 1.2's inputs, partly spent in hold delay cells,
+       come to about -1.0 ns, and ``pix_tready`` to about -0.2 ns.
+     - high
+     - Port registers at the west pins with only the port buffer between,
+       each buffer beside its pin and each register beside its buffer;
+       no repair cell on those nets, the smallest buffer, the registers
+       clocked just before the mean arrival; ``pix_tready`` from a flop
+       that drives the pin alone; ``in_valid`` on a plain scan flop.
+     - Setup and hold of every ``pix_*`` port at ss and ff in the
+       ``sepiolite_enc_f100`` sign-off (run 57), the port registers'
+       arrivals against the mean from ``make clock-report`` (runs 52 to
+       55), and sign-off's ``clocks`` check of the port-register skew.
+   * - 40 (DR-10b)
+     - ``code_tready`` reaches ``u_out_fifo.spare_count[1]`` with +1.18 ns
+       at 12.5 ns and about -1.3 ns at 10 ns.
+     - high
+     - A skid register behind the output register, so that the FIFO read,
+       the spare words and the credits start from flops, and
+       ``code_tready`` drives only the output stage's 33 load enables and
+       three valid flops; it is still not registered, as finding 6 requires.
+     - Bench runs ``stalls`` with random ``code_tready`` patterns against
+       the model's words; setup on ``code_tready`` at ss in the
+       ``sepiolite_enc_f100`` sign-off (run 57).

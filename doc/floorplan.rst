@@ -267,6 +267,17 @@ worst slack, and after routing the worst pixel-port slack is the same within
 0.1 ns, the inputs having given their gain to the hold repair. It also holds
 the port registers at the pins however the rest of the netlist moves.
 
+At 10 ns the pixel port keeps 1.9 ns inside the block, too little for a
+hold delay cell, and the placement stage then sets each pixel input's port
+buffer beside its pin and its register beside the buffer, after the port
+buffers are inserted. The nets from pin to buffer and from buffer to
+register take no repair cell, and each buffer stays ``buf_1``, since larger
+buffers gave the setup margin that hold at ff needed. Left to the placer,
+the buffers had gathered 110 um below the pins, and the loops of 200 to
+290 um spread the inputs' setup at ss over 0.15 ns; beside their pins every
+input had setup +0.11 to +0.21 ns and hold +0.02 to +0.07 ns (runs 53 and
+54).
+
 The output stage and the register file need no guide. The output FIFO
 already stands at the east end (mean x 2,826 um), with code paths of at most
 200 um and slack of +2.6 ns on ``code_tready`` and +4.8 ns on the outputs.

@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 80 MHz
+     - core clock, 80 MHz, or 100 MHz in the 100 MHz grade
    * - ``rst_n``
      - in
      - 1
@@ -182,7 +182,8 @@ Burst condition
 
 The encoder holds two tiles: one that is being received and transformed,
 and one that is being coded. The coder needs at most 4,096 cycles a tile.
-A source sustains 20 Mpixel/s, and is held off only while the coder is
+A source sustains 20 Mpixel/s at 80 MHz and 25 Mpixel/s at 100 MHz, and
+is held off only while the coder is
 busy with the tile before, when it meets two conditions:
 
 * each tile's 1,024 beats arrive within ``W = 4,096 - T_post - M`` cycles
@@ -477,12 +478,24 @@ and so which rules of this specification, the block follows.
    * - 1.2
      - ``0x5E10_0102``
      - ``0x02``
+   * - 2.0
+     - ``0x5E10_0102``
+     - ``0x02``
 
 Releases 1.0 and 1.1 read the same value, though 1.1 added the second clause
 of the burst condition (see Burst condition). Software that reads ``0x00``
 cannot tell the two apart, so the system must then drive the pixel stream by
 both clauses, which keeps the rate on either release. This is a known issue
 of both releases.
+
+Release 2.0 adds the 100 MHz grade and reads ``0x5E10_0102``, the value of
+release 1.2, though its own value would be the next free one, ``0x04``
+(``0x03`` is held by the ECO rehearsal, which is not a release). Its
+top-level bench, which belongs to the release, is held as it stood at
+release 1.2 and expects ``0x5E10_0102``, and the value stays until that
+bench moves. This is a known issue of release 2.0. Software cannot tell 2.0
+from 1.2. Both follow the same rules of this specification, and the grade is
+set by the clock that the system gives the block.
 
 Each ``REVISION`` bit comes from a tie cell of its own, so a release that
 changes the metal layers alone also sets a new ``REVISION``. Every later
@@ -652,7 +665,8 @@ A ``hk_rst_n`` that falls while the core may still be copying the shadow
 drops the request at once, but the shadow stays frozen until two ``hk_clk``
 cycles after the block's own reset has ended. That is more than three
 ``hk_clk`` cycles (120 ns) after ``hk_rst_n`` falls, whereas a copy started
-before the reset lands at most four ``clk`` cycles (50 ns) after it, even
+before the reset lands at most four ``clk`` cycles (50 ns, or 40 ns at
+100 MHz) after it, even
 when a synchronizer resolves a cycle late. A zero-delay simulation cannot
 show this margin, which rests on that reasoning. The ``hk_reset`` run checks
 only the outcome.

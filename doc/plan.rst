@@ -6,8 +6,9 @@ takes 32x32 tiles of 12-bit pixels on a 16-bit AXI4-Stream, applies a
 three-level reversible integer 9/7 wavelet transform, codes each tile by set
 partitioning with an adaptive binary arithmetic coder, and sends the coded
 words on a 32-bit AXI4-Stream. It is built on sky130 with the
-sky130_fd_sc_hd cells and the kit's SRAM macros, runs its core clock at
-80 MHz and sustains 20 Mpixel/s, which is one tile every 4,096 core cycles.
+sky130_fd_sc_hd cells and the kit's SRAM macros, and runs its core clock at
+80 MHz, or at 100 MHz in its faster grade. It codes one tile every 4,096
+core cycles, 20 Mpixel/s at 80 MHz and 25 Mpixel/s at 100 MHz.
 
 The block is hardened as one flat level, ``sepiolite_enc``. The ports,
 registers, reset behaviour and record format are given in the interface
@@ -1556,6 +1557,50 @@ typical timing view only, so their timing figures are estimates. The memory
 set-up builds run-time views of these two macros alone, so an instance of the
 withdrawn 512x32 macro fails the build.
 
+Speed grades
+------------
+
+One RTL and one layout serve two grades, which differ only in the period of
+``clk`` in ``func``. Each grade has its own constraints, the same in every
+line but the period, and its own sign-off level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Level
+     - ``clk`` in ``func``
+     - Constraints
+     - SRAM power budget
+   * - 80 MHz
+     - ``sepiolite_enc``
+     - 12.5 ns
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - 6 mW each
+   * - 100 MHz
+     - ``sepiolite_enc_f100``
+     - 10 ns
+     - ``constraints/func_f100.sdc``, ``constraints/shift_f100.sdc``
+     - 7.5 mW each
+
+The port budgets are those of the 80 MHz grade, since the logic and wires
+outside the block do not get faster with its clock: 8.1 ns on the pixel
+port, 5.6 ns on the coded stream and 16 ns on the register port. At 10 ns
+the pixel port therefore keeps 1.9 ns of the period inside the block, and
+the coded stream 4.4 ns. Synthesis and the layout work to the 100 MHz
+constraints, and the 80 MHz grade is signed off on the same layout. The
+cycle counts of this specification hold in both grades.
+
+Four structures serve the shorter period. The lifting pipe sums its
+prediction in carry-save form and finishes each sum in segments of at most
+six bits a cycle, with its latency unchanged. The output stage's skid
+register leaves ``code_tready`` with its load enables alone (see Output
+stage). The pixel receiver's ``pix_tready`` flop drives the pin alone, and
+its ``in_valid`` register has no reset, so that it lands on a plain scan
+flop with the shorter setup. The floorplan document places each pixel input's
+buffer beside its pin and its register beside the buffer, with no other
+cell between pin and register.
+
 Clocks and resets
 -----------------
 
@@ -1569,7 +1614,7 @@ Clocks and resets
      - Domain
    * - ``clk``
      - ``clk``
-     - 12.5 ns
+     - 12.5 ns (80 MHz grade), 10 ns (100 MHz grade)
      - 50 ns
      - everything but the register port
    * - ``hk_clk``

@@ -480,3 +480,93 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``release_03``
+   * - 47
+     - d5b1963
+     - release 1.2's routed block timed at 10 ns by unit and cause: 265 failing endpoints
+     - -1.573
+     - -135.5
+     - +0.09
+     -
+     -
+     -
+     - ``speed_01``
+   * - 48
+     - 198022c
+     - the same RTL synthesized and laid out at 10 ns (27,194 cells): 13 endpoints fail
+     - -0.089
+     - -0.55
+     - +0.05
+     -
+     -
+     -
+     - ``speed_01``
+   * - 49
+     - 073825c
+     - clock gates copied beside their far sinks: mean insertion at ss 4.45 to 4.11 ns
+     - -0.082
+     -
+     - +0.07
+     -
+     -
+     -
+     - ``pixel_port_01``
+   * - 50
+     - 9c7b9bd
+     - pixel input nets kept from repair: no delay cell; sign-off's timing checks: hold -0.011 ns at three pixel inputs
+     - -0.059
+     -
+     - +0.012 (sign-off -0.011)
+     -
+     -
+     -
+     - ``pixel_port_01``
+   * - 51
+     - 9c7b9bd with a leaf of the port registers' own
+     - the leaf clocked them at the mean and ``pix_tready`` fell; taken out
+     - -0.211
+     -
+     - -0.001
+     -
+     -
+     -
+     - ``pixel_port_01``
+   * - 52
+     - 0410c1f
+     - smallest port buffer on each pixel input
+     - -0.096
+     -
+     - +0.052
+     -
+     -
+     -
+     - ``pixel_port_01``
+   * - 53
+     - RTL of 19efb96, flow of 0410c1f
+     - output stage, ``pix_tready`` flop, lifting pipe and ``in_valid`` in the RTL (26,194 cells)
+     - -0.091
+     -
+     - -0.004
+     -
+     -
+     -
+     - ``pixel_port_01``
+   * - 54
+     - 19efb96 without the setup margin
+     - pixel buffers and registers beside their pins
+     - -0.045
+     -
+     - +0.024
+     -
+     -
+     -
+     - ``pixel_port_01``
+   * - 55
+     - 19efb96
+     - setup margin of 0.1 ns on the global routes; sign-off's timing checks at 10 ns: setup +0.069, hold +0.015
+     - +0.057
+     - 0
+     - +0.02
+     -
+     -
+     -
+     - ``pixel_port_01``
