@@ -142,7 +142,9 @@ run 55 is that of commit 19efb96. The sign-off's own timing checks on it
 
 The ``in_valid`` change of run 53 shows little at placement, where the clocks
 are ideal: ``pix_tvalid`` had +0.689 ns there before it and +0.895 ns after.
-On the routed block it gained 0.29 ns (runs 52 and 53).
+On the routed blocks, ``pix_tvalid`` went from -0.091 ns (run 52) to
++0.199 ns (run 53), a change that also holds the other RTL fixes and a new
+tree, so the share of ``in_valid`` in it was not separated.
 
 .. list-table::
    :header-rows: 1
