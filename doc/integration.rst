@@ -59,7 +59,7 @@ The timing views are written once, from the 100 MHz constraints at which the
 layout is closed, and serve both grades because the timing model does not
 depend on the clock period. Its arcs are the delays and checks of the port
 paths and the clock tree, and its ``minimum_period`` is the period less the
-worst setup slack. On a build of 25929da the views were written from the
+worst setup slack. In run 56, on a build of 25929da, the views were written from the
 12.5 ns and the 10 ns constraints. The slow and fast views were equal byte
 for byte, and the typical view differed in one value, in the last printed
 digit of a ``clk`` pulse-width entry (1.16395 against 1.16396 ns). The

@@ -570,3 +570,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``pixel_port_01``
+   * - 56
+     - 25929da
+     - views of both grades: timing views equal from 12.5 and 10 ns constraints; read-back 28 of 28 at each grade; 7 of 7 damaged copies caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``views_05``
