@@ -19,3 +19,7 @@ sdc = ["constraints/func_f100.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift_f100.sdc"]
+
+# the workload's activity at the 100 MHz grade's period
+[power]
+workload = "test=workload +period_ns=10"
