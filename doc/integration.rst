@@ -602,10 +602,16 @@ own load plus the pin capacitance, as timers do.
      - 1.2 to 4.7
      - 0.5 (``code_*`` input, hold)
 
-The rows for each edge were added after run 43. On a build of 25929da both
-grades gave the same difference and tolerance on every path:
+The rows for each edge were added after run 43. On a build of 25929da (run
+56) both grades gave the same difference and tolerance on every path, as
+below. On the 2.0 candidate (run 60) the item fails at ss_100C_1v60 in both
+grades, on five rows by 0.1 to 1.0 ps beyond the tolerance: ``code_*``
+input setup and hold and ``pix_*`` output setup and hold on the falling
+edge. A top level that times the block at 100 MHz with its own constraint
+view reads ``pix_tready`` at -0.138 ns at ss, because the view drops the
+common-path credit of the sign-off's reference pin.
 
-.. list-table:: Top level against flat timing, each edge, both grades (build of 25929da)
+.. list-table:: Top level against flat timing, each edge, both grades (run 56, build of 25929da)
    :header-rows: 1
 
    * - Corner

@@ -580,3 +580,63 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``views_05``
+   * - 57
+     - 19efb96
+     - whole sign-off, clean clone: ``sepiolite_enc`` SIGNOFF PASS, 28 passed
+     - +2.569
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_13``
+   * - 58
+     - 19efb96
+     - the same ``make signoff``: ``sepiolite_enc_f100`` FAIL on power and IR drop, the workload run at 12.5 ns
+     - +0.069
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_13``
+   * - 59
+     - 19efb96
+     - the same: the ECO variant at 10 ns, FAIL on power and IR drop alike
+     - +0.069
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_13``
+   * - 60
+     - 9de1330
+     - whole sign-off, clean clone: ``sepiolite_enc`` SIGNOFF PASS, 28 passed; own checks pass but the view read-back (27 of 28 in each grade)
+     - +2.569
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_13``
+   * - 61
+     - 9de1330
+     - the same ``make signoff``: ``sepiolite_enc_f100`` SIGNOFF PASS, 28 passed; 154.2 mW, drop 0.056%
+     - +0.069
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_13``
+   * - 62
+     - 9de1330
+     - the same: the ECO variant at 10 ns, SIGNOFF PASS, 29 passed, ``frozen`` with 0 cells changed and 10 nets rerouted
+     - +0.069
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_13``
