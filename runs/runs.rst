@@ -640,3 +640,33 @@ placer's estimate. Areas are standard cells without fill.
      - 0
      - 496,329
      - ``signoff_13``
+   * - 63
+     - 0b8cb72
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone: passed in 18 minutes 57 seconds
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_04``
+   * - 64
+     - 9de1330
+     - release bars of ``sepiolite_enc`` on the build of run 60: SIGNOFF PASS, 29 passed; coverage 98.9% and 98.1%, mutants 26 of 30 and 18 of 20
+     - +2.569
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``release_04``
+   * - 65
+     - 9de1330
+     - release bars of ``sepiolite_enc_f100`` on the same build: SIGNOFF PASS, 29 passed
+     - +0.069
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``release_04``
