@@ -377,6 +377,17 @@ def top_constraints(view_sdc, path):
     Path(path).write_text("".join(lines))
 
 
+# The view was taken with ideal ramps at the ports. The same constraints with
+# each driver replaced by the slews that it gave at its port time the flat
+# netlist as the view's tables see it.
+def ideal_constraints(view_sdc, slews, path):
+    lines = Path(view_sdc).read_text().splitlines(keepends=True)
+    kept = [line for line in lines if not line.startswith("set_driving_cell")]
+    if len(kept) == len(lines):
+        raise SystemExit(f"check_views: {view_sdc} sets no driving cell")
+    Path(path).write_text("".join(kept) + Path(slews).read_text())
+
+
 def check_budgets(report, view_sdc, limits, corner):
     """The top's drivers, loads and port budgets, as the block's constraints give them, against the limits."""
     text = Path(view_sdc).read_text()
@@ -424,10 +435,22 @@ def check_clocks(report, sdc_views, limits):
                  if not problems else "; ".join(problems[:4]))
 
 
-def row_tolerance(arcs, row, flat_row, direction, side, pin_capacitance, load):
+def internal_slack(row, direction, side):
+    """Slack of a port path less the delays of the drivers at its clock and data ports."""
+    sign = 1 if (direction == "input") == (side == "max") else -1
+    if row["clock_delay"] is None or (direction == "input" and row["data_delay"] is None):
+        raise SystemExit(f"check_views: no port delay on the {direction} path from {row['start']} to {row['end']}")
+    slack = row["slack"] - sign * row["clock_delay"]
+    if direction == "input":
+        slack += sign * row["data_delay"]
+    return slack
+
+
+def row_tolerance(arcs, row, flat_row, ideal_row, direction, side, pin_capacitance, load):
     """Error allowed between the abstract and the flat slack of one port path, with its parts: table
-    interpolation, the clock latency on the delay tables' coarse slew axis, the boundary slews, and
-    the delays of the port drivers."""
+    interpolation, the clock latency on the delay tables' coarse slew axis, the boundary slews, the
+    delays of the port drivers, and the port nets, which the flat timing times from a driver and the
+    view from an ideal ramp of the same slew."""
     port = row["start"] if direction == "input" else row["end"]
     clock = row["clock"]
     clock_slew, data_slew = row["clock_slew"], row["data_slew"]
@@ -440,6 +463,7 @@ def row_tolerance(arcs, row, flat_row, direction, side, pin_capacitance, load):
     if missing:
         raise SystemExit(f"check_views: no driver delay at the {' and '.join(sorted(set(missing)))} port of {port}")
     drivers = sum(abs(row[name] - flat_row[name]) for name in delays)
+    nets = abs(internal_slack(flat_row, direction, side) - internal_slack(ideal_row, direction, side))
     if direction == "input":
         kind = "setup_rising" if side == "max" else "hold_rising"
         tables = [table for (pin, related, timing, _), group in arcs.items() if pin == port and related == clock and timing == kind
@@ -449,7 +473,7 @@ def row_tolerance(arcs, row, flat_row, direction, side, pin_capacitance, load):
         clock_slope = max(abs(slope(table, point, "related_pin_transition")) for table in tables)
         data_slope = max(abs(slope(table, point, "constrained_pin_transition")) for table in tables)
         boundary = clock_shift * clock_slope + data_shift * data_slope
-        return interpolation + boundary + drivers + PRINTED, (interpolation, 0.0, boundary, drivers)
+        return interpolation + boundary + drivers + nets + PRINTED, (interpolation, 0.0, boundary, drivers, nets)
     tables = [table for (pin, related, timing, early), group in arcs.items()
               if pin == port and related == clock and timing == "rising_edge" and early == (side == "min")
               for kind, table in group.items() if kind.startswith("cell_")]
@@ -474,7 +498,7 @@ def row_tolerance(arcs, row, flat_row, direction, side, pin_capacitance, load):
                           + fine.curvature_error({"input_net_transition": clock_slew}))
         clock_slope = max(clock_slope, abs(slope(fine, {"input_net_transition": clock_slew}, "input_net_transition")))
     boundary = clock_shift * clock_slope
-    return interpolation + latency + boundary + drivers + PRINTED, (interpolation, latency, boundary, drivers)
+    return interpolation + latency + boundary + drivers + nets + PRINTED, (interpolation, latency, boundary, drivers, nets)
 
 
 def slope(table, point, variable, step=0.005):
@@ -539,7 +563,8 @@ def main():
                     "LEFS": flat_lefs, "LIBS": flat_libs, "NETLIST": str(netlist), "TOP": args.top,
                     "SPEF": str(views / f"{args.top}_{corner}.spef"), "SDC": sdc,
                     "SOURCE_CONSTRAINTS": "1" if source == "signoff" else "0",
-                    "PORT_GROUPS": " ".join(groups) if mode == "func" else ""}))
+                    "PORT_GROUPS": " ".join(groups) if mode == "func" else "",
+                    "PORT_SLEWS": str(out / f"slews_{corner}.sdc") if (mode, source) == ("func", "view") and corner in TOP_CORNERS else ""}))
     for corner in TOP_CORNERS:
         top_sdc = out / f"top_{corner}.sdc"
         top_constraints(sdc_views / f"func_{corner}.sdc", top_sdc)
@@ -553,7 +578,21 @@ def main():
     runs = {}
     for name, env in sessions:
         runs[name] = run_timing(env, args.timer, script, out / name.replace(" ", "_"))
+    for corner in TOP_CORNERS:
+        slews = out / f"slews_{corner}.sdc"
+        if runs[f"flat func {corner} view"][0] is None or not slews.exists():
+            continue
+        ideal_sdc = out / f"ideal_{corner}.sdc"
+        ideal_constraints(sdc_views / f"func_{corner}.sdc", slews, ideal_sdc)
+        row_ports = out / f"row_ports_{corner}.txt"
+        row_ports.write_text("".join(f"{' '.join(key)} {{{row['start'] if key[1] == 'input' else row['end']}}}\n"
+                                     for key, row in runs[f"flat func {corner} view"][0]["rows"].items()))
+        name = f"flat func {corner} ideal"
+        env = dict(next(env for session, env in sessions if session == f"flat func {corner} view"),
+                   SDC=str(ideal_sdc), PORT_SLEWS="", ROW_PORTS=str(row_ports))
+        runs[name] = run_timing(env, args.timer, script, out / name.replace(" ", "_"))
     failed = [f"{name} ({log})" for name, (found, log) in runs.items() if found is None]
+    failed += [f"flat func {corner} ideal (not run)" for corner in TOP_CORNERS if f"flat func {corner} ideal" not in runs]
     report.check("timing runs", not failed, f"{len(runs)} runs of the timer" if not failed else f"failed: {failed}")
     if failed:
         print(f"{report.passed} passed, {report.failed} failed")
@@ -596,12 +635,18 @@ def main():
                          + ("; port paths equal but for the common-path credit" if signoff["rows"] else "")
                          if not problems else "; ".join(problems[:4]))
 
+    for corner in TOP_CORNERS:
+        warnings = constraint_warnings(runs[f"flat func {corner} ideal"][1])
+        report.check(f"ideal ramps {corner}", not warnings,
+                     "the port slews read as ideal ramps with no warning" if not warnings else "; ".join(warnings[:3]))
+
     # abstract against flat
     table = []
     for corner in TOP_CORNERS:
         flat_view = runs[f"flat func {corner} view"][0]["rows"]
         flat_signoff = runs[f"flat func {corner} signoff"][0]["rows"]
         top = runs[f"top func {corner}"][0]["rows"]
+        ideal = runs[f"flat func {corner} ideal"][0]["rows"]
         library = libraries[corner]
         cell = library.cells()["sepiolite_enc"]
         pins = library.pins(cell)
@@ -610,13 +655,13 @@ def main():
         problems = []
         for key in sorted(flat_signoff):
             group, direction, side, edge = key
-            if key not in top or key not in flat_view:
+            if key not in top or key not in flat_view or key not in ideal:
                 problems.append(f"no {' '.join(key)} path at the top")
                 continue
             row, flat = top[key], flat_view[key]
             port = row["start"] if direction == "input" else row["end"]
             capacitance = float(pins[port].attributes.get("capacitance", "0"))
-            tolerance, parts = row_tolerance(arcs, row, flat, direction, side, capacitance, load)
+            tolerance, parts = row_tolerance(arcs, row, flat, ideal[key], direction, side, capacitance, load)
             difference = row["slack"] - flat["slack"]
             estimate = flat_signoff[key]["memory"]
             ok = abs(difference) <= tolerance
@@ -631,14 +676,14 @@ def main():
 
     print()
     print(f"{'corner':7s} {'interface':10s} {'dir':6s} {'check':5s} {'port':4s} {'flat':>9s} {'flat,view':>9s} {'abstract':>9s} "
-          f"{'diff ps':>8s} {'tol ps':>7s} {'table':>6s} {'clock':>6s} {'edge':>6s} {'driver':>6s}")
+          f"{'diff ps':>8s} {'tol ps':>7s} {'table':>6s} {'clock':>6s} {'edge':>6s} {'driver':>6s} {'net':>6s}")
     for corner, group, direction, check, edge, signoff_slack, flat_slack, top_slack, difference, tolerance, parts, estimate, ok in table:
         print(f"{corner:7s} {group:10s} {direction:6s} {check:5s} {edge:4s} {signoff_slack:+9.4f} {flat_slack:+9.4f} {top_slack:+9.4f} "
-              f"{difference * 1000:+8.1f} {tolerance * 1000:7.1f} {parts[0] * 1000:6.1f} {parts[1] * 1000:6.1f} {parts[2] * 1000:6.1f} {parts[3] * 1000:6.1f}"
+              f"{difference * 1000:+8.1f} {tolerance * 1000:7.1f} {parts[0] * 1000:6.1f} {parts[1] * 1000:6.1f} {parts[2] * 1000:6.1f} {parts[3] * 1000:6.1f} {parts[4] * 1000:6.1f}"
               f" {'' if ok else 'FAIL'} {estimate}".rstrip())
     print("Slack in ns: flat with the sign-off constraints (and their common-path credit), flat with the block's own constraints "
-          "of the corner, and at the top with the abstract. The tolerance is the sum of the table, clock latency, edge "
-          "and driver terms and 0.2 ps of rounding. A slack marked estimate has an SRAM on its path, or a row so marked on one of "
+          "of the corner, and at the top with the abstract. The tolerance is the sum of the table, clock latency, edge, "
+          "driver and port net terms and 0.2 ps of rounding. A slack marked estimate has an SRAM on its path, or a row so marked on one of "
           "its paths, which rest on the SRAM's typical view.")
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

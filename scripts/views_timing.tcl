@@ -96,15 +96,30 @@ proc port_slew {port side} {
 # slews at its clock and data ports. Each edge at the port has its own row,
 # because the rising and falling tables of a pin are separate arcs and the
 # worst edge alone would leave the other unread.
+# ROW_PORTS may hold one port for a row, to time the same port as another session
+set row_ports [dict create]
+if {[info exists ::env(ROW_PORTS)] && $::env(ROW_PORTS) ne ""} {
+  set in [open $::env(ROW_PORTS)]
+  foreach line [split [read $in] "\n"] {
+    if {[llength $line] == 5} {
+      dict set row_ports [lrange $line 0 3] [lindex $line 4]
+    }
+  }
+  close $in
+}
 foreach pattern $::env(PORT_GROUPS) {
   foreach direction {input output} {
-    set ports [get_ports -quiet -filter "direction == $direction" $pattern]
-    if {[llength $ports] == 0} {
+    set group_ports [get_ports -quiet -filter "direction == $direction" $pattern]
+    if {[llength $group_ports] == 0} {
       continue
     }
     set end [expr {$direction eq "input" ? "-from" : "-to"}]
     foreach side {max min} {
       foreach edge {rise fall} {
+        set ports $group_ports
+        if {[dict exists $row_ports [list $pattern $direction $side $edge]]} {
+          set ports [get_ports [dict get $row_ports [list $pattern $direction $side $edge]]]
+        }
         set edge_end [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
         set paths [find_timing_paths $edge_end $ports -path_delay $side]
         if {[llength $paths] == 0} {
@@ -127,3 +142,17 @@ foreach pattern $::env(PORT_GROUPS) {
   }
 }
 close $results
+
+# the ports' slews under their drivers, as ideal ramps for a second session
+if {[info exists ::env(PORT_SLEWS)] && $::env(PORT_SLEWS) ne ""} {
+  set out [open $::env(PORT_SLEWS) w]
+  foreach port [all_inputs] {
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        puts $out [format "set_input_transition -%s -%s %.6f \[get_ports {%s}\]" $edge $side \
+          [get_property $port slew_${side}_${edge}] [get_full_name $port]]
+      }
+    }
+  }
+  close $out
+}
