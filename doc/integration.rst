@@ -527,7 +527,7 @@ the routed block under the constraint view of the same corner. The rising
 and falling edges count apart because they read separate tables of the pin,
 and the worst edge alone leaves the other unread. The two timings then see
 the same budgets, drivers, loads and derates, and neither has a common-path
-credit. Four effects separate them, and the tolerance of each path is their
+credit. Five effects separate them, and the tolerance of each path is their
 sum and 0.2 ps for the rounding of the reported slacks. The check runs once
 for each grade, with that grade's constraint views, its source constraints
 and its sign-off limits, whose clock periods every constraint view must
@@ -566,6 +566,15 @@ Port drivers
    and, for an input, at the data port. It shifts the slack by that amount
    directly, which the edge term does not count.
 
+Port nets
+   The views are taken with ideal ramps at the ports, while the flat timing
+   times each port's own net from its driver. At ss_100C_1v60 the driven
+   ``clk`` reaches the root buffer's output 1.8 ps earlier than an ideal
+   ramp of the same slew does (run 66). The check times the flat netlist a
+   second time, with every driver replaced by the slews that it gave at its
+   port, and the fifth term is the difference of the two slacks of the
+   row's port, less the drivers' delays.
+
 The timing model's late clock-to-output tables read up to 11 ps above the
 flat timing at ss_100C_1v60, by an amount that is the same across each
 table, while its early tables agree to 2 ps (run 28). The model writer
@@ -602,16 +611,12 @@ own load plus the pin capacitance, as timers do.
      - 1.2 to 4.7
      - 0.5 (``code_*`` input, hold)
 
-The rows for each edge were added after run 43. On a build of 25929da (run
-56) both grades gave the same difference and tolerance on every path, as
-below. On the 2.0 candidate (run 60) the item fails at ss_100C_1v60 in both
-grades, on five rows by 0.1 to 1.0 ps beyond the tolerance: ``code_*``
-input setup and hold and ``pix_*`` output setup and hold on the falling
-edge. A top level that times the block at 100 MHz with its own constraint
-view reads ``pix_tready`` at -0.138 ns at ss, because the view drops the
-common-path credit of the sign-off's reference pin.
+The rows for each edge were added after run 43, and the port net term
+after run 60, in which five rows at ss_100C_1v60 missed a tolerance without
+it by 0.1 to 1.0 ps. Both grades give the same difference and tolerance on
+every path.
 
-.. list-table:: Top level against flat timing, each edge, both grades (run 56, build of 25929da)
+.. list-table:: Top level against flat timing, each edge, both grades (run 67, release 2.0)
    :header-rows: 1
 
    * - Corner
@@ -621,14 +626,27 @@ common-path credit of the sign-off's reference pin.
      - Smallest margin (ps)
    * - ss_100C_1v60
      - 24
-     - -3.8 to +3.2
-     - 3.1 to 14.6
-     - 1.2 (``reg_*`` input, setup, falling)
+     - -6.8 to +6.1
+     - 3.9 to 11.6
+     - 1.0 (``pix_*`` output, setup, falling)
    * - ff_n40C_1v95
      - 24
-     - -0.8 to +0.9
-     - 1.2 to 6.6
-     - 0.5 (``code_*`` input, setup)
+     - -1.8 to +1.7
+     - 1.7 to 6.4
+     - 1.0 (``code_*`` input, hold, rising)
+
+The constraint views read each reference pin's arrival on the pessimistic
+side, as the router's timer does: the early arrival for an output's setup
+and the late one for its hold. The sign-off's timer takes the arrival on the
+side of the check, late for setup and early for hold, gives no common-path
+credit, and may choose another register near the mean. At 100 MHz this
+separates them on ``pix_tready`` at ss_100C_1v60 by about 0.43 ns. The
+sign-off reads +0.276 ns (run 61), while the block's own constraint view
+reads -0.138 ns in the flat timing of the views' parasitics, and the
+source constraints in the router's timer -0.024 ns (run 66). A top level
+that times the block at 100 MHz with its constraint view will therefore
+show ``pix_tready`` failing by 0.138 ns at ss. The inputs are read alike by
+both timers.
 
 Source rate
 -----------

@@ -670,3 +670,43 @@ placer's estimate. Areas are standard cells without fill.
      - 0
      - 496,329
      - ``release_04``
+   * - 66
+     - 9de1330
+     - view read-back traced on the build of run 60: the port nets' delay calculation, now a term of the tolerance; both grades pass 30 of 30, and the seven damaged copies fail
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``views_06``
+   * - 67
+     - 0ec9e3d
+     - whole sign-off, clean clone: ``sepiolite_enc`` SIGNOFF PASS, 28 passed; every own check passes, the view read-back 30 of 30 in each grade
+     - +2.569
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_14``
+   * - 68
+     - 0ec9e3d
+     - the same ``make signoff``: ``sepiolite_enc_f100`` SIGNOFF PASS, 28 passed; 154.2 mW, drop 0.056%
+     - +0.069
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_14``
+   * - 69
+     - 0ec9e3d
+     - the same: the ECO variant at 10 ns, SIGNOFF PASS, 29 passed, ``frozen`` with base layers, pins and outline unchanged
+     - +0.069
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_14``
