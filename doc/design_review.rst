@@ -431,7 +431,7 @@ below are those of the set engine's unit testbench.
        join the paths to close. ``constraints/func_f100.sdc`` differs from
        ``constraints/func.sdc`` in the core clock's period alone.
      - The timing and ``sdc`` checks of the ``sepiolite_enc_f100``
-       sign-off against the locked budgets (run 61).
+       sign-off against the locked budgets (runs 61 and 68).
    * - 39 (DR-10a)
      - At 10 ns with 8.1 ns outside, the pixel port keeps 1.9 ns inside
        the block; release 1.2's inputs, partly spent in hold delay cells,
@@ -443,7 +443,7 @@ below are those of the set engine's unit testbench.
        clocked just before the mean arrival; ``pix_tready`` from a flop
        that drives the pin alone; ``in_valid`` on a plain scan flop.
      - Setup and hold of every ``pix_*`` port at ss and ff in the
-       ``sepiolite_enc_f100`` sign-off (run 61), the port registers'
+       ``sepiolite_enc_f100`` sign-off (runs 61 and 68), the port registers'
        arrivals against the mean from ``make clock-report`` (runs 52 to
        55), and sign-off's ``clocks`` check of the port-register skew.
    * - 40 (DR-10b)
@@ -456,4 +456,4 @@ below are those of the set engine's unit testbench.
        three valid flops; it is still not registered, as finding 6 requires.
      - Bench runs ``stalls`` with random ``code_tready`` patterns against
        the model's words; setup on ``code_tready`` at ss in the
-       ``sepiolite_enc_f100`` sign-off (run 61).
+       ``sepiolite_enc_f100`` sign-off (runs 61 and 68).

@@ -710,3 +710,33 @@ placer's estimate. Areas are standard cells without fill.
      - 0
      - 496,329
      - ``signoff_14``
+   * - 70
+     - 1c08a3f
+     - release bars of ``sepiolite_enc`` on the build of run 67: SIGNOFF PASS, 29 passed; coverage 98.9% and 98.1%, mutants 26 of 30 and 18 of 20
+     - +2.569
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``release_05``
+   * - 71
+     - 1c08a3f
+     - release bars of ``sepiolite_enc_f100`` on the same build: SIGNOFF PASS, 29 passed
+     - +0.069
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``release_05``
+   * - 72
+     - 1c08a3f
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone: passed in 19 minutes 13 seconds
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_05``
