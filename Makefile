@@ -52,7 +52,8 @@ include tools/tools.mk
 -include $(sort $(wildcard tb/unit/*.mk))
 -include tb/bench.mk
 
-.PHONY: all kit synth counts equiv equiv-placed signoff-early signoff-early-f100 check-design ci final picture signoff signoff-base signoff-f100 own-checks clean
+.PHONY: all kit synth counts equiv equiv-placed signoff-early signoff-early-f100 check-design ci final picture signoff signoff-base signoff-f100 \
+  base-digest base-digest-fault own-checks clean
 
 all: synth
 
@@ -76,7 +77,7 @@ equiv: $(SYNTH_NETLIST)
 # the placed netlist has scan: compare it in functional mode, without the scan outputs
 equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	python3 scripts/remove_ports.py $(PLACED_NETLIST) $(PLACED_NETLIST:.v=.functional.v) --top $(TOP) --port scan_out
-	$(call eq_check,$(BUILD)/eq/place,$(PLACED_NETLIST:.v=.functional.v),--remove-port scan_out,"constants: {scan_en: 0}")
+	$(call eq_check,$(BUILD)/eq/place,$(PLACED_NETLIST:.v=.functional.v),$(EQ_REF_SCAN_OFF),$(EQ_SCAN_OFF))
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
@@ -113,15 +114,15 @@ doc/layout.png: $(BACKEND_DIR)/6_final.png
 doc/spares.png: $(BACKEND_DIR)/6_final.spares.png
 	convert $< -resize 800x -colors 16 $@
 
-# The whole sign-off of the block at both grades and of its metal-only
-# variant, side by side, then the project's own checks of what the sign-off
-# does not measure.
+# The whole sign-off of the block at both grades and of release 2.1, the
+# revision change in metal on the same base, side by side, then the project's
+# own checks of what the sign-off does not measure.
 signoff: kit
 	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) picture
-	$(MAKE) eco
-	$(MAKE) -j 3 --output-sync=target signoff-base signoff-f100 eco-signoff
+	$(MAKE) eco ECO_CHANGE=$(RELEASE_CHANGE)
+	$(MAKE) -j 4 --output-sync=target signoff-base signoff-f100 signoff-2.1 signoff-2.1-f100
 	$(MAKE) own-checks
 
 signoff-base:
@@ -130,8 +131,30 @@ signoff-base:
 signoff-f100:
 	signoff run $(SIGNOFF_CONFIG_F100) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-f100
 
+# The base's layout must be release 2.0's, whose masks are taken as made.
+# The digest was taken from a build of release 2.0's own commit.
+BASE_DIGEST := runs/base_2_0.digest
+DIGEST_FAULT_DIR := $(BUILD)/digest_fault
+
+base-digest: $(BACKEND_DIR)/6_final.def scripts/def_digest.py
+	python3 scripts/def_digest.py $(BACKEND_DIR)/6_final.def --expect $(BASE_DIGEST)
+
+# the digest must tell a copy of the base with one cell moved by one site
+base-digest-fault: $(BACKEND_DIR)/6_final.def scripts/def_digest.py
+	mkdir -p $(DIGEST_FAULT_DIR)
+	perl -pe 'if (!$$moved && s/^(    - \S+ \S+ \+ PLACED \( )(\d+)/$$1.($$2 + 460)/e) { $$moved = 1 }' \
+	  $(BACKEND_DIR)/6_final.def > $(DIGEST_FAULT_DIR)/one_cell_moved.def
+	diff -q $(BACKEND_DIR)/6_final.def $(DIGEST_FAULT_DIR)/one_cell_moved.def > /dev/null && { echo "no cell was moved"; exit 1; }; \
+	python3 scripts/def_digest.py $(DIGEST_FAULT_DIR)/one_cell_moved.def --expect $(BASE_DIGEST) > $(DIGEST_FAULT_DIR)/result.txt 2>&1; \
+	status=$$?; cat $(DIGEST_FAULT_DIR)/result.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL base digest: cells differ" $(DIGEST_FAULT_DIR)/result.txt; then \
+	  echo "the digest failed on the copy with one cell moved, as it must"; \
+	else \
+	  echo "the digest did not fail on the moved cell alone"; exit 1; \
+	fi
+
 # every own check runs, and the target fails if any of them failed
-OWN_CHECKS := check-floorplan scan-shift xcheck check-views equiv equiv-placed eco-scan-shift
+OWN_CHECKS := check-floorplan scan-shift xcheck check-views equiv equiv-placed base-digest $(RELEASE_CHECKS)
 
 own-checks:
 	@failed=""; \

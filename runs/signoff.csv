@@ -16,23 +16,6 @@ sepiolite_enc,setup_slack_ns,2.5691
 sepiolite_enc,synth_cells,26184
 sepiolite_enc,timed_endpoints,46705
 sepiolite_enc,wire_length_um,2.01307e+06
-sepiolite_enc_eco,bench_set_test_cycles,4
-sepiolite_enc_eco,bench_tile_cycles,3987
-sepiolite_enc_eco,bench_tile_cycles_max,4096
-sepiolite_enc_eco,bench_tile_period_paced,4096
-sepiolite_enc_eco,cell_area_um2,496329
-sepiolite_enc_eco,core_area_um2,4.89219e+06
-sepiolite_enc_eco,die_area_um2,4.99235e+06
-sepiolite_enc_eco,excepted_endpoints,322
-sepiolite_enc_eco,exceptions,20
-sepiolite_enc_eco,hold_slack_ns,0.015085
-sepiolite_enc_eco,max_delays_ns,50
-sepiolite_enc_eco,period_ns,10
-sepiolite_enc_eco,power_mw,154.249
-sepiolite_enc_eco,setup_slack_ns,0.069047
-sepiolite_enc_eco,synth_cells,26988
-sepiolite_enc_eco,timed_endpoints,46708
-sepiolite_enc_eco,wire_length_um,2.01324e+06
 sepiolite_enc_f100,bench_set_test_cycles,4
 sepiolite_enc_f100,bench_tile_cycles,3987
 sepiolite_enc_f100,bench_tile_cycles_max,4096
