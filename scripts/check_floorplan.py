@@ -201,7 +201,10 @@ def read_def(path):
             continue
         name, rest = match.groups()
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", rest.split("+")[0])
-        routed_layers.update(re.findall(r"(?:ROUTED|NEW) (met\d|li1)", rest))
+        # a segment of one point is a via from its layer, which every pin on li1 needs
+        for layer, body in re.findall(r"(?:ROUTED|NEW) (met\d|li1)\b(.*?)(?=\bNEW\b|$)", rest, re.S):
+            if len(re.findall(r"\(", body.split("RECT")[0])) > 1 or "RECT" in body:
+                routed_layers.add(layer)
 
     straps = defaultdict(list)
     for entry in section(text, "SPECIALNETS").split(";"):
@@ -618,9 +621,10 @@ def check_chains(report, design, masters):
                  f"{CHAINS[0][0]} chains hold {min(clk_lengths, default=0)} to {max(clk_lengths, default=0)} flops "
                  f"(within {100 * CHAIN_BALANCE:.0f}%)")
 
+    # repair may turn a buffer of the tree into a pair of inverters
     enable = netlist.port_net.get("scan_en")
     found, ports = netlist.reached(enable, "SCE") if enable else ([], [])
-    reached = {c for c, i in found if i == 0} & flops
+    reached = {c for c, i in found if i % 2 == 0} & flops
     missing = flops - reached
     fanouts = []
     stack = [enable] if enable else []
@@ -631,6 +635,8 @@ def check_chains(report, design, masters):
         for component, pin in loads:
             if pin == "A" and PASS_THROUGH.search(netlist.master(component)):
                 stack.append(netlist.pin_net.get((component, "X")))
+            elif pin == "A" and INVERTER.search(netlist.master(component)):
+                stack.append(netlist.pin_net.get((component, "Y")))
     widest = max(fanouts, default=0)
     report.check("scan enable tree", not missing and widest <= SCAN_ENABLE_FANOUT and len(fanouts) > 1,
                  f"scan_en reaches {len(reached)} of {len(flops)} scan flops through {len(fanouts) - 1} buffers, "
