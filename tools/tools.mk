@@ -28,11 +28,6 @@ $(PLACED_NETLIST): $(PLACED_DEF) scripts/def_to_verilog.tcl
 # $(call eq_check,FOLDER,NETLIST,REFERENCE_OPTIONS,JOB_LINES)
 EQ_LIBS = $(realpath $(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_MACRO_LIBS))
 
-# a netlist with scan, compared with scan off and without the scan outputs:
-# the reference's option and the job's line
-EQ_REF_SCAN_OFF := --remove-port scan_out
-EQ_SCAN_OFF := "constants: {scan_en: 0}"
-
 define eq_check
 	rm -rf $(1)
 	mkdir -p $(1)/in
@@ -73,14 +68,6 @@ tools-check:
 	@echo "place and route: $(PNR_VERSION)"
 	@echo "equivalence: $(EQ_VERSION)"
 
-# the same versions by step, without the tools' names, for the run records
-.PHONY: tool-versions
-tool-versions:
-	@echo "synthesis: $(subst $(firstword $(SYN)) ,,$(SYN_VERSION))"
-	@echo "simulator: $(subst $(firstword $(SIM)) ,,$(SIM_VERSION))"
-	@echo "place and route: $(subst $(firstword $(PNR)) ,,$(PNR_VERSION))"
-	@echo "equivalence: $(subst $(firstword $(EQ)) ,,$(EQ_VERSION))"
-
 # one simulation in four states, compiled and run at once
 # $(call sim_run,TOP,FILES,PLUSARGS,PARAMETERS,SEED,LOG), PARAMETERS as NAME=VALUE
 SIM_TIMESCALE := 1ns/1ps
@@ -93,13 +80,12 @@ SIM_ERROR_LINES := -e '^ERROR:' -e '^FATAL:'
 
 # four-state reset check: no control output may be unknown once the resets have acted
 XCHECK_FILES = $(RTL_FILES) $(sort $(wildcard tb/models/*.v)) tb/xcheck/reset_xcheck_tb.sv
-XCHECK_DIR ?= $(BUILD)/xcheck
 
 .PHONY: xcheck
 xcheck:
-	mkdir -p $(XCHECK_DIR)
-	$(SIM) sim $(XCHECK_FILES) --top reset_xcheck_tb $(XCHECK_ARGS) > $(XCHECK_DIR)/run.log 2>&1 || { tail -8 $(XCHECK_DIR)/run.log; exit 1; }
-	grep "XCHECK PASS" $(XCHECK_DIR)/run.log
+	mkdir -p $(BUILD)/xcheck
+	$(SIM) sim $(XCHECK_FILES) --top reset_xcheck_tb $(XCHECK_ARGS) > $(BUILD)/xcheck/run.log 2>&1 || { tail -8 $(BUILD)/xcheck/run.log; exit 1; }
+	grep "XCHECK PASS" $(BUILD)/xcheck/run.log
 
 # gate-level runs of a file list, for the scan shift simulation ({top}, {files}, {out})
 SIM_GATES = $(SIM) sim --top {top} -f {files}
