@@ -46,6 +46,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/checks.mk
 -include flow/layout.mk
 -include flow/backend.mk
 -include flow/eco.mk
@@ -77,7 +78,7 @@ equiv: $(SYNTH_NETLIST)
 # the placed netlist has scan: compare it in functional mode, without the scan outputs
 equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	python3 scripts/remove_ports.py $(PLACED_NETLIST) $(PLACED_NETLIST:.v=.functional.v) --top $(TOP) --port scan_out
-	$(call eq_check,$(BUILD)/eq/place,$(PLACED_NETLIST:.v=.functional.v),$(EQ_REF_SCAN_OFF),$(EQ_SCAN_OFF))
+	$(call eq_check,$(BUILD)/eq/place,$(PLACED_NETLIST:.v=.functional.v),--remove-port scan_out,"constants: {scan_en: 0}")
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early

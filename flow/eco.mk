@@ -115,9 +115,9 @@ eco-equiv-run:
 
 # four-state reset check of the patched RTL and bench
 eco-xcheck: eco-src
-	$(MAKE) --no-print-directory ECO_CHANGE=$(ECO_CHANGE) XCHECK_DIR=$(ECO_DIR)/xcheck \
-	  XCHECK_FILES="$(ECO_RTL_FILES) $(sort $(wildcard $(ECO_SRC)/tb/models/*.v)) $(ECO_SRC)/tb/xcheck/reset_xcheck_tb.sv" \
-	  xcheck
+	$(MAKE) --no-print-directory ECO_CHANGE=$(ECO_CHANGE) ECO_XCHECK_DIR=$(ECO_DIR)/xcheck \
+	  ECO_XCHECK_FILES="$(ECO_RTL_FILES) $(sort $(wildcard $(ECO_SRC)/tb/models/*.v)) $(ECO_SRC)/tb/xcheck/reset_xcheck_tb.sv" \
+	  eco-xcheck-run
 
 # floorplan and scan targets on the change's routed DEF
 eco-check-floorplan: eco
