@@ -249,13 +249,26 @@ Metal-only changes
 ------------------
 
 A change after routing is made in metal alone, from the spare cells and the
-revision's tie cells of the routed block. The RTL change stands in a patch of
-``rtl/`` and ``tb/`` (``eco/NAME.patch``), which make applies to a copy in
-``build/eco/src``. That copy is synthesized into ``build/eco/synth`` and
-signed off as a variant of the block. The same change in cells stands in an
-edit list (``eco/NAME.eco``), which the ECO stage (``flow/eco.tcl``) applies
-to ``6_final.odb`` of the base. Its results go to ``build/eco/backend``, and
+revision's tie cells of the routed block. Each change ``NAME`` has two files
+in ``eco/``: a patch of ``rtl/`` and ``tb/`` (``NAME.patch``), which make
+applies to a copy in ``build/eco/NAME/src``, and the same change in cells,
+an edit list (``NAME.eco``), which the ECO stage (``flow/eco.tcl``) applies
+to ``6_final.odb`` of the base. The copy is synthesized into
+``build/eco/NAME/synth``, the stage writes ``build/eco/NAME/backend``, and
 the GDS, picture and views are made there by the rules of the base.
+``ECO_CHANGE`` selects the change, and ``make eco`` applies
+``revision_2_1``, the change of release 2.1, unless told otherwise. The
+rehearsal change, ``rehearsal``, stays in ``eco/`` as a worked example of
+spares in use and builds with ``make eco ECO_CHANGE=rehearsal``. It no
+longer has a sign-off configuration.
+
+The frozen design's RTL, bench and scripts stay as they are, so make always
+rebuilds the base of release 2.0, and ``make base-digest`` compares a digest
+of its DEF with the one taken from a build of 2.0's own commit (see Base of
+a metal-only release). Each change's stages follow a digest of its patch and
+edit list, ``build/eco/NAME/change.sha256``, which is rewritten only when
+their content changes. A change's sign-off configurations name its own
+folder, so that no configuration can read another change's layout.
 
 The edit list has one statement a line, and ``#`` starts a comment. Names are
 written as the netlist writes them, and a pin is ``INSTANCE/PIN`` or
@@ -293,6 +306,48 @@ if any cell differs from the base in master, orientation or place, or if a
 routing or antenna violation is left. ``6_eco.rpt`` lists the spares used,
 the nets touched and every net whose wires differ from the base, with the
 stage's time.
+
+Release 2.1's edit list swaps the nets of the ``HI`` and ``LO`` pins of the
+tie cells of revision bits 1 and 2, and uses no spare. Each swap touches two
+nets: the bit's net, which moves to the other pin, and the open net of the
+unused output, which has one pin and no wire.
+
+Base of a metal-only release
+----------------------------
+
+A metal-only release keeps the base layers of the release before it, whose
+masks are taken as made. The sign-off's ``frozen`` check compares the
+change's layout with the base built in the same run, so the base itself is
+compared with the earlier release by ``scripts/def_digest.py``. It reads the
+routed DEF and hashes, each sorted and free of time stamps:
+
+* the outline: the header, the die area and the rows;
+* the cells and, apart, the fill, decap and tap cells: name, master, status,
+  place and orientation;
+* the pins, every entry of the DEF's pin section;
+* the base layers, every ``li1`` and ``mcon`` shape of the wiring and of
+  the via definitions.
+
+``runs/base_2_0.digest`` holds the digest of a build of a clean clone of
+release 2.0's commit, 1c08a3f, with the tool versions. ``make base-digest``
+fails if the base of the present build differs in any section, and ``make
+base-digest-fault`` moves one cell of a copy by one site and fails unless
+the digest then reports the cells alone as different.
+
+Checks of a change's build
+--------------------------
+
+Each own check of the project also runs on the change's build, from its own
+files: the scan shift simulation on its final netlist, the equivalence of
+that netlist with the patched RTL, the four-state reset check on the patched
+RTL and bench, the floorplan and scan check on its routed DEF and the view
+read-back of its views at both grades. For release 2.1 they are the targets
+``scan-shift-2.1``, ``equiv-2.1``, ``xcheck-2.1``, ``check-floorplan-2.1``
+and ``check-views-2.1``, and ``make signoff`` runs them with the base's. The
+equivalence takes a copied clock gate for its original, since the clock
+tree stage copies some gates. The floorplan and scan check reads a routed
+DEF as it reads a placed one, except that a wire segment of one point is
+taken for a via, which every ``li1`` pin needs.
 
 Scan shift simulation
 ---------------------
@@ -349,7 +404,17 @@ Make targets
        corner with extracted parasitics
    * - ``eco``
      - the patched copy, its synthesis, and the ECO stage's ``6_final``
-       files, GDS, picture and views in ``build/eco``
-   * - ``eco-signoff``
-     - the variant's whole sign-off in ``build/signoff-eco``, from
-       ``signoff/sepiolite_enc_eco.toml``
+       files, GDS, picture and views in ``build/eco/NAME``
+   * - ``eco-signoff``, ``eco-signoff-f100``
+     - the change's whole sign-off at 80 and at 100 MHz in
+       ``build/signoff-NAME`` and ``build/signoff-NAME-f100``, from
+       ``signoff/sepiolite_enc_NAME.toml`` and
+       ``signoff/sepiolite_enc_NAME_f100.toml``
+   * - ``signoff-2.1``, ``signoff-2.1-f100``
+     - the same for release 2.1's change
+   * - ``scan-shift-2.1``, ``equiv-2.1``, ``xcheck-2.1``,
+       ``check-floorplan-2.1``, ``check-views-2.1``
+     - the project's own checks on release 2.1's build
+   * - ``base-digest``, ``base-digest-fault``
+     - the base's digest against release 2.0's, and the same on a copy with
+       one cell moved, which must fail

@@ -20,7 +20,9 @@ the RTL before it was merged. Findings 33 to 37 come from a reading of
 release 1.1 as it was handed over, made to prepare its base layers for a
 metal-only fix. Findings 38 to 40 are findings DR-10, DR-10a and DR-10b of
 the review of the 100 MHz speed grade, made on its limits and on release
-1.2 as built before the grade's design work. The unit bench plans named
+1.2 as built before the grade's design work. Findings 41 to 45 are findings
+DR-11 to DR-15 of the review of the metal-only release 2.1, made on the plan
+of that release and on release 2.0 as released. The unit bench plans named
 below are those of the set engine's unit testbench.
 
 .. list-table::
@@ -457,3 +459,57 @@ below are those of the set engine's unit testbench.
      - Bench runs ``stalls`` with random ``code_tready`` patterns against
        the model's words; setup on ``code_tready`` at ss in the
        ``sepiolite_enc_f100`` sign-off (runs 61 and 68).
+   * - 41 (DR-11)
+     - The ``frozen`` check starts from the base rebuilt in the same run, so
+       a drift of a script or a tool would change the base while every
+       check passes; no digest of the 2.0 layout was recorded, and equal
+       figures do not show equal placement or fill.
+     - high
+     - ``scripts/def_digest.py`` hashes the base DEF's outline, cells,
+       fill, pins and base-layer shapes, sorted and free of time stamps;
+       ``runs/base_2_0.digest`` holds the digest of a build of a clean
+       clone of 1c08a3f with the tool versions, and ``make base-digest``
+       compares every build's base with it. No file that the base build
+       reads differs from 1c08a3f.
+     - ``make base-digest-fault`` (one cell moved by one site: the cells
+       alone differ, run 74); ``base-digest`` in the whole sign-off
+       (run 75).
+   * - 42 (DR-12)
+     - Two ECO changes shared one build folder, one configuration and one
+       output folder, with stamps by file time, so one change's
+       configuration could pass on the other's layout.
+     - high
+     - Each change builds in ``build/eco/NAME``, its stages follow a digest
+       of its patch and edit list, and its configurations name its folder
+       and sign off into folders of their own. The rehearsal's
+       configuration and record rows are retired; its files still build.
+     - The whole sign-off on a clean checkout, whose record names each
+       configuration's layout (runs 75 to 78).
+   * - 43 (DR-13)
+     - The ECO configurations had the limits and ``[frozen]`` but no
+       targets of their own, so the count of rerouted nets was reported
+       and never judged.
+     - medium
+     - Goals on the ``frozen`` figures: no cell added, removed, resized or
+       moved, and at most 8 nets rerouted (the four tie nets and four
+       neighbours); the patched bench expects ``0x5E10_0104``.
+     - Both 2.1 sign-offs, ``goals`` and ``bench`` (runs 77 and 78).
+   * - 44 (DR-14)
+     - The revision of 2.1 was left open, which allowed a value that
+       software would read as older than 1.2, and different tie bits and
+       bench patches.
+     - medium
+     - 2.1 reads ``0x5E10_0104``: bit 1 moves from ``HI`` to ``LO`` and bit
+       2 from ``LO`` to ``HI`` of their own tie cells.
+     - The patched bench's ``registers`` run on the patched RTL and on the
+       2.1 final netlist (runs 77 and 78).
+   * - 45 (DR-15)
+     - The ECO stage ran only the scan shift simulation on its own netlist;
+       the reset check read the unpatched RTL, and equivalence and the view
+       read-back read the base build.
+     - medium
+     - Make targets of the 2.1 build: ``scan-shift-2.1``, ``equiv-2.1``,
+       ``xcheck-2.1``, ``check-floorplan-2.1`` and ``check-views-2.1``,
+       all run by ``make signoff``.
+     - The whole sign-off's record, which lists each own check with the
+       build that it read (run 75).

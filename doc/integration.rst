@@ -665,12 +665,19 @@ Release identification
 
 Software should read ``ID`` (register 0) once after ``hk_rst_n`` and before
 it configures the block. ``ID[31:8]`` is ``0x5E10_01`` for every release.
-``ID[7:0]`` is the revision: ``0x02`` for release 1.2, and ``0x00`` for both
-1.0 and 1.1, which cannot be told apart. With ``0x00`` the readout must meet
-both conditions of the source rate above. The interface specification lists
-every release's value. A later release that changes only the metal layers
-also changes the revision, since its bits come from tie cells that a metal
-change can reconnect.
+``ID[7:0]`` is the revision: ``0x04`` for release 2.1, ``0x02`` for both 1.2
+and 2.0, which cannot be told apart, and ``0x00`` for both 1.0 and 1.1,
+which cannot be told apart either. With ``0x00`` the readout must meet both
+conditions of the source rate above. The interface specification lists
+every release's value. A release that changes only the metal layers also
+changes the revision, since its bits come from tie cells that a metal change
+can reconnect.
+
+Release 2.1 is such a release: the layout of 2.0 with revision bits 1 and 2
+moved to the other output of their tie cells. A top level that holds the
+2.0 views swaps in the 2.1 views, which have the same outline, pins, cells
+and timing arcs (see Views of release 2.1), and reads ``ID`` to tell which
+revision it holds.
 
 Scan
 ----

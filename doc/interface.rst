@@ -405,7 +405,7 @@ rises. ``reg_rdata`` is 0 except while ``reg_ack`` is high after a read.
    * - 0
      - ``ID``
      - read
-     - ``0x5E10_0102``
+     - ``0x5E10_0104``
      - bits 31:16 ``BLOCK``: ``0x5E10``;
        bits 15:8 ``VERSION``: ``0x01``;
        bits 7:0 ``REVISION``: the release (see below)
@@ -481,6 +481,12 @@ and so which rules of this specification, the block follows.
    * - 2.0
      - ``0x5E10_0102``
      - ``0x02``
+   * - 2.1
+     - ``0x5E10_0104``
+     - ``0x04``
+   * - ECO rehearsal, not a release
+     - ``0x5E10_0103``
+     - ``0x03``
 
 Releases 1.0 and 1.1 read the same value, though 1.1 added the second clause
 of the burst condition (see Burst condition). Software that reads ``0x00``
@@ -488,14 +494,18 @@ cannot tell the two apart, so the system must then drive the pixel stream by
 both clauses, which keeps the rate on either release. This is a known issue
 of both releases.
 
-Release 2.0 adds the 100 MHz grade and reads ``0x5E10_0102``, the value of
-release 1.2, though its own value would be the next free one, ``0x04``
-(``0x03`` is held by the ECO rehearsal, which is not a release). Its
-top-level bench, which belongs to the release, is held as it stood at
-release 1.2 and expects ``0x5E10_0102``, and the value stays until that
-bench moves. This is a known issue of release 2.0. Software cannot tell 2.0
-from 1.2. Both follow the same rules of this specification, and the grade is
-set by the clock that the system gives the block.
+Release 2.0 added the 100 MHz grade but reads ``0x5E10_0102``, the value of
+release 1.2, because its top-level bench was held as it stood at release 1.2
+and expects that value. Software cannot tell 2.0 from 1.2. Both follow the
+same rules of this specification, and the grade is set by the clock that the
+system gives the block. This is a known issue of release 2.0.
+
+Release 2.1 is the layout of release 2.0 with two ``REVISION`` bits moved in
+metal, and reads ``0x5E10_0104``, the next free value. It follows the same
+rules as 2.0 and 1.2 in both grades. Software that reads ``0x04`` knows
+that the block is release 2.1, and one that reads ``0x02`` knows
+only that it is 1.2 or 2.0. ``0x03`` belongs to a rehearsal of the ECO stage
+that no release carries.
 
 Each ``REVISION`` bit comes from a tie cell of its own, so a release that
 changes the metal layers alone also sets a new ``REVISION``. Every later

@@ -1683,3 +1683,43 @@ for metal-only changes belong to this specification:
 A metal-only change uses the spares and ties alone, since no cell can be
 added to the filled rows. Its ECO stage and sign-off are described in the
 back-end document.
+
+Release 2.1
+-----------
+
+Release 2.1 is the layout of release 2.0 with a change in metal alone: it
+reads ``ID`` = ``0x5E10_0104``, the next free revision, where 2.0 reads
+release 1.2's ``0x5E10_0102``. Revision bit 1 moves from the ``HI`` to the
+``LO`` output of its tie cell and bit 2 from ``LO`` to ``HI``. No cell is
+added, removed, resized or moved, and no spare is used. The function, the
+cycle counts, the port budgets, the pins and every other rule of this
+specification are those of release 2.0, in both grades.
+
+The 2.0 RTL, bench and scripts stay as they are, so that make rebuilds the
+2.0 base. The RTL and bench of 2.1 are those of 2.0 with the patch
+``eco/revision_2_1.patch``, which sets the revision constant to ``0x04`` and
+the bench's expected ``ID`` to ``0x5E10_0104``. The layout is the ECO
+stage's result of ``eco/revision_2_1.eco`` on the rebuilt base, whose DEF
+must give the digest of release 2.0's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grade
+     - Limits
+     - Frozen against the base
+     - Goals
+   * - ``sepiolite_enc_revision_2_1``
+     - 80 MHz
+     - those of ``sepiolite_enc``
+     - base layers, pins, outline
+     - no cell added, removed, resized or moved; at most 8 nets rerouted
+   * - ``sepiolite_enc_revision_2_1_f100``
+     - 100 MHz
+     - those of ``sepiolite_enc_f100``
+     - base layers, pins, outline
+     - the same
+
+The four nets of the two tie cells are the change's own. The allowance of
+four more covers neighbours that the router may move to fit them.
