@@ -80,6 +80,42 @@ and 0.300 ns on the address and mask pins (run 19), against 0.476 ns before
 that limit was set (run 18). The macros' delays and checks at these pins are
 therefore extrapolated to about eight times the tables' range.
 
+Views of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` writes the views of release 2.1 into
+``build/eco/revision_2_1/backend/``, under the same names as the views of the
+2.0 base in ``build/backend/``. Against the 2.0 views of the same build, as
+``make eco-views-diff`` lists them (run 75):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against 2.0
+     - Why
+   * - Abstract, constraints of both grades
+     - equal
+     - pins, outline and the tree's arrivals are unchanged
+   * - Netlist
+     - 4 lines
+     - the ``HI`` and ``LO`` pins of ``u_reg_file.g_revision[1]`` and
+       ``[2]`` swap their nets
+   * - Timing
+     - 2 or 3 values a corner
+     - ``minimum_period`` of ``hk_clk``, 0.6 ps lower at ss, and one
+       rounded entry of its ``max_clock_tree_path``
+   * - Parasitics
+     - 217 to 245 lines a corner
+     - the two rerouted nets and the coupling of their neighbours
+   * - GDS
+     - differs
+     - the rerouted wires
+
+A top level that holds the 2.0 views therefore swaps in the 2.1 views with
+no change to its floorplan, routing or constraints, and reads ``ID`` to tell
+which release it holds.
+
 Placement at the top level
 --------------------------
 
