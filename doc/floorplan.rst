@@ -397,7 +397,10 @@ The chains obey these rules.
 ``scan_en`` reaches the flops through a tree of ``sky130_fd_sc_hd__buf_8``
 buffers, each placed at the centre of the at most 20 loads that it drives.
 The loads are grouped by halving along the longer side. The clock gates'
-test enables hang on the same tree.
+test enables hang on the same tree. The clock tree stage's timing repair
+later turns some of these buffers into inverter pairs that drive up to 25
+loads, so the routed layout of release 2.0 misses the limit on 21 nets
+(run 74).
 
 Spare cells
 -----------
@@ -461,7 +464,11 @@ channels get groups of their own. The edge channels need them because the
 buffers that serve the macros' far pins stand there. The grid gives 267
 groups and 3,204 cells, 32,405 um2 in all. Every logic cell of the placed
 design lies within 93.3 um of a group's centre, against a reach of 100 um
-(run 40).
+(run 40). The routed layout of release 2.0 misses that reach: the
+legalization of the clock tree stage moves the two groups inside the pixel
+receiver's placement region, which they are not members of, about 190 um
+east and out of it, so 33 cells at the pixel port lie up to 143.8 um from a
+group (run 74).
 
 The spares are made after global placement, once the chains are stitched,
 so they join no chain. Their cells are placed as one block at the group's
@@ -583,7 +590,10 @@ Floorplan check
 ``scripts/check_floorplan.py`` reads the placed DEF, the LEF files and
 ``flow/settings.tcl``, and holds the requirements of this document itself.
 ``make check-floorplan`` runs it. It prints one line for each check and a
-closing count, and exits with 1 if any check fails.
+closing count, and exits with 1 if any check fails. It also reads a routed
+DEF, where a wiring segment of one point is the via that a pin on ``li1``
+needs and not a wire; ``make check-floorplan-2.1`` runs it on release 2.1's
+routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -624,7 +634,7 @@ closing count, and exits with 1 if any check fails.
      - the longest ``clk`` chain is at most 5% longer than the shortest
    * - scan enable tree
      - ``scan_en`` reaches every scan flop but the spares through buffers,
-       with at most 20 loads on any net of the tree
+       or inverters in pairs, with at most 20 loads on any net of the tree
    * - spare groups
      - every group holds the mix of ``spare_mix`` and one tie cell, every
        spare input is on its group's tie net, every spare output is open,
