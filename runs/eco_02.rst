@@ -138,7 +138,9 @@ via, which it read as a wire, and ``scan enable tree`` on the inverter pairs
 that repair put into the tree, whose outputs it did not follow. Both
 readings were corrected: a segment of one point is a via, and the tree is
 followed through inverters with an even count required at each flop. The
-check still fails a copy of the DEF with one ``li1`` wire added. Two items
+check still fails a copy of the DEF with one ``li1`` wire added, and a copy
+in which one flop's ``SCE`` hangs between the two inverters of a pair
+(``scan_en reaches 8547 of 8548 scan flops``). Two items
 then fail on the routed layout of release 2.1, and equally on release
 2.0's:
 
