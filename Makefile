@@ -116,21 +116,28 @@ doc/spares.png: $(BACKEND_DIR)/6_final.spares.png
 	convert $< -resize 800x -colors 16 $@
 
 # The whole sign-off of the block at both grades and of release 2.1, the
-# revision change in metal on the same base, side by side, then the project's
-# own checks of what the sign-off does not measure.
+# revision change in metal on the same base, then the project's own checks of
+# what the sign-off does not measure.
 signoff: kit
 	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) picture
 	$(MAKE) eco ECO_CHANGE=$(RELEASE_CHANGE)
-	$(MAKE) -j 4 --output-sync=target signoff-base signoff-f100 signoff-2.1 signoff-2.1-f100
+	$(MAKE) -j $(SIGNOFF_LEVELS) --output-sync=target ECO_SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	  signoff-base signoff-f100 signoff-2.1 signoff-2.1-f100
 	$(MAKE) own-checks
 
+# A level's sign-off takes up to about 18 GB while its routing rules, LVS and
+# DRC overlap. Four side by side ran out of the machine's 47 GB (run 76), so
+# two levels run at a time, with more jobs each.
+SIGNOFF_LEVELS ?= 2
+SIGNOFF_JOBS ?= 7
+
 signoff-base:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full
 
 signoff-f100:
-	signoff run $(SIGNOFF_CONFIG_F100) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-f100
+	signoff run $(SIGNOFF_CONFIG_F100) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-f100
 
 # The base's layout must be release 2.0's, whose masks are taken as made.
 # The digest was taken from a build of release 2.0's own commit.
