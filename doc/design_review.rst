@@ -473,7 +473,7 @@ below are those of the set engine's unit testbench.
        reads differs from 1c08a3f.
      - ``make base-digest-fault`` (one cell moved by one site: the cells
        alone differ, run 74); ``base-digest`` in the whole sign-off
-       (run 75).
+       (run 79).
    * - 42 (DR-12)
      - Two ECO changes shared one build folder, one configuration and one
        output folder, with stamps by file time, so one change's
@@ -484,7 +484,7 @@ below are those of the set engine's unit testbench.
        and sign off into folders of their own. The rehearsal's
        configuration and record rows are retired; its files still build.
      - The whole sign-off on a clean checkout, whose record names each
-       configuration's layout (runs 75 to 78).
+       configuration's layout (runs 79 to 82).
    * - 43 (DR-13)
      - The ECO configurations had the limits and ``[frozen]`` but no
        targets of their own, so the count of rerouted nets was reported
@@ -493,7 +493,7 @@ below are those of the set engine's unit testbench.
      - Goals on the ``frozen`` figures: no cell added, removed, resized or
        moved, and at most 8 nets rerouted (the four tie nets and four
        neighbours); the patched bench expects ``0x5E10_0104``.
-     - Both 2.1 sign-offs, ``goals`` and ``bench`` (runs 77 and 78).
+     - Both 2.1 sign-offs, ``goals`` and ``bench`` (runs 81 and 82).
    * - 44 (DR-14)
      - The revision of 2.1 was left open, which allowed a value that
        software would read as older than 1.2, and different tie bits and
@@ -502,7 +502,7 @@ below are those of the set engine's unit testbench.
      - 2.1 reads ``0x5E10_0104``: bit 1 moves from ``HI`` to ``LO`` and bit
        2 from ``LO`` to ``HI`` of their own tie cells.
      - The patched bench's ``registers`` run on the patched RTL and on the
-       2.1 final netlist (runs 77 and 78).
+       2.1 final netlist (runs 81 and 82).
    * - 45 (DR-15)
      - The ECO stage ran only the scan shift simulation on its own netlist;
        the reset check read the unpatched RTL, and equivalence and the view
@@ -512,4 +512,4 @@ below are those of the set engine's unit testbench.
        ``xcheck-2.1``, ``check-floorplan-2.1`` and ``check-views-2.1``,
        all run by ``make signoff``.
      - The whole sign-off's record, which lists each own check with the
-       build that it read (run 75).
+       build that it read (runs 79 to 82).

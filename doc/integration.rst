@@ -86,7 +86,7 @@ Views of release 2.1
 ``make eco`` writes the views of release 2.1 into
 ``build/eco/revision_2_1/backend/``, under the same names as the views of the
 2.0 base in ``build/backend/``. Against the 2.0 views of the same build, as
-``make eco-views-diff`` lists them (run 75):
+``make eco-views-diff`` lists them on the build of runs 79 to 82:
 
 .. list-table::
    :header-rows: 1

@@ -740,3 +740,63 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``release_05``
+   * - 73
+     - 1c08a3f
+     - base build of a clean clone of release 2.0 to ``6_final.def``, digest written to ``runs/base_2_0.digest``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco_02``
+   * - 74
+     - f91f0e4 to 373de90
+     - release 2.1's change on a working build: both 2.1 levels passed every check but ``record``; 2 nets rerouted, no cell changed; own checks passed but the floorplan check's two routed-layout items; the final netlist proved equal once the clock gate copies were merged
+     - +0.069
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``eco_02``
+   * - 75
+     - 4e79ded
+     - whole sign-off, four levels side by side: ``sepiolite_enc`` SIGNOFF PASS, 28 passed
+     - +2.569
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_15``
+   * - 76
+     - 4e79ded
+     - the same run: ``sepiolite_enc_f100`` SIGNOFF FAIL, its routing rules check killed for want of memory; no own check ran
+     - +0.069
+     - 0
+     - +0.015
+     -
+     -
+     - 496,329
+     - ``signoff_15``
+   * - 77
+     - 4e79ded
+     - the same run: ``sepiolite_enc_revision_2_1`` SIGNOFF PASS, 29 passed
+     - +2.569
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_15``
+   * - 78
+     - 4e79ded
+     - the same run: ``sepiolite_enc_revision_2_1_f100`` SIGNOFF PASS, 29 passed
+     - +0.069
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_15``

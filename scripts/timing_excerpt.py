@@ -70,6 +70,7 @@ def main():
     parser.add_argument("run", type=Path, help="a sign-off run's folder, such as build/signoff-full")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--count", type=int, default=5)
+    parser.add_argument("--hold-count", type=int, default=1)
     args = parser.parse_args()
 
     for mode in args.modes:
@@ -79,9 +80,9 @@ def main():
             if not report.is_file():
                 sys.exit(f"timing_excerpt: {report} is missing")
         worst_setup = sorted(read_paths(setup), key=lambda path: path["slack"])[:args.count]
-        worst_hold = sorted(read_paths(hold), key=lambda path: path["slack"])[:1]
+        worst_hold = sorted(read_paths(hold), key=lambda path: path["slack"])[:args.hold_count]
         print(table(f"{mode}: worst setup paths at {SLOW}", worst_setup))
-        print(table(f"{mode}: worst hold path at {FAST}", worst_hold))
+        print(table(f"{mode}: worst hold {'path' if args.hold_count == 1 else 'paths'} at {FAST}", worst_hold))
     return 0
 
 
