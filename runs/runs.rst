@@ -800,3 +800,43 @@ placer's estimate. Areas are standard cells without fill.
      - 0
      - 496,329
      - ``signoff_15``
+   * - 79
+     - 18d6726
+     - whole sign-off, two levels at a time: ``sepiolite_enc`` SIGNOFF PASS, 28 passed; base digest equal to run 73's
+     - +2.569
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_15``
+   * - 80
+     - 18d6726
+     - the same run: ``sepiolite_enc_f100`` SIGNOFF PASS, 28 passed
+     - +0.069
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_15``
+   * - 81
+     - 18d6726
+     - the same run: ``sepiolite_enc_revision_2_1`` SIGNOFF PASS, 29 passed, no cell changed, 2 nets rerouted
+     - +2.569
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_15``
+   * - 82
+     - 18d6726
+     - the same run: ``sepiolite_enc_revision_2_1_f100`` SIGNOFF PASS, 29 passed; own checks passed but ``check-floorplan-2.1`` (two routed-layout items)
+     - +0.069
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``signoff_15``
