@@ -840,3 +840,33 @@ placer's estimate. Areas are standard cells without fill.
      - 0
      - 496,329
      - ``signoff_15``
+   * - 83
+     - 043e4e8
+     - release bars of ``sepiolite_enc_revision_2_1`` on the build of runs 79 to 82: SIGNOFF PASS, 30 passed; coverage 98.9% and 98.1%, mutants 26 of 30 and 18 of 20
+     - +2.569
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``release_06``
+   * - 84
+     - 043e4e8
+     - release bars of ``sepiolite_enc_revision_2_1_f100`` on the same build: SIGNOFF PASS, 30 passed
+     - +0.069
+     - 0
+     - +0.015
+     -
+     - 0
+     - 496,329
+     - ``release_06``
+   * - 85
+     - 043e4e8
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone: passed in 16 minutes 34 seconds
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_06``
