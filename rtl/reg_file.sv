@@ -25,7 +25,7 @@ module reg_file (
 
   // block code and interface version; the revision comes from tie cells
   localparam logic [23:0] BLOCK_CODE = 24'h5E10_01;
-  localparam logic [7:0]  REVISION   = 8'h02;
+  localparam logic [7:0]  REVISION   = 8'h05;
 
   localparam logic [5:0] ADDR_ID          = 6'd0;
   localparam logic [5:0] ADDR_CTRL        = 6'd1;
