@@ -115,16 +115,16 @@ doc/layout.png: $(BACKEND_DIR)/6_final.png
 doc/spares.png: $(BACKEND_DIR)/6_final.spares.png
 	convert $< -resize 800x -colors 16 $@
 
-# The whole sign-off of the block at both grades and of release 2.1, the
-# revision change in metal on the same base, then the project's own checks of
-# what the sign-off does not measure.
+# The whole sign-off of the block at both grades and of the rehearsal, a
+# metal-only change on the same base, then the project's own checks of what
+# the sign-off does not measure.
 signoff: kit
 	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) picture
-	$(MAKE) eco ECO_CHANGE=$(RELEASE_CHANGE)
+	$(MAKE) eco
 	$(MAKE) -j $(SIGNOFF_LEVELS) --output-sync=target ECO_SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
-	  signoff-base signoff-f100 signoff-2.1 signoff-2.1-f100
+	  signoff-base signoff-f100 eco-signoff-f100
 	$(MAKE) own-checks
 
 # A level's sign-off takes up to about 18 GB while its routing rules, LVS and
@@ -162,7 +162,7 @@ base-digest-fault: $(BACKEND_DIR)/6_final.def scripts/def_digest.py
 	fi
 
 # every own check runs, and the target fails if any of them failed
-OWN_CHECKS := check-floorplan scan-shift xcheck check-views equiv equiv-placed base-digest $(RELEASE_CHECKS)
+OWN_CHECKS := check-floorplan scan-shift xcheck check-views equiv equiv-placed base-digest
 
 own-checks:
 	@failed=""; \

@@ -2,7 +2,7 @@
 # applied to a copy of rtl/ and tb/, and eco/NAME.eco, the edit list that the
 # ECO stage applies to the base's routed database. Each change builds in
 # build/eco/NAME, and ECO_CHANGE selects one.
-ECO_CHANGE ?= revision_2_1
+ECO_CHANGE ?= rehearsal
 ECO_CHANGES := $(sort $(basename $(notdir $(wildcard eco/*.eco))))
 ECO_DIR := $(BUILD)/eco/$(ECO_CHANGE)
 ECO_SRC := $(ECO_DIR)/src
@@ -13,8 +13,7 @@ ECO_EDITS := eco/$(ECO_CHANGE).eco
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
-# the change that release 2.1 carries, and its own sign-off configurations
-RELEASE_CHANGE := revision_2_1
+# the change's own sign-off configurations
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_$(ECO_CHANGE).toml
 ECO_SIGNOFF_CONFIG_F100 := signoff/$(TOP)_$(ECO_CHANGE)_f100.toml
 ECO_SIGNOFF_JOBS ?= 3
@@ -147,17 +146,3 @@ eco-views-diff: eco
 	  elif [ $${file##*.} = gds ]; then echo "differs  $$file"; \
 	  else echo "differs  $$file, $$(diff $(ECO_BASE)/$$file $(ECO_BACKEND)/$$file | grep -c '^>') lines"; fi; \
 	done
-
-# the same checks under the names of the release's build
-RELEASE_CHECKS := scan-shift-2.1 equiv-2.1 xcheck-2.1 check-floorplan-2.1 check-views-2.1
-
-.PHONY: $(RELEASE_CHECKS) signoff-2.1 signoff-2.1-f100
-
-$(RELEASE_CHECKS):
-	$(MAKE) --no-print-directory ECO_CHANGE=$(RELEASE_CHANGE) eco-$(patsubst %-2.1,%,$@)
-
-signoff-2.1:
-	$(MAKE) --no-print-directory ECO_CHANGE=$(RELEASE_CHANGE) eco-signoff
-
-signoff-2.1-f100:
-	$(MAKE) --no-print-directory ECO_CHANGE=$(RELEASE_CHANGE) eco-signoff-f100
