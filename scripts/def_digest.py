@@ -6,6 +6,8 @@ import hashlib
 import re
 import sys
 
+import pin_table
+
 # layers below the first metal, and their cut to it
 BASE_LAYERS = {"li1", "mcon"}
 PHYSICAL_ONLY = re.compile(r"__(fill|decap|tapvpwrvgnd)_")
@@ -104,6 +106,46 @@ def read_summary(path):
     return [line.strip() for line in open(path) if line.strip() and not line.startswith("#")]
 
 
+def table_pins(path):
+    lines = open(path).read().splitlines()
+    if len(lines) < 3 or not lines[0].startswith("# generated ") or lines[1].split(",") != pin_table.COLUMNS:
+        sys.exit(f"def_digest: {path} is not a pin table")
+    pins = {}
+    for line in lines[2:]:
+        row = line.split(",")
+        if len(row) != len(pin_table.COLUMNS):
+            sys.exit(f"def_digest: unread line '{line}' in {path}")
+        pins.setdefault(row[0], []).append(row)
+    return pins
+
+
+def differing_pins(def_file, table_file):
+    # a digest cannot tell which pin moved, so each pin is compared with its rows in the table
+    text = open(def_file).read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    found = {}
+    for entry in pin_table.pin_entries(text):
+        for row in pin_table.pin_rows(entry, units):
+            found.setdefault(row[0], []).append(row)
+    expected = table_pins(table_file)
+    return [(name, sorted(expected.get(name, [])), sorted(found.get(name, [])))
+            for name in sorted(set(expected) | set(found))
+            if sorted(expected.get(name, [])) != sorted(found.get(name, []))]
+
+
+def compare_sections(lines, expect, chosen):
+    expected = {}
+    for line in read_summary(expect):
+        fields = line.split()
+        if fields[0] not in SECTIONS + ["all"] or len(fields) not in (2, 3) or fields[0] in expected:
+            sys.exit(f"def_digest: unread line '{line}' in {expect}")
+        expected[fields[0]] = line
+    if sorted(expected) != sorted(SECTIONS + ["all"]):
+        sys.exit(f"def_digest: {expect} is not a digest of sections {SECTIONS}")
+    found = {line.split()[0]: line for line in lines}
+    return [name for name in chosen if expected[name] != found[name]]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="routed DEF")
@@ -111,12 +153,18 @@ def main():
     parser.add_argument("--out", help="file for the digest")
     parser.add_argument("--note", action="append", default=[], help="comment line for --out")
     parser.add_argument("--dump", help="file for the sorted records, to compare two layouts by diff")
+    parser.add_argument("--sections", help="comma-separated sections that --expect compares, instead of all")
+    parser.add_argument("--pin-table", help="table of the expected pins, to name the pins that differ")
     args = parser.parse_args()
+    chosen = args.sections.split(",") if args.sections else None
+    if chosen and (not set(chosen) <= set(SECTIONS) or not args.expect):
+        parser.error(f"--sections takes names of {SECTIONS} and needs --expect")
 
     found = records(args.def_file)
     lines = summary(found)
     for line in lines:
-        print(line)
+        if not chosen or line.split()[0] in chosen:
+            print(line)
     if args.dump:
         with open(args.dump, "w") as out:
             for name in SECTIONS:
@@ -127,7 +175,22 @@ def main():
             for note in args.note:
                 out.write(f"# {note}\n")
             out.write("\n".join(lines) + "\n")
-    if args.expect:
+    if args.expect and chosen:
+        differ = compare_sections(lines, args.expect, chosen)
+        pins = differing_pins(args.def_file, args.pin_table) if args.pin_table and "pins" in chosen else []
+        for name, table_rows, def_rows in pins:
+            print(f"FAIL pin {name} differs from {args.pin_table}")
+            for row in table_rows:
+                print(f"  table: {','.join(row)}")
+            for row in def_rows:
+                print(f"  def:   {','.join(row)}")
+        if "pins" in differ and args.pin_table and not pins:
+            print(f"FAIL pins: every pin equals {args.pin_table}, but the PINS entries differ from the digest")
+        if differ or pins:
+            print(f"FAIL digest: {', '.join(differ) or 'no section'} differ from {args.expect}")
+            return 1
+        print(f"PASS digest: {', '.join(chosen)} equal to {args.expect}")
+    elif args.expect:
         expected = read_summary(args.expect)
         if len(expected) != len(lines) or any(len(line.split()) not in (2, 3) for line in expected):
             sys.exit(f"def_digest: {args.expect} is not a digest of sections {SECTIONS}")
