@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set backend_dir $::env(BACKEND_DIR)
 
@@ -10,6 +12,7 @@ source $::env(RC_SETTINGS)
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+hold_scan_enable_tree
 
 # design rules with the mode pins free
 # sign-off holds every net to its slew limit, also the nets behind scan_en
@@ -32,6 +35,7 @@ repair_design
 
 # the scan, repair and rule buffers are still to be legalized
 detailed_placement
+fix_spares
 
 # a scene for each corner and mode, the SRAMs in every one with their typical view
 # shift has scenes of its own, because the functional constraints hold
@@ -56,11 +60,16 @@ read_constraints
 # the die, so the gated tree doubled back on the main one. Copies of a gate
 # beside its far sinks took the mean insertion at ss from 4.45 to 4.11 ns,
 # which the port paths pay as OCV with no shared clock path (run 49).
+# The skew bound stays above the 0.31 to 0.37 ns that the builder keeps back
+# for legalizing and routing. Below it, at 0.15 ns, every branch got up to
+# nine delay buffers, 11 to 14 levels and 4.4 ns of insertion at placement.
+# clkbuf_4 is left out, since as a delay or trunk buffer it cost 0.35 ns of
+# insertion over clkbuf_8.
 set cts_start [clock seconds]
 clock_tree_synthesis \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -max_skew 0.15 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -max_skew 0.3 \
   -clone_clock_gates
 puts "cts: tree built in [expr {[clock seconds] - $cts_start}] s"
 
@@ -196,6 +205,51 @@ proc report_stage {file} {
   report_checks -path_delay min -scene fast_shift -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
 }
 
+# Pixel input registers on a tap of their own, one buffer after the
+# receiver's leaf. With the port buffers beside the pins the inputs kept
+# +0.55 ns of setup at ss and -0.08 ns of hold at ff (run 88). The port
+# buffers are delay cells, whose delay grows 2.3 times from ff to ss against
+# the clock path's 2.7, and the later tap gives setup back at the clock
+# path's rate.
+set block [ord::get_db_block]
+set tap_master [[ord::get_db] findMaster $pixel_input_tap]
+set tap [odb::dbInst_create $block $tap_master pixel_input_tap]
+set tap_net [odb::dbNet_create $block pixel_input_tap_clk]
+$tap_net setSigType CLOCK
+set leaf ""
+set registers {}
+foreach port_name $pixel_input_ports {
+  set buffer [[lindex [[[$block findBTerm $port_name] getNet] getITerms] 0] getInst]
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+}
+set sum_x 0
+set sum_y 0
+foreach register $registers {
+  set clock_pin [$register findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$leaf eq ""} {
+    set leaf $net
+  } elseif {$net ne $leaf} {
+    error "cts: pixel input registers on more than one leaf, [$leaf getName] and [$net getName]"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $tap_net
+  incr sum_x [[$register getBBox] xMin]
+  incr sum_y [[$register getBBox] yMin]
+}
+[$tap findITerm A] connect $leaf
+[$tap findITerm X] connect $tap_net
+[$block findRegion pixel_input] addInst $tap
+$tap setLocation [expr {$sum_x / [llength $registers] + [dbu 12.0]}] [expr {$sum_y / [llength $registers]}]
+$tap setPlacementStatus PLACED
+$tap setDoNotTouch 1
+puts "cts: [llength $registers] pixel input registers tapped after [$leaf getName]"
+estimate_parasitics -placement
+
 report_stage $backend_dir/4_cts.before_repair.rpt
 
 # repair in every scene
@@ -211,6 +265,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_sram_clocks $backend_dir/4_cts.sram_clocks.rpt
 report_stage $backend_dir/4_cts.timing.rpt
+report_scan_enable_tree $backend_dir/4_cts.scan_enable.rpt slow_shift fast_shift
 puts [exec cat $backend_dir/4_cts.sram_clocks.rpt]
 puts [exec head -n 60 $backend_dir/4_cts.timing.rpt]
 

@@ -37,7 +37,7 @@ SCAN_DIR := $(BACKEND_DIR)/scan
 # the netlist that the scan shift simulation reads; the placed one serves before routing
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 
-.PHONY: cts route finish gds views check-views check-views-faults scan-shift port-paths-final integration-tables
+.PHONY: cts route finish gds views check-views check-views-faults scan-shift port-paths-final integration-tables check-floorplan-routed
 
 cts: $(BACKEND_DIR)/4_cts.odb
 route: $(BACKEND_DIR)/5_route.odb
@@ -55,7 +55,7 @@ define pnr_stage
 	tail -n 1 $(2)
 endef
 
-$(BACKEND_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/4_cts.tcl flow/settings.tcl $(SDC_FUNC)
+$(BACKEND_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/4_cts.tcl flow/scan_stitch.tcl flow/spares.tcl flow/settings.tcl $(SDC_FUNC)
 	$(call pnr_stage,flow/4_cts.tcl,$(BACKEND_DIR)/4_cts.log)
 
 $(BACKEND_DIR)/5_route.odb: $(BACKEND_DIR)/4_cts.odb flow/5_route.tcl flow/settings.tcl $(SDC_FUNC)
@@ -76,6 +76,12 @@ $(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/6_final.def scripts/gds_merge.py
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) > $(BACKEND_DIR)/6_gds.log 2>&1 \
 	  || { tail -n 20 $(BACKEND_DIR)/6_gds.log; exit 1; }
 	tail -n 3 $(BACKEND_DIR)/6_gds.log
+
+# the floorplan and scan check on the routed layout, after every stage that
+# may move or repair cells
+check-floorplan-routed: $(BACKEND_DIR)/6_final.def
+	python3 scripts/check_floorplan.py --def $(BACKEND_DIR)/6_final.def --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 # port paths of the finished block, extracted at the slow corner
 port-paths-final: $(BACKEND_DIR)/6_final.odb scripts/port_paths.tcl

@@ -17,6 +17,11 @@ buffer_scan_enable
 buffer_ports -inputs -outputs
 insert_buffer -net test_mode -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+# code_tready fans out to the output stage behind its buffer. Hold repair put
+# a 1.16 ns delay cell on the port's own net, ahead of every path, and left
+# its setup at ss at +0.03 ns (run 89), so repair works behind the buffer.
+[[[ord::get_db_block] findBTerm code_tready] getNet] setDoNotTouch 1
+
 # The pixel inputs keep 1.9 ns of a 10 ns period inside the block, too little
 # for a hold delay cell, so the nets from each port to its buffer and on to
 # its register take no repair cell. Hold there is met by the register's
@@ -45,7 +50,11 @@ puts "place: $held_nets pixel input nets kept free of repair cells"
 # Each pixel input's buffer goes beside its pin and its register beside the
 # buffer. Left to the placer, the buffers gathered 110 um below the pins, and
 # the loops of 200 to 290 um spread the inputs' setup at ss from 0.09 to
-# 0.24 ns, and their hold at ff from -0.004 to +0.038 ns (run 53).
+# 0.24 ns, and their hold at ff from -0.004 to +0.038 ns (run 53). The
+# buffers join the registers' placement region, since the legalizer keeps
+# every other cell out of it and in releases 1.2 to 2.1 moved them back down
+# to the region's lower edge.
+set pixel_region [[ord::get_db_block] findRegion pixel_input]
 set pixel_gap [dbu 1.0]
 foreach port_name $pixel_input_ports {
   set port [[ord::get_db_block] findBTerm $port_name]
@@ -59,9 +68,25 @@ foreach port_name $pixel_input_ports {
     }
   }
   set buffer_width [[$buffer getMaster] getWidth]
+  $pixel_region addInst $buffer
   $buffer setLocation [expr {[dbu $core_margin_x] + $pixel_gap}] [expr {$pin_y - [dbu [expr {$row_height / 2}]]}]
   $register setLocation [expr {[dbu $core_margin_x] + $buffer_width + 2 * $pixel_gap}] [expr {$pin_y - [dbu [expr {$row_height / 2}]]}]
 }
+
+# the ready output's buffer beside its pin, and its register beside it
+set port [[ord::get_db_block] findBTerm pix_tready]
+set pin_box [$port getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set register [$iterm getInst]
+  }
+}
+$pixel_region addInst $buffer
+$buffer setLocation [expr {[dbu $core_margin_x] + $pixel_gap}] [expr {$pin_y - [dbu [expr {$row_height / 2}]]}]
+$register setLocation [expr {[dbu $core_margin_x] + [[$buffer getMaster] getWidth] + 2 * $pixel_gap}] \
+  [expr {$pin_y - [dbu [expr {$row_height / 2}]]}]
 puts "place: pixel input buffers and registers set beside their pins"
 
 estimate_parasitics -placement

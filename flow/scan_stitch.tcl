@@ -278,3 +278,79 @@ proc buffer_scan_enable {} {
     [lindex $item 0] connect $root
   }
 }
+
+# The scan_en tree, from the port through its buffers, is kept out of every
+# later repair. The clock tree stage's timing repair once turned its buffers
+# into inverter pairs that drove up to 25 loads.
+proc scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set tree {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {__(buf|inv|clkbuf)_} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm [expr {[string match *__inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+proc hold_scan_enable_tree {} {
+  set buffers 0
+  set widest 0
+  set nets [scan_enable_tree]
+  foreach net $nets {
+    $net setDoNotTouch 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } else {
+        [$iterm getInst] setDoNotTouch 1
+        incr buffers
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  puts "scan: scan_en tree of [llength $nets] nets and $buffers buffers held, at most $widest loads a net"
+}
+
+# slew on the tree, at the slow corner, and the test enable of every clock gate in shift
+proc report_scan_enable_tree {file slow_scene fast_scene} {
+  set out [open $file w]
+  set worst 0.0
+  set worst_pin ""
+  foreach net [scan_enable_tree] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max_rise]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  puts $out [format "scan_en tree: slowest slew %.3f ns at %s" $worst $worst_pin]
+  close $out
+  set enables {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+      lappend enables [get_pins [$inst getName]/SCE]
+    }
+  }
+  foreach {path_delay scene} [list max $slow_scene min $fast_scene] {
+    report_checks -path_delay $path_delay -scenes $scene -to $enables -group_path_count [llength $enables] \
+      -endpoint_path_count 1 -format end >> $file
+  }
+}

@@ -24,7 +24,8 @@ set macro_halo 10.0
 
 # placement guides, by instance name
 set pixel_input_ports {pix_tdata[0] pix_tdata[1] pix_tdata[2] pix_tdata[3] pix_tdata[4] pix_tdata[5] pix_tdata[6] pix_tdata[7] pix_tdata[8] pix_tdata[9] pix_tdata[10] pix_tdata[11] pix_tvalid pix_tlast pix_tuser}
-set pixel_port_buffer sky130_fd_sc_hd__buf_1
+set pixel_port_buffer sky130_fd_sc_hd__clkdlybuf4s50_1
+set pixel_input_tap sky130_fd_sc_hd__clkbuf_4
 set guide_pixel_input {u_pix_rx.in_data* u_pix_rx.in_user* u_pix_rx.in_last* u_pix_rx.in_valid* u_pix_rx.in_ready* u_pix_rx.pix_tready*}
 
 # upper macro edges sit this far above a multiple of the pitch

@@ -133,7 +133,33 @@ proc spare_group {index centre} {
     $net setSigType SIGNAL
     $net setDoNotTouch 1
   }
+
+  # A group whose point lies in a placement region joins it, since the
+  # legalizer keeps other cells out of a region and once moved two groups of
+  # the pixel receiver's region 190 um east, out of reach of its cells.
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        foreach inst $cells {
+          $region addInst $inst
+        }
+        puts "spares: $name joins region [$region getName]"
+      }
+    }
+  }
   return [llength $cells]
+}
+
+# Once legalized, the groups are fixed, so that no later stage moves them.
+proc fix_spares {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+  }
+  puts "spares: $count cells fixed"
 }
 
 proc insert_spares {} {

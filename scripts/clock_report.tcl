@@ -157,4 +157,99 @@ foreach port [get_ports {pix_* code_*}] {
   set arrival [get_property $clock_pin arrival_max_rise]
   puts $out [format "%-16s %-6s %-44s %8.3f %+8.3f" [get_full_name $port] $direction [file dirname [get_full_name $flop]] $arrival [expr {$arrival - $clk_mean}]]
 }
+
+# where each level of a flop's clock path comes from: the root buffer, trunk
+# and branch buffers above its gate, buffers that drive one load (delay for
+# balance, or repeaters), the gate itself and the buffers below it
+proc level_kinds {iterm} {
+  set kinds [dict create root 0 trunk 0 single 0 gate 0 below 0]
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    lappend path [list $driver $loads]
+    set master [[$driver getMaster] getName]
+    set input [$driver findITerm [expr {[string match *dlclkp* $master] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  set gated 0
+  set last [expr {[llength $path] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    lassign [lindex $path $index] driver loads
+    if {[string match *dlclkp* [[$driver getMaster] getName]]} {
+      dict incr kinds gate
+      set gated 1
+    } elseif {$index == $last} {
+      dict incr kinds root
+    } elseif {$loads == 1} {
+      dict incr kinds single
+    } elseif {$gated} {
+      dict incr kinds below
+    } else {
+      dict incr kinds trunk
+    }
+  }
+  return $kinds
+}
+
+puts $out ""
+puts $out "levels to a flop by kind: mean and range over the flops of each clock"
+puts $out [format "%-7s %6s %12s %12s %12s %12s %12s" clock flops root trunk single gate below]
+foreach clock {clk hk_clk} {
+  set counts [dict create root {} trunk {} single {} gate {} below {}]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {__s?e?df|__dl} $master] || [string match *dlclkp* $master] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [clock_root $iterm] ne $clock} {
+      continue
+    }
+    dict for {kind count} [level_kinds $iterm] {
+      dict lappend counts $kind [expr {double($count)}]
+    }
+  }
+  set line [format "%-7s %6d" $clock [llength [dict get $counts root]]]
+  foreach kind {root trunk single gate below} {
+    lassign [stats [dict get $counts $kind]] - low mean high
+    append line [format " %5.2f (%.0f-%.0f)" $mean $low $high]
+  }
+  puts $out $line
+}
+
+# the tree's cells, wire and rules
+set buffers 0
+set buffer_area 0
+set wire 0
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [string match *clkbuf* [[$driver getMaster] getName]]} {
+    incr buffers
+    set master [$driver getMaster]
+    set buffer_area [expr {$buffer_area + [$master getWidth] * [$master getHeight]}]
+  }
+  set route [$net getWire]
+  if {$route ne "NULL"} {
+    set wire [expr {$wire + [$route getLength]}]
+  }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr ruled
+  }
+}
+set units [$block getDefUnits]
+puts $out ""
+puts $out [format "clock buffers %d, %.0f um2; clock nets' routed wire %.0f um; nets with a non-default rule %d" \
+  $buffers [expr {$buffer_area / double($units * $units)}] [expr {$wire / double($units)}] $ruled]
 close $out
