@@ -50,11 +50,12 @@ include tools/checks.mk
 -include flow/layout.mk
 -include flow/backend.mk
 -include flow/eco.mk
+-include flow/views_top.mk
 -include $(sort $(wildcard tb/unit/*.mk))
 -include tb/bench.mk
 
 .PHONY: all kit synth counts equiv equiv-placed signoff-early signoff-early-f100 check-design ci final picture signoff signoff-base signoff-f100 \
-  base-digest base-digest-fault own-checks clean
+  pin-compare pin-compare-fault own-checks clean
 
 all: synth
 
@@ -139,30 +140,38 @@ signoff-base:
 signoff-f100:
 	signoff run $(SIGNOFF_CONFIG_F100) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-f100
 
-# The base's layout must be release 2.0's, whose masks are taken as made.
-# The digest was taken from a build of release 2.0's own commit.
+# release 2.0's pins, which the floorplan places and the grid checks, and the
+# digest of a build of 2.0's own commit, whose outline and pins must be kept
+PIN_TABLE := flow/pins_2_0.csv
 BASE_DIGEST := runs/base_2_0.digest
-DIGEST_FAULT_DIR := $(BUILD)/digest_fault
+PIN_FAULT_DIR := $(BUILD)/pin_fault
+PIN_FAULT := clk
 
-base-digest: $(BACKEND_DIR)/6_final.def scripts/def_digest.py
-	python3 scripts/def_digest.py $(BACKEND_DIR)/6_final.def --expect $(BASE_DIGEST)
+$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/2_grid.odb: $(PIN_TABLE)
 
-# the digest must tell a copy of the base with one cell moved by one site
-base-digest-fault: $(BACKEND_DIR)/6_final.def scripts/def_digest.py
-	mkdir -p $(DIGEST_FAULT_DIR)
-	perl -pe 'if (!$$moved && s/^(    - \S+ \S+ \+ PLACED \( )(\d+)/$$1.($$2 + 460)/e) { $$moved = 1 }' \
-	  $(BACKEND_DIR)/6_final.def > $(DIGEST_FAULT_DIR)/one_cell_moved.def
-	diff -q $(BACKEND_DIR)/6_final.def $(DIGEST_FAULT_DIR)/one_cell_moved.def > /dev/null && { echo "no cell was moved"; exit 1; }; \
-	python3 scripts/def_digest.py $(DIGEST_FAULT_DIR)/one_cell_moved.def --expect $(BASE_DIGEST) > $(DIGEST_FAULT_DIR)/result.txt 2>&1; \
-	status=$$?; cat $(DIGEST_FAULT_DIR)/result.txt; \
-	if [ $$status -eq 1 ] && grep -q "^FAIL base digest: cells differ" $(DIGEST_FAULT_DIR)/result.txt; then \
-	  echo "the digest failed on the copy with one cell moved, as it must"; \
+pin-compare: $(BACKEND_DIR)/6_final.def scripts/def_digest.py scripts/pin_table.py
+	python3 scripts/def_digest.py $(BACKEND_DIR)/6_final.def --sections outline,pins \
+	  --expect $(BASE_DIGEST) --pin-table $(PIN_TABLE)
+
+# the comparison must name the one pin of a copy that is moved by one met2 track
+pin-compare-fault: $(BACKEND_DIR)/6_final.def scripts/def_digest.py scripts/pin_table.py
+	mkdir -p $(PIN_FAULT_DIR)
+	perl -0777 -p -e '($$step) = /^TRACKS X \d+ DO \d+ STEP (\d+) LAYER met2 ;/m or die "no met2 tracks\n";' \
+	  -e 's/(^    - \Q$(PIN_FAULT)\E \+ NET [^;]*? LAYER met2 [^;]*?\+ PLACED \( )(\d+)/$$1.($$2 + $$step)/me or die "no met2 pin $(PIN_FAULT)\n"' \
+	  $(BACKEND_DIR)/6_final.def > $(PIN_FAULT_DIR)/one_pin_moved.def
+	python3 scripts/def_digest.py $(PIN_FAULT_DIR)/one_pin_moved.def --sections outline,pins \
+	  --expect $(BASE_DIGEST) --pin-table $(PIN_TABLE) > $(PIN_FAULT_DIR)/result.txt 2>&1; \
+	status=$$?; cat $(PIN_FAULT_DIR)/result.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL digest: pins differ" $(PIN_FAULT_DIR)/result.txt \
+	  && [ "$$(grep "^FAIL pin " $(PIN_FAULT_DIR)/result.txt)" = "FAIL pin $(PIN_FAULT) differs from $(PIN_TABLE)" ]; then \
+	  echo "the comparison failed on pin $(PIN_FAULT) alone, as it must"; \
 	else \
-	  echo "the digest did not fail on the moved cell alone"; exit 1; \
+	  echo "the comparison did not fail on the moved pin $(PIN_FAULT) alone"; exit 1; \
 	fi
 
 # every own check runs, and the target fails if any of them failed
-OWN_CHECKS := check-floorplan scan-shift xcheck check-views equiv equiv-placed base-digest
+OWN_CHECKS := check-floorplan check-floorplan-routed scan-shift xcheck check-views check-views-top equiv equiv-placed \
+  check-views-top-2.0 pin-compare pin-compare-fault $(REHEARSAL_CHECKS)
 
 own-checks:
 	@failed=""; \

@@ -405,7 +405,7 @@ rises. ``reg_rdata`` is 0 except while ``reg_ack`` is high after a read.
    * - 0
      - ``ID``
      - read
-     - ``0x5E10_0104``
+     - ``0x5E10_0105``
      - bits 31:16 ``BLOCK``: ``0x5E10``;
        bits 15:8 ``VERSION``: ``0x01``;
        bits 7:0 ``REVISION``: the release (see below)
@@ -484,7 +484,10 @@ and so which rules of this specification, the block follows.
    * - 2.1
      - ``0x5E10_0104``
      - ``0x04``
-   * - ECO rehearsal, not a release
+   * - 2.2
+     - ``0x5E10_0105``
+     - ``0x05``
+   * - ECO rehearsal, which no release takes
      - ``0x5E10_0103``
      - ``0x03``
 
@@ -504,8 +507,11 @@ Release 2.1 is the layout of release 2.0 with two ``REVISION`` bits moved in
 metal, and reads ``0x5E10_0104``, the next free value. It follows the same
 rules as 2.0 and 1.2 in both grades. Software that reads ``0x04`` knows
 that the block is release 2.1, and one that reads ``0x02`` knows
-only that it is 1.2 or 2.0. ``0x03`` belongs to a rehearsal of the ECO stage
-that no release carries.
+only that it is 1.2 or 2.0.
+
+Release 2.2 makes new base layers and reads ``0x5E10_0105``. ``0x03``
+belongs to the rehearsal that shows a base ready for a metal-only change,
+and no release takes it.
 
 Each ``REVISION`` bit comes from a tie cell of its own, so a release that
 changes the metal layers alone also sets a new ``REVISION``. Every later

@@ -1,4 +1,5 @@
-# Rehearsal change: revision 0x03, and FRAME_ERR bit 15 becomes ERR_SEEN.
+# Rehearsal change on the 2.2 base: revision 0x03 in place of 0x05, and
+# FRAME_ERR bit 15 becomes ERR_SEEN.
 # Statements, one a line:
 #   spare LABEL KIND near INSTANCE   the nearest unused spare of KIND to INSTANCE
 #                                    (or to a spare taken above), known as LABEL
@@ -7,9 +8,13 @@
 # PIN is INSTANCE/PIN or LABEL/PIN, with names as the netlist writes them.
 # Every pin not named keeps its net.
 
-# revision bit 0 from LO to HI
-connect u_reg_file.g_revision[0].u_tie.u_cell/HI pin u_reg_file.g_revision[0].u_tie.u_cell/LO
-connect u_reg_file.g_revision[0].u_tie.u_cell/LO pin u_reg_file.g_revision[0].u_tie.u_cell/HI
+# revision bit 1 from LO to HI
+connect u_reg_file.g_revision[1].u_tie.u_cell/HI pin u_reg_file.g_revision[1].u_tie.u_cell/LO
+connect u_reg_file.g_revision[1].u_tie.u_cell/LO pin u_reg_file.g_revision[1].u_tie.u_cell/HI
+
+# revision bit 2 from HI to LO
+connect u_reg_file.g_revision[2].u_tie.u_cell/HI pin u_reg_file.g_revision[2].u_tie.u_cell/LO
+connect u_reg_file.g_revision[2].u_tie.u_cell/LO pin u_reg_file.g_revision[2].u_tie.u_cell/HI
 
 # err_seen <= err_seen | stat_frame_err[0], clocked and reset as the status handshake
 spare flag dffr near u_reg_file.stat_ack$_DFFE_PP0P_

@@ -1,7 +1,8 @@
 Rehearsal of a metal-only change, made to qualify the ECO stage on the routed
-block of release 2.0. No release contains it. It needs a revision bit, two
-kinds of spare gate and one spare flop on clk: revision 0x03, and FRAME_ERR
-bit 15 becomes ERR_SEEN, set by the first framing error since the core's reset.
+block of release 2.2. No release contains it. It needs two revision bits, two
+kinds of spare gate and one spare flop on clk: revision 0x03 in place of 0x05,
+and FRAME_ERR bit 15 becomes ERR_SEEN, set by the first framing error since
+the core's reset.
 
 diff -ru a/rtl/reg_file.sv b/rtl/reg_file.sv
 --- a/rtl/reg_file.sv
@@ -10,7 +11,7 @@ diff -ru a/rtl/reg_file.sv b/rtl/reg_file.sv
  
    // block code and interface version; the revision comes from tie cells
    localparam logic [23:0] BLOCK_CODE = 24'h5E10_01;
--  localparam logic [7:0]  REVISION   = 8'h02;
+-  localparam logic [7:0]  REVISION   = 8'h05;
 +  localparam logic [7:0]  REVISION   = 8'h03;
  
    localparam logic [5:0] ADDR_ID          = 6'd0;
@@ -46,7 +47,7 @@ diff -ru a/tb/tb_sepiolite_enc.sv b/tb/tb_sepiolite_enc.sv
    localparam logic [5:0] REG_TILES_OUT = 6'd6;
    localparam logic [5:0] REG_FRAME_ERR = 6'd7;
    localparam logic [5:0] REG_SET_LATENCY = 6'd8;
--  localparam logic [31:0] ID_VALUE = 32'h5E10_0102;
+-  localparam logic [31:0] ID_VALUE = 32'h5E10_0105;
 +  localparam logic [31:0] ID_VALUE = 32'h5E10_0103;
  
    localparam int SMOOTH0 = 0;

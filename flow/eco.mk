@@ -92,6 +92,9 @@ eco-signoff-f100:
 # The project's own checks on the change's build. None of them reads the
 # base's netlist, views or RTL.
 
+# the rehearsal's own checks, for the list that own-checks runs
+REHEARSAL_CHECKS := eco-scan-shift eco-equiv eco-xcheck eco-check-floorplan eco-check-views
+
 # scan shift through the chains of the change's netlist, which must be the base's
 eco-scan-shift: eco
 	$(MAKE) --no-print-directory ECO_CHANGE=$(ECO_CHANGE) BACKEND_DIR=$(ECO_BACKEND) -o $(ECO_BACKEND)/5_route.odb scan-shift
