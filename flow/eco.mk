@@ -121,9 +121,11 @@ eco-xcheck: eco-src
 	  ECO_XCHECK_FILES="$(ECO_RTL_FILES) $(sort $(wildcard $(ECO_SRC)/tb/models/*.v)) $(ECO_SRC)/tb/xcheck/reset_xcheck_tb.sv" \
 	  eco-xcheck-run
 
-# floorplan and scan targets on the change's routed DEF
+# floorplan and scan targets on the change's routed DEF; the spares that its
+# ECO stage wired are read from its report and are the only ones not tied
 eco-check-floorplan: eco
 	python3 scripts/check_floorplan.py --def $(ECO_BACKEND)/6_final.def --settings flow/settings.tcl \
+	  --used-spares $(ECO_BACKEND)/6_eco.rpt \
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)
 
 # the change's views read back at both grades

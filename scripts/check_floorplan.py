@@ -643,7 +643,18 @@ def check_chains(report, design, masters):
                  f"at most {widest} loads a net")
 
 
-def check_spares(report, design, masters, settings):
+def read_used_spares(path):
+    """Spare cells that a metal-only change wired, from its ECO stage's report."""
+    used = set()
+    with open(path) as report:
+        for line in report:
+            match = re.match(r"eco: spare \S+ \(\w+\) is (\S+) at ", line)
+            if match:
+                used.add(plain(match.group(1)))
+    return used
+
+
+def check_spares(report, design, masters, settings, used=frozenset()):
     mix = settings.get("spare_mix", [])
     wanted = {kind: (master, int(count)) for kind, master, count in zip(mix[0::3], mix[1::3], mix[2::3])}
     tie = settings.get("spare_tie")
@@ -658,6 +669,7 @@ def check_spares(report, design, masters, settings):
     if not wanted or not tie or reach <= 0:
         problems.append("the settings give no spare mix, tie cell or reach")
     centres = []
+    seen_used = set()
     for group, kinds in sorted(groups.items()):
         label = f"spare_{group}"
         if len(kinds.get("tie", [])) != 1 or design["components"][kinds["tie"][0]]["master"] != tie:
@@ -679,6 +691,14 @@ def check_spares(report, design, masters, settings):
                 xs.append((box[0] + box[2]) / 2)
                 ys.append((box[1] + box[3]) / 2)
                 if kind == "tie":
+                    continue
+                if plain(cell) in used:
+                    # a change wired it: its output must drive, its inputs are the change's
+                    outputs = [p for p, d in masters[design["components"][cell]["master"]]["pins"].items()
+                               if d == "OUTPUT"]
+                    if not any(netlist.pin_net.get((cell, p)) is not None for p in outputs):
+                        problems.append(f"{plain(cell)} is named as used but drives no net")
+                    seen_used.add(plain(cell))
                     continue
                 for pin, direction in masters[design["components"][cell]["master"]]["pins"].items():
                     if direction == "INPUT" and netlist.pin_net.get((cell, pin)) not in tied:
@@ -704,9 +724,12 @@ def check_spares(report, design, masters, settings):
         problems.append(f"{beyond} logic cells lie beyond {reach:.0f} um of a group, such as {worst_name}")
     if not groups:
         problems.append("no spare groups")
+    for name in sorted(used - seen_used):
+        problems.append(f"used spare {name} is not a cell of a spare group")
+    wired = f", but for the {len(used)} spares that the change wired" if used else ""
     report.check("spare groups", not problems,
                  f"{len(groups)} groups of {sum(c for m, c in wanted.values()) + 1} cells, inputs tied and outputs "
-                 f"open; every logic cell within {worst:.1f} um of a group (at most {reach:.0f})"
+                 f"open{wired}; every logic cell within {worst:.1f} um of a group (at most {reach:.0f})"
                  if not problems else "; ".join(problems[:8]))
 
 
@@ -715,7 +738,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, help="the flow's settings (Tcl)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--used-spares", help="report of a metal-only change's ECO stage, naming the spares it wired")
     args = parser.parse_args()
+    used = read_used_spares(args.used_spares) if args.used_spares else set()
+    if args.used_spares and not used:
+        sys.exit(f"check_floorplan: {args.used_spares} names no used spare")
 
     masters, sites = read_lefs(args.lef)
     design = read_def(args.def_file)
@@ -734,7 +761,7 @@ def main():
         check_pins(report, design, boxes)
     check_layers(report, design, settings)
     check_chains(report, design, masters)
-    check_spares(report, design, masters, settings)
+    check_spares(report, design, masters, settings, used)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

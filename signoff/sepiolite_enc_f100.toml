@@ -19,3 +19,13 @@ sdc = ["constraints/shift_f100.sdc"]
 # the workload's activity at the 100 MHz grade's period
 [power]
 workload = "test=workload +period_ns=10"
+
+# release 2.2's own margin over every endpoint, port paths included, at the
+# 100 MHz grade; the limits themselves are those of the specification
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
