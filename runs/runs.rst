@@ -870,3 +870,33 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``release_06``
+   * - 86
+     - cda2c18's parents
+     - clock tree trials on one placement, skew bound and buffer list
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``layout_2_2_01``
+   * - 87 to 90
+     - ac81423's parents
+     - routed layouts: pins from the table, pixel port buffers and tap, ``code_tready`` kept from repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``layout_2_2_01``
+   * - 91
+     - cda2c18
+     - routed layout from an empty build folder; sign-off ``--only slack,clocks`` at both grades: passed
+     - +0.208 (100 MHz)
+     - 0
+     - +0.059
+     -
+     -
+     -
+     - ``layout_2_2_01``
