@@ -170,7 +170,8 @@ pin-compare-fault: $(BACKEND_DIR)/6_final.def scripts/def_digest.py scripts/pin_
 	fi
 
 # every own check runs, and the target fails if any of them failed
-OWN_CHECKS := check-floorplan check-floorplan-routed scan-shift xcheck check-views check-views-top equiv equiv-placed \
+OWN_CHECKS := check-floorplan check-floorplan-routed scan-shift xcheck check-views check-views-top check-views-top-fault \
+  scan-enable-timing equiv equiv-placed \
   check-views-top-2.0 pin-compare pin-compare-fault $(REHEARSAL_CHECKS)
 
 own-checks:

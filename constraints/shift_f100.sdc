@@ -9,8 +9,9 @@ create_clock -name hk_clk -period 50.0 [get_ports hk_clk]
 set_clock_uncertainty -setup 0.375 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# chains shifting, macros off, resets held inactive
-set_case_analysis 1 [get_ports scan_en]
+# macros off, resets held inactive; scan_en is not held here, since a
+# tester switches it between shift and capture at the test clock, and it is
+# timed as a port at the tester's budget below
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports hk_rst_n]
@@ -48,6 +49,11 @@ set_input_delay {*}$core_clock -min 0.0 $core_in
 set_output_delay {*}$core_clock -max 20.0 $core_out
 set_output_delay {*}$core_clock -min 0.0 $core_out
 
+# scan_en reaches the scan flops and clock gates of both clocks, so it is
+# timed against each
+set_input_delay {*}$core_clock -max 20.0 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+
 # ports on hk_clk, chain 8 among them
 set hk_clock [at_mean_arrival hk_clk]
 set hk_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[8]}]
@@ -56,6 +62,18 @@ set_input_delay {*}$hk_clock -max 20.0 $hk_in
 set_input_delay {*}$hk_clock -min 0.0 $hk_in
 set_output_delay {*}$hk_clock -max 20.0 $hk_out
 set_output_delay {*}$hk_clock -min 0.0 $hk_out
+set_input_delay {*}$hk_clock -max 20.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$hk_clock -min 0.0 -add_delay [get_ports scan_en]
+
+# The tester drives scan_en once, and each clock's delay above stands for it
+# at that clock's loads. Against the other clock it is bounded by the test
+# clock's period alone, with no hold relation, in place of the crossing
+# bounds below. The bound counts clock latency, which the shift views' arcs
+# hold, so a top level times it as the block does.
+set_max_delay 50.0 -from [get_clocks hk_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hk_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 50.0 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hk_clk]
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hk_clk]
 
 # Before the chains are stitched the functional crossings are still timed here.
 # They are bounded as in functional mode, to one period of the faster clock.

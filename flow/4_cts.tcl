@@ -205,49 +205,82 @@ proc report_stage {file} {
   report_checks -path_delay min -scene fast_shift -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
 }
 
-# Pixel input registers on a tap of their own, one buffer after the
+# The pixel port's buffers and every cell on their inner nets, the port
+# registers among them, are locked where they stand, so that the later
+# legalizations keep each register beside its buffer.
+set held_cells 0
+foreach port_name [concat $pixel_input_ports pix_tready] {
+  set port_net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  foreach iterm [$port_net getITerms] {
+    set buffer [$iterm getInst]
+    set inside [[$buffer findITerm [expr {$port_name eq "pix_tready" ? "A" : "X"}]] getNet]
+    foreach other [$inside getITerms] {
+      if {[$other getInst] ne $buffer} {
+        [$other getInst] setPlacementStatus LOCKED
+        incr held_cells
+      }
+    }
+    $buffer setPlacementStatus LOCKED
+    incr held_cells
+  }
+}
+puts "cts: $held_cells pixel port cells locked in place"
+
+# Pixel input registers on taps of their own, one buffer after the
 # receiver's leaf. With the port buffers beside the pins the inputs kept
 # +0.55 ns of setup at ss and -0.08 ns of hold at ff (run 88). The port
 # buffers are delay cells, whose delay grows 2.3 times from ff to ss against
 # the clock path's 2.7, and the later tap gives setup back at the clock
-# path's rate.
+# path's rate. One four-fold tap for all the registers left +0.230 ns of
+# setup at ss and +0.048 ns of hold at ff, and one eight-fold tap +0.139 and
+# +0.083 ns, each outside the release's goals (run 92), so the registers
+# are split by height between two four-fold taps.
 set block [ord::get_db_block]
 set tap_master [[ord::get_db] findMaster $pixel_input_tap]
-set tap [odb::dbInst_create $block $tap_master pixel_input_tap]
-set tap_net [odb::dbNet_create $block pixel_input_tap_clk]
-$tap_net setSigType CLOCK
 set leaf ""
 set registers {}
 foreach port_name $pixel_input_ports {
   set buffer [[lindex [[[$block findBTerm $port_name] getNet] getITerms] 0] getInst]
   foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend registers [$iterm getInst]
+      set register [$iterm getInst]
+      lappend registers [list $register [[$register getBBox] yMin]]
     }
   }
 }
-set sum_x 0
-set sum_y 0
-foreach register $registers {
-  set clock_pin [$register findITerm CLK]
-  set net [$clock_pin getNet]
-  if {$leaf eq ""} {
-    set leaf $net
-  } elseif {$net ne $leaf} {
-    error "cts: pixel input registers on more than one leaf, [$leaf getName] and [$net getName]"
+set registers [lsort -integer -index 1 $registers]
+set half [expr {[llength $registers] / 2}]
+set tap_index 0
+foreach group [list [lrange $registers 0 [expr {$half - 1}]] [lrange $registers $half end]] {
+  set tap [odb::dbInst_create $block $tap_master pixel_input_tap_$tap_index]
+  set tap_net [odb::dbNet_create $block pixel_input_tap_clk_$tap_index]
+  $tap_net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach item $group {
+    set register [lindex $item 0]
+    set clock_pin [$register findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$leaf eq ""} {
+      set leaf $net
+    } elseif {$net ne $leaf} {
+      error "cts: pixel input registers on more than one leaf, [$leaf getName] and [$net getName]"
+    }
+    $clock_pin disconnect
+    $clock_pin connect $tap_net
+    incr sum_x [[$register getBBox] xMin]
+    incr sum_y [[$register getBBox] yMin]
   }
-  $clock_pin disconnect
-  $clock_pin connect $tap_net
-  incr sum_x [[$register getBBox] xMin]
-  incr sum_y [[$register getBBox] yMin]
+  [$tap findITerm A] connect $leaf
+  [$tap findITerm X] connect $tap_net
+  [$block findRegion pixel_input] addInst $tap
+  $tap setLocation [expr {$sum_x / [llength $group] + [dbu 12.0]}] [expr {$sum_y / [llength $group]}]
+  $tap setPlacementStatus PLACED
+  $tap setDoNotTouch 1
+  incr tap_index
 }
-[$tap findITerm A] connect $leaf
-[$tap findITerm X] connect $tap_net
-[$block findRegion pixel_input] addInst $tap
-$tap setLocation [expr {$sum_x / [llength $registers] + [dbu 12.0]}] [expr {$sum_y / [llength $registers]}]
-$tap setPlacementStatus PLACED
-$tap setDoNotTouch 1
-puts "cts: [llength $registers] pixel input registers tapped after [$leaf getName]"
+puts "cts: [llength $registers] pixel input registers tapped after [$leaf getName], on $tap_index taps"
+
 estimate_parasitics -placement
 
 report_stage $backend_dir/4_cts.before_repair.rpt

@@ -38,7 +38,10 @@ global_route -congestion_report_file $backend_dir/5_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Antenna repair later adds cells and wire to some nets, and one net behind
+# an antenna buffer ended at 0.756 ns against the 0.75 ns limit at ss
+# (run 92), so each slew keeps 10% in hand here.
+repair_design -slew_margin 10
 
 # a scene for each corner and mode, as in the clock tree stage
 set_mode func

@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 set backend_dir $::env(BACKEND_DIR)
 set view_dir $backend_dir/views
 set corner $::env(CORNER)
+set mode $::env(MODE)
+set name [expr {$mode eq "func" ? "" : "${mode}_"}]
 
 # one corner a session
 read_liberty $::env(LIB_[string toupper $corner])
@@ -11,17 +13,20 @@ foreach lib $::env(MACRO_LIBS) {
 }
 read_db $backend_dir/6_final.odb
 
-# the views take the functional constraints without their input drivers,
-# which would be counted into every arc of the model
+# each mode's view takes that mode's constraints without their input
+# drivers, which would be counted into every arc of the model
 set ::clock_tree_built 1
-read_sdc $view_dir/func_views.sdc
+read_sdc $view_dir/${mode}_views.sdc
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $view_dir/sepiolite_enc_$corner.spef
+# the shift view reads the parasitics that the functional one extracted
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $view_dir/sepiolite_enc_$corner.spef
+}
 read_spef $view_dir/sepiolite_enc_$corner.spef
 
-set report $view_dir/$corner.timing.rpt
+set report $view_dir/$name$corner.timing.rpt
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
 report_tns -max >> $report
@@ -34,14 +39,14 @@ report_checks -path_delay max -group_path_count 3 -digits 3 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
 puts [exec head -n 4 $report]
 
-write_timing_model -library_name sepiolite_enc_$corner $view_dir/sepiolite_enc_$corner.model.lib
+write_timing_model -library_name sepiolite_enc_$name$corner $view_dir/sepiolite_enc_$name$corner.model.lib
 
 # Clock-to-output arrivals at an ideal clock edge, with no derate and no
 # outside load, to which the model's tables are shifted afterwards.
 unset_timing_derate
 set_input_transition 0 [get_ports {clk hk_clk}]
 set_load 0 [all_outputs]
-set out [open $view_dir/$corner.anchors w]
+set out [open $view_dir/$name$corner.anchors w]
 foreach clock {clk hk_clk} {
   foreach port [all_outputs] {
     foreach edge {rise fall} {
@@ -57,11 +62,11 @@ foreach clock {clk hk_clk} {
 close $out
 
 # the libraries that the session timed with, for the view checks
-set out [open $view_dir/$corner.libraries w]
+set out [open $view_dir/$name$corner.libraries w]
 foreach lib [get_libs *] {
   puts $out [get_name $lib]
 }
 close $out
-if {$corner eq "typical"} {
+if {$corner eq "typical" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/sepiolite_enc.lef
 }

@@ -37,13 +37,13 @@ SCAN_DIR := $(BACKEND_DIR)/scan
 # the netlist that the scan shift simulation reads; the placed one serves before routing
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 
-.PHONY: cts route finish gds views check-views check-views-faults scan-shift port-paths-final integration-tables check-floorplan-routed
+.PHONY: cts route finish gds views check-views check-views-faults scan-shift port-paths-final integration-tables check-floorplan-routed scan-enable-timing
 
 cts: $(BACKEND_DIR)/4_cts.odb
 route: $(BACKEND_DIR)/5_route.odb
 finish: $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.png
 gds: $(BACKEND_DIR)/6_final.gds
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/sepiolite_enc_$(corner).lib $(VIEW_DIR)/sepiolite_enc_$(corner).spef) \
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/sepiolite_enc_$(corner).lib $(VIEW_DIR)/sepiolite_enc_shift_$(corner).lib $(VIEW_DIR)/sepiolite_enc_$(corner).spef) \
   $(VIEW_DIR)/sepiolite_enc.lef $(VIEW_DIR)/sepiolite_enc.v \
   $(foreach folder,$(VIEW_DIR) $(VIEW_F100_DIR),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(folder)/$(mode)_$(corner).sdc)))
 scan-shift: $(SCAN_DIR)/result.txt
@@ -55,10 +55,10 @@ define pnr_stage
 	tail -n 1 $(2)
 endef
 
-$(BACKEND_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/4_cts.tcl flow/scan_stitch.tcl flow/spares.tcl flow/settings.tcl $(SDC_FUNC)
+$(BACKEND_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/4_cts.tcl flow/scan_stitch.tcl flow/spares.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	$(call pnr_stage,flow/4_cts.tcl,$(BACKEND_DIR)/4_cts.log)
 
-$(BACKEND_DIR)/5_route.odb: $(BACKEND_DIR)/4_cts.odb flow/5_route.tcl flow/settings.tcl $(SDC_FUNC)
+$(BACKEND_DIR)/5_route.odb: $(BACKEND_DIR)/4_cts.odb flow/5_route.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	$(call pnr_stage,flow/5_route.tcl,$(BACKEND_DIR)/5_route.log)
 
 $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.def $(FINAL_NETLIST) &: $(BACKEND_DIR)/5_route.odb flow/6_finish.tcl flow/settings.tcl
@@ -99,10 +99,23 @@ $(VIEW_DIR)/func_views.sdc: $(SDC_FUNC)
 	mkdir -p $(VIEW_DIR)
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
 
+$(VIEW_DIR)/shift_views.sdc: $(SDC_SHIFT)
+	mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $(SDC_SHIFT) > $@
+
 $(VIEW_DIR)/sepiolite_enc_%.lib: $(BACKEND_DIR)/6_final.odb $(VIEW_DIR)/func_views.sdc flow/7_views.tcl scripts/liberty_anchor.py
-	CORNER=$* RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(rcx_$*).calibre \
+	CORNER=$* MODE=func RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(rcx_$*).calibre \
 	  $(PNR) flow/7_views.tcl > $(VIEW_DIR)/$*.log 2>&1 || { tail -n 30 $(VIEW_DIR)/$*.log; exit 1; }
 	$(PYTHON_EXE) scripts/liberty_anchor.py $(VIEW_DIR)/sepiolite_enc_$*.model.lib $(VIEW_DIR)/$*.anchors $@
+
+# Shift mode's arcs, scan ports and scan_en among them, in views of their own.
+# Both grades' shift constraints differ only in the bound on the crossings
+# inside the block, which no arc of the model holds, so one view a corner
+# serves both grades.
+$(VIEW_DIR)/sepiolite_enc_shift_%.lib: $(VIEW_DIR)/sepiolite_enc_%.spef $(VIEW_DIR)/shift_views.sdc flow/7_views.tcl scripts/liberty_anchor.py
+	CORNER=$* MODE=shift \
+	  $(PNR) flow/7_views.tcl > $(VIEW_DIR)/shift_$*.log 2>&1 || { tail -n 30 $(VIEW_DIR)/shift_$*.log; exit 1; }
+	$(PYTHON_EXE) scripts/liberty_anchor.py $(VIEW_DIR)/sepiolite_enc_shift_$*.model.lib $(VIEW_DIR)/shift_$*.anchors $@
 
 $(VIEW_DIR)/sepiolite_enc.lef: $(VIEW_DIR)/sepiolite_enc_typical.lib
 	test -s $@
@@ -211,3 +224,23 @@ clock-report: $(BACKEND_DIR)/6_final.odb scripts/clock_report.tcl
 	  || { tail -n 30 $(TABLE_DIR)/clock_fast.log; exit 1; }
 	head -n 12 $(TABLE_DIR)/clock_slow.txt
 	head -n 12 $(TABLE_DIR)/clock_fast.txt
+
+# scan_en in shift at each corner and grade on the routed block: worst setup
+# and hold from the port, the slowest edge on its tree, and the worst paths
+SCAN_ENABLE_DIR := $(BACKEND_DIR)/scan_enable
+scan-enable-timing: views scripts/scan_enable_timing.tcl
+	rm -rf $(SCAN_ENABLE_DIR)
+	mkdir -p $(SCAN_ENABLE_DIR)
+	@for grade in 80:constraints/shift.sdc 100:constraints/shift_f100.sdc; do \
+	  for corner in slow typical fast; do \
+	    name=$${grade%%:*}_$$corner; \
+	    DB=$(BACKEND_DIR)/6_final.odb SDC=$${grade#*:} SPEF=$(VIEW_DIR)/sepiolite_enc_$$corner.spef \
+	      CELL_LIB=$$(eval echo \$$LIB_$$(echo $$corner | tr a-z A-Z)) REPORT=$(SCAN_ENABLE_DIR)/$$name.txt \
+	      $(PNR) scripts/scan_enable_timing.tcl > $(SCAN_ENABLE_DIR)/$$name.log 2>&1 \
+	      || { tail -n 20 $(SCAN_ENABLE_DIR)/$$name.log; exit 1; }; \
+	    tail -n 1 $(SCAN_ENABLE_DIR)/$$name.txt | grep -qx end || { echo "no report for $$name"; exit 1; }; \
+	    if grep -q " none$$" $(SCAN_ENABLE_DIR)/$$name.txt; then echo "no timed path from scan_en at $$name"; exit 1; fi; \
+	    awk -v name=$$name '$$1 == "scan_en" {printf "%-12s %-5s %+9.4f ns  %s (%s)\n", name, ($$2 == "max" ? "setup" : "hold"), $$3, $$4, $$5} \
+	      $$1 == "slew" {printf "%-12s slew  %9.4f ns  %s, %d tree loads\n", name, $$2, $$3, $$4}' $(SCAN_ENABLE_DIR)/$$name.txt; \
+	  done; \
+	done | tee $(SCAN_ENABLE_DIR)/summary.txt

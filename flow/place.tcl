@@ -56,6 +56,27 @@ puts "place: $held_nets pixel input nets kept free of repair cells"
 # to the region's lower edge.
 set pixel_region [[ord::get_db_block] findRegion pixel_input]
 set pixel_gap [dbu 1.0]
+
+# Each pair takes the free row nearest its pin, and a second column where
+# the rows near by are taken. Pins of the port lie closer than a row in
+# places, and the legalizer then moved a register 8.6 um from its buffer,
+# which cost that input 45 ps of setup at ss (run 92).
+set used_slots {}
+proc pixel_slot {pin_y} {
+  set pitch [dbu $::row_height]
+  set origin [dbu $::core_margin_y]
+  set row [expr {round(double($pin_y - $origin) / $pitch - 0.5)}]
+  foreach column {0 1 2} {
+    foreach step {0 1 -1 2 -2} {
+      set slot [list [expr {$row + $step}] $column]
+      if {[lsearch -exact $::used_slots $slot] < 0} {
+        lappend ::used_slots $slot
+        return [list [expr {$column * [dbu 18.0]}] [expr {$origin + ($row + $step) * $pitch}]]
+      }
+    }
+  }
+  error "place: no free slot near [expr {$pin_y / double($pitch)}]"
+}
 foreach port_name $pixel_input_ports {
   set port [[ord::get_db_block] findBTerm $port_name]
   set pin_box [$port getBBox]
@@ -69,8 +90,9 @@ foreach port_name $pixel_input_ports {
   }
   set buffer_width [[$buffer getMaster] getWidth]
   $pixel_region addInst $buffer
-  $buffer setLocation [expr {[dbu $core_margin_x] + $pixel_gap}] [expr {$pin_y - [dbu [expr {$row_height / 2}]]}]
-  $register setLocation [expr {[dbu $core_margin_x] + $buffer_width + 2 * $pixel_gap}] [expr {$pin_y - [dbu [expr {$row_height / 2}]]}]
+  lassign [pixel_slot $pin_y] slot_x slot_y
+  $buffer setLocation [expr {[dbu $core_margin_x] + $slot_x + $pixel_gap}] $slot_y
+  $register setLocation [expr {[dbu $core_margin_x] + $slot_x + $buffer_width + 2 * $pixel_gap}] $slot_y
 }
 
 # the ready output's buffer beside its pin, and its register beside it
@@ -78,16 +100,52 @@ set port [[ord::get_db_block] findBTerm pix_tready]
 set pin_box [$port getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
-foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set register [$iterm getInst]
+
+# Timing-driven placement had put a buffer between the ready register and
+# its port buffer, 0.21 ns of the path at ss, and the port read -0.015 ns at
+# 100 MHz and ss through the views (run 92). It is taken out, and the net
+# from the register to the port buffer takes no repair cell.
+set between {}
+set register $buffer
+while {$register eq $buffer || [string match *__buf_* [[$register getMaster] getName]] \
+  || [string match *__clkbuf_* [[$register getMaster] getName]]} {
+  if {$register ne $buffer} {
+    lappend between [$register getName]
+  }
+  foreach iterm [[[$register findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set register $driver
+}
+if {[llength $between] > 0} {
+  remove_buffers {*}$between
+}
+puts "place: [llength $between] buffers taken out between [$register getName] and [$buffer getName]"
+[[$buffer findITerm A] getNet] setDoNotTouch 1
+
+# the port buffer keeps the six-fold size, since repair left a buf_2 of
+# 0.34 ns against 0.23 ns at ss (run 92)
+replace_cell [$buffer getName] $ready_port_buffer
+set_dont_touch [$buffer getName]
+$pixel_region addInst $buffer
+lassign [pixel_slot $pin_y] slot_x slot_y
+$buffer setLocation [expr {[dbu $core_margin_x] + $slot_x + $pixel_gap}] $slot_y
+$register setLocation [expr {[dbu $core_margin_x] + $slot_x + [[$buffer getMaster] getWidth] + 2 * $pixel_gap}] $slot_y
+puts "place: pixel input buffers and registers set beside their pins"
+
+# The scan outputs switch only in shift, where repair sees tens of ns of
+# slack and left each on a buf_1. Its 0.42 ns edge at the top's load read
+# 4 ps apart between the shift view and the flat timing (run 92), so they
+# keep a stronger buffer.
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[string match scan_out* [$port getName]]} {
+    set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+    replace_cell [$buffer getName] $scan_output_buffer
+    set_dont_touch [$buffer getName]
   }
 }
-$pixel_region addInst $buffer
-$buffer setLocation [expr {[dbu $core_margin_x] + $pixel_gap}] [expr {$pin_y - [dbu [expr {$row_height / 2}]]}]
-$register setLocation [expr {[dbu $core_margin_x] + [[$buffer getMaster] getWidth] + 2 * $pixel_gap}] \
-  [expr {$pin_y - [dbu [expr {$row_height / 2}]]}]
-puts "place: pixel input buffers and registers set beside their pins"
 
 estimate_parasitics -placement
 repair_design

@@ -251,11 +251,14 @@ proc buffer_scan_enable {} {
     lappend items [list $iterm $x $y]
     $iterm disconnect
   }
+  # Above the leaves each buffer drives a few others, so that no net of the
+  # tree spans much of the die, and one root buffer takes the port.
   set level 0
-  while {[llength $items] > $::scan_enable_fanout} {
+  set fanout $::scan_enable_fanout
+  while {[llength $items] > 1} {
     set next {}
     set group_index 0
-    foreach group [cluster $items $::scan_enable_fanout] {
+    foreach group [cluster $items $fanout] {
       set name "scan_en_l${level}_$group_index"
       set inst [odb::dbInst_create $block $buffer "${name}_buf"]
       set net [odb::dbNet_create $block $name]
@@ -272,11 +275,24 @@ proc buffer_scan_enable {} {
     }
     puts "scan: scan_en tree level $level, $group_index buffers"
     set items $next
+    set fanout $::scan_enable_branch_fanout
     incr level
   }
+
+  # The root lies mid-die, so the port drives one buffer beside its pin.
+  set pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set inst [odb::dbInst_create $block $buffer scan_en_port_buf]
+  set net [odb::dbNet_create $block scan_en_port]
+  [$inst findITerm X] connect $net
   foreach item $items {
-    [lindex $item 0] connect $root
+    [lindex $item 0] connect $net
   }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $root
 }
 
 # The scan_en tree, from the port through its buffers, is kept out of every
@@ -352,5 +368,10 @@ proc report_scan_enable_tree {file slow_scene fast_scene} {
   foreach {path_delay scene} [list max $slow_scene min $fast_scene] {
     report_checks -path_delay $path_delay -scenes $scene -to $enables -group_path_count [llength $enables] \
       -endpoint_path_count 1 -format end >> $file
+  }
+
+  # worst path from scan_en to any load, scan flops included
+  foreach {path_delay scene} [list max $slow_scene min $fast_scene] {
+    report_checks -path_delay $path_delay -scenes $scene -from [get_ports scan_en] -fields {slew cap fanout} -digits 3 >> $file
   }
 }

@@ -25,6 +25,8 @@ set macro_halo 10.0
 # placement guides, by instance name
 set pixel_input_ports {pix_tdata[0] pix_tdata[1] pix_tdata[2] pix_tdata[3] pix_tdata[4] pix_tdata[5] pix_tdata[6] pix_tdata[7] pix_tdata[8] pix_tdata[9] pix_tdata[10] pix_tdata[11] pix_tvalid pix_tlast pix_tuser}
 set pixel_port_buffer sky130_fd_sc_hd__clkdlybuf4s50_1
+set scan_output_buffer sky130_fd_sc_hd__buf_4
+set ready_port_buffer sky130_fd_sc_hd__buf_6
 set pixel_input_tap sky130_fd_sc_hd__clkbuf_4
 set guide_pixel_input {u_pix_rx.in_data* u_pix_rx.in_user* u_pix_rx.in_last* u_pix_rx.in_valid* u_pix_rx.in_ready* u_pix_rx.pix_tready*}
 
@@ -62,6 +64,7 @@ set scan_chains_clk 8
 set scan_chains_hk_clk 1
 set scan_balance 0.05
 set scan_enable_fanout 20
+set scan_enable_branch_fanout 4
 set scan_enable_buffer sky130_fd_sc_hd__buf_8
 set sync_first_stage {*stage\[0\]*}
 set sync_second_stage {*stage\[1\]*}

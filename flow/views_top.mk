@@ -4,14 +4,15 @@
 # views, which are then taken as they are.
 VIEWS_TOP_DIR ?= $(VIEW_DIR)
 VIEWS_TOP_OUT ?= $(BACKEND_DIR)/views_top
+VIEWS_TOP_ARGS ?=
 
-.PHONY: check-views-top check-views-top-2.0
+.PHONY: check-views-top check-views-top-2.0 check-views-top-fault
 
 check-views-top: $(KIT_DIR)/macros.txt scripts/views_top.py scripts/views_top.tcl \
   $(if $(filter $(abspath $(VIEW_DIR)),$(abspath $(VIEWS_TOP_DIR))),views)
 	$(PYTHON_EXE) scripts/views_top.py --views $(VIEWS_TOP_DIR) --grade 80 . --grade 100 f100 \
 	  --tech-lef $(TECH_LEF) --cell-libs $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) \
-	  --timer '$(PNR)' --out $(VIEWS_TOP_OUT)
+	  --timer '$(PNR)' --out $(VIEWS_TOP_OUT) $(VIEWS_TOP_ARGS)
 
 # Release 2.0's views, built from its own commit in a folder of their own,
 # must fail the check at pix_tready at 100 MHz and ss. The build runs with a
@@ -35,6 +36,7 @@ check-views-top-2.0: $(REF_2_0_DIR)/Makefile $(KIT_DIR)/macros.txt
 	rm -rf $(REF_2_0_CHECK_DIR)
 	mkdir -p $(REF_2_0_CHECK_DIR)
 	@$(MAKE) --no-print-directory check-views-top VIEWS_TOP_DIR=$(REF_2_0_VIEWS) VIEWS_TOP_OUT=$(REF_2_0_CHECK_DIR) \
+	  VIEWS_TOP_ARGS=--functional-views-only \
 	  > $(REF_2_0_CHECK_DIR)/check.log 2>&1; \
 	status=$$?; \
 	tail -n 4 $(REF_2_0_CHECK_DIR)/check.log; \
@@ -53,3 +55,19 @@ check-views-top-2.0: $(REF_2_0_DIR)/Makefile $(KIT_DIR)/macros.txt
 	else \
 	  echo "release 2.0's views failed, but not at pix_tready at 100 MHz and the slow corner"; exit 1; \
 	fi
+
+# The check must fail on views whose slow shift view has lost scan_in[0]'s arcs.
+VIEWS_TOP_FAULT_DIR := $(BACKEND_DIR)/views_top_fault
+check-views-top-fault: views scripts/damage_views.py
+	$(PYTHON_EXE) scripts/damage_views.py --views $(VIEW_DIR) --out $(VIEWS_TOP_FAULT_DIR) --plant shift_scan_arc_removed
+	@$(MAKE) --no-print-directory check-views-top VIEWS_TOP_DIR=$(VIEWS_TOP_FAULT_DIR)/shift_scan_arc_removed/views \
+	  VIEWS_TOP_OUT=$(VIEWS_TOP_FAULT_DIR)/check > $(VIEWS_TOP_FAULT_DIR)/check.log 2>&1; \
+	status=$$?; \
+	report=$(VIEWS_TOP_FAULT_DIR)/check/report.txt; \
+	if [ $$status -eq 0 ]; then echo "the top-level check passed views without scan_in[0]'s shift arcs"; exit 1; fi; \
+	if [ ! -s $$report ] || ! grep -q "^problems: 0$$" $$report; then \
+	  echo "the top-level check did not run to the end on the damaged views ($(VIEWS_TOP_FAULT_DIR)/check.log)"; exit 1; fi; \
+	grep " FAIL" $$report; \
+	if grep -qE "^scan_in\[0\] +input +(80|100) +shift +slow +setup +- +FAIL no timed path" $$report; then \
+	  echo "the top-level check fails at scan_in[0] in shift at the slow corner once its arcs are gone, as it must"; \
+	else echo "the top-level check failed on the damaged views, but not at scan_in[0] in shift at the slow corner"; exit 1; fi

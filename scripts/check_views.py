@@ -210,29 +210,31 @@ def kit_header(path):
     return name, {key: float(re.search(rf"^\s*{key}\s*:\s*(\S+)\s*;", text, re.M).group(1)) for key in ("nom_voltage", "nom_temperature")}
 
 
-def check_corners(report, views, kit_libs, netlist_ports, abstract):
+def check_corners(report, views, kit_libs, netlist_ports, abstract, mode):
+    kind = "" if mode == "func" else f"{mode}_"
+    suffix = "" if mode == "func" else f" {mode}"
     problems = []
     libraries = {}
     for corner in CORNERS:
         wanted, conditions = kit_header(kit_libs[corner])
-        listed = views / f"{corner}.libraries"
+        listed = views / f"{kind}{corner}.libraries"
         names = listed.read_text().split() if listed.exists() else []
         cell_libraries = [name for name in names if name.startswith("sky130_fd_sc_hd__")]
         if cell_libraries != [wanted]:
             problems.append(f"the {corner} session timed with {cell_libraries or 'no listed library'}, not {wanted} alone")
-        library = Library(views / f"sepiolite_enc_{corner}.lib")
+        library = Library(views / f"sepiolite_enc_{kind}{corner}.lib")
         for key, value in conditions.items():
             if float(library.group.attributes.get(key, "nan")) != value:
                 problems.append(f"the {corner} view has {key} {library.group.attributes.get(key)}, {wanted} {value}")
         libraries[corner] = library
-    report.check("one corner a session", not problems,
+    report.check(f"one corner a session{suffix}", not problems,
                  "each view's session timed with one cell library, and each view states its corner's voltage and temperature"
                  if not problems else "; ".join(problems))
 
     cells = {corner: library.cells().get("sepiolite_enc") for corner, library in libraries.items()}
     absent = [corner for corner, cell in cells.items() if cell is None]
     if absent:
-        raise SystemExit(f"check_views: no cell sepiolite_enc in the {' and '.join(absent)} view")
+        raise SystemExit(f"check_views: no cell sepiolite_enc in the {' and '.join(absent)} {mode} view")
     problems = []
     pins = {corner: set(libraries[corner].pins(cell)) for corner, cell in cells.items()}
     lef_pins = {name for name, pin in abstract["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -241,7 +243,7 @@ def check_corners(report, views, kit_libs, netlist_ports, abstract):
             problems.append(f"{corner} pins differ from the netlist's ports: {sorted(names ^ netlist_ports)[:4]}")
     if netlist_ports != lef_pins:
         problems.append(f"LEF pins differ from the netlist's ports: {sorted(lef_pins ^ netlist_ports)[:4]}")
-    report.check("liberty pins", not problems, f"{len(netlist_ports)} pins, equal in the three views, the LEF and the netlist"
+    report.check(f"liberty pins{suffix}", not problems, f"{len(netlist_ports)} pins, equal in the three {mode} views, the LEF and the netlist"
                  if not problems else "; ".join(problems))
 
     arcs = {corner: libraries[corner].arcs(cell) for corner, cell in cells.items()}
@@ -267,7 +269,7 @@ def check_corners(report, views, kit_libs, netlist_ports, abstract):
                     if not slow > typical > fast > 0:
                         problems.append(f"{key[0]} from {key[1] or 'its clock'} ({key[2]}{', early' if key[3] else ''}, {kind}) "
                                         f"at {slew} ns and {load} pF: {slow:.4f}, {typical:.4f}, {fast:.4f} ns")
-    report.check("corner order", not problems and compared > 0,
+    report.check(f"corner order{suffix}", not problems and compared > 0,
                  f"{compared} delay values of {len(keys)} arcs fall from slow to typical to fast, slow/fast at least {smallest:.2f}"
                  if not problems and compared else "; ".join(problems[:4]) + (f" and {len(problems) - 4} more" if len(problems) > 4 else ""))
     return libraries
@@ -541,12 +543,14 @@ def main():
     netlist = views / f"{args.top}.v"
     ports = netlist_ports(netlist)
     groups = [entry["name"] for entry in limits["timing"]["port"] if "func" in entry.get("modes", ["func"]) and entry["name"] != "*"]
+    # shift times every port against the tester's clock, scan ports among them
+    mode_groups = {"func": groups, "shift": groups + ["scan_*"]}
     report = Report()
 
     # the views themselves
     check_abstract(report, abstract, design, settings, limits["routing"]["top_supply_layer"])
     check_stream(report, args.gds, design, args.top)
-    libraries = check_corners(report, views, kit_libs, ports, abstract)
+    libraries = {mode: check_corners(report, views, kit_libs, ports, abstract, mode) for mode in MODES}
     check_parasitics(report, views)
     check_clocks(report, sdc_views, limits)
 
@@ -563,36 +567,42 @@ def main():
                     "LEFS": flat_lefs, "LIBS": flat_libs, "NETLIST": str(netlist), "TOP": args.top,
                     "SPEF": str(views / f"{args.top}_{corner}.spef"), "SDC": sdc,
                     "SOURCE_CONSTRAINTS": "1" if source == "signoff" else "0",
-                    "PORT_GROUPS": " ".join(groups) if mode == "func" else "",
-                    "PORT_SLEWS": str(out / f"slews_{corner}.sdc") if (mode, source) == ("func", "view") and corner in TOP_CORNERS else ""}))
-    for corner in TOP_CORNERS:
-        top_sdc = out / f"top_{corner}.sdc"
-        top_constraints(sdc_views / f"func_{corner}.sdc", top_sdc)
-        check_budgets(report, sdc_views / f"func_{corner}.sdc", limits, corner)
-        sessions.append((f"top func {corner}", {
-            "LEFS": " ".join([args.tech_lef, args.cell_lef, str(views / f"{args.top}.lef")]),
-            "LIBS": " ".join([kit_libs[corner], str(views / f"{args.top}_{corner}.lib")]),
-            "NETLIST": str(top_v), "TOP": f"{args.top}_top", "SPEF": "", "SDC": str(top_sdc),
-            "SOURCE_CONSTRAINTS": "0", "PORT_GROUPS": " ".join(groups)}))
+                    "PORT_GROUPS": " ".join(mode_groups[mode]),
+                    "PORT_SLEWS": str(out / f"slews_{mode}_{corner}.sdc") if source == "view" and corner in TOP_CORNERS else ""}))
+    # each mode at the top through its own Liberty view
+    for mode in MODES:
+        kind = "" if mode == "func" else f"{mode}_"
+        for corner in TOP_CORNERS:
+            top_sdc = out / f"top_{mode}_{corner}.sdc"
+            top_constraints(sdc_views / f"{mode}_{corner}.sdc", top_sdc)
+            if mode == "func":
+                check_budgets(report, sdc_views / f"func_{corner}.sdc", limits, corner)
+            sessions.append((f"top {mode} {corner}", {
+                "LEFS": " ".join([args.tech_lef, args.cell_lef, str(views / f"{args.top}.lef")]),
+                "LIBS": " ".join([kit_libs[corner], str(views / f"{args.top}_{kind}{corner}.lib")]),
+                "NETLIST": str(top_v), "TOP": f"{args.top}_top", "SPEF": "", "SDC": str(top_sdc),
+                "SOURCE_CONSTRAINTS": "0", "PORT_GROUPS": " ".join(mode_groups[mode])}))
     script = str(Path(__file__).with_name("views_timing.tcl"))
     runs = {}
     for name, env in sessions:
         runs[name] = run_timing(env, args.timer, script, out / name.replace(" ", "_"))
-    for corner in TOP_CORNERS:
-        slews = out / f"slews_{corner}.sdc"
-        if runs[f"flat func {corner} view"][0] is None or not slews.exists():
-            continue
-        ideal_sdc = out / f"ideal_{corner}.sdc"
-        ideal_constraints(sdc_views / f"func_{corner}.sdc", slews, ideal_sdc)
-        row_ports = out / f"row_ports_{corner}.txt"
-        row_ports.write_text("".join(f"{' '.join(key)} {{{row['start'] if key[1] == 'input' else row['end']}}}\n"
-                                     for key, row in runs[f"flat func {corner} view"][0]["rows"].items()))
-        name = f"flat func {corner} ideal"
-        env = dict(next(env for session, env in sessions if session == f"flat func {corner} view"),
-                   SDC=str(ideal_sdc), PORT_SLEWS="", ROW_PORTS=str(row_ports))
-        runs[name] = run_timing(env, args.timer, script, out / name.replace(" ", "_"))
+    for mode in MODES:
+        for corner in TOP_CORNERS:
+            slews = out / f"slews_{mode}_{corner}.sdc"
+            if runs[f"flat {mode} {corner} view"][0] is None or not slews.exists():
+                continue
+            ideal_sdc = out / f"ideal_{mode}_{corner}.sdc"
+            ideal_constraints(sdc_views / f"{mode}_{corner}.sdc", slews, ideal_sdc)
+            row_ports = out / f"row_ports_{mode}_{corner}.txt"
+            row_ports.write_text("".join(f"{' '.join(key)} {{{row['start'] if key[1] == 'input' else row['end']}}}\n"
+                                         for key, row in runs[f"flat {mode} {corner} view"][0]["rows"].items()))
+            name = f"flat {mode} {corner} ideal"
+            env = dict(next(env for session, env in sessions if session == f"flat {mode} {corner} view"),
+                       SDC=str(ideal_sdc), PORT_SLEWS="", ROW_PORTS=str(row_ports))
+            runs[name] = run_timing(env, args.timer, script, out / name.replace(" ", "_"))
     failed = [f"{name} ({log})" for name, (found, log) in runs.items() if found is None]
-    failed += [f"flat func {corner} ideal (not run)" for corner in TOP_CORNERS if f"flat func {corner} ideal" not in runs]
+    failed += [f"flat {mode} {corner} ideal (not run)" for mode in MODES for corner in TOP_CORNERS
+               if f"flat {mode} {corner} ideal" not in runs]
     report.check("timing runs", not failed, f"{len(runs)} runs of the timer" if not failed else f"failed: {failed}")
     if failed:
         print(f"{report.passed} passed, {report.failed} failed")
@@ -635,23 +645,24 @@ def main():
                          + ("; port paths equal but for the common-path credit" if signoff["rows"] else "")
                          if not problems else "; ".join(problems[:4]))
 
-    for corner in TOP_CORNERS:
-        warnings = constraint_warnings(runs[f"flat func {corner} ideal"][1])
-        report.check(f"ideal ramps {corner}", not warnings,
-                     "the port slews read as ideal ramps with no warning" if not warnings else "; ".join(warnings[:3]))
+    for mode in MODES:
+        for corner in TOP_CORNERS:
+            warnings = constraint_warnings(runs[f"flat {mode} {corner} ideal"][1])
+            report.check(f"ideal ramps{'' if mode == 'func' else ' ' + mode} {corner}", not warnings,
+                         "the port slews read as ideal ramps with no warning" if not warnings else "; ".join(warnings[:3]))
 
-    # abstract against flat
+    # abstract against flat, each mode through its own Liberty view
     table = []
-    for corner in TOP_CORNERS:
-        flat_view = runs[f"flat func {corner} view"][0]["rows"]
-        flat_signoff = runs[f"flat func {corner} signoff"][0]["rows"]
-        top = runs[f"top func {corner}"][0]["rows"]
-        ideal = runs[f"flat func {corner} ideal"][0]["rows"]
-        library = libraries[corner]
+    for mode, corner in [(mode, corner) for mode in MODES for corner in TOP_CORNERS]:
+        flat_view = runs[f"flat {mode} {corner} view"][0]["rows"]
+        flat_signoff = runs[f"flat {mode} {corner} signoff"][0]["rows"]
+        top = runs[f"top {mode} {corner}"][0]["rows"]
+        ideal = runs[f"flat {mode} {corner} ideal"][0]["rows"]
+        library = libraries[mode][corner]
         cell = library.cells()["sepiolite_enc"]
         pins = library.pins(cell)
         arcs = library.arcs(cell)
-        load = float(re.search(r"^set_load (\S+)", (sdc_views / f"func_{corner}.sdc").read_text(), re.M).group(1))
+        load = float(re.search(r"^set_load (\S+)", (sdc_views / f"{mode}_{corner}.sdc").read_text(), re.M).group(1))
         problems = []
         for key in sorted(flat_signoff):
             group, direction, side, edge = key
@@ -665,20 +676,20 @@ def main():
             difference = row["slack"] - flat["slack"]
             estimate = flat_signoff[key]["memory"]
             ok = abs(difference) <= tolerance
-            table.append((corner, group, direction, "setup" if side == "max" else "hold", edge, flat_signoff[key]["slack"],
+            table.append((mode, corner, group, direction, "setup" if side == "max" else "hold", edge, flat_signoff[key]["slack"],
                           flat["slack"], row["slack"], difference, tolerance, parts, "estimate" if estimate else "", ok))
             if not ok:
                 problems.append(f"{group} {direction} {side} {edge}: {row['slack']:+.4f} against {flat['slack']:+.4f} ns, "
                                 f"beyond {tolerance * 1000:.1f} ps")
-        report.check(f"abstract {corner}", not problems,
+        report.check(f"abstract{'' if mode == 'func' else ' ' + mode} {corner}", not problems,
                      f"port slack at the top within the derived tolerance of the flat timing, {len(flat_signoff)} paths"
                      if not problems else "; ".join(problems[:4]))
 
     print()
-    print(f"{'corner':7s} {'interface':10s} {'dir':6s} {'check':5s} {'port':4s} {'flat':>9s} {'flat,view':>9s} {'abstract':>9s} "
+    print(f"{'mode':5s} {'corner':7s} {'interface':10s} {'dir':6s} {'check':5s} {'port':4s} {'flat':>9s} {'flat,view':>9s} {'abstract':>9s} "
           f"{'diff ps':>8s} {'tol ps':>7s} {'table':>6s} {'clock':>6s} {'edge':>6s} {'driver':>6s} {'net':>6s}")
-    for corner, group, direction, check, edge, signoff_slack, flat_slack, top_slack, difference, tolerance, parts, estimate, ok in table:
-        print(f"{corner:7s} {group:10s} {direction:6s} {check:5s} {edge:4s} {signoff_slack:+9.4f} {flat_slack:+9.4f} {top_slack:+9.4f} "
+    for mode, corner, group, direction, check, edge, signoff_slack, flat_slack, top_slack, difference, tolerance, parts, estimate, ok in table:
+        print(f"{mode:5s} {corner:7s} {group:10s} {direction:6s} {check:5s} {edge:4s} {signoff_slack:+9.4f} {flat_slack:+9.4f} {top_slack:+9.4f} "
               f"{difference * 1000:+8.1f} {tolerance * 1000:7.1f} {parts[0] * 1000:6.1f} {parts[1] * 1000:6.1f} {parts[2] * 1000:6.1f} {parts[3] * 1000:6.1f} {parts[4] * 1000:6.1f}"
               f" {'' if ok else 'FAIL'} {estimate}".rstrip())
     print("Slack in ns: flat with the sign-off constraints (and their common-path credit), flat with the block's own constraints "

@@ -92,9 +92,14 @@ foreach inst [$block getInsts] {
     if {$root eq ""} {
       continue
     }
+    # the port registers' own taps stand apart from the tree's skew
+    set row_kind $kind
+    if {$kind eq "flop" && [string match pixel_input_tap_clk_* [[$iterm getNet] getName]]} {
+      set row_kind tap
+    }
     set pin [get_pins [$inst getName]/$pin_name]
     lassign [clock_depth $iterm] levels gates
-    lappend rows [list $root $kind [$inst getName] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $levels $gates]
+    lappend rows [list $root $row_kind [$inst getName] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $levels $gates]
   }
 }
 
@@ -103,7 +108,7 @@ puts $out "corner $::env(CORNER), arrivals in ns from the clock port"
 puts $out ""
 puts $out [format "%-7s %-5s %6s %8s %8s %8s %8s %8s %7s %7s" clock sinks count "late min" "mean" "max" "skew" "early min" levels gates]
 foreach clock {clk hk_clk} {
-  foreach kind {flop gate sram all} {
+  foreach kind {flop tap gate sram all} {
     set late {}
     set early {}
     set levels {}
@@ -136,7 +141,7 @@ puts $out "port registers, late arrival against the mean of all flops of the clo
 set flop_late {}
 foreach row $rows {
   lassign $row root kind name arrival_late
-  if {$root eq "clk" && $kind eq "flop"} {
+  if {$root eq "clk" && $kind in {flop tap}} {
     lappend flop_late $arrival_late
   }
 }

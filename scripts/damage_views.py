@@ -69,6 +69,34 @@ def small_uncertainty(views, target):
     target.write_text(text.replace(line, "set_clock_uncertainty -setup 0.3 [all_clocks]"))
 
 
+def group_end(text, start):
+    """Index just past the group whose opening brace follows start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise SystemExit("damage_views: unbalanced braces")
+
+
+def drop_scan_arc(views, target):
+    """Every timing group of scan_in[0] taken out of the slow shift view."""
+    text = (views / "sepiolite_enc_shift_slow.lib").read_text()
+    pin = text.index('pin("scan_in[0]")')
+    end = group_end(text, pin)
+    body = text[pin:end]
+    removed = 0
+    while (found := re.search(r"\n\s*timing\(\) \{", body)):
+        body = body[:found.start()] + body[group_end(body, found.start()):]
+        removed += 1
+    if not removed:
+        raise SystemExit("damage_views: scan_in[0] has no timing group in the slow shift view")
+    target.write_text(text[:pin] + body + text[end:])
+
+
 FAULTS = [
     ("lef_pin_edge", "sepiolite_enc.lef", move_pin, "lef signal pins"),
     ("liberty_arc_scaled", "sepiolite_enc_slow.lib", scale_arc, "abstract slow"),
@@ -77,6 +105,7 @@ FAULTS = [
     ("sdc_uncertainty_cut", "func_slow.sdc", small_uncertainty, "sdc func timing slow"),
     ("f100_sdc_budget_moved", "f100/func_slow.sdc", late_budget_f100, "sdc func timing slow"),
     ("f100_sdc_from_80_mhz", "f100/func_slow.sdc", grade_swapped, "sdc clocks"),
+    ("shift_scan_arc_removed", "sepiolite_enc_shift_slow.lib", drop_scan_arc, "corner order shift"),
 ]
 
 
@@ -84,14 +113,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--check", required=True, help="command with {views} and {out}")
+    parser.add_argument("--check", help="command with {views} and {out}")
     parser.add_argument("--only", nargs="*", help="names of the faults to plant")
+    parser.add_argument("--plant", help="plant this fault alone in OUT/NAME/views, for a check that runs elsewhere")
     args = parser.parse_args()
+    if not args.check and not args.plant:
+        parser.error("--check or --plant is needed")
 
     views = Path(args.views).resolve()
     uncaught = []
     for name, damaged, damage, check in FAULTS:
-        if args.only and name not in args.only:
+        if args.only and name not in args.only or args.plant and name != args.plant:
             continue
         folder = Path(args.out).resolve() / name
         shutil.rmtree(folder, ignore_errors=True)
@@ -104,6 +136,9 @@ def main():
                 link.symlink_to(view)
         (copy / damaged).parent.mkdir(parents=True, exist_ok=True)
         damage(views, copy / damaged)
+        if args.plant:
+            print(f"planted {name} in {copy}")
+            return 0
 
         command = args.check.format(views=copy, out=folder / "check")
         run = subprocess.run(shlex.split(command), capture_output=True, text=True)
@@ -115,6 +150,8 @@ def main():
             print(f"  {line[:220]}")
         if not caught:
             uncaught.append(name)
+    if args.plant:
+        raise SystemExit(f"damage_views: no fault {args.plant}")
     print(f"{len(uncaught)} faults missed" + (f": {uncaught}" if uncaught else ""))
     return 1 if uncaught else 0
 

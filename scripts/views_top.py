@@ -162,8 +162,8 @@ def sides(found):
 # Each port's status for setup and hold under one constraint view: the clock
 # that it carries, a case value, a false path, constrained, or none of these.
 def port_status(path, ports):
-    clocks, cases, disabled = set(), {}, set()
-    false_paths = {"setup": set(), "hold": set()}
+    clocks, cases, disabled = set(), {}, {}
+    false_paths = {"setup": {}, "hold": {}}
     constrained = {"setup": set(), "hold": set()}
     problems = []
     for number, text in commands(path):
@@ -177,9 +177,10 @@ def port_status(path, ports):
             elif command == "set_case_analysis":
                 value, objects = words[1], words[2]
                 for name in port_names(objects, ports) or set():
-                    cases[name] = value
+                    cases[name] = (value, number)
             elif command == "set_disable_timing":
-                disabled |= port_names(words[-1], ports) or set()
+                for name in port_names(words[-1], ports) or set():
+                    disabled[name] = number
             elif command in ("set_input_delay", "set_output_delay"):
                 found, values = options(words, {"-max", "-min", "-add_delay", "-clock_fall", "-rise", "-fall",
                                                 "-network_latency_included", "-source_latency_included"},
@@ -201,24 +202,26 @@ def port_status(path, ports):
                     # only an exception on the port alone takes it out of timing
                     if len(ends) == 1 and names and len(found.keys() - {"-setup", "-hold"}) == 1:
                         for check in sides(found):
-                            false_paths[check] |= names
+                            false_paths[check].update(dict.fromkeys(names, number))
                 else:
                     constrained["setup" if command == "set_max_delay" else "hold"] |= names
             elif command not in NEUTRAL:
                 raise ValueError(f"command {command} not understood")
         except (ValueError, IndexError) as error:
             problems.append(f"{path}:{number}: {error}")
+    # a port that the view leaves untimed is named with the line that cuts it
     status = {}
+    where = Path(path).name
     for name in ports:
         for check in ("setup", "hold"):
             if name in clocks:
                 status[name, check] = "clock"
             elif name in cases:
-                status[name, check] = f"case analysis {cases[name]}"
+                status[name, check] = f"case analysis {cases[name][0]} ({where} line {cases[name][1]})"
             elif name in disabled:
-                status[name, check] = "timing disabled"
+                status[name, check] = f"timing disabled ({where} line {disabled[name]})"
             elif name in false_paths[check]:
-                status[name, check] = "false path"
+                status[name, check] = f"false path ({where} line {false_paths[check][name]})"
             elif name in constrained[check]:
                 status[name, check] = "constrained"
             else:
@@ -341,6 +344,8 @@ def main():
     parser.add_argument("--timer", required=True, help="command line of the timer, which runs a Tcl script")
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", default="sepiolite_enc")
+    parser.add_argument("--functional-views-only", action="store_true",
+                        help="views that predate the shift views, timed in shift through the functional view")
     args = parser.parse_args()
 
     views = Path(args.views)
@@ -370,7 +375,9 @@ def main():
             for corner in CORNERS:
                 name = f"{grade}_{mode}_{corner}"
                 view = views / folder / f"{mode}_{corner}.sdc"
-                library = views / f"{args.top}_{corner}.lib"
+                # each mode through its own Liberty view
+                kind = "" if mode == "func" or args.functional_views_only else f"{mode}_"
+                library = views / f"{args.top}_{kind}{corner}.lib"
                 missing = [str(path) for path in (view, library, Path(kit_libs[corner]), Path(args.tech_lef)) if not path.exists()]
                 if missing:
                     problems.append(f"{name}: missing {' '.join(missing)}")
