@@ -111,18 +111,100 @@ Clock tree
 ----------
 
 Trees are built for ``clk`` and ``hk_clk`` from the legalized placement, with
-``clkbuf_16`` at the roots and ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``
-below. The ``clk`` tree is rooted at its pin in the south gap. The tree
-builder balances the branches behind the units' clock gates (``sdlclkp``)
-against the free branches, and may copy a gate beside a far group of its
-sinks, since a unit's gate stands with its logic and its gated tree would
-otherwise run back across the die (the pixel receiver's gate at x = 1,000 um
-fed its port registers at x = 100 um). The sign-off's equivalence checks take
-a copied gate as an enable. Its skew is bounded to 0.15 ns,
-because the builder otherwise spends skew on timing, and the port budgets
-count from the mean arrival at the registers. The bound lies below what the
-builder keeps back for legalizing and routing, so it balances as closely as
-it can, and the tree's own skew can still come out above the bound.
+``clkbuf_16`` at the roots and ``clkbuf_8`` and ``clkbuf_16`` below. The
+``clk`` tree is rooted at its pin in the south gap. The tree builder balances
+the branches behind the units' clock gates (``sdlclkp``) against the free
+branches, and may copy a gate beside a far group of its sinks, since a
+unit's gate stands with its logic and its gated tree would otherwise run back
+across the die. The sign-off's equivalence checks take a copied gate as an
+enable.
+
+The tree of release 2.0 had 11 to 14 cells from the root to a flop and
+4.515 ns mean insertion at ss. Most of the extra levels were single-load
+buffers that balanced the branches: the skew bound of 0.15 ns lay below the
+0.31 to 0.37 ns that the builder keeps back for legalizing and routing, so it
+padded every branch to its tightest case. Release 2.2 bounds the skew at
+0.3 ns and leaves ``clkbuf_4`` out, since as a delay or trunk buffer it cost
+0.35 ns of insertion over ``clkbuf_8``. The trials on one placement are in
+the record of runs 86 to 91:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree setting
+     - Mean insertion at ss (ns, placement estimate)
+     - Cells to a flop
+   * - skew 0.15 ns, ``clkbuf_4``, ``_8``, ``_16`` (release 2.0)
+     - 4.414
+     - 11 to 14
+   * - skew 0.3 ns, ``clkbuf_4``, ``_8``, ``_16``
+     - 3.849
+     - 10 to 13
+   * - skew 0.3 ns, ``clkbuf_8`` and ``clkbuf_16``
+     - 3.498
+     - 10 to 12
+   * - skew 0.3 ns, ``clkbuf_16`` alone
+     - 3.579
+     - 8 to 9
+
+The layout keeps ``clkbuf_8`` and ``clkbuf_16``, which gave the lowest
+insertion. ``make clock-report`` gives the source of each level on
+the routed block (run 92, ``clk`` at ss):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level kind
+     - Mean cells to a flop
+     - Range
+     - Source
+   * - Root
+     - 1.00
+     - 1
+     - ``clkbuf_16`` at the pin
+   * - Trunk
+     - 3.03
+     - 2 to 8
+     - branch buffers above a gate, or above the leaves of a free branch
+   * - Single-load buffers
+     - 1.73
+     - 1 to 5
+     - balancing between gated and free branches, and repeaters on long
+       branches
+   * - Clock gate
+     - 0.94
+     - 0 to 1
+     - a unit's gate or one of its copies
+   * - Below the gate
+     - 3.21
+     - 0 to 4
+     - the gated tree down to the leaves
+
+The pixel input registers and the scan enable tree are the exceptions to
+the builder's tree. After the tree is built, the pixel input registers move
+from the receiver's leaf onto two taps of their own (``clkbuf_4``), one
+level further down, split by height. Their port buffers are delay cells,
+whose delay grows 2.3 times from ff to ss against the clock path's 2.7, so a
+later clock gives setup back faster than it takes hold. One four-fold tap
+for all 15 registers left the inputs +0.230 ns of setup at ss and +0.048 ns
+of hold at ff, and one eight-fold tap +0.139 and +0.083 ns (run 92), each
+outside the release's goals. The two taps put these registers 0.27 ns after
+the mean arrival at ss, which the integration notes give. The pixel port's
+buffers and registers are placed one pair to a row beside their pins and
+locked before the taps are legalized.
+
+The builder keeps its skew within the 0.3 ns bound at placement. The routed
+``clk`` flops, taps aside, spread over 0.264 ns at ss and 0.107 ns at ff
+(run 92). With the taps the spread is 0.42 ns at ss. The step from the
+bound to the routed figure comes from the repairs after the tree (sizing and
+hold buffers near the sinks), detailed placement and the routed wire, which
+the builder's estimate does not see.
+
+The routed tree of run 92 holds 552 clock buffers of 11,808 um2 and
+132,805 um of clock wire, against 668 buffers of 14,353 um2 and
+137,618 um for release 2.0. The root and trunk nets of ``clk`` take the
+builder's non-default rule of double width and spacing (35 nets), and every
+clock net is routed on ``met1`` to ``met4`` like the signals.
 
 Every SRAM is clocked from the ``clk`` root, and its read data is captured at
 the next rising edge by the flops of its wrapper. After the tree is built,
@@ -144,15 +226,26 @@ is repaired with its margin, and the cells are legalized.
 
 No part of the tree is shared between a port register and the mean arrival
 that its budget counts from, so a port path pays the OCV of the whole
-insertion, about 0.45 ns at ss and 0.16 ns at ff for the 4.5 ns and 1.6 ns
-of the 10 ns layout. On the pixel port, with 1.9 ns inside the block, that
-leaves a window of about 0.27 ns for setup at ss and 2.6 times hold at ff
-together. The pixel port's registers are clocked just before the mean
-(0.06 ns at ss, 0.03 ns at ff), and their hold is met with no delay cell:
-the placement stage keeps repair cells off their nets and their port buffers
-at the smallest size. ``make clock-report`` gives the insertion, skew and
-depth of each tree by kind of sink, and each port register's arrival against
-the mean, at the slow and fast corners.
+insertion, about 0.38 ns at ss and 0.14 ns at ff for the 3.8 ns and 1.4 ns
+of this tree. On the pixel port, with 1.9 ns inside the block, that leaves
+little for setup at ss and hold at ff together, which the taps above share
+out. The ready output's register drives its port buffer (``buf_6``, held at
+that size) with no cell between them, since timing-driven placement had put
+a 0.21 ns buffer there. ``make clock-report`` gives the insertion, skew and
+depth of each tree by kind of sink, the taps apart, and each port register's
+arrival against the mean, at the slow and fast corners.
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches the scan flops' and clock gates' test enables through a
+tree of ``buf_8`` built after the chains are stitched. Each leaf buffer
+drives at most 20 loads, each buffer above drives four others, so that no
+net spans much of the die, and one buffer beside the port drives the root.
+The tree is held out of every later repair. With two buffers above the
+leaves driving 16 each, the tree's upper nets reached 1.6 ns of slew at ss
+once shift mode timed them (run 92). On the routed block the slowest edge
+on the tree is 0.66 ns at ss, against the 0.75 ns limit.
 
 Routing
 -------
@@ -210,12 +303,20 @@ Hand-off views
 
 Each Liberty view is written in a session of its own, with only that
 corner's library loaded, because a session with several corners gives the
-fast view the slow clock-to-output delays. The views are timed from the
-functional constraints of the layout less their ``set_driving_cell`` lines,
-since a driving cell on the clock port would be counted into every arc of
-the model. Parasitics are extracted from the routed metal with the kit's
-rules. Each session lists the libraries that it timed with in
-``CORNER.libraries``.
+fast view the slow clock-to-output delays. Each mode has views of its own.
+The functional views are timed from the functional constraints of the
+layout, and the shift views from the shift constraints, each less its
+``set_driving_cell`` lines, since a driving cell on the clock port would be
+counted into every arc of the model. Separate views were chosen over one
+view with both modes' arcs under conditions, because the functional
+constraints hold ``scan_en`` at 0 and cut the scan ports while shift times
+them, so the two modes' arcs differ in kind and a top level selects one
+mode at a time. Both grades' shift constraints differ only in the bound on
+the crossings inside the block, which no arc of the model holds, so one
+shift view a corner serves both grades. Parasitics are extracted from the
+routed metal with the kit's rules in the functional session, and the shift
+session reads them. Each session lists the libraries that it timed with in
+``CORNER.libraries`` or ``shift_CORNER.libraries``.
 
 The constraint views are written in a session of their own for each speed
 grade, mode and corner, from the grade's constraints, the routed block and
@@ -235,7 +336,9 @@ that corner added to it.
    * - ``sepiolite_enc.lef``
      - abstract of the block, each used layer blocked over the die
    * - ``sepiolite_enc_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing model of each corner
+     - timing model of each corner, functional mode
+   * - ``sepiolite_enc_shift_slow.lib``, ``_shift_typical.lib``, ``_shift_fast.lib``
+     - timing model of each corner, scan shift
    * - ``sepiolite_enc_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted parasitics of each corner
    * - ``sepiolite_enc.v``
@@ -256,11 +359,12 @@ an edit list (``NAME.eco``), which the ECO stage (``flow/eco.tcl``) applies
 to ``6_final.odb`` of the base. The copy is synthesized into
 ``build/eco/NAME/synth``, the stage writes ``build/eco/NAME/backend``, and
 the GDS, picture and views are made there by the rules of the base.
-``ECO_CHANGE`` selects the change, and ``make eco`` applies
-``revision_2_1``, the change of release 2.1, unless told otherwise. The
-rehearsal change, ``rehearsal``, stays in ``eco/`` as a worked example of
-spares in use and builds with ``make eco ECO_CHANGE=rehearsal``. It no
-longer has a sign-off configuration.
+``ECO_CHANGE`` selects the change, and ``make eco`` applies the rehearsal
+change, ``rehearsal``, unless told otherwise. It is derived for the 2.2
+base and signed off at 100 MHz under
+``signoff/sepiolite_enc_rehearsal_f100.toml``, frozen against the base
+built in the same run. Release 2.1's change and configurations are not on
+this branch, and commit 043e4e8 builds and signs off release 2.1.
 
 The frozen design's RTL, bench and scripts stay as they are, so make always
 rebuilds the base of release 2.0, and ``make base-digest`` compares a digest
@@ -341,9 +445,9 @@ Each own check of the project also runs on the change's build, from its own
 files: the scan shift simulation on its final netlist, the equivalence of
 that netlist with the patched RTL, the four-state reset check on the patched
 RTL and bench, the floorplan and scan check on its routed DEF and the view
-read-back of its views at both grades. For release 2.1 they are the targets
-``scan-shift-2.1``, ``equiv-2.1``, ``xcheck-2.1``, ``check-floorplan-2.1``
-and ``check-views-2.1``, and ``make signoff`` runs them with the base's. The
+read-back of its views at both grades. They are the targets
+``eco-scan-shift``, ``eco-equiv``, ``eco-xcheck``, ``eco-check-floorplan``
+and ``eco-check-views``, and ``make signoff`` runs them with the base's. The
 equivalence takes a copied clock gate for its original, since the clock
 tree stage copies some gates. The floorplan and scan check reads a routed
 DEF as it reads a placed one, except that a wire segment of one point is
@@ -395,8 +499,27 @@ Make targets
      - the views read back at the top level and against the layout for each
        grade, and a failing exit code on any difference beyond its tolerance
    * - ``check-views-faults``
-     - the same check on seven damaged copies of the views, failing if any
-       copy passes
+     - the same check on eight damaged copies of the views, one of them a
+       shift view without ``scan_in[0]``'s arcs, failing if any copy passes
+   * - ``check-views-top``
+     - each port's slack at a stand-in top level through the abstract and
+       each mode's Liberty and constraint views, both grades, failing on a
+       negative slack or a port that its mode times with no timed path
+   * - ``check-views-top-fault``, ``check-views-top-2.0``
+     - the same check on views whose slow shift view lacks ``scan_in[0]``'s
+       arcs, and on release 2.0's views built from its own commit, each of
+       which must fail at its port
+   * - ``scan-enable-timing``
+     - ``scan_enable/summary.txt``, the worst setup and hold from
+       ``scan_en`` and the slowest edge on its tree at each corner and grade,
+       with the worst paths
+   * - ``clock-report``
+     - insertion, skew and depth of each tree by kind of sink (the pixel
+       input taps apart), the port registers' arrivals, and where each level
+       comes from
+   * - ``pin-compare``, ``pin-compare-fault``
+     - the outline and pins of the routed DEF against release 2.0's digest,
+       and the same on a copy with one pin moved, which must fail
    * - ``scan-shift``
      - ``scan/result.txt``, and a failing exit code on any mismatch
    * - ``port-paths-final``
@@ -410,11 +533,6 @@ Make targets
        ``build/signoff-NAME`` and ``build/signoff-NAME-f100``, from
        ``signoff/sepiolite_enc_NAME.toml`` and
        ``signoff/sepiolite_enc_NAME_f100.toml``
-   * - ``signoff-2.1``, ``signoff-2.1-f100``
-     - the same for release 2.1's change
-   * - ``scan-shift-2.1``, ``equiv-2.1``, ``xcheck-2.1``,
-       ``check-floorplan-2.1``, ``check-views-2.1``
-     - the project's own checks on release 2.1's build
    * - ``base-digest``, ``base-digest-fault``
      - the base's digest against release 2.0's, and the same on a copy with
        one cell moved, which must fail

@@ -513,3 +513,50 @@ below are those of the set engine's unit testbench.
        all run by ``make signoff``.
      - The whole sign-off's record, which lists each own check with the
        build that it read (runs 79 to 82).
+   * - 46 (DR-16)
+     - The rehearsal's patch and edit list were cut for the 1.2 base, so
+       both hunks are rejected on the 2.2 RTL and bench, and its tie swap
+       would give release 2.1's value.
+     - high
+     - The rehearsal is derived again for the 2.2 base: revision 0x05 to
+       0x03, which no release takes, with spare and flop names from the 2.2
+       netlist, and signed off at 100 MHz with ``[frozen]``.
+     - The rehearsal's level of the whole sign-off (run 93), with its
+       ``registers`` run, equivalence and own checks.
+   * - 47 (DR-17)
+     - Pins were placed by the pin placer within ranges, so a new netlist
+       reorders them, and the pin table compared the layout with itself.
+     - high
+     - Every pin is placed from a table of release 2.0's pins, written
+       from a build of 1c08a3f, and the outline and pins of the DEF's digest
+       must equal release 2.0's.
+     - ``pin-compare`` in ``make signoff``, and ``pin-compare-fault``, which
+       fails on a copy with one pin moved (runs 91 to 93).
+   * - 48 (DR-18)
+     - A shallower tree moves the clock arrival that a top level balances
+       against, which no check of the block sees.
+     - high
+     - The integration notes say that 2.2 is pin-compatible but not
+       timing-compatible, give 2.2's arrivals beside 2.0's at each corner
+       and tell a top level to balance its tree again from the 2.2 views.
+     - The arrival table of the integration notes, from the constraint views
+       of run 92 and of a 1c08a3f build, and the view read-back of both
+       grades (runs 92 and 93).
+   * - 49 (DR-19)
+     - The view read-back judged only the views' difference from the flat
+       timing, so a negative port slack through the views passed.
+     - medium
+     - ``check-views-top`` times every port through the abstract and each
+       mode's views at a stand-in top level and fails on a negative slack
+       or a timed port with no path. The rehearsal's configuration carries
+       the 100 MHz goals. The goals stay in the project's configurations,
+       not in the locked files, which hold the specification's limits.
+     - ``check-views-top`` on 2.2's views (passes), ``check-views-top-2.0``
+       on 2.0's (fails at ``pix_tready``) and ``check-views-top-fault``
+       (fails at ``scan_in[0]``), all in ``make signoff`` (run 93).
+   * - 50 (DR-20)
+     - No release run had applied the lock check, since no locked files
+       stood beside the clean clones.
+     - medium
+     - The release runs of 2.2 run in a clone beside the locked files.
+     - The lock check in the release runs' record (run 94).

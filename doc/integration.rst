@@ -25,8 +25,11 @@ checkout:
      - ``views/sepiolite_enc.v``
    * - Abstract
      - ``views/sepiolite_enc.lef``
-   * - Timing
+   * - Timing, functional mode
      - ``views/sepiolite_enc_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - Timing, scan shift
+     - ``views/sepiolite_enc_shift_slow.lib``, ``_shift_typical.lib``,
+       ``_shift_fast.lib``
    * - Parasitics
      - ``views/sepiolite_enc_slow.spef``, ``_typical.spef``, ``_fast.spef``
    * - Constraints, 80 MHz
@@ -65,6 +68,41 @@ for byte, and the typical view differed in one value, in the last printed
 digit of a ``clk`` pulse-width entry (1.16395 against 1.16396 ns). The
 ``minimum_period`` of ``clk`` read 10.080 ns at ss_100C_1v60 from both,
 while the two sessions' worst setup slacks were +2.42 and -0.08 ns.
+
+Each mode has timing views of its own. The functional views are written
+under the functional constraints, which hold ``scan_en`` and ``test_mode``
+at 0 and cut the scan ports, so they carry no scan arc. The shift views are
+written under the shift constraints, with ``test_mode`` at 1 and
+``scan_en`` free, and carry the arcs of every port that shift times, the
+scan ports and ``scan_en`` among them. A top level times each mode with that
+mode's timing view and constraint view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Timing view
+     - Constraints, 80 MHz
+     - Constraints, 100 MHz
+   * - ``func``
+     - ss, tt, ff
+     - ``sepiolite_enc_CORNER.lib``
+     - ``func_CORNER.sdc``
+     - ``f100/func_CORNER.sdc``
+   * - ``shift``
+     - ss, tt, ff
+     - ``sepiolite_enc_shift_CORNER.lib``
+     - ``shift_CORNER.sdc``
+     - ``f100/shift_CORNER.sdc``
+
+CORNER is ``slow`` (ss_100C_1v60), ``typical`` (tt_025C_1v80) or ``fast``
+(ff_n40C_1v95). One shift view a corner serves both grades, because the
+grades' shift constraints differ only in the bound on the crossings inside
+the block, which no arc of the model holds. A port that a mode leaves
+untimed (``test_mode`` in both, the scan ports and ``scan_en`` in
+``func``) is listed by ``make check-views-top`` with the constraint line that
+cuts it.
 
 Each timing view is written in a session of its own, with only its corner
 loaded. The views' SRAM timing rests on the macros' typical view and is an
@@ -497,37 +535,59 @@ arrival to the others. The clocks are propagated. A parent design reads the
 view of its grade and of the corner that it times. The arrivals are the same
 in both grades, so the port delays of the two grades' views are equal.
 
-.. list-table:: Clock arrival that the budgets count from, from the clock port driven by ``sky130_fd_sc_hd__buf_4`` (run 16)
+.. list-table:: Clock arrival that the budgets count from, from the clock port driven by ``sky130_fd_sc_hd__buf_4``, in the constraint views of release 2.2 (run 92) and of a build of 1c08a3f (release 2.0)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Early (ns)
-     - Late (ns)
+     - 2.2 early (ns)
+     - 2.2 late (ns)
+     - 2.0 early (ns)
+     - 2.0 late (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 4.175
-     - 4.615
+     - 3.457
+     - 3.821
+     - 4.085
+     - 4.515
    * - ``clk``
      - tt_025C_1v80
-     - 2.286
-     - 2.527
+     - 1.905
+     - 2.106
+     - 2.238
+     - 2.474
    * - ``clk``
      - ff_n40C_1v95
-     - 1.523
-     - 1.683
+     - 1.276
+     - 1.410
+     - 1.489
+     - 1.646
    * - ``hk_clk``
      - ss_100C_1v60
-     - 1.171
-     - 1.295
+     - 1.394
+     - 1.541
+     - 1.446
+     - 1.598
    * - ``hk_clk``
      - tt_025C_1v80
-     - 0.630
-     - 0.697
+     - 0.749
+     - 0.828
+     - 0.781
+     - 0.863
    * - ``hk_clk``
      - ff_n40C_1v95
-     - 0.420
-     - 0.464
+     - 0.498
+     - 0.550
+     - 0.520
+     - 0.575
+
+Release 2.2 keeps release 2.0's outline and pins, but it is pin-compatible,
+not timing-compatible: its ``clk`` tree arrives 0.69 ns earlier at ss and
+0.24 ns earlier at ff. A top level that balanced its own tree against the
+2.0 views must balance it again from the 2.2 views. The pixel input
+registers are clocked from taps of their own, 0.27 ns after the mean
+arrival at ss and 0.08 ns at ff, by design (the back-end document gives the
+reason), and the budgets still count from the mean.
 
 A top level that holds the block as a macro reads its LEF and the Liberty
 view of each corner, and times the block's pins with the block's constraint
@@ -720,7 +780,7 @@ Scan
 
 The block has full scan in nine chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. The stitching step reports each chain's length in the
-layout log, and these are the lengths of run 43:
+layout log, and these are the lengths of run 92:
 
 .. list-table::
    :header-rows: 1
@@ -728,23 +788,46 @@ layout log, and these are the lengths of run 43:
    * - Chain
      - Clock
      - Flops
-   * - 0, 1, 2, 4, 5, 6
+   * - 0, 4
      - ``clk``
-     - 1,059
-   * - 3, 7
+     - 1,052
+   * - 1, 2, 3, 5, 6, 7
      - ``clk``
-     - 1,058
+     - 1,051
    * - 8
      - ``hk_clk``
      - 138
 
-To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both
-resets high, and runs ``clk`` and ``hk_clk`` at 20 MHz. The chains shift on
-the rising edge of their clock and do not invert. While ``test_mode`` is 1
-the macros are disabled and the reset synchronizers pass the reset pins
-straight through. In functional use ``test_mode`` and ``scan_en`` are tied
-to 0 and ``scan_in`` is ignored. The shift constraint views time every port
-against a 20 ns budget.
+To shift, the tester holds ``test_mode`` at 1 and both resets high, drives
+``scan_en`` to 1, and runs ``clk`` and ``hk_clk`` at 20 MHz. The chains
+shift on the rising edge of their clock and do not invert. While
+``test_mode`` is 1 the macros are disabled and the reset synchronizers pass
+the reset pins straight through. In functional use ``test_mode`` and
+``scan_en`` are tied to 0 and ``scan_in`` is ignored. The shift constraint
+views time every port against a 20 ns budget. ``scan_en`` is timed there as
+a port that switches between shift and capture at the test clock, against
+each clock at that clock's loads, and is not held by case analysis.
+``make scan-enable-timing`` gives its worst paths on the routed block:
+
+.. list-table:: ``scan_en`` in shift, both grades alike (run 92)
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup (ns)
+     - Worst hold (ns)
+     - Slowest edge on its tree (ns)
+   * - ss_100C_1v60
+     - +22.290
+     - +2.296
+     - 0.657
+   * - tt_025C_1v80
+     - +25.715
+     - +1.195
+     - 0.384
+   * - ff_n40C_1v95
+     - +27.066
+     - +0.804
+     - 0.285
 
 Not checked
 -----------
@@ -759,8 +842,8 @@ These are outside what the runs above measured:
   sign-off leaves the per-segment currents unjudged.
 * Glitch power, since the workload's activity comes from a simulation
   without cell delays.
-* Scan capture. Only the shift is timed and simulated, and no test patterns
-  or fault coverage exist.
+* Scan capture. Only the shift and the ``scan_en`` switch are timed, only
+  the shift is simulated, and no test patterns or fault coverage exist.
 * The shortest reset pulse. The views carry no pulse-width arc for
   ``rst_n`` or ``hk_rst_n``, and the bench's shortest pulse is 3.1 ns.
 * LVS inside the SRAMs, which the comparison treats as black boxes.

@@ -1723,3 +1723,47 @@ must give the digest of release 2.0's build.
 
 The four nets of the two tie cells are the change's own. The allowance of
 four more covers neighbours that the router may move to fit them.
+
+Release 2.2
+-----------
+
+Release 2.2 makes new base layers on release 2.0's outline and pins, and
+reads ``ID`` = ``0x5E10_0105``. The function, cycle counts and port budgets
+are those of release 2.0 in both grades. It changes the layout in four
+ways, each from a fault of 2.0 that metal cannot mend:
+
+* The ``clk`` tree has a skew bound of 0.3 ns and ``clkbuf_8`` and
+  ``clkbuf_16`` only, for at most 4.0 ns mean insertion at ss and fewer
+  cells to a flop than 2.0's 11 to 14.
+* The port registers' clock taps and buffers are placed one by one, so that
+  every port has non-negative slack through the block's own views at both
+  corners and in both grades.
+* Spare groups and the ``scan_en`` tree are placed and fixed before the
+  clock tree and kept out of later repair.
+* Pins are placed from a table of release 2.0's pins, and the outline and
+  pins of the DEF's digest equal release 2.0's.
+
+Release 2.2 is pin-compatible with 2.0 but not timing-compatible: its clock
+arrives earlier, and a top level balances its tree again from the 2.2 views.
+
+The hand-off views hold both modes. Each corner has a functional and a
+shift timing view, and the shift constraints time ``scan_en`` as a port at
+the tester's 20 ns budget, since a tester switches it between shift and
+capture at the test clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grade
+     - Goals beyond the limits
+   * - ``sepiolite_enc``
+     - 80 MHz
+     - worst setup at ss at least +0.15 ns, worst hold at ff at least
+       +0.05 ns
+   * - ``sepiolite_enc_f100``
+     - 100 MHz
+     - the same
+   * - ``sepiolite_enc_rehearsal_f100``
+     - 100 MHz, frozen against the 2.2 base of the same run
+     - the same, and the rehearsal's metal-only goals

@@ -900,3 +900,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``layout_2_2_01``
+   * - 92
+     - eafa068 to 8db4728
+     - routed layouts with ``scan_en`` timed in shift, shift views, pixel port rows and taps; sign-off timing checks only: passed on 8db4728
+     - +0.164 (100 MHz)
+     - 0
+     - +0.074
+     -
+     -
+     -
+     - ``layout_2_2_02``
