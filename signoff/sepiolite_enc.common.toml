@@ -55,8 +55,9 @@ from = ["rst_n", "hk_rst_n"]
 modes = ["func"]
 reason = "both resets are released through reset_sync"
 
-# mode pins
+# mode pins; the search takes scan_in as 0 and leaves the chains out, so no
+# crossing starts at scan_in (run 93)
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "scan_en", "scan_in"]
-reason = "held at 0 in functional use, and scan_in is ignored there"
+from = ["test_mode", "scan_en"]
+reason = "held at 0 in functional use; in shift test_mode is held at 1 and scan_en switches only between shifts"
