@@ -809,7 +809,7 @@ a port that switches between shift and capture at the test clock, against
 each clock at that clock's loads, and is not held by case analysis.
 ``make scan-enable-timing`` gives its worst paths on the routed block:
 
-.. list-table:: ``scan_en`` in shift, both grades alike (run 92)
+.. list-table:: ``scan_en`` in shift, both grades alike (run 93)
    :header-rows: 1
 
    * - Corner
@@ -817,17 +817,17 @@ each clock at that clock's loads, and is not held by case analysis.
      - Worst hold (ns)
      - Slowest edge on its tree (ns)
    * - ss_100C_1v60
-     - +22.290
-     - +2.296
-     - 0.657
+     - +22.247
+     - +2.288
+     - 0.661
    * - tt_025C_1v80
-     - +25.715
-     - +1.195
-     - 0.384
+     - +25.683
+     - +1.201
+     - 0.388
    * - ff_n40C_1v95
-     - +27.066
-     - +0.804
-     - 0.285
+     - +27.048
+     - +0.806
+     - 0.270
 
 Not checked
 -----------

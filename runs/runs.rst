@@ -910,3 +910,33 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``layout_2_2_02``
+   * - 93
+     - 8db4728, clean clone beside the locked files
+     - whole sign-off at both grades: every check but ``crossings`` (mode pins' entry); own checks passed on the same build
+     - +0.164 (100 MHz)
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 498,103
+     - ``signoff_16``
+   * - 94
+     - b277cbf
+     - release bars at both grades on run 93's build: SIGNOFF PASS
+     - +0.164 (100 MHz)
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 498,103
+     - ``signoff_16``
+   * - 95
+     - b277cbf
+     - CI on a clean clone: passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff_16``
