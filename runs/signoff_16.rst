@@ -70,6 +70,25 @@ which arrives before the flops' edge. ``make clock-report`` on this build
 gave the figures of run 92 (``clk`` flops 3.821 ns mean at ss, 0.264 ns
 spread, the pixel input taps at 4.091 ns; 552 clock buffers of 11,808 um2).
 
+The rehearsal's level
+---------------------
+
+``make eco-signoff-f100 SIGNOFF_ARGS=--record`` ran the rehearsal's level on
+the same build, beside the release runs, at ``-j 5``. Its ``frozen`` check
+passed (3 of 3: base layers, pins and outline of the base), and its
+``electrical`` check failed::
+
+    FAIL  electrical   17 of 19 items passed, 894 s
+            fail slew/func/ss_100C_1v60: 7 pins over; worst spare_010_nor2_0/B 0.7664 ns (at most 0.75), remap10745/D 0.7664 ns (at most 0.75)
+
+The edit list takes the spare NOR gate nearest the new status flag, beside
+the register file, and joins its input to the net of
+``u_pix_rx.stat_frame_err[0]``, whose register stands at the west edge with
+the pixel receiver. The new branch of that long net takes its edge over the
+limit. The row stands in ``signoff/pending``. A fix must take the signal
+from nearer the gate or buffer it with a spare, and was not tried in this
+session.
+
 Run 94, the release runs
 ------------------------
 
