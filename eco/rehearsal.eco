@@ -21,13 +21,20 @@ spare flag dffr near u_reg_file.stat_ack$_DFFE_PP0P_
 spare any_error nor2 near flag
 spare next inv near flag
 
+# The pixel receiver's error bit crosses the die to the register file, and a
+# further branch to the gate above took that net's edge to 0.766 ns against
+# 0.75 ns at ss (run 93), so a spare buffer beside its register relays it.
+spare relay buf near u_pix_rx.stat_frame_err[0]$_DFFE_PP0P_
+connect relay/A pin u_pix_rx.stat_frame_err[0]$_DFFE_PP0P_/Q
+connect relay/X net u_reg_file.frame_err_relay
+
 connect flag/CLK pin u_reg_file.stat_ack$_DFFE_PP0P_/CLK
 connect flag/RESET_B pin u_reg_file.stat_ack$_DFFE_PP0P_/RESET_B
 connect flag/D net u_reg_file.err_seen_next
 connect flag/Q net u_reg_file.err_seen
 
 connect any_error/A net u_reg_file.err_seen
-connect any_error/B pin u_pix_rx.stat_frame_err[0]$_DFFE_PP0P_/Q
+connect any_error/B net u_reg_file.frame_err_relay
 connect any_error/Y net u_reg_file.err_seen_none
 
 connect next/A net u_reg_file.err_seen_none

@@ -940,3 +940,13 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``signoff_16``
+   * - 96
+     - the rehearsal's edit list with a relay buffer, on the working build
+     - rehearsal level, sign-off ``--only electrical,frozen,slack``: passed but for the stale pending row
+     - +0.163 (100 MHz)
+     - 0
+     - +0.074
+     -
+     -
+     -
+     - ``signoff_16``

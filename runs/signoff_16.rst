@@ -83,11 +83,21 @@ passed (3 of 3: base layers, pins and outline of the base), and its
 
 The edit list takes the spare NOR gate nearest the new status flag, beside
 the register file, and joins its input to the net of
-``u_pix_rx.stat_frame_err[0]``, whose register stands at the west edge with
-the pixel receiver. The new branch of that long net takes its edge over the
-limit. The row stands in ``signoff/pending``. A fix must take the signal
-from nearer the gate or buffer it with a spare, and was not tried in this
-session.
+``u_pix_rx.stat_frame_err[0]``, 130 um south of that register. The new
+branch takes the net's edge over the limit at its far loads. Every other
+check of the level passed, ``goals`` among them (13 of 13)::
+
+    SIGNOFF FAIL sepiolite_enc_rehearsal_f100 (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+After release 2.2's commit the edit list relays the signal through a spare
+buffer beside its register (``spare_029_buf_0``, 47.7 um away), so that the
+net itself gains only a short branch. The ECO stage then touched 15 nets
+and rerouted 13 (goal at most 15). In run 96, on that change in the
+working build, the level's ``frozen`` (3 of 3) and ``slack`` (42 of 42,
+setup +0.163 ns, hold +0.074 ns) checks passed, and ``electrical`` passed
+every item but that of the row then in ``tb/pending``, which reported that
+nothing failed under it, so the row was removed. The level's whole
+sign-off has not run on the change.
 
 Run 94, the release runs
 ------------------------
