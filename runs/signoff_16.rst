@@ -96,8 +96,10 @@ and rerouted 13 (goal at most 15). In run 96, on that change in the
 working build, the level's ``frozen`` (3 of 3) and ``slack`` (42 of 42,
 setup +0.163 ns, hold +0.074 ns) checks passed, and ``electrical`` passed
 every item but that of the row then in ``tb/pending``, which reported that
-nothing failed under it, so the row was removed. The level's whole
-sign-off has not run on the change.
+nothing failed under it, so the row was removed. The rehearsal's own
+checks (``eco-scan-shift``, ``eco-equiv``, ``eco-xcheck``,
+``eco-check-floorplan``, ``eco-check-views``) passed on the change. The
+level's whole sign-off has not run on it.
 
 Run 94, the release runs
 ------------------------
