@@ -175,7 +175,8 @@ has started is completed even if ``CTRL.ENABLE`` is cleared meanwhile.
 
 A tile is coded with the configuration that the core holds in the cycle in
 which the tile's first beat is transferred, also when that beat is held
-before the tile starts.
+before the tile starts. A held tile starts only while ``CTRL.ENABLE`` is 1 in
+the core.
 
 Burst condition
 ~~~~~~~~~~~~~~~
@@ -184,7 +185,8 @@ The encoder holds two tiles: one that is being received and transformed,
 and one that is being coded. The coder needs at most 4,096 cycles a tile.
 A source sustains 20 Mpixel/s at 80 MHz and 25 Mpixel/s at 100 MHz, and
 is held off only while the coder is
-busy with the tile before, when it meets two conditions:
+busy with the tile before or the transform with the previous tile, when it
+meets two conditions:
 
 * each tile's 1,024 beats arrive within ``W = 4,096 - T_post - M`` cycles
   of its first beat;
@@ -214,9 +216,12 @@ coder. The specification derives both in its Tile flow section.
      - 1,155
      - 2,829
 
-The conditions are sufficient, not necessary: a window somewhat longer
-than ``W`` still gives 4,096 cycles a tile, since the margin exceeds what
-the launch needs. A source that breaks them is accepted, at a lower rate.
+Once the source waits for a free half, the conditions give 4,096 cycles a
+tile, and they are sufficient, not necessary: a window somewhat longer than
+``W`` still gives 4,096 cycles a tile, since the margin exceeds what the
+launch needs. In a burst from an idle core the source does not yet wait, and
+the tile after the first can start up to 21 cycles, less its lead, after the
+first one ends. A source that breaks them is accepted, at a lower rate.
 The second condition was added in release 1.1. Without it, a source that
 pauses 100 and 1,700 cycles between tiles in turn gets about 4,266 cycles
 a tile, by the analysis of finding 23 of the design review.
@@ -224,7 +229,9 @@ a tile, by the analysis of finding 23 of the design review.
 The receiver's ready is registered. When a tile cannot start at once,
 because no tile buffer is free or ``CTRL.ENABLE`` is 0, the receiver may
 still take the tile's first beat and at most one more, and it holds them
-with ``pix_tready`` low until the tile can start. The tile is inside from
+with ``pix_tready`` low until the tile can start. Until the start,
+``pix_tready`` may fall and rise again, but no more than these two beats are
+taken. The tile is inside from
 that start on.
 
 Coded stream
@@ -387,8 +394,9 @@ Register port
 -------------
 
 The register port is a four-phase handshake on ``hk_clk``. The master sets
-``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``, and holds
-all four until it sees ``reg_ack`` high. It then lowers ``reg_req``. The block
+``reg_we``, ``reg_addr`` and ``reg_wdata``, in the same ``hk_clk`` cycle or
+earlier, and raises ``reg_req``. It holds all four until it sees ``reg_ack``
+high. It then lowers ``reg_req``. The block
 lowers ``reg_ack`` once it has seen ``reg_req`` low, and the next request may
 start once ``reg_ack`` is low. Each request is carried out exactly once. The
 block raises ``reg_ack`` between 2 and 4 ``hk_clk`` cycles after ``reg_req``
@@ -429,7 +437,8 @@ rises. ``reg_rdata`` is 0 except while ``reg_ack`` is high after a read.
      - read
      - 1
      - bit 0 ``CFG_PENDING``: a written value, or the reset values after a
-       register-port reset, has not yet reached the core;
+       register-port reset, or, after a core reset, the fresh copy, has not
+       yet reached the core;
        bit 1 ``CORE_CFG``: the core holds a configuration
    * - 5
      - ``TILES_IN``
@@ -454,7 +463,8 @@ rises. ``reg_rdata`` is 0 except while ``reg_ack`` is high after a read.
 
 Bits that a register does not define read as 0 and ignore writes. Numbers 9
 to 63 read as 0 and ignore writes, and such an access is acknowledged like
-any other.
+any other. A write to a read-only register is acknowledged and changes
+nothing.
 
 Identification
 ~~~~~~~~~~~~~~
@@ -527,7 +537,9 @@ the whole configuration to the core: it copies the registers into a shadow,
 which stays frozen while a transfer is open, and the core copies the shadow.
 Writes made during an open transfer are sent by the next one. A value
 therefore reaches the core within 20 ``hk_clk`` cycles and 10 ``clk``
-cycles of the last write, and ``STATUS.CFG_PENDING`` is 1 until it has. The
+cycles of the cycle in which the last write's ``reg_ack`` rises, and
+``STATUS.CFG_PENDING`` is 1 until it has, and reads 0 at most 4 ``hk_clk``
+cycles after the copy has landed, unless a later write is waiting. The
 core never holds a mix of two configurations.
 
 Each tile takes the configuration that the core holds when its first beat is
@@ -540,7 +552,10 @@ Status
 
 ``STATUS.CORE_CFG``, ``TILES_IN``, ``TILES_OUT``, ``FRAME_ERR`` and
 ``SET_LATENCY`` are a snapshot of counters in the core, renewed
-continuously; a value is at most 20 ``hk_clk`` cycles older than the core's.
+continuously. A value is at most 20 ``hk_clk`` cycles older than the core's
+at the rise of the read's ``reg_req``. A counter counts a transfer within 2
+``clk`` cycles of it, and a beat held before its tile starts within 2 ``clk``
+cycles of that start.
 The counters wrap at their width, except ``SET_LATENCY``, which holds its
 largest value.
 
@@ -574,7 +589,8 @@ length, and is released synchronously to its own clock inside the block.
 
 A register request that is high in the first ``hk_clk`` cycle after
 ``hk_rst_n`` rises is carried out once the block's reset has ended, within 6
-``hk_clk`` cycles. A pixel beat offered in the first ``clk`` cycle after
+``hk_clk`` cycles. A request raised in a later cycle is acknowledged in 2 to
+4 ``hk_clk`` cycles. A pixel beat offered in the first ``clk`` cycle after
 ``rst_n`` rises is accepted once the core holds its configuration.
 
 Concurrent requests
