@@ -220,8 +220,8 @@ Once the source waits for a free half, the conditions give 4,096 cycles a
 tile, and they are sufficient, not necessary: a window somewhat longer than
 ``W`` still gives 4,096 cycles a tile, since the margin exceeds what the
 launch needs. In a burst from an idle core the source does not yet wait, and
-the tile after the first can start up to 21 cycles, less its lead, after the
-first one ends. A source that breaks them is accepted, at a lower rate.
+the tile after the first can start up to 21 cycles after the first one ends,
+less the cycles by which its half was handed over before that end. A source that breaks them is accepted, at a lower rate.
 The second condition was added in release 1.1. Without it, a source that
 pauses 100 and 1,700 cycles between tiles in turn gets about 4,266 cycles
 a tile, by the analysis of finding 23 of the design review.

@@ -584,9 +584,10 @@ in which ``half_coder`` of the tile's half is high. The terms are:
 The interface specification's burst condition gives a source
 ``W = 4,096 - T_post - M`` cycles for a tile's 1,024 beats, with a margin
 ``M`` of 112 cycles. With every tile at the decision cap and the slowest
-source that waits for the release of a half, the tile two places behind a tile streams into the half that this
-tile releases. Its first beat is transferred ``r`` cycles after the release,
-its last beat ``W`` cycles after its first, and its half is handed over
+source that waits for the release of a half, the tile two places behind a
+tile streams into the half that this tile releases. Its first beat is
+transferred ``r`` cycles after the release, its last beat ``W`` cycles after
+its first, and its half is handed over
 ``T_post`` cycles later, so ``M - r`` cycles before the tile ahead of it
 ends. ``M`` is the sum of:
 
