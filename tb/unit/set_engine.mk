@@ -190,12 +190,31 @@ $(SET_ENGINE_BUILD)/late_split.plan: tb/unit/set_engine.mk
 	for lead in $$(seq 14 40); do \
 		echo "late_split2 0 63 0 -1" >> $@; echo "ll3_bands 0 63 0 -1 $$lead" >> $@; done
 
+# stripes at the cap back to back, each half handed over 64 cycles or more
+# before the end of the tile ahead. Only three bins are refined at its plane
+# 9, so the first quads and walks of plane 8 have few cycles to be read
+# ahead. No idle coder cycle is allowed.
+$(SET_ENGINE_BUILD)/stripes.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	printf '%s\n' "stripes 0 63 0 -1" "stripes 0 63 0 -1 64" "stripes 0 63 0 -1 64" \
+		"stripes 0 63 0 -1 200" "stripes 0 63 0 -1 1000" > $@
+
+# top_split at the cap right after a budget stop late in a tile, and again
+# after a capped tile. Its top planes hold few decisions, and at a stop no
+# entry of the tile ahead is left in the queue in front of its own. No idle
+# coder cycle is allowed.
+$(SET_ENGINE_BUILD)/top_split.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	printf '%s\n' \
+		"smooth0 0 63 0 -1" "sparse 0 63 0 -1" "scatter 0 63 0 3000" "top_split 0 63 0 -1" \
+		"smooth1 0 63 0 -1" "smooth2 0 63 0 -1" "top_split 0 63 0 -1" "smooth3 0 63 0 -1" "peak 0 63 0 -1" > $@
+
 # The stall plan runs with several seeds of the coder's stall pattern. Each
 # plan's idle coder cycles, inside tiles and between them, are held to its
 # measured figures plus 3% or 5 cycles, whichever is more, because the engine
 # is built to give the coder one decision a cycle.
 SET_ENGINE_RUNS := even:1 odd:1 stall:1 stall:2 stall:3 stop:1 directed:1 switch:1 stops:1 lead:1 \
-	handover:1 handover_busy:1 bands:1 late_split:1
+	handover:1 handover_busy:1 bands:1 late_split:1 stripes:1 top_split:1
 
 # one run in the simulator or in Verilator: $(call set_engine_run,PLUSARGS,SEED,LOG)
 set_engine_run = $(call sim_run,set_engine_tb,$(SET_ENGINE_FILES),$(1),,$(2),$(3))
@@ -218,7 +237,8 @@ define set_engine_runs
 			lead) limits="+bubble_limit=5" ;; \
 			handover | handover_busy) limits="+handover +hand_margin=13" ;; \
 			bands) limits="+handover +hand_margin=13 +debug" ;; \
-			late_split) limits="+handover +hand_margin=13 +bubble_limit=0" ;; \
+			late_split | stripes) limits="+handover +hand_margin=13 +bubble_limit=0" ;; \
+			top_split) limits="+bubble_limit=0" ;; \
 			directed) cases=$(SET_ENGINE_BUILD)/cases ;; \
 		esac; \
 		$(call set_engine_run$(1),+plan=$(SET_ENGINE_BUILD)/$$p.plan +cases=$$cases $$limits,$$seed,$$log); \
@@ -236,7 +256,8 @@ define set_engine_runs
 	test $$failed -eq 0
 endef
 
-SET_ENGINE_INPUTS := $(foreach p,$(SET_ENGINE_PLANS) directed switch stops lead handover handover_busy bands late_split,$(SET_ENGINE_BUILD)/$(p).plan) \
+SET_ENGINE_INPUTS := $(foreach p,$(SET_ENGINE_PLANS) directed switch stops lead handover handover_busy bands late_split \
+	stripes top_split,$(SET_ENGINE_BUILD)/$(p).plan) \
 	$(SET_ENGINE_BUILD)/cases/full_block.coef
 
 unit-set-engine: $(SET_ENGINE_INPUTS)
