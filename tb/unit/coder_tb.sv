@@ -13,8 +13,13 @@ module coder_tb;
   int setting_budget [SETTINGS] = '{63, 63, 63, 40, 16, 1, 0};
   int setting_plane [SETTINGS] = '{0, 4, 15, 2, 0, 0, 0};
 
+  // tiles at the cap around the tile that ends with the longest outstanding run
+  string capped_ahead [3] = '{"coarse3", "scatter", "coarse2"};
+  string capped_behind [4] = '{"pairs", "sparse", "bands_capped", "coarse3"};
+
   // run options
   string case_dir;
+  string generated_dir;
   int    ready_mode;
   int    gap_mode;
   int    seed;
@@ -22,6 +27,7 @@ module coder_tb;
   int    synthetic;
   int    reset_word;
   int    zero_reset;
+  int    outstanding;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -337,16 +343,14 @@ module coder_tb;
   endfunction
 
   // a case tile, whose file record must also match the reference coder
-  function automatic void add_case(int tile, int setting);
+  function automatic void add_case(string name, int setting);
     logic [15:0] file_decisions [CAP + 1];
     logic [31:0] record [65];
     int decisions [$];
     logic [31:0] words [$];
     logic [31:0] model_words [$];
-    string name;
     string label;
     int top;
-    name = tile_names[tile];
     label = $sformatf("%s_b%02d_p%02d", name, setting_budget[setting], setting_plane[setting]);
     $readmemh($sformatf("%s/%s_p%02d.dec", case_dir, name, setting_plane[setting]), file_decisions);
     $readmemh($sformatf("%s/%s.rec", case_dir, label), record);
@@ -363,6 +367,30 @@ module coder_tb;
       errors++;
     end
     add_tile(label, decisions, setting_budget[setting], setting_plane[setting], top, words);
+  endfunction
+
+  // The model's tile whose interval keeps the midpoint inside, stopped by the
+  // budget, so that the flush writes the longest outstanding run that 63 words allow.
+  function automatic void add_outstanding();
+    logic [15:0] file_decisions [CAP + 1];
+    logic [31:0] record [65];
+    int decisions [$];
+    logic [31:0] words [$];
+    logic [31:0] model_words [$];
+    $readmemh($sformatf("%s/outstanding_p00.dec", generated_dir), file_decisions);
+    $readmemh($sformatf("%s/outstanding_b63_p00.rec", generated_dir), record);
+    for (int i = 0; i < int'(file_decisions[0]); i++) begin
+      decisions.push_back(int'(file_decisions[1 + i]));
+    end
+    for (int w = 0; w < int'(record[0]); w++) begin
+      words.push_back(record[1 + w]);
+    end
+    void'(model_record(decisions, 63, 0, int'(words[0][21:18]), model_words));
+    if (model_words != words) begin
+      $display("error: reference coder disagrees with outstanding_b63_p00");
+      errors++;
+    end
+    add_tile("outstanding_b63_p00", decisions, 63, 0, int'(words[0][21:18]), words);
   endfunction
 
   // synthetic tiles with skewed random bins, empty, capped, or with bins that keep the
@@ -464,11 +492,29 @@ module coder_tb;
   logic        held_last;
   logic        held;
 
+  // A tile's coding time runs from the cycle after the tile ahead ends or stops
+  // to its own last take or stop, and is held to the cap when an entry was offered
+  // and code_tready was high in every cycle. Cycles in which the coder waits for a
+  // header or record slot are left out, because short tiles sent back to back here
+  // fill them, which a source of one pixel a cycle cannot do.
+  bit span_open;
+  bit span_clean;
+  int span_tile;
+  int span_start;
+  int span_taken;
+  int span_stalls;
+  int span_event_stalls;
+  int span_waits;
+  int span_first_stall;
+  int span_time;
+  int slowest_tile;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       code_tready <= 1'b0;
       ready_wait <= 0;
       held <= 1'b0;
+      span_open = 1'b0;
     end else begin
       // mode 2 raises ready for single cycles, one to six cycles apart
       case (ready_mode)
@@ -488,6 +534,47 @@ module coder_tb;
       end
       if (dq_valid & coder_stop) begin
         stop_cycles++;
+      end
+
+      // coding time
+      if (!span_open & dq_valid) begin
+        span_open = 1'b1;
+        span_start = cycles;
+        span_clean = 1'b1;
+        span_taken = 0;
+        span_stalls = 0;
+        span_event_stalls = 0;
+        span_waits = 0;
+      end
+      if (span_open) begin
+        span_clean = span_clean & dq_valid & code_tready;
+        if (dq_valid & coder_stall) begin
+          if (span_stalls == 0) span_first_stall = span_taken;
+          span_stalls++;
+          if (u_arith_coder.stall_events) begin
+            span_event_stalls++;
+          end else begin
+            span_waits++;
+          end
+        end
+        if (dq_take & ~dq_none) span_taken++;
+        if (dq_valid & ((dq_take & dq_last) | coder_stop)) begin
+          span_time = cycles - span_start + 1 - span_waits;
+          if (span_clean & (span_time > slowest_tile)) slowest_tile = span_time;
+          if (span_clean & (span_time > CAP)) begin
+            $display("error: tile %0d (%s) took %0d cycles from the end of the tile ahead (%0d waiting for output), more than %0d: %0d stall cycles after decision %0d, %0d with the event queue full",
+                     span_tile, tile_label[span_tile], cycles - span_start + 1, span_waits, CAP, span_stalls,
+                     span_first_stall, span_event_stalls);
+            errors++;
+          end
+          span_tile++;
+          span_start = cycles + 1;
+          span_clean = 1'b1;
+          span_taken = 0;
+          span_stalls = 0;
+          span_event_stalls = 0;
+          span_waits = 0;
+        end
       end
       if (dq_valid & ~dq_take & ~coder_stop & ~coder_stall) begin
         idle_cycles++;
@@ -554,6 +641,7 @@ module coder_tb;
     end
     lost_words = tile_word[restart_tile] - received;
     seq_base = restart_tile;
+    span_tile = restart_tile;
     for (int t = restart_tile; t < tile_start.size(); t++) begin
       expected[tile_word[t]][17:13] = 5'(t - seq_base);
     end
@@ -571,6 +659,7 @@ module coder_tb;
   initial begin
     int order [$];
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("generated=%s", generated_dir)) generated_dir = "build/coder/cases";
     if (!$value$plusargs("ready=%d", ready_mode)) ready_mode = 0;
     if (!$value$plusargs("gaps=%d", gap_mode)) gap_mode = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -578,6 +667,7 @@ module coder_tb;
     if (!$value$plusargs("synthetic=%d", synthetic)) synthetic = 0;
     if (!$value$plusargs("reset=%d", reset_word)) reset_word = 0;
     if (!$value$plusargs("zero_reset=%d", zero_reset)) zero_reset = 0;
+    if (!$value$plusargs("outstanding=%d", outstanding)) outstanding = 0;
     rst_n = (zero_reset != 0) ? 1'b0 : 1'b1;
     void'($urandom(seed));
     if ($test$plusargs("trace")) begin
@@ -586,14 +676,20 @@ module coder_tb;
     end
 
     errors = 0;
-    for (int r = 0; r < rounds; r++) begin
-      order = {};
-      for (int i = 0; i < TILES * SETTINGS; i++) begin
-        order.push_back(i);
-      end
-      order.shuffle();
-      foreach (order[i]) begin
-        add_case(order[i] % TILES, order[i] / TILES);
+    if (outstanding != 0) begin
+      foreach (capped_ahead[i]) add_case(capped_ahead[i], 0);
+      add_outstanding();
+      foreach (capped_behind[i]) add_case(capped_behind[i], 0);
+    end else begin
+      for (int r = 0; r < rounds; r++) begin
+        order = {};
+        for (int i = 0; i < TILES * SETTINGS; i++) begin
+          order.push_back(i);
+        end
+        order.shuffle();
+        foreach (order[i]) begin
+          add_case(tile_names[order[i] % TILES], order[i] / TILES);
+        end
       end
     end
     for (int i = 0; i < synthetic; i++) begin
@@ -616,6 +712,7 @@ module coder_tb;
     received = 0;
     cycles = 0;
     longest_run = 0;
+    slowest_tile = 0;
     reset_done = 0;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
@@ -652,9 +749,10 @@ module coder_tb;
       end
     end
 
-    $display("coder_tb ready=%0d gaps=%0d seed=%0d: %0d records, %0d words, %0d cycles, %0d stop, %0d stall (%0d events, %0d headers, %0d slots), %0d idle, %0d held, longest run %0d, reset %0d lost %0d",
+    $display("coder_tb ready=%0d gaps=%0d seed=%0d: %0d records, %0d words, %0d cycles, %0d stop, %0d stall (%0d events, %0d headers, %0d slots), %0d idle, %0d held, longest run %0d, slowest tile %0d, reset %0d lost %0d",
              ready_mode, gap_mode, seed, records_expected, received, cycles, stop_cycles, stall_cycles,
-             stall_events, stall_headers, stall_slots, idle_cycles, held_cycles, longest_run, reset_done, lost_words);
+             stall_events, stall_headers, stall_slots, idle_cycles, held_cycles, longest_run, slowest_tile, reset_done,
+             lost_words);
     if (errors == 0) begin
       $display("coder_tb: PASS");
     end else begin
