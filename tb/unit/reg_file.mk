@@ -14,18 +14,25 @@ reg_file_errors = $(SIM_ERROR_LINES)
 reg_file_errors_verilator = -e '^ERROR:' -e '%Error' -e '%Fatal'
 
 # every period: $(call reg_file_runs,SUFFIX,LOG_FOLDER), SUFFIX empty or _verilator
+# the status and the configuration side are reported apart, each with its own first errors
 define reg_file_runs
 	@mkdir -p $(2)
-	@pass=0; fail=0; \
+	@pass=0; fail=0; status_pass=0; config_pass=0; \
 	for period in $(REG_FILE_PERIODS); do \
 	  log=$(2)/clk$$period.log; \
 	  $(call reg_file_run$(1),+clk_period_ps=$$period,$$log); \
 	  status=$$?; \
-	  grep -e '^DIRECTED' -e '^COVERAGE' -e '^THIRD' -e '^WORST' -e '^COLLISIONS' -e '^reg_file_tb' $$log; \
+	  grep -e '^DIRECTED' -e '^COVERAGE' -e '^THIRD' -e '^WORST' -e '^COLLISIONS' \
+	    -e '^CONFIG DIRECTED' -e '^CONFIG COVERAGE' -e '^CONFIG COUNTS' -e '^CONFIG STILL' -e '^CONFIG REACH' -e '^CONFIG CLOSE' \
+	    -e '^reg_file_tb' $$log; \
+	  if grep -q '^reg_file_tb status: PASS' $$log; then status_pass=$$((status_pass + 1)); \
+	  else grep $(reg_file_errors$(1)) $$log | grep -v '^ERROR: configuration' | head -5; fi; \
+	  if grep -q '^reg_file_tb configuration: PASS' $$log; then config_pass=$$((config_pass + 1)); \
+	  else grep '^ERROR: configuration' $$log | head -5; fi; \
 	  if [ $$status -eq 0 ] && grep -q '^reg_file_tb: PASS' $$log && ! grep -q $(reg_file_errors$(1)) $$log; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); grep $(reg_file_errors$(1)) $$log | head -5; fi; \
+	  else fail=$$((fail + 1)); fi; \
 	done; \
-	echo "unit-reg-file: $$pass passed, $$fail failed"; \
+	echo "unit-reg-file: $$pass passed, $$fail failed (status side $$status_pass passed, configuration side $$config_pass passed)"; \
 	test $$fail -eq 0
 endef
 
