@@ -94,7 +94,7 @@ check-design:
 
 ci: kit
 	python3 model/check_model.py
-	$(MAKE) unit-set-engine unit-coder unit-xform xcheck bench-gating
+	$(MAKE) unit-set-engine unit-coder unit-xform unit-reg-file xcheck bench-gating
 	$(MAKE) check-design
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci
 	$(MAKE) synth

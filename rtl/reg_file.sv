@@ -76,6 +76,8 @@ module reg_file (
 
   // configuration transfer and status snapshot
   logic        cfg_req;
+  logic        cfg_armed;
+  logic        cfg_close;
   logic        cfg_ack_sync;
   logic        cfg_want_sync;
   logic        cfg_dirty;
@@ -87,15 +89,18 @@ module reg_file (
   logic        cfg_req_sync;
   logic        cfg_copy;
   logic        cfg_answer;
-  logic [1:0]  cfg_primed;
+  logic [1:0]  core_primed;
   logic        cfg_fresh;
   logic        core_cfg_clk;
   logic        stat_req;
   logic        stat_req_sync;
   logic        stat_ack;
   logic        stat_ack_sync;
+  logic        stat_fresh;
+  logic        stat_answer;
   logic        stat_capture;
   logic        stat_take;
+  logic        stat_armed;
   logic [56:0] stat_held;
 
   // register bank clock gate
@@ -171,12 +176,27 @@ module reg_file (
     end
   end
 
+  // A core reset can drop and raise the acknowledge of a request that was
+  // already closed, so a close needs the acknowledge seen low within its own
+  // request first.
+  always_ff @(posedge hk_clk or negedge hk_rst_n) begin
+    if (!hk_rst_n) begin
+      cfg_armed <= 1'b0;
+    end else if (cfg_close) begin
+      cfg_armed <= 1'b0;
+    end else if (cfg_req && !cfg_ack_sync) begin
+      cfg_armed <= 1'b1;
+    end
+  end
+
+  assign cfg_close = cfg_req & cfg_ack_sync & cfg_armed;
+
   always_ff @(posedge hk_clk or negedge hk_rst_n) begin
     if (!hk_rst_n) begin
       cfg_req <= 1'b0;
     end else if (shadow_load) begin
       cfg_req <= 1'b1;
-    end else if (cfg_ack_sync) begin
+    end else if (cfg_close) begin
       cfg_req <= 1'b0;
     end
   end
@@ -202,21 +222,21 @@ module reg_file (
   // then draws a fresh transfer of the registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_primed <= 2'b00;
+      core_primed <= 2'b00;
     end else begin
-      cfg_primed <= {cfg_primed[0], 1'b1};
+      core_primed <= {core_primed[0], 1'b1};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_fresh <= 1'b0;
-    end else if (cfg_primed[1] && !cfg_req_sync) begin
+    end else if (core_primed[1] && !cfg_req_sync) begin
       cfg_fresh <= 1'b1;
     end
   end
 
-  assign cfg_answer = cfg_primed[1] & cfg_req_sync & ~cfg_ack;
+  assign cfg_answer = core_primed[1] & cfg_req_sync & ~cfg_ack;
   assign cfg_copy   = cfg_answer & cfg_fresh;
 
   clock_gate u_core_gate (
@@ -273,12 +293,24 @@ module reg_file (
     .q     (stat_req_sync)
   );
 
-  assign stat_capture = stat_req_sync & ~stat_ack;
+  // A request already open when the core leaves reset may be in its take on
+  // the register side, so it is answered without a capture; the snapshot then
+  // stays still until the next request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_fresh <= 1'b0;
+    end else if (core_primed[1] && !stat_req_sync) begin
+      stat_fresh <= 1'b1;
+    end
+  end
+
+  assign stat_answer  = core_primed[1] & stat_req_sync & ~stat_ack;
+  assign stat_capture = stat_answer & stat_fresh;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_ack <= 1'b0;
-    end else if (stat_capture) begin
+    end else if (stat_answer) begin
       stat_ack <= 1'b1;
     end else if (!stat_req_sync) begin
       stat_ack <= 1'b0;
@@ -307,7 +339,18 @@ module reg_file (
     .q     (stat_ack_sync)
   );
 
-  assign stat_take = stat_req & stat_ack_sync;
+  // the same guard as the configuration's close
+  always_ff @(posedge hk_clk or negedge hk_rst_n) begin
+    if (!hk_rst_n) begin
+      stat_armed <= 1'b0;
+    end else if (stat_take) begin
+      stat_armed <= 1'b0;
+    end else if (stat_req && !stat_ack_sync) begin
+      stat_armed <= 1'b1;
+    end
+  end
+
+  assign stat_take = stat_req & stat_ack_sync & stat_armed;
 
   always_ff @(posedge hk_clk or negedge hk_rst_n) begin
     if (!hk_rst_n) begin

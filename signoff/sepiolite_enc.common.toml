@@ -45,7 +45,7 @@ reason = "request, acknowledge and want levels, each through a sync_bit"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_file.shadow", "u_reg_file.stat_held"]
-reason = "the configuration shadow is copied behind the synchronized request, the status snapshot behind the synchronized acknowledge"
+reason = "the configuration shadow is copied behind the synchronized request, and the status snapshot is taken behind the synchronized acknowledge of its own request; neither is copied or captured for a request that was open when the core left reset"
 
 # Shift mode is not searched for crossings, since it only shifts the chains,
 # so the reset entry stands for the functional mode alone.
