@@ -652,8 +652,9 @@ request, and first beats and resets are placed against that cycle.
      - ``core_reset``, ``reset_pulses``
    * - ``rst_n`` during a status transfer
      - The status registers keep their last snapshot until the core is out
-       of reset. The first snapshot after the release shows the counters
-       at 0.
+       of reset. After the release the core answers the open transfer with
+       the snapshot that it holds from before the reset, whole. The first
+       snapshot taken after the release shows the counters at 0.
      - ``core_reset``, ``reset_pulses``
    * - ``hk_rst_n`` during a configuration transfer
      - The transfer is abandoned. The core keeps the configuration it

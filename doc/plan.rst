@@ -1648,8 +1648,14 @@ four-phase request and acknowledge, and status crosses back the same way.
 Requests and acknowledges are levels, not toggles, so a reset of either
 domain alone leaves the pair in a state that the other side reads correctly:
 the reset side's level returns to 0, the other side completes or abandons
-the phase it is in, and a fresh transfer follows. The interface specification
-gives the observable behaviour.
+the phase it is in, and a fresh transfer follows. A short core reset can
+drop the acknowledge of a request that the register side is still closing,
+and the core then sees the same request open after its release. The core
+answers a request that was open when it left reset without a copy or a
+capture, and the register side closes a request only on an acknowledge that
+it has seen low within that request, so the snapshot and the shadow are
+still whenever the other side takes them. The interface specification gives
+the observable behaviour.
 
 Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
 (``scan_en`` = 1, ``test_mode`` = 1, both resets held inactive).
