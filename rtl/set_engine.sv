@@ -1205,19 +1205,42 @@ module set_engine (
     end
   end
 
-  // The next plane's quads and walks are asked for during refinement, once
-  // every quad, walk and scan of this plane is done, so that a plane without
-  // Q2 entries can pop its first sets at once. The front then looks at the
-  // next plane until the plane steps.
+  // The front turns to the next plane once this plane has asked for all its
+  // quads and walks and the walker and scan are idle, and the look-ahead then
+  // runs on over each queue's whole count. The Q8 and Q16 walks wait until
+  // this plane can push nothing more to a queue ahead of theirs, and the
+  // octave walks until the refinement, so that the asks keep the order of the
+  // decisions.
   logic ref_ahead;
+  logic ref_start;
+  logic ref_drained;
+  logic ref_octave;
+  logic ref_octave_start;
+
+  assign ref_start = (tile_state == T_RUN) && plane != tile_min && walker_ready
+                     && (sorted || (ahead_level == 2'd0 && ahead_done));
+
+  assign ref_octave_start = ref_ahead && ref_drained && !ref_octave && step == S_REF && ahead_done;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      ref_ahead <= 1'b0;
+      ref_ahead   <= 1'b0;
+      ref_drained <= 1'b0;
+      ref_octave  <= 1'b0;
     end else if (clear_back || plane_step) begin
-      ref_ahead <= 1'b0;
-    end else if (sorted && plane != tile_min && walker_ready) begin
-      ref_ahead <= 1'b1;
+      ref_ahead   <= 1'b0;
+      ref_drained <= 1'b0;
+      ref_octave  <= 1'b0;
+    end else begin
+      if (ref_start) begin
+        ref_ahead <= 1'b1;
+      end
+      if ((ref_ahead || ref_start) && step != S_Q2 && step != S_Q4 && !token_valid && !walk_active) begin
+        ref_drained <= 1'b1;
+      end
+      if (ref_octave_start) begin
+        ref_octave <= 1'b1;
+      end
     end
   end
 
@@ -1233,7 +1256,13 @@ module set_engine (
     ahead_limit[1] = 7'd0;
     ahead_limit[2] = 7'd0;
     ahead_ask      = 3'b000;
-    if (tile_state == T_RUN) begin
+    if (tile_state == T_RUN && ref_ahead) begin
+      ahead_limit[0] = count4;
+      ahead_limit[1] = {2'b00, count8};
+      ahead_limit[2] = {4'b0000, count16};
+      ahead_ask      = {ahead_checked[0] && ahead_checked[1] && ref_drained && step != S_Q8,
+                        ahead_checked[0] && ref_drained, 1'b1};
+    end else if (tile_state == T_RUN) begin
       case (step)
         S_Q2: begin
           ahead_limit[0] = count4;
@@ -1255,14 +1284,6 @@ module set_engine (
         S_Q16: begin
           ahead_limit[2] = remaining[6:0];
           ahead_ask      = 3'b100;
-        end
-        S_REF: begin
-          if (ref_ahead) begin
-            ahead_limit[0] = count4;
-            ahead_limit[1] = {2'b00, count8};
-            ahead_limit[2] = {4'b0000, count16};
-            ahead_ask      = {ahead_checked[0] && ahead_checked[1], ahead_checked[0], 1'b1};
-          end
         end
         default: begin
         end
@@ -1514,12 +1535,16 @@ module set_engine (
     case (step)
       S_Q2, S_Q4, S_Q8, S_Q16: octave_open = ahead_done;
       S_OCT:                   octave_open = 1'b1;
-      default:                 octave_open = 1'b0;
+      default:                 octave_open = ref_octave;
     endcase
   end
 
+  // significance at the plane that the front looks at
+  logic ahead_sig;
+
+  assign ahead_sig    = ref_ahead ? (ahead_idx >= plane) : (ahead_idx > plane);
   assign octave_ahead = (tile_state == T_RUN) && octave_open && (ahead_level != 2'd0) && walker_ready
-                        && !octave_walk && (ahead_idx > plane);
+                        && !octave_walk && ahead_sig;
   assign start_level  = octave_walk ? level : ahead_level;
 
   always_comb begin
@@ -1583,15 +1608,15 @@ module set_engine (
       end
       step      <= next_step;
       remaining <= next_remaining;
-      if (plane_step) begin
-        ahead_level <= level;
-      end else if (octave_walk) begin
+      // the next plane's octave walks may have started in the refinement
+      if (octave_walk) begin
         ahead_level <= level - 2'd1;
       end else if (octave_ahead) begin
         ahead_level <= ahead_level - 2'd1;
-      end else if (octave_open && ahead_level != 2'd0 && walker_ready
-                   && !(ahead_idx > plane)) begin
+      end else if (octave_open && ahead_level != 2'd0 && walker_ready && !ahead_sig) begin
         ahead_level <= 2'd0;
+      end else if ((plane_step && !ref_octave) || ref_octave_start) begin
+        ahead_level <= level;
       end
       if (level_down) begin
         level <= level - 2'd1;
