@@ -737,6 +737,7 @@ module set_engine (
   logic [9:0]  ref_tb_pos;
   logic [3:0]  ref_tb_plane;
   logic        ref_tb_fresh;
+  logic        ref_tb_early;
   logic        ref_tb_grant;
   logic        ref_tb_return;
 
@@ -760,6 +761,7 @@ module set_engine (
     .tb_pos          (ref_tb_pos),
     .tb_plane        (ref_tb_plane),
     .tb_fresh        (ref_tb_fresh),
+    .tb_early        (ref_tb_early),
     .tb_grant        (ref_tb_grant),
     .tb_return       (ref_tb_return),
     .tb_return_fresh (tb_return_fresh),
@@ -775,17 +777,21 @@ module set_engine (
 
   // tile-buffer read ports, one path for each half
   // The back's path is shared by the Q2 read-ahead, its quads and refinement;
-  // the armed half's path serves its quads only.
+  // the armed half's path serves its quads only. Early refinement reads come
+  // last.
   localparam logic [1:0] SOURCE_Q2   = 2'd0;
   localparam logic [1:0] SOURCE_QUAD = 2'd1;
   localparam logic [1:0] SOURCE_REF  = 2'd2;
 
+  logic       ref_urgent;
   logic       grant        [1:0];
   logic [1:0] grant_source [1:0];
   logic [7:0] grant_block  [1:0];
   logic [7:0] bank_word    [1:0][1:0];
   logic [1:0] bank_read    [1:0];
   logic       bank_swap    [1:0];
+
+  assign ref_urgent = ref_tb_request && !ref_tb_early;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -795,11 +801,15 @@ module set_engine (
         grant[h] = front_tb_request[h] && arm_active;
       end else begin
         if (step == S_REF) begin
-          if (ref_tb_request) begin
+          if (ref_urgent) begin
             grant_source[h] = SOURCE_REF;
           end else if (q2_tb_request) begin
             grant_source[h] = SOURCE_Q2;
-          end else if (!front_tb_request[h]) begin
+          end else if (front_tb_request[h]) begin
+            grant_source[h] = SOURCE_QUAD;
+          end else if (ref_tb_request) begin
+            grant_source[h] = SOURCE_REF;
+          end else begin
             grant[h] = 1'b0;
           end
         end else if (step == S_Q2) begin
@@ -815,10 +825,12 @@ module set_engine (
         end else begin
           if (front_tb_request[h]) begin
             grant_source[h] = SOURCE_QUAD;
-          end else if (ref_tb_request) begin
+          end else if (ref_urgent) begin
             grant_source[h] = SOURCE_REF;
           end else if (q2_tb_request) begin
             grant_source[h] = SOURCE_Q2;
+          end else if (ref_tb_request) begin
+            grant_source[h] = SOURCE_REF;
           end else begin
             grant[h] = 1'b0;
           end

@@ -21,6 +21,7 @@ module set_lsp (
   output logic [9:0]  tb_pos,
   output logic [3:0]  tb_plane,
   output logic        tb_fresh,
+  output logic        tb_early,
   input  logic        tb_grant,
   input  logic        tb_return,
   input  logic        tb_return_fresh,
@@ -46,8 +47,10 @@ module set_lsp (
   logic        write;
 
   // refinement reads, one pass over the list a plane
-  // The pass for the next plane starts as soon as this plane's sorting is
-  // done, so that its first bins are ready when its refinement starts.
+  // The pass for the next plane starts as soon as this plane's reads are all
+  // issued, and its length follows the list until the plane steps. Until this
+  // plane is sorted its reads are early, and the tile buffer serves them
+  // after every other reader.
   logic [10:0] read_idx;
   logic [10:0] read_count;
   logic [10:0] read_fresh;
@@ -58,7 +61,7 @@ module set_lsp (
   logic        next_pass;
 
   assign room  = (append_count < 3'd3);
-  assign next_pass = sorted && (read_idx == read_count) && (read_plane == plane) && (plane != min_plane);
+  assign next_pass = (read_idx == read_count) && (read_plane == plane) && (plane != min_plane);
   assign read      = (read_idx < read_count) && (read_idx < written) && (outstanding < 5'(CREDITS));
   // a read and a write of one word may not meet, so the write waits
   assign clash = read && (read_idx[10:1] == written[10:1]);
@@ -161,8 +164,13 @@ module set_lsp (
         read_count <= count;
         read_fresh <= read_count;
         read_plane <= plane - 4'd1;
-      end else if (read) begin
-        read_idx <= read_idx + 11'd1;
+      end else begin
+        if (read) begin
+          read_idx <= read_idx + 11'd1;
+        end
+        if (read_plane != plane) begin
+          read_count <= count;
+        end
       end
       outstanding <= outstanding + 5'(read) - 5'(refine_take);
     end
@@ -211,6 +219,18 @@ module set_lsp (
   assign tb_pos     = pos_fifo[pos_read];
   assign tb_fresh   = pos_fresh[pos_read];
   assign tb_plane   = pos_plane[pos_read];
+
+  // The flag only sets a priority, so it may lag the head by a cycle. It is a
+  // flop to keep the FIFO read out of the grant.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tb_early <= 1'b0;
+    end else if (clear) begin
+      tb_early <= 1'b0;
+    end else begin
+      tb_early <= (pos_plane[pos_read] != plane) && !sorted;
+    end
+  end
 
   // refinement bins in order
   logic       result_bin   [15:0];
