@@ -732,14 +732,20 @@ Within a tile the reads run ahead of the pops as follows.
   every ``Q8`` entry has, and the octave walks once all three have, so the
   requests keep the order of the decisions. A walk's scan asks for the quads
   of the 4x4 sets that the walk will split.
-* When the last quad, walk and scan of a plane are done, during its
-  refinement, the back's front turns to the next plane and asks for its
-  ``Q4`` quads and ``Q8`` and ``Q16`` walks.
+* Once a plane has asked for all its quads and walks and the walker and
+  scan are idle, the back's front turns to the next plane, and the
+  look-ahead runs on over each queue's whole count. It asks for the next
+  plane's ``Q4`` quads at once, its ``Q8`` and ``Q16`` walks once this plane
+  can push nothing more to a queue ahead of theirs (``Q16`` after the
+  ``Q8`` step), and its octave walks during the refinement.
 * A quad request carries its plane. The quad unit reads the two pyramid bytes
   of the 4x4 set and then the tile-buffer words of every 2x2 child that
   splits, and holds four quads in request order.
-* Refinement reads the LSP and the tile buffer for up to 16 bins ahead, and
-  starts on the next plane's list as soon as a plane's sorting is done.
+* Refinement reads the LSP and the tile buffer for up to 16 bins ahead. The
+  pass over the next plane's list starts as soon as this plane's reads are
+  all issued, and it follows the list as entries are appended. Until the
+  plane is sorted the tile buffer serves these reads after the ``Q2``
+  read-ahead and the quads.
 
 The next tile's front is *armed* once its half is handed over, which means
 that ``half_coder`` is high, the half has not been released since, and none
@@ -1409,7 +1415,7 @@ seeds (the coder stalled in 30% of cycles), ``stop`` (budget stops),
 ``switch``, ``stops`` and ``lead`` (stops before capped tiles of every kind,
 and halves handed over 13 decisions before the end of the tile ahead) give no
 idle cycle either. Of the 14,617 set tests that the coder takes in the run
-``even``, 14,527 are taken four cycles after their pop, 48 after three, 30
+``even``, 14,562 are taken four cycles after their pop, 13 after three, 30
 after two and 12 after one, and none later. A tile whose half was handed over
 before the end of the tile ahead takes its first decision in the next cycle.
 The testbench counts one cycle between tiles at each such switch, 36 in the
@@ -1441,6 +1447,15 @@ so that the arming's pyramid reads meet that split's. It then hands the same
 tile over 14 to 40 cycles before the end of ``late_split2``, in which the
 split is decision 4,084. No tile of the run has an idle cycle, and each of
 the 88 tiles at the cap takes 4,096 cycles.
+
+The run ``stripes`` codes the ``stripes`` tile at the cap five times, each
+half handed over 64 to 1,000 cycles ahead. Its plane 9 ends with a long
+``Q16`` step and a refinement of three bins, so plane 8's first quad is
+asked for before that refinement. The run ``top_split`` codes the
+``top_split`` tile, whose top planes hold few decisions, right behind a
+budget stop, where it launches with no entry of the tile ahead still queued,
+and again behind a tile at the cap. Each tile at the cap in both runs takes
+4,096 cycles from the end or stop of the tile ahead, with no idle cycle.
 
 Coder loop
 ~~~~~~~~~~
