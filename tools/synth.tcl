@@ -40,6 +40,10 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# scan_en reaches the clock gates unbuffered: the layout builds its tree from
+# the port's loads, and a buffer pair here once hid 16 of them from it
+set_dont_touch [get_nets scan_en]
+
 # clock gates that are always enabled would otherwise be removed, and the
 # revision's tie cells must stay one a bit for a metal-only change
 foreach cell [get_cells -quiet -hierarchical *u_cell] {
