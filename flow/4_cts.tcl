@@ -237,7 +237,6 @@ puts "cts: $held_cells pixel port cells locked in place"
 # are split by height between two four-fold taps.
 set block [ord::get_db_block]
 set tap_master [[ord::get_db] findMaster $pixel_input_tap]
-set leaf ""
 set registers {}
 foreach port_name $pixel_input_ports {
   set buffer [[lindex [[[$block findBTerm $port_name] getNet] getITerms] 0] getInst]
@@ -250,6 +249,17 @@ foreach port_name $pixel_input_ports {
 }
 set registers [lsort -integer -index 1 $registers]
 set half [expr {[llength $registers] / 2}]
+
+# The tree builder may split the registers over two leaves of the
+# receiver's clock. Both taps then hang on the leaf that holds most of them.
+set leaf_loads [dict create]
+foreach item $registers {
+  dict incr leaf_loads [[[lindex $item 0] findITerm CLK] getNet]
+}
+set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaf_loads] 0]
+foreach {net loads} $leaf_loads {
+  puts "cts: [$net getName] clocks $loads pixel input registers"
+}
 set tap_index 0
 foreach group [list [lrange $registers 0 [expr {$half - 1}]] [lrange $registers $half end]] {
   set tap [odb::dbInst_create $block $tap_master pixel_input_tap_$tap_index]
@@ -260,12 +270,6 @@ foreach group [list [lrange $registers 0 [expr {$half - 1}]] [lrange $registers 
   foreach item $group {
     set register [lindex $item 0]
     set clock_pin [$register findITerm CLK]
-    set net [$clock_pin getNet]
-    if {$leaf eq ""} {
-      set leaf $net
-    } elseif {$net ne $leaf} {
-      error "cts: pixel input registers on more than one leaf, [$leaf getName] and [$net getName]"
-    }
     $clock_pin disconnect
     $clock_pin connect $tap_net
     incr sum_x [[$register getBBox] xMin]
