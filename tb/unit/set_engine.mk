@@ -148,23 +148,25 @@ $(SET_ENGINE_BUILD)/handover.plan: tb/unit/set_engine.mk
 		echo "$$c 0 63 0 -1 13" >> $@; done
 
 # The same leads while the front of the tile ahead reads the pyramid. No tile
-# ends so at the cap, so each capped tile follows noise stopped inside the
-# eight reads in a row (four quads) that its front makes after decision 912,
-# placed against the arming's first reads. The stops and tiles are the
-# costliest that a sweep over that placing and eleven capped cases found. The
-# last nine capped tiles, at leads of 13 to 21, have no LL3 split at their top
+# ends so at the cap, so each capped tile follows sparse stopped in or just
+# after the eight reads in a row (four quads) that its front makes from
+# decision 162. From a lead of 4 the stop is placed so that the arming's first
+# reads meet those reads, and below it the arming reads only after the end.
+# The stops and tiles are the costliest that a sweep over that placing and the
+# eleven capped cases of the plan above found, each case taken twice. The last
+# nine capped tiles, at leads of 13 to 21, have no LL3 split at their top
 # plane, so their armed fronts walk the octave levels and read the pyramid
-# after their first ten armed cycles as well.
+# after their first ten armed cycles as well, against the same eight reads.
 $(SET_ENGINE_BUILD)/handover_busy.plan: tb/unit/set_engine.mk
 	mkdir -p $(SET_ENGINE_BUILD)
 	rm -f $@
-	lead=0; for pair in peak:912 peak:912 peak:913 sparse:914 smooth3:915 smooth3:916 coarse3:917 coarse3:918 coarse3:919 \
-		coarse3:919 coarse3:919 sparse:919 sparse:920 sparse:921 smooth3:923 smooth3:924 smooth2:925 \
-		smooth2:926 sparse:927 smooth3:928 smooth3:929 smooth3:930; do \
-		echo "noise 0 63 0 $${pair##*:}" >> $@; echo "$${pair%%:*} 0 63 0 -1 $$lead" >> $@; lead=$$((lead + 1)); done
-	lead=13; for pair in scatter:919 bands_capped:920 late_split:921 late_split2:922 scatter:923 bands_capped:924 \
-		late_split:925 late_split2:926 scatter:927; do \
-		echo "noise 0 63 0 $${pair##*:}" >> $@; echo "$${pair%%:*} 0 63 0 -1 $$lead" >> $@; lead=$$((lead + 1)); done
+	lead=0; for pair in smooth3:165 sparse:165 coarse3:165 smooth1:165 smooth2:165 smooth2:166 smooth3:167 sparse:168 \
+		smooth0:169 smooth0:169 smooth1:169 coarse3:169 peak:169 pairs:171 peak:169 scatter:169 scatter:170 \
+		noise:169 noise:169 pairs:177 coarse2:178 coarse2:179; do \
+		echo "sparse 0 63 0 $${pair##*:}" >> $@; echo "$${pair%%:*} 0 63 0 -1 $$lead" >> $@; lead=$$((lead + 1)); done
+	lead=13; for pair in bands_capped:169 scatter:169 scatter:169 late_split2:169 late_split:169 late_split:170 \
+		late_split2:171 carry:169 carry:169; do \
+		echo "sparse 0 63 0 $${pair##*:}" >> $@; echo "$${pair%%:*} 0 63 0 -1 $$lead" >> $@; lead=$$((lead + 1)); done
 
 # the bands pattern at the cap: after capped tiles at leads of 13 and 21, at
 # once, with stalls, and below the cap, with the tile it grew from
