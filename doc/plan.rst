@@ -1427,7 +1427,7 @@ as many of its decisions left, and that tile's front has stopped reading the
 pyramid over a thousand cycles earlier. From a lead of 13 cycles each takes
 4,096 cycles from that end. With a shorter lead the first decision comes 13
 minus the lead cycles late, and no idle cycle follows. The run
-``handover_busy`` gives the same leads before the stop of a ``noise`` tile
+``handover_busy`` gives the same leads before the stop of a ``sparse`` tile
 whose front makes eight pyramid reads in a row, placed against the arming's
 first reads, and then leads of 13 to 21 cycles for nine tiles at the cap
 whose LL3 is not significant at the top plane, so that their armed fronts
