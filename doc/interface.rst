@@ -332,8 +332,14 @@ two headers is then the tile's coding time, and it must be at most 4,096
 cycles for a tile of any number of decisions. The header is written eight
 cycles after the coder takes the tile's last decision, or nine when the
 packer's last part-word has to wait a cycle because the last chunk also
-completed a word. Two headers may therefore stand one cycle further apart
-than the ends of their tiles, and the check allows 4,097. The check cannot
+completed a word. A record whose last event, a flush with a run of
+outstanding bits, fills more than that word leaves only once the run's whole
+words are written, ``8 + ceil((f + n) / 32)`` cycles after the last decision,
+where ``n`` is the event's length in bits and ``f`` the bits already in its
+first word, and one cycle later for each payload word of the next record
+written meanwhile. For records whose last event fits one chunk, two headers
+may therefore stand one cycle further apart than the ends of their tiles, and
+the check allows 4,097. The check cannot
 tell that extra cycle from an idle coder cycle, so a tile with one idle cycle
 and the shorter header delay would pass it. The ``capped`` run, whose records
 are equal, and the set engine's unit testbench, which times every tile from
