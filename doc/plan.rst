@@ -462,7 +462,7 @@ Size
 ~~~~
 
 Synthesis at the slow corner gives these counts, with four column lanes
-(``make synth`` on commit 76ee3e6):
+(``make synth`` on commit 22df09d):
 
 .. list-table::
    :header-rows: 1
@@ -470,28 +470,28 @@ Synthesis at the slow corner gives these counts, with four column lanes
    * - Unit
      - Cells
    * - Set engine
-     - 15,158
+     - 15,403
    * - Transform control with row unit, four lanes and pyramid builder
-     - 5,881
+     - 5,879
    * - Packer
-     - 1,604
+     - 2,071
    * - Arithmetic coder
-     - 1,439
+     - 1,424
    * - Register file
-     - 428
-   * - Pixel receiver
-     - 390
+     - 452
    * - Output stage
-     - 382
+     - 446
+   * - Pixel receiver
+     - 391
    * - Wrappers, resets and top level
-     - 682
+     - 664
    * - Total
-     - 25,964
+     - 26,730
 
 A column lane is about 860 cells, so four lanes come nearest the planned
 36,000, and ``LANES`` is 4. The set engine holds a front (walker, scan, quad
 unit and tile-buffer path, about 1,650 cells) for each half. The design is
-still about 10,000 cells short of the plan. The plan's split assumed 2,000
+still about 9,000 cells short of the plan. The plan's split assumed 2,000
 cells a lane, 5,000 for the coder and 2,500 each for the register file and
 the transform control; the logic that the function needs is smaller, and it
 is neither padded nor cut.

@@ -950,3 +950,43 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``signoff_16``
+   * - 97
+     - 5d1e63c to 22df09d
+     - unit benches: each of the four faults fails before its mend and passes after
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rtl_03``
+   * - 98
+     - the set engine's and register file's mends, working build
+     - routed; 100 MHz sign-off ``--only slack,clocks,electrical``: electrical and clocks fail
+     - +0.111 (100 MHz)
+     - 0
+     - +0.095
+     -
+     -
+     -
+     - ``layout_2_2_03``
+   * - 99
+     - 201e821
+     - routed; 100 MHz ``--only slack,clocks,electrical`` passes, views' top-level check passes
+     - +0.164 (100 MHz)
+     - 0
+     - +0.079
+     -
+     -
+     -
+     - ``layout_2_2_03``
+   * - 100
+     - 1b49a64
+     - routed; both grades ``--only slack,clocks,electrical`` pass, 100 MHz setup goal missed at ``pix_tuser``
+     - +0.090 (100 MHz), +2.590 (80 MHz)
+     - 0
+     - +0.082
+     -
+     -
+     - 475,123
+     - ``layout_2_2_03``
