@@ -94,3 +94,9 @@ against 0.243 ns in run 99, which is less than the two goals' 0.20 ns, so no
 choice of the pixel taps alone can meet both. The next attempt must bring the
 tree back to the depth of run 99, from the tree report, before the pixel
 taps are set again.
+
+A skew bound of 0.37 ns in place of 0.3 ns, tried on run 100's placement
+because the builder reported keeping back 0.289 ns of the 0.3 ns, gave the
+same tree (latency 3.469 to 3.723 ns at the builder's estimate, 10 to 11
+levels), so the bound is not what adds the level, and the change was not
+kept.
