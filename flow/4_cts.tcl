@@ -65,11 +65,15 @@ read_constraints
 # nine delay buffers, 11 to 14 levels and 4.4 ns of insertion at placement.
 # clkbuf_4 is left out, since as a delay or trunk buffer it cost 0.35 ns of
 # insertion over clkbuf_8.
+# Leaves of up to 30 flops: left to choose, the builder once took leaves of
+# 9 to 16 flops, a level more and 3.945 ns of mean insertion at ss, where
+# leaves of 21 to 36 had given 3.58 ns (runs 99 and 100).
 set cts_start [clock seconds]
 clock_tree_synthesis \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -max_skew 0.3 \
+  -sink_clustering_size 30 \
   -clone_clock_gates
 puts "cts: tree built in [expr {[clock seconds] - $cts_start}] s"
 
