@@ -100,3 +100,43 @@ because the builder reported keeping back 0.289 ns of the 0.3 ns, gave the
 same tree (latency 3.469 to 3.723 ns at the builder's estimate, 10 to 11
 levels), so the bound is not what adds the level, and the change was not
 kept.
+
+Runs 101 and 102: the leaf size of the ``clk`` tree
+---------------------------------------------------
+
+The builder's own report shows where the level came from. In run 99 it made
+545 buffers and leaves of mostly 21 to 36 flops (latency 3.207 to 3.431 ns
+at its estimate, 9 to 12 levels); in run 100 it made 736 buffers and leaves
+of mostly 9 to 16 flops (3.469 to 3.723 ns, 10 to 11 levels). The tree stage
+now asks for leaves of up to 30 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 100 (builder's choice)
+     - Run 101 (30 flops)
+     - Run 102 (28 flops)
+   * - Tree buffers, latency at the builder's estimate
+     - 736, 3.469 to 3.723 ns
+     - 546, 3.403 to 3.597 ns
+     - 536, 3.584 to 3.785 ns
+   * - Setup at 100 MHz, ss
+     - +0.090 ns
+     - +0.195 ns
+     - +0.251 ns
+   * - Hold, ff
+     - +0.082 ns
+     - +0.069 ns
+     - +0.030 ns
+   * - ``clocks`` at 100 MHz
+     - pass
+     - fail: 21 clock pins over 150 ps at tt, worst 150.53 ps
+       (``u_set_engine.u_dq.queue[9][0]``)
+     - fail: 9 pins over, worst 321.22 ps at ``u_sq0.read_issued``, on
+       the leaf that the stage had moved ``u_sq0``'s clock onto
+
+Run 102 shows that the tree does not follow the leaf size smoothly, so the
+size was not tuned further. Run 101 meets both 100 MHz goals and fails only
+the clock slew limit, by 0.53 ps at most; those leaf drivers are for the
+ECO stage on the routed database to upsize, which has not been written.

@@ -990,3 +990,23 @@ placer's estimate. Areas are standard cells without fill.
      -
      - 475,123
      - ``layout_2_2_03``
+   * - 101
+     - a40f1da
+     - routed; 100 MHz ``--only slack,clocks,electrical``: clock slew at tt 0.53 ps over on 21 pins
+     - +0.195 (100 MHz)
+     - 0
+     - +0.069
+     -
+     -
+     -
+     - ``layout_2_2_03``
+   * - 102
+     - a40f1da with leaves of 28 flops, working build
+     - routed; 100 MHz ``--only slack,clocks,electrical``: clock slew 321 ps at a moved SRAM leaf, hold goal missed
+     - +0.251 (100 MHz)
+     - 0
+     - +0.030
+     -
+     -
+     -
+     - ``layout_2_2_03``
