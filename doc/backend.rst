@@ -148,7 +148,12 @@ the record of runs 86 to 91:
      - 8 to 9
 
 The layout keeps ``clkbuf_8`` and ``clkbuf_16``, which gave the lowest
-insertion. ``make clock-report`` gives the source of each level on
+insertion. The leaves hold up to 30 flops. Left to choose, the builder took
+leaves of 9 to 16 flops once the packer had grown, which added a level and
+took the mean insertion at ss from 3.58 to 3.945 ns (runs 99 and 100).
+Leaves of 30 flops give 3.40 to 3.60 ns of latency at the builder's estimate
+but leave 21 clock pins 0.53 ps over the 150 ps slew limit at tt (run 101),
+which the release must still mend. ``make clock-report`` gives the source of each level on
 the routed block (run 92, ``clk`` at ss):
 
 .. list-table::
