@@ -36,7 +36,8 @@ def check_tile(name, pyramid, results, sequences):
     if name == "noise":
         coded = results[(63, 0)]
         assert coded.cause == "budget" and coded.decisions < 3000, (coded.cause, coded.decisions)
-    if name in ("sparse", "pairs", "scatter", "coarse2", "coarse3", "bands_capped", "stripes", "top_split"):
+    if name in ("sparse", "pairs", "scatter", "coarse2", "coarse3", "bands_capped", "stripes", "top_split",
+                "turn_quad", "stop_lead"):
         coded = results[(63, 0)]
         assert coded.cause == "cap" and coded.decisions == 4096, (coded.cause, coded.decisions)
     if name in ("late_split", "late_split2"):

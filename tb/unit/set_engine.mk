@@ -211,12 +211,37 @@ $(SET_ENGINE_BUILD)/top_split.plan: tb/unit/set_engine.mk
 		"smooth0 0 63 0 -1" "sparse 0 63 0 -1" "scatter 0 63 0 3000" "top_split 0 63 0 -1" \
 		"smooth1 0 63 0 -1" "smooth2 0 63 0 -1" "top_split 0 63 0 -1" "smooth3 0 63 0 -1" "peak 0 63 0 -1" > $@
 
+# turn_quad at the cap back to back, each half handed over 64 cycles or more
+# before the end of the tile ahead. At its plane 6 the step turns to
+# refinement while the level-0 octave walk still runs, and the walk then
+# splits a 4x4 set whose fourth child needs its tile-buffer words while the
+# next plane's Q2 sets are read ahead. No idle coder cycle is allowed.
+$(SET_ENGINE_BUILD)/turn_quad.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	printf '%s\n' "turn_quad 0 63 0 -1" "turn_quad 0 63 0 -1 64" "turn_quad 0 63 0 -1 200" \
+		"turn_quad 0 63 0 -1 1000" "turn_quad 0 63 0 -1 64" > $@
+
+# stop_lead at the cap right after budget stops late in a tile (decisions
+# 2,700 to 4,000 of tiles of several kinds), and after capped tiles. Its
+# supply leaves two cycles without an item in its first twenty, so a tile
+# that launches at a stop needs the same lead of queued entries as one that
+# launches at a normal end. No idle coder cycle is allowed.
+$(SET_ENGINE_BUILD)/stop_lead.plan: tb/unit/set_engine.mk
+	mkdir -p $(SET_ENGINE_BUILD)
+	printf '%s\n' \
+		"smooth0 0 63 0 -1" "sparse 0 63 0 -1" "scatter 0 63 0 3000" "stop_lead 0 63 0 -1" \
+		"smooth1 0 63 0 -1" "smooth2 0 63 0 -1" "stop_lead 0 63 0 -1" "smooth3 0 63 0 -1" "peak 0 63 0 -1" \
+		"noise 0 63 0 2700" "stop_lead 0 63 0 -1" "smooth0 0 63 0 3333" "stop_lead 0 63 0 -1" \
+		"checker 2 63 0 3100" "stop_lead 0 63 0 -1" "sparse 0 63 0 4000" "stop_lead 0 63 0 -1" \
+		"smooth3 0 63 0 2900" "stop_lead 0 63 0 -1" "coarse2 0 63 0 3777" "stop_lead 0 63 0 -1" > $@
+
 # The stall plan runs with several seeds of the coder's stall pattern. Each
 # plan's idle coder cycles, inside tiles and between them, are held to its
 # measured figures plus 3% or 5 cycles, whichever is more, because the engine
 # is built to give the coder one decision a cycle.
 SET_ENGINE_RUNS := even:1 odd:1 stall:1 stall:2 stall:3 stop:1 directed:1 switch:1 stops:1 lead:1 \
-	handover:1 handover_busy:1 bands:1 late_split:1 stripes:1 top_split:1
+	handover:1 handover_busy:1 bands:1 late_split:1 stripes:1 top_split:1 \
+	turn_quad:1 stop_lead:1
 
 # one run in the simulator or in Verilator: $(call set_engine_run,PLUSARGS,SEED,LOG)
 set_engine_run = $(call sim_run,set_engine_tb,$(SET_ENGINE_FILES),$(1),,$(2),$(3))
@@ -239,8 +264,8 @@ define set_engine_runs
 			lead) limits="+bubble_limit=5" ;; \
 			handover | handover_busy) limits="+handover +hand_margin=13" ;; \
 			bands) limits="+handover +hand_margin=13 +debug" ;; \
-			late_split | stripes) limits="+handover +hand_margin=13 +bubble_limit=0" ;; \
-			top_split) limits="+bubble_limit=0" ;; \
+			late_split | stripes | turn_quad) limits="+handover +hand_margin=13 +bubble_limit=0" ;; \
+			top_split | stop_lead) limits="+bubble_limit=0" ;; \
 			directed) cases=$(SET_ENGINE_BUILD)/cases ;; \
 		esac; \
 		$(call set_engine_run$(1),+plan=$(SET_ENGINE_BUILD)/$$p.plan +cases=$$cases $$limits,$$seed,$$log); \
@@ -259,7 +284,7 @@ define set_engine_runs
 endef
 
 SET_ENGINE_INPUTS := $(foreach p,$(SET_ENGINE_PLANS) directed switch stops lead handover handover_busy bands late_split \
-	stripes top_split,$(SET_ENGINE_BUILD)/$(p).plan) \
+	stripes top_split turn_quad stop_lead,$(SET_ENGINE_BUILD)/$(p).plan) \
 	$(SET_ENGINE_BUILD)/cases/full_block.coef
 
 unit-set-engine: $(SET_ENGINE_INPUTS)
