@@ -221,6 +221,7 @@ module set_engine (
   logic        front_tb_request  [1:0];
   logic [7:0]  front_tb_block    [1:0];
   logic [3:0]  front_tb_id       [1:0];
+  logic [3:0]  front_tb_plane    [1:0];
   logic        front_tb_grant    [1:0];
   logic        front_tb_return   [1:0];
   logic [3:0]  front_tb_return_id [1:0];
@@ -300,6 +301,7 @@ module set_engine (
       .tb_request      (front_tb_request[h]),
       .tb_block        (front_tb_block[h]),
       .tb_id           (front_tb_id[h]),
+      .tb_plane        (front_tb_plane[h]),
       .tb_grant        (front_tb_grant[h]),
       .tb_return       (front_tb_return[h]),
       .tb_return_id    (front_tb_return_id[h]),
@@ -778,12 +780,16 @@ module set_engine (
   // tile-buffer read ports, one path for each half
   // The back's path is shared by the Q2 read-ahead, its quads and refinement;
   // the armed half's path serves its quads only. Early refinement reads come
-  // last.
+  // last. In the refinement step a quad of this plane is due before every
+  // other read: a walk that is still running queues its children ahead of the
+  // refinement bins, and the Q2 read-ahead and the front's read-ahead serve
+  // the next plane.
   localparam logic [1:0] SOURCE_Q2   = 2'd0;
   localparam logic [1:0] SOURCE_QUAD = 2'd1;
   localparam logic [1:0] SOURCE_REF  = 2'd2;
 
   logic       ref_urgent;
+  logic       front_due;
   logic       grant        [1:0];
   logic [1:0] grant_source [1:0];
   logic [7:0] grant_block  [1:0];
@@ -792,6 +798,7 @@ module set_engine (
   logic       bank_swap    [1:0];
 
   assign ref_urgent = ref_tb_request && !ref_tb_early;
+  assign front_due  = front_tb_request[half] && (front_tb_plane[half] == plane);
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -801,7 +808,9 @@ module set_engine (
         grant[h] = front_tb_request[h] && arm_active;
       end else begin
         if (step == S_REF) begin
-          if (ref_urgent) begin
+          if (front_due) begin
+            grant_source[h] = SOURCE_QUAD;
+          end else if (ref_urgent) begin
             grant_source[h] = SOURCE_REF;
           end else if (q2_tb_request) begin
             grant_source[h] = SOURCE_Q2;

@@ -21,6 +21,7 @@ module set_quad #(
   output logic        tb_request,
   output logic [7:0]  tb_block,
   output logic [3:0]  tb_id,
+  output logic [3:0]  tb_plane,
   input  logic        tb_grant,
   input  logic        tb_return,
   input  logic [3:0]  tb_return_id,
@@ -172,6 +173,9 @@ module set_quad #(
   assign tb_request   = check_active && check_known && check_need;
   assign tb_block     = {slot_node[check_slot][5:3], check_child[1], slot_node[check_slot][2:0], check_child[0]};
   assign tb_id        = {check_slot, check_child[1:0]};
+  // the plane that the request was made for: the back's own plane, or the
+  // next one for a read-ahead
+  assign tb_plane     = slot_plane[check_slot];
   assign check_step   = check_active && check_known && (tb_grant || !check_need);
 
   always_ff @(posedge clk or negedge rst_n) begin
