@@ -682,6 +682,12 @@ The set engine gives the arithmetic coder the head of its decision queue.
        taking the head; the set engine drops the head and every later entry
        of that tile, and from the next cycle the head is empty or the next
        tile's first entry
+   * - ``coder_stop_next``
+     - one-cycle pulse with ``dq_take`` of an entry that is neither the
+       tile's first nor its last: the coder will stop the tile at its next
+       entry. The budget test of a decision reads the credit after the
+       decision two places ahead of it, and as a decision is taken every
+       decision ahead of it is in the credit, the low stage or the loop
 
 The set engine releases a half once the coder has taken the tile's last
 entry, or at ``coder_stop``. ``stat_set_latency`` holds the largest set-test
@@ -701,8 +707,9 @@ cycle after the entry is popped.
 
 Queue words are read ahead into head registers, and a pop takes one entry
 from them. The set engine pops only when the decision queue will hold at most
-four decisions ahead of the entry's own, so a set test is taken at most four
-cycles after its pop. The children of a significant set are not set tests, so
+four decisions ahead of the entry's own (three in a tile launched at a stop,
+whose entries reach the queue a cycle sooner), so a set test is taken at most
+four cycles after its pop. The children of a significant set are not set tests, so
 they may be prepared ahead.
 
 The engine has a back and two fronts. The back holds ``Q2``, ``Q4``, ``Q8``,
@@ -741,6 +748,12 @@ Within a tile the reads run ahead of the pops as follows.
 * A quad request carries its plane. The quad unit reads the two pyramid bytes
   of the 4x4 set and then the tile-buffer words of every 2x2 child that
   splits, and holds four quads in request order.
+* The back's tile-buffer path serves, in the refinement step, a quad of the
+  back's own plane first, since a walk that still runs queues its children
+  ahead of the refinement bins; then refinement reads of this plane, the
+  ``Q2`` read-ahead, the front's reads for the next plane, and early
+  refinement reads. In the ``Q2`` step the ``Q2`` reads come first, and in
+  the other steps the quads.
 * Refinement reads the LSP and the tile buffer for up to 16 bins ahead. The
   pass over the next plane's list starts as soon as this plane's reads are
   all issued, and it follows the list as entries are appended. Until the
@@ -779,9 +792,23 @@ LL3's pop. A tile with no decisions launches its single entry.
 
 The next tile launches when its front is ready and either the back's tile has
 queued its last decision, the packet register is empty and the queue will
-hold at most two entries, or the coder stops the back's tile in this cycle. A
-front is ready when it has read all that it can ahead, or when it has been
-armed for 10 cycles and holds its first child or its first band token.
+hold at most two entries, or the coder tells with ``coder_stop_next`` that it
+stops the back's tile at the next entry and that entry is queued, or the
+coder stops the back's tile in this cycle. A front is ready when it has read
+all that it can ahead, or when it has been armed for 10 cycles and holds its
+first child or its first band token.
+
+A tile that launches at a normal end starts with up to two entries of the
+tile ahead in front of its own, so its supply starts two cycles ahead of the
+coder. A tile that launches at a stop, or a cycle ahead of one, has none in
+front of its own that the coder takes. Its items skip the packet register and
+enter the queue at the end of the cycle that makes them, a cycle sooner, and
+its pops wait until at most three entries are ahead of them instead of four,
+which keeps the set-test latency. With the launch a cycle ahead of the stop,
+its supply starts as far ahead of the coder as after a normal end. A tile
+that launches at the stop itself, because the entry that the coder stops was
+not yet queued or the front was not ready a cycle earlier, starts one cycle
+ahead.
 
 .. list-table:: Tile switch cases
    :header-rows: 1
@@ -791,14 +818,19 @@ armed for 10 cycles and holds its first child or its first band token.
    * - Last decision queued, next tile ready
      - The next tile launches when at most two entries of the tile are left,
        so its first decision follows the tile's last one at once.
+   * - ``coder_stop_next`` with the stopped entry queued, next tile ready
+     - The next tile launches behind the back's tile's entries, and the
+       lists, their read tags and the back's front are cleared. Its push
+       replaces the back's tile's pushes, pops and appends of that cycle, and
+       the packet of the back's tile is not written.
    * - ``coder_stop`` of the back's tile
      - The tile's entries are dropped, and the lists, their read tags and
        its front are cleared. A ready next tile launches in the same cycle,
        and its push replaces the stopped tile's pushes, pops and appends of
        that cycle.
    * - ``coder_stop`` while the next tile's entries follow
-     - Entries are dropped up to the next tile's first entry, which a launch
-       puts at most two entries behind. The next tile goes on.
+     - Entries are dropped up to the next tile's first entry. The next tile
+       goes on.
    * - Next tile not ready
      - The back waits, and the tile launches into an empty queue.
 
@@ -1453,9 +1485,15 @@ half handed over 64 to 1,000 cycles ahead. Its plane 9 ends with a long
 ``Q16`` step and a refinement of three bins, so plane 8's first quad is
 asked for before that refinement. The run ``top_split`` codes the
 ``top_split`` tile, whose top planes hold few decisions, right behind a
-budget stop, where it launches with no entry of the tile ahead still queued,
-and again behind a tile at the cap. Each tile at the cap in both runs takes
-4,096 cycles from the end or stop of the tile ahead, with no idle cycle.
+budget stop, and again behind a tile at the cap. The run ``turn_quad`` codes
+the ``turn_quad`` tile at the cap five times, handed over 64 to 1,000 cycles
+ahead; at its plane 6 a walk splits a 4x4 set as the step turns to
+refinement, and the walk's quad is granted the tile-buffer path before the Q2
+read-ahead. The run ``stop_lead`` codes the ``stop_lead`` tile, whose supply
+has two cycles without an item in its first twenty, behind six budget stops
+late in tiles of several kinds and behind a tile at the cap. Each tile at the
+cap in these runs takes 4,096 cycles from the end or stop of the tile ahead,
+with no idle cycle.
 
 Coder loop
 ~~~~~~~~~~

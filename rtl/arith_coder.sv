@@ -20,6 +20,7 @@ module arith_coder
   output logic        dq_take,
   output logic        coder_stall,
   output logic        coder_stop,
+  output logic        coder_stop_next,
 
   output logic        ev_valid,
   output logic        ev_head,
@@ -318,6 +319,16 @@ module arith_coder
       credit_before_negative <= credit[11];
     end
   end
+
+  // The test of a decision reads the credit after the decision two places
+  // ahead of it. As a decision is taken, every decision ahead of it is in the
+  // credit, the low stage or the loop, so the credit after the one just ahead
+  // is known, and with it whether the tile's next decision will be refused.
+  logic signed [12:0] credit_ahead;
+
+  assign credit_ahead = 13'(credit) - 13'(low_pending ? low_shift : 3'd0)
+                        - 13'(loop_pending ? shift_next : 3'd0);
+  assign coder_stop_next = dq_take & ~dq_first & ~dq_last & credit_ahead[12];
 
   // event stage
   logic       event_first;

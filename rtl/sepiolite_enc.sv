@@ -239,6 +239,7 @@ module sepiolite_enc #(
   logic       dq_take;
   logic       coder_stall;
   logic       coder_stop;
+  logic       coder_stop_next;
 
   set_engine u_set_engine (
     .clk              (clk),
@@ -288,6 +289,7 @@ module sepiolite_enc #(
     .dq_take          (dq_take),
     .coder_stall      (coder_stall),
     .coder_stop       (coder_stop),
+    .coder_stop_next  (coder_stop_next),
     .stat_set_latency (stat_set_latency)
   );
 
@@ -332,6 +334,7 @@ module sepiolite_enc #(
     .dq_take      (dq_take),
     .coder_stall  (coder_stall),
     .coder_stop   (coder_stop),
+    .coder_stop_next (coder_stop_next),
     .ev_valid     (ev_valid),
     .ev_head      (ev_head),
     .ev_bit       (ev_bit),

@@ -13,6 +13,7 @@ module set_dq #(
   input  logic       item_last,
 
   input  logic       launch,
+  input  logic       launch_stop,
   input  logic       launch_none,
   input  logic       launch_bin0,
   input  logic       launch_bin1,
@@ -22,6 +23,7 @@ module set_dq #(
   output logic       pop_ok,
   output logic       launch_ok,
   output logic       cap_done,
+  output logic       next_old,
 
   output logic       dq_valid,
   output logic       dq_bin,
@@ -54,15 +56,43 @@ module set_dq #(
 
   entry_t queue [DEPTH-1:0];
 
-  // A stop drops the head's tile: up to the next tile's first entry, which a
-  // launch never puts behind more than two entries, or else everything.
-  logic drop_one;
-  logic drop_two;
-  logic drop_all;
+  // A stop drops the head's tile: up to the next tile's first entry, or else
+  // everything. A launch at a normal end puts the first entry behind at most
+  // two entries, and one ahead of a stop behind the rest of the stopped tile.
+  logic [3:0] drop_count;
+  logic       drop_some;
+  logic       drop_all;
 
-  assign drop_one = coder_stop && queue[1].valid && queue[1].first;
-  assign drop_two = coder_stop && !drop_one && queue[2].valid && queue[2].first;
-  assign drop_all = coder_stop && !drop_one && !drop_two;
+  always_comb begin
+    drop_count = 4'd0;
+    for (int i = DEPTH - 1; i >= 1; i--) begin
+      if (queue[i].valid && queue[i].first) begin
+        drop_count = 4'(i);
+      end
+    end
+  end
+
+  assign drop_some = coder_stop && (drop_count != 4'd0);
+  assign drop_all  = coder_stop && (drop_count == 4'd0);
+
+  // the entry behind the head is of the head's tile
+  assign next_old = queue[1].valid && !queue[1].first;
+
+  // A tile launched at a stop, or just ahead of one, starts with no entries
+  // of the tile ahead in front of its own, so its items skip the packet
+  // register and reach the queue in the cycle they are made. Its supply then
+  // starts as far ahead of the coder as that of a tile launched at a normal
+  // end. A tile launched at a normal end or into an idle queue uses the
+  // packet register.
+  logic direct;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      direct <= 1'b0;
+    end else if (launch) begin
+      direct <= launch_stop;
+    end
+  end
 
   // packet register
   logic [1:0] packet_count;
@@ -77,7 +107,7 @@ module set_dq #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_count <= '0;
-    end else if (drop_all) begin
+    end else if (drop_all || direct) begin
       packet_count <= '0;
     end else begin
       packet_count <= item_count;
@@ -94,7 +124,26 @@ module set_dq #(
     packet_tag      <= stamp;
   end
 
-  // decision cap of the tile in the packet
+  // items of the packet, or of this cycle in a tile launched at a stop
+  logic [1:0] source_count;
+  logic       source_bin0;
+  logic [3:0] source_ctx0;
+  logic       source_bin1;
+  logic [3:0] source_ctx1;
+  logic       source_set_test;
+  logic       source_last;
+  logic [7:0] source_tag;
+
+  assign source_count    = direct ? ((launch || drop_all) ? 2'd0 : item_count) : packet_count;
+  assign source_bin0     = direct ? item_bin0 : packet_bin0;
+  assign source_ctx0     = direct ? item_ctx0 : packet_ctx0;
+  assign source_bin1     = direct ? item_bin1 : packet_bin1;
+  assign source_ctx1     = direct ? item_ctx1 : packet_ctx1;
+  assign source_set_test = direct ? item_set_test : packet_set_test;
+  assign source_last     = direct ? item_last : packet_last;
+  assign source_tag      = direct ? stamp : packet_tag;
+
+  // decision cap of the tile being written
   logic [12:0] left;
   logic        write0;
   logic        write1;
@@ -103,10 +152,10 @@ module set_dq #(
   logic [1:0]  launch_count;
 
   assign launch_count = (launch && !launch_none) ? 2'd2 : 2'(launch);
-  assign write0 = (packet_count != 2'd0) && (left != 13'd0);
-  assign write1 = (packet_count == 2'd2) && (left > 13'd1);
-  assign last0  = (packet_count == 2'd1 && packet_last) || (left == 13'd1);
-  assign last1  = packet_last || (left == 13'd2);
+  assign write0 = (source_count != 2'd0) && (left != 13'd0);
+  assign write1 = (source_count == 2'd2) && (left > 13'd1);
+  assign last0  = (source_count == 2'd1 && source_last) || (left == 13'd1);
+  assign last1  = source_last || (left == 13'd2);
   assign cap_done = (left == 13'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,7 +169,7 @@ module set_dq #(
   end
 
   // new entries: the packet, or a launch's first two entries
-  entry_t merged [DEPTH+1:0];
+  entry_t merged [2*DEPTH-1:0];
   entry_t slot0;
   entry_t slot1;
   logic   take;
@@ -147,16 +196,16 @@ module set_dq #(
       slot1.tag      = '0;
     end else begin
       slot0.valid    = write0;
-      slot0.bin      = packet_bin0;
-      slot0.ctx      = packet_ctx0;
+      slot0.bin      = source_bin0;
+      slot0.ctx      = source_ctx0;
       slot0.last     = last0;
       slot0.first    = 1'b0;
       slot0.none     = 1'b0;
-      slot0.set_test = packet_set_test;
-      slot0.tag      = packet_tag;
+      slot0.set_test = source_set_test;
+      slot0.tag      = source_tag;
       slot1.valid    = write1;
-      slot1.bin      = packet_bin1;
-      slot1.ctx      = packet_ctx1;
+      slot1.bin      = source_bin1;
+      slot1.ctx      = source_ctx1;
       slot1.last     = last1;
       slot1.first    = 1'b0;
       slot1.none     = 1'b0;
@@ -177,8 +226,9 @@ module set_dq #(
   end
 
   always_comb begin
-    merged[DEPTH]   = '0;
-    merged[DEPTH+1] = '0;
+    for (int i = DEPTH; i < 2 * DEPTH; i++) begin
+      merged[i] = '0;
+    end
     for (int i = 0; i < DEPTH; i++) begin
       if (queue[i].valid) begin
         merged[i] = queue[i];
@@ -209,9 +259,9 @@ module set_dq #(
       for (int i = 0; i < DEPTH; i++) begin
         if (drop_all) begin
           queue[i] <= (i < 2) ? fresh[(i < 2) ? i : 0] : '0;
-        end else if (drop_two) begin
-          queue[i] <= merged[i+2];
-        end else if (take || drop_one) begin
+        end else if (drop_some) begin
+          queue[i] <= merged[i + int'(drop_count)];
+        end else if (take) begin
           queue[i] <= merged[i+1];
         end else begin
           queue[i] <= merged[i];
@@ -227,10 +277,10 @@ module set_dq #(
   logic [4:0] depth_next;
   logic [2:0] room_for;
   logic [2:0] pop_for;
-  logic [1:0] gone;
+  logic [3:0] gone;
   logic [1:0] added;
 
-  assign gone       = drop_two ? 2'd2 : 2'(take || drop_one);
+  assign gone       = drop_some ? drop_count : 4'(take);
   assign added      = launch ? launch_count : 2'(write0) + 2'(write1);
   assign depth_next = drop_all ? 5'(launch_count) : depth - 5'(gone) + 5'(added);
 
@@ -248,8 +298,10 @@ module set_dq #(
     end
   end
 
+  // a tile launched at a stop holds its pops one entry back, as its items
+  // reach the queue a cycle sooner
   always_comb begin
-    case (packet_count)
+    case (direct ? 2'd1 : packet_count)
       2'd0: begin
         room   = room_for[0];
         pop_ok = pop_for[0];

@@ -53,6 +53,7 @@ module set_engine (
   input  logic         dq_take,
   input  logic         coder_stall,
   input  logic         coder_stop,
+  input  logic         coder_stop_next,
 
   output logic [7:0]   stat_set_latency
 );
@@ -119,6 +120,7 @@ module set_engine (
   logic       arm_ready;
   logic       launch;
   logic       stop_back;
+  logic       stop_ahead;
   logic       clear_back;
   logic       awake;
   logic [1:0] list_count;
@@ -473,9 +475,17 @@ module set_engine (
   logic       tile_over;
   logic       launch_ok;
 
-  assign tile_over = (dq_take && dq_valid && dq_last) || coder_stop;
-  assign stop_back = coder_stop && (list_count == 2'd1);
-  assign launch    = arm_ready && (stop_back || (tile_state == T_IDLE && list_count != 2'd2 && launch_ok));
+  // The coder tells, as it takes a decision, that it will stop the tile at
+  // the next one. With that entry already queued, the next tile launches at
+  // once behind it, a cycle ahead of the stop, and the back leaves the
+  // stopped tile.
+  logic dq_next_old;
+
+  assign tile_over  = (dq_take && dq_valid && dq_last) || coder_stop;
+  assign stop_back  = coder_stop && (list_count == 2'd1);
+  assign stop_ahead = coder_stop_next && dq_take && dq_next_old && (list_count == 2'd1);
+  assign launch     = arm_ready && (stop_back || stop_ahead
+                                    || (tile_state == T_IDLE && list_count != 2'd2 && launch_ok));
   assign clear_back = launch || stop_back;
 
   assign dq_budget    = list_budget[0];
@@ -1054,6 +1064,7 @@ module set_engine (
     .item_set_test    (item_set_test),
     .item_last        (item_last),
     .launch           (launch),
+    .launch_stop      (stop_back || stop_ahead),
     .launch_none      (arm_none),
     .launch_bin0      (arm_split),
     .launch_bin1      (!arm_split || front_child_sig[next_half]),
@@ -1062,6 +1073,7 @@ module set_engine (
     .pop_ok           (pop_ok),
     .launch_ok        (launch_ok),
     .cap_done         (cap_done),
+    .next_old         (dq_next_old),
     .dq_valid         (dq_valid),
     .dq_bin           (dq_bin),
     .dq_ctx           (dq_ctx),

@@ -39,3 +39,61 @@ after a capped tile 4,096::
     TILE 10 stop_lead p00 half 0 stall 0 stop -1: 4096 decisions, 4097 cycles, 1 bubbles, span 4097, latency 4
     SUMMARY 21 tiles, 7 bubbles inside tiles, 20 cycles between tiles, set-test latency 4, 8 errors
     CAPPED 14 tiles, worst 4097 cycles, 7 over 4096
+
+Mends
+-----
+
+A walk's quad now goes first. In the refinement step the back's tile-buffer
+path grants a quad of the back's own plane before refinement reads, the
+``Q2`` read-ahead and the front's reads for the next plane (the quad unit
+gives each read's plane). The same order was looked for in the other steps:
+in the ``Q2`` step the ``Q2`` reads are the decisions due next, and in the
+other steps the quads already come first. Plan ``turn_quad``: 4,096 cycles a
+tile, no idle coder cycle::
+
+    SUMMARY 5 tiles, 0 bubbles inside tiles, 4 cycles between tiles, set-test latency 4, 0 errors
+    CAPPED 5 tiles, worst 4096 cycles, 0 over 4096
+
+A tile launched at a stop now has the lead of one launched at a normal end.
+The coder tells, with the take of a decision, that it will stop the tile at
+its next entry (``coder_stop_next``): the budget test of a decision reads the
+credit after the decision two places ahead, and at that take every decision
+ahead is in the credit, the low stage or the loop. With the stopped entry
+queued, the next tile launches at once, a cycle ahead of the stop, and the
+stop drops every entry up to the next tile's first. The launched tile's items
+skip the packet register and reach the queue a cycle sooner, and its pops
+wait for at most three entries ahead instead of four. Its supply then starts
+two cycles ahead of the coder, as after a normal end. A tile launched at the
+stop itself (the stopped entry not yet queued, or the front not ready a cycle
+earlier) starts one cycle ahead. In ``stop_lead`` behind ``scatter`` stopped
+at decision 3,000 the queue held 4 entries after the first take, where it
+held 2 before the mend. Plan ``stop_lead``::
+
+    LATENCY 20647 pops, 20639 taken, 8 dropped, largest 4, histogram 1:1 2:20 3:8827 4:11791
+    SUMMARY 21 tiles, 0 bubbles inside tiles, 20 cycles between tiles, set-test latency 4, 0 errors
+    CAPPED 14 tiles, worst 4096 cycles, 0 over 4096
+
+Over the 18 plans, 43 launches came a cycle ahead of a stop, and a stop
+dropped up to 12 entries of the stopped tile ahead of the next tile's first.
+The plans do not reach a launch at the stop itself any more; the top-level
+bench's budget stops are the only runs that may.
+
+The coder bench checks that every stop of an entry other than a tile's first
+was told with the take before it, and that a told stop comes at the next
+entry: all 13 runs pass (34 to 120 stops told in each). With the credit of
+the decision in the loop left out of the forecast, run ``ready=0 gaps=1
+seed=2`` fails with 23 errors ("stop not told ahead"), so the check can fail.
+
+A first version that sent every tile's items past the packet register (pops
+held to three entries ahead) also passed both plans, but it removed the two
+empty cycles of ``queue_gap`` coded into an idle coder: with mutant 28
+(``credit_before_negative`` inverted) the locked bench's ``extremes`` run
+passed. It was not kept. With the mend as committed, ``queue_gap`` keeps its
+empty cycles: the same mutant fails ``extremes`` at the record of
+``queue_gap`` with budget 63 and lowest plane 0 (word 0 ``fc20a051``, expected
+``fc20a270``), and the sign-off's function checks (``--only
+design,bench,coverage,mutants``) pass with 26 of 30 and 17 of 20 mutants
+caught (run 104).
+
+All 18 set engine plans pass in the simulator and in Verilator, the 13 coder
+runs, and the 12 locked top-level bench runs. The set-test latency stays 4.

@@ -47,6 +47,7 @@ module coder_tb;
   logic       dq_take;
   logic       coder_stall;
   logic       coder_stop;
+  logic       coder_stop_next;
 
   logic        ev_valid;
   logic        ev_head;
@@ -91,6 +92,7 @@ module coder_tb;
     .dq_take      (dq_take),
     .coder_stall  (coder_stall),
     .coder_stop   (coder_stop),
+    .coder_stop_next (coder_stop_next),
     .ev_valid     (ev_valid),
     .ev_head      (ev_head),
     .ev_bit       (ev_bit),
@@ -485,6 +487,8 @@ module coder_tb;
   int stall_slots;
   int stop_cycles;
   int idle_cycles;
+  int stops_told;
+  logic stop_told;
   int held_cycles;
   int longest_run;
   int ready_wait;
@@ -514,6 +518,7 @@ module coder_tb;
       code_tready <= 1'b0;
       ready_wait <= 0;
       held <= 1'b0;
+      stop_told <= 1'b0;
       span_open = 1'b0;
     end else begin
       // mode 2 raises ready for single cycles, one to six cycles apart
@@ -585,6 +590,27 @@ module coder_tb;
       if (dq_take & coder_stop) begin
         $display("error: take and stop together at cycle %0d", cycles);
         errors++;
+      end
+      // a stop is told with the take before it, and comes at the next entry
+      if (coder_stop_next & ~dq_take) begin
+        $display("error: stop told without a take at cycle %0d", cycles);
+        errors++;
+      end
+      if (dq_valid & ~coder_stall & stop_told & ~coder_stop) begin
+        $display("error: stop told and the next entry taken at cycle %0d", cycles);
+        errors++;
+      end
+      if (dq_valid & coder_stop & ~dq_first & ~stop_told) begin
+        $display("error: stop not told ahead at cycle %0d", cycles);
+        errors++;
+      end
+      if (dq_valid & coder_stop & ~dq_first) begin
+        stops_told++;
+      end
+      if (coder_stop_next) begin
+        stop_told <= 1'b1;
+      end else if (dq_valid & ~coder_stall) begin
+        stop_told <= 1'b0;
       end
       if (~dq_valid & (dq_take | coder_stop)) begin
         $display("error: take or stop without an entry at cycle %0d", cycles);
@@ -749,9 +775,9 @@ module coder_tb;
       end
     end
 
-    $display("coder_tb ready=%0d gaps=%0d seed=%0d: %0d records, %0d words, %0d cycles, %0d stop, %0d stall (%0d events, %0d headers, %0d slots), %0d idle, %0d held, longest run %0d, slowest tile %0d, reset %0d lost %0d",
+    $display("coder_tb ready=%0d gaps=%0d seed=%0d: %0d records, %0d words, %0d cycles, %0d stop, %0d stall (%0d events, %0d headers, %0d slots), %0d idle, %0d stops told ahead, %0d held, longest run %0d, slowest tile %0d, reset %0d lost %0d",
              ready_mode, gap_mode, seed, records_expected, received, cycles, stop_cycles, stall_cycles,
-             stall_events, stall_headers, stall_slots, idle_cycles, held_cycles, longest_run, slowest_tile, reset_done,
+             stall_events, stall_headers, stall_slots, idle_cycles, stops_told, held_cycles, longest_run, slowest_tile, reset_done,
              lost_words);
     if (errors == 0) begin
       $display("coder_tb: PASS");

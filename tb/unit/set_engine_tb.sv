@@ -51,6 +51,7 @@ module set_engine_tb;
   logic         dq_take;
   logic         coder_stall;
   logic         coder_stop;
+  logic         coder_stop_next;
   logic [7:0]   stat_set_latency;
 
   set_engine dut (
@@ -101,6 +102,7 @@ module set_engine_tb;
     .dq_take          (dq_take),
     .coder_stall      (coder_stall),
     .coder_stop       (coder_stop),
+    .coder_stop_next  (coder_stop_next),
     .stat_set_latency (stat_set_latency)
   );
 
@@ -415,17 +417,22 @@ module set_engine_tb;
       dq_take     = 1'b0;
       coder_stall = 1'b0;
       coder_stop  = 1'b0;
+      coder_stop_next = 1'b0;
     end else begin
       int h;
       h = coding_half;
       coder_stall = ($urandom_range(99) < stall_pct[h]);
       coder_stop  = 1'b0;
       dq_take     = 1'b0;
+      coder_stop_next = 1'b0;
       if (dq_valid && !coder_stall) begin
         if (expect_stop[h] >= 0 && taken == expect_stop[h]) begin
           coder_stop = 1'b1;
         end else begin
           dq_take = 1'b1;
+          // as the coder does, it tells with a take of a decision that is
+          // neither the tile's first nor its last that the next is refused
+          coder_stop_next = expect_stop[h] >= 0 && taken + 1 == expect_stop[h] && !dq_first && !dq_last;
         end
       end
     end
@@ -638,6 +645,8 @@ module set_engine_tb;
   int clashes = 0;
   int drain_launches = 0;
   int stop_launches = 0;
+  int ahead_launches = 0;
+  int widest_drop = 0;
   int overlap_stops = 0;
   int stop_in_flight = 0;
   int gated = 0;
@@ -646,15 +655,21 @@ module set_engine_tb;
     if (dut.u_lsp.clash && dut.u_lsp.append_count != 0) begin
       clashes++;
     end
-    if (dut.launch && !coder_stop && dut.list_count != 0) begin
+    if (dut.launch && !coder_stop && !dut.stop_ahead && dut.list_count != 0) begin
       drain_launches++;
     end
-    if (dut.launch && coder_stop) begin
+    if (dut.launch && (coder_stop || dut.stop_ahead)) begin
       stop_launches++;
+    end
+    if (dut.launch && dut.stop_ahead) begin
+      ahead_launches++;
+    end
+    if (dut.u_dq.drop_some && int'(dut.u_dq.drop_count) > widest_drop) begin
+      widest_drop = int'(dut.u_dq.drop_count);
     end
     // a stop that launches while the stopped tile still has list or
     // tile-buffer reads in flight, or pushes or appends in that cycle
-    if (dut.launch && coder_stop
+    if (dut.launch && (coder_stop || dut.stop_ahead)
         && (dut.u_q2.read_tag != 0 || dut.u_qbig.read_tag != 0 || dut.u_lsp.read_tag != 0
             || dut.tb_tag_valid[dut.half] != 0 || dut.q2_push || dut.big_push || dut.lsp_append)) begin
       stop_in_flight++;
@@ -729,7 +744,9 @@ module set_engine_tb;
   // set-test latency, measured apart from the engine's own stamp
   // Every pop out of a head register emits the entry's sig decision as the
   // first item of its packet, and that item enters the decision queue in the
-  // next cycle; a launch pops LL3 and writes its test straight into the queue.
+  // next cycle, or at the end of the same cycle in a tile launched at a stop
+  // or just ahead of one; a launch pops LL3 and writes its test straight into
+  // the queue, and drops a packet of the tile ahead that is still to enter.
   // The bench keeps its own copy of the queue, an entry for each decision with
   // the cycle of its pop if it is a set test, and checks its length against
   // the engine's.
@@ -831,9 +848,23 @@ module set_engine_tb;
 
       // entries that join: a launch's two, or the packet's
       if (dut.launch) begin
+        if (!coder_stop) begin
+          set_dropped += int'(pop_carried) + int'(pop_now);
+        end
         model_pop.push_back(dut.arm_none ? -1 : coder_cycles);
         model_first.push_back(1'b1);
         if (!dut.arm_none) begin
+          model_pop.push_back(-1);
+          model_first.push_back(1'b0);
+        end
+      end else if (!(coder_stop && dut.u_dq.drop_all) && dut.u_dq.direct) begin
+        if (dut.u_dq.write0) begin
+          model_pop.push_back(pop_now ? coder_cycles : -1);
+          model_first.push_back(1'b0);
+        end else if (pop_now) begin
+          set_dropped++;
+        end
+        if (dut.u_dq.write1) begin
           model_pop.push_back(-1);
           model_first.push_back(1'b0);
         end
@@ -854,7 +885,7 @@ module set_engine_tb;
           model_first.push_back(1'b0);
         end
       end
-      if (!(coder_stop && dut.u_dq.drop_all)) begin
+      if (!(coder_stop && dut.u_dq.drop_all) && !dut.launch && !dut.u_dq.direct) begin
         pop_carried    = pop_now;
         pop_carried_at = coder_cycles;
       end else begin
@@ -1018,8 +1049,8 @@ module set_engine_tb;
     end
     $display("SUMMARY %0d tiles, %0d bubbles inside tiles, %0d cycles between tiles, set-test latency %0d, %0d errors",
              tiles, total_bubbles, switch_cycles, stat_set_latency, errors);
-    $display("COVERAGE %0d list clashes, %0d launches while a tile drains, %0d launches at a stop (%0d with the stopped tile's accesses in flight), %0d stops before a launched tile, %0d cycles with the clock gated",
-             clashes, drain_launches, stop_launches, stop_in_flight, overlap_stops, gated);
+    $display("COVERAGE %0d list clashes, %0d launches while a tile drains, %0d launches at a stop or a cycle ahead of it (%0d ahead, %0d with the stopped tile's accesses in flight), %0d stops before a launched tile (at most %0d entries dropped ahead of it), %0d cycles with the clock gated",
+             clashes, drain_launches, stop_launches, ahead_launches, stop_in_flight, overlap_stops, widest_drop, gated);
     $display("CAPPED %0d tiles, worst %0d cycles, %0d over %0d", capped_tiles, capped_worst, capped_over, CAP);
     if (handover) begin
       $display("HANDOVER capped tiles with a lead of %0d or more, most cycles over %0d: %0d with the pyramid read in the lead, %0d without (-1 for none)",
