@@ -71,6 +71,36 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# clock leaf slews on the global routes, worst sink of each leaf net
+proc leaf_slews {} {
+  set rows {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    set driver NULL
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$driver ne "NULL"} {
+      lappend rows [list $driver [llength [$net getITerms]] $worst]
+    }
+  }
+  return [lsort -real -decreasing -index 2 $rows]
+}
+set out [open $backend_dir/5_route.leaf_slew.rpt w]
+foreach row [leaf_slews] {
+  lassign $row driver pins worst
+  puts $out [format "%-45s %-28s %3d %.4f" [$driver getName] [[$driver getMaster] getName] [expr {$pins - 1}] $worst]
+}
+close $out
+
 set report $backend_dir/5_global_route.rpt
 report_worst_slack -max > $report
 report_worst_slack -min >> $report

@@ -73,10 +73,9 @@ held 2 before the mend. Plan ``stop_lead``::
     SUMMARY 21 tiles, 0 bubbles inside tiles, 20 cycles between tiles, set-test latency 4, 0 errors
     CAPPED 14 tiles, worst 4096 cycles, 0 over 4096
 
-Over the 18 plans, 43 launches came a cycle ahead of a stop, and a stop
-dropped up to 12 entries of the stopped tile ahead of the next tile's first.
-The plans do not reach a launch at the stop itself any more; the top-level
-bench's budget stops are the only runs that may.
+Over the 18 plans (Verilator, seed 1), 49 launches came a cycle ahead of a
+stop and one at the stop itself (plan ``handover_busy``), and a stop dropped
+up to 12 entries of the stopped tile ahead of the next tile's first.
 
 The coder bench checks that every stop of an entry other than a tile's first
 was told with the take before it, and that a told stop comes at the next
