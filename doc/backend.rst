@@ -110,8 +110,8 @@ kind of SRAM input, at the slow corner with extracted parasitics, to
 Clock tree
 ----------
 
-Trees are built for ``clk`` and ``hk_clk`` from the legalized placement, with
-``clkbuf_16`` at the roots and ``clkbuf_8`` and ``clkbuf_16`` below. The
+Trees are built for ``clk`` and ``hk_clk`` from the legalized placement, of
+``clkbuf_16`` alone. The
 ``clk`` tree is rooted at its pin in the south gap. The tree builder balances
 the branches behind the units' clock gates (``sdlclkp``) against the free
 branches, and may copy a gate beside a far group of its sinks, since a
@@ -147,14 +147,44 @@ the record of runs 86 to 91:
      - 3.579
      - 8 to 9
 
-The layout keeps ``clkbuf_8`` and ``clkbuf_16``, which gave the lowest
-insertion. The leaves hold up to 30 flops. Left to choose, the builder took
-leaves of 9 to 16 flops once the packer had grown, which added a level and
-took the mean insertion at ss from 3.58 to 3.945 ns (runs 99 and 100).
-Leaves of 30 flops give 3.40 to 3.60 ns of latency at the builder's estimate
-but leave 21 clock pins 0.53 ps over the 150 ps slew limit at tt (run 101),
-which the release must still mend. ``make clock-report`` gives the source of each level on
-the routed block (run 92, ``clk`` at ss):
+Release 2.2 kept ``clkbuf_8`` and ``clkbuf_16``, which gave the lowest
+insertion on that placement. The builder sizes each leaf for its load but
+not for the edge at the register pins, and leaves of up to 30 flops on
+``clkbuf_8`` left 21 pins up to 0.53 ps over the 150 ps limit at tt (run
+101), and 95 pins up to 154 ps once the set engine had grown (run 105). The
+tree now aims the edge at every register pin at 0.2 ns at ss (the builder's
+4/5 of ``-max_sink_slew 0.25``), about 0.12 ns at tt, and fills clusters up
+to 40 flops where that aim allows. On the same placement of run 105:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree setting
+     - Latency at ss (ns, builder's estimate)
+     - Pixel inputs, setup at ss / hold at ff (ns, sign-off)
+     - Clock pins over 150 ps at tt
+   * - ``clkbuf_8`` and ``_16``, leaves up to 30 flops
+     - 3.98 to 4.19
+     - -0.083 / +0.110
+     - 95
+   * - ``clkbuf_8`` and ``_16``, up to 30 flops, edge aim
+     - 3.61 to 3.89
+     - +0.121 / +0.068
+     - 0
+   * - ``clkbuf_16`` alone, up to 30 flops, edge aim
+     - 3.39 to 3.61
+     - +0.206 / +0.062
+     - 0
+   * - ``clkbuf_16`` alone, up to 40 flops, edge aim (kept)
+     - 3.53 to 3.72
+     - +0.186 / +0.070
+     - 0
+
+The first row is on the placement before the scan enable tree's top change
+below; the others share one placement. The kept setting leaves the pixel
+inputs the widest margin over both goals (+0.036 ns of setup, +0.020 ns of
+hold). ``make clock-report`` gives the source of each level on the routed
+block (run 92, ``clk`` at ss):
 
 .. list-table::
    :header-rows: 1
@@ -215,9 +245,11 @@ Every SRAM is clocked from the ``clk`` root, and its read data is captured at
 the next rising edge by the flops of its wrapper. After the tree is built,
 the arrival at each macro's ``clk1`` pin is compared with the mean arrival at
 the wrapper's flops, late at the slow corner and early at the fast one. A
-macro that leads its flops by more than 0.1 ns is moved onto the leaf net that
-clocks most of those flops, and the tree buffers left without loads are
-removed. The comparison is written to ``4_cts.sram_tree.rpt`` right after
+macro that leads its flops by more than 0.1 ns gets a ``clkbuf_16`` of its
+own beside its ``clk0`` pin, driven from the net that drives the leaf buffer
+of most of those flops, so at that leaf's depth, and the tree buffers left
+without loads are removed. Hung on the leaf net itself, a macro's two clock
+pins gave its flops a 401 ps edge at tt (run 105). The comparison is written to ``4_cts.sram_tree.rpt`` right after
 the tree and to ``4_cts.sram_clocks.rpt`` after the repairs. Note that the read
 ports (``clk1``, ``dout1``) face the die edge while the capture flops sit
 towards the core, so a macro hung on its flops' leaf net arrives late rather
@@ -246,7 +278,11 @@ Scan enable tree
 ``scan_en`` reaches the scan flops' and clock gates' test enables through a
 tree of ``buf_8`` built after the chains are stitched. Each leaf buffer
 drives at most 20 loads, each buffer above drives four others, so that no
-net spans much of the die, and one buffer beside the port drives the root.
+net spans much of the die, the eight buffers of the third level and those
+above them drive two each, and one buffer beside the port drives the root.
+With four, the nets between the top buffers span up to a quarter of the die,
+and the inputs of the third level reached 0.758 ns at ss against the
+0.75 ns limit (run 105).
 The tree is held out of every later repair. With two buffers above the
 leaves driving 16 each, the tree's upper nets reached 1.6 ns of slew at ss
 once shift mode timed them (run 92). On the routed block the slowest edge

@@ -65,23 +65,30 @@ read_constraints
 # nine delay buffers, 11 to 14 levels and 4.4 ns of insertion at placement.
 # clkbuf_4 is left out, since as a delay or trunk buffer it cost 0.35 ns of
 # insertion over clkbuf_8.
-# Leaves of up to 30 flops: left to choose, the builder once took leaves of
-# 9 to 16 flops, a level more and 3.945 ns of mean insertion at ss, where
-# leaves of 21 to 36 had given 3.58 ns (runs 99 and 100).
+# The edge at every register pin is aimed at 0.2 ns at ss (4/5 of
+# -max_sink_slew), about 0.12 ns at tt against the 150 ps limit: leaves of 30
+# flops on clkbuf_8 left 95 pins up to 154 ps at tt, and a leaf of 25 flops
+# spread over 200 by 435 um reached 307 ps on clkbuf_16 (run 105). With that
+# aim the tree is built of clkbuf_16 alone, and clusters may take up to 40
+# flops, where the aim allows. With clkbuf_8 as well the builder's latency
+# was 3.61 to 3.89 ns at ss and the pixel inputs kept +0.121 ns of setup;
+# with clkbuf_16 alone 3.53 to 3.72 ns and +0.186 ns (run 105).
 set cts_start [clock seconds]
 clock_tree_synthesis \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -buf_list {sky130_fd_sc_hd__clkbuf_16} \
   -max_skew 0.3 \
-  -sink_clustering_size 30 \
+  -sink_clustering_size 40 \
+  -max_sink_slew 0.25 \
   -clone_clock_gates
 puts "cts: tree built in [expr {[clock seconds] - $cts_start}] s"
 
 # SRAMs against their capture flops
 # the tree builder may put the SRAMs on a branch of their own and clock them
 # well ahead of the flops beside them, so a macro that leads its capture flops
-# by more than sram_clock_lead at either corner is moved onto those flops' own
-# leaf net, and the branch that it leaves is taken out
+# by more than sram_clock_lead at either corner is moved onto a buffer of its
+# own at the depth of those flops' leaf, and the branch that it leaves is
+# taken out
 set sram_clock_lead 0.1
 
 proc wrapper_of {macro} {
@@ -167,23 +174,38 @@ puts [exec cat $backend_dir/4_cts.sram_tree.rpt]
 
 set mended 0
 set pruned 0
+set sram_clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 foreach macro [macro_instances] {
   lassign [sram_arrivals $macro] pin_late flop_late pin_early flop_early
   if {$flop_late - $pin_late <= $sram_clock_lead && $flop_early - $pin_early <= $sram_clock_lead} {
     continue
   }
+  # A buffer of its own, driven from the net that drives the capture flops'
+  # leaf buffer, stands at the same depth as that leaf. The macro's two clock
+  # pins on the leaf net itself once gave its flops a 401 ps edge at tt (run
+  # 105).
   set leaf [capture_leaf $macro]
+  set parent [[[clock_driver $leaf] findITerm A] getNet]
+  set wrapper [wrapper_of $macro]
+  set buffer [odb::dbInst_create [ord::get_db_block] $sram_clock_master sram_clock_buf_$wrapper]
+  set net [odb::dbNet_create [ord::get_db_block] sram_clock_$wrapper]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  set pin_box [[$macro findITerm clk0] getBBox]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
   foreach pin {clk0 clk1} {
     set iterm [$macro findITerm $pin]
     set old [$iterm getNet]
     $iterm disconnect
-    $iterm connect $leaf
+    $iterm connect $net
     incr pruned [prune_branch $old]
   }
-  puts "cts: [$macro getName] led its flops, now on [$leaf getName]"
+  puts "cts: [$macro getName] led its flops, now on a buffer beside it driven from [$parent getName]"
   incr mended
 }
-puts "cts: $mended SRAMs moved onto their capture flops' leaf nets, $pruned tree buffers removed"
+puts "cts: $mended SRAMs moved onto buffers beside them at their capture flops' leaf depth, $pruned tree buffers removed"
 if {$mended > 0} {
   estimate_parasitics -placement
 }

@@ -275,7 +275,8 @@ proc buffer_scan_enable {} {
     }
     puts "scan: scan_en tree level $level, $group_index buffers"
     set items $next
-    set fanout $::scan_enable_branch_fanout
+    # the few buffers at the top lie far apart, so each drives two
+    set fanout [expr {[llength $items] <= $::scan_enable_top_items ? $::scan_enable_top_fanout : $::scan_enable_branch_fanout}]
     incr level
   }
 

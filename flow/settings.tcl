@@ -65,6 +65,10 @@ set scan_chains_hk_clk 1
 set scan_balance 0.05
 set scan_enable_fanout 20
 set scan_enable_branch_fanout 4
+# Nets between the top buffers of the tree span up to a quarter of the die;
+# with four loads the inputs of level 3 reached 0.758 ns at ss (run 105).
+set scan_enable_top_items 8
+set scan_enable_top_fanout 2
 set scan_enable_buffer sky130_fd_sc_hd__buf_8
 set sync_first_stage {*stage\[0\]*}
 set sync_second_stage {*stage\[1\]*}
