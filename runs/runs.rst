@@ -1010,3 +1010,33 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``layout_2_2_03``
+   * - 103
+     - eeb8fdb
+     - set engine bench: plans ``turn_quad`` and ``stop_lead`` fail, 4,097 cycles a tile
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rtl_04``
+   * - 104
+     - 1aedf5a
+     - RTL mends; unit benches, locked bench, sign-off ``--only design,bench,coverage,mutants`` pass (26/30, 17/20)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rtl_04``
+   * - 105
+     - 046c235 to 5508f50, working builds
+     - routed; 100 MHz ``--only slack,clocks,electrical`` over six tree variants, kept one passes
+     - +0.186 (100 MHz)
+     - 0
+     - +0.070
+     -
+     -
+     -
+     - ``layout_2_2_04``
