@@ -462,7 +462,7 @@ Size
 ~~~~
 
 Synthesis at the slow corner gives these counts, with four column lanes
-(``make synth`` on commit 22df09d):
+(``make synth`` on commit 1aedf5a):
 
 .. list-table::
    :header-rows: 1
@@ -470,28 +470,29 @@ Synthesis at the slow corner gives these counts, with four column lanes
    * - Unit
      - Cells
    * - Set engine
-     - 15,403
+     - 17,303
    * - Transform control with row unit, four lanes and pyramid builder
-     - 5,879
+     - 5,915
    * - Packer
-     - 2,071
+     - 2,060
    * - Arithmetic coder
-     - 1,424
+     - 1,437
    * - Register file
      - 452
    * - Output stage
      - 446
    * - Pixel receiver
-     - 391
+     - 399
    * - Wrappers, resets and top level
-     - 664
+     - 797
    * - Total
-     - 26,730
+     - 28,809
 
 A column lane is about 860 cells, so four lanes come nearest the planned
 36,000, and ``LANES`` is 4. The set engine holds a front (walker, scan, quad
-unit and tile-buffer path, about 1,650 cells) for each half. The design is
-still about 9,000 cells short of the plan. The plan's split assumed 2,000
+unit and tile-buffer path, about 1,700 cells) for each half, and its decision
+queue (3,291 cells) can drop any number of entries at a stop. The design is
+still about 7,000 cells short of the plan. The plan's split assumed 2,000
 cells a lane, 5,000 for the coder and 2,500 each for the register file and
 the transform control; the logic that the function needs is smaller, and it
 is neither padded nor cut.
