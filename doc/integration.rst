@@ -535,47 +535,61 @@ arrival to the others. The clocks are propagated. A parent design reads the
 view of its grade and of the corner that it times. The arrivals are the same
 in both grades, so the port delays of the two grades' views are equal.
 
-.. list-table:: Clock arrival that the budgets count from, from the clock port driven by ``sky130_fd_sc_hd__buf_4``, in the constraint views of release 2.2 (run 92) and of a build of 1c08a3f (release 2.0)
+.. list-table:: Clock arrival that the budgets count from, from the clock port driven by ``sky130_fd_sc_hd__buf_4``, in the constraint views of main (run 106's layout), of release 2.2 (run 92) and of a build of 1c08a3f (release 2.0)
    :header-rows: 1
 
    * - Clock
      - Corner
+     - main early (ns)
+     - main late (ns)
      - 2.2 early (ns)
      - 2.2 late (ns)
      - 2.0 early (ns)
      - 2.0 late (ns)
    * - ``clk``
      - ss_100C_1v60
+     - 3.458
+     - 3.822
      - 3.457
      - 3.821
      - 4.085
      - 4.515
    * - ``clk``
      - tt_025C_1v80
+     - 1.918
+     - 2.120
      - 1.905
      - 2.106
      - 2.238
      - 2.474
    * - ``clk``
      - ff_n40C_1v95
+     - 1.290
+     - 1.426
      - 1.276
      - 1.410
      - 1.489
      - 1.646
    * - ``hk_clk``
      - ss_100C_1v60
+     - 1.257
+     - 1.390
      - 1.394
      - 1.541
      - 1.446
      - 1.598
    * - ``hk_clk``
      - tt_025C_1v80
+     - 0.689
+     - 0.762
      - 0.749
      - 0.828
      - 0.781
      - 0.863
    * - ``hk_clk``
      - ff_n40C_1v95
+     - 0.464
+     - 0.512
      - 0.498
      - 0.550
      - 0.520
@@ -584,10 +598,13 @@ in both grades, so the port delays of the two grades' views are equal.
 Release 2.2 keeps release 2.0's outline and pins, but it is pin-compatible,
 not timing-compatible: its ``clk`` tree arrives 0.69 ns earlier at ss and
 0.24 ns earlier at ff. A top level that balanced its own tree against the
-2.0 views must balance it again from the 2.2 views. The pixel input
-registers are clocked from taps of their own, 0.27 ns after the mean
-arrival at ss and 0.08 ns at ff, by design (the back-end document gives the
-reason), and the budgets still count from the mean.
+2.0 views must balance it again from the 2.2 views. Main's ``clk`` arrivals
+are within 0.02 ns of release 2.2's, and its ``hk_clk`` arrives 0.15 ns
+earlier at ss and 0.04 ns earlier at ff, so a top level reads main's views
+in place of 2.2's. The pixel input registers are clocked from taps of their
+own, 0.26 to 0.27 ns after the mean arrival at ss and 0.07 ns at ff on
+main, by design (the back-end document gives the reason), and the budgets
+still count from the mean.
 
 A top level that holds the block as a macro reads its LEF and the Liberty
 view of each corner, and times the block's pins with the block's constraint

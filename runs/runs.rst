@@ -1040,3 +1040,33 @@ placer's estimate. Areas are standard cells without fill.
      -
      -
      - ``layout_2_2_04``
+   * - 106
+     - 5508f50, clean clone, empty ``HOME``
+     - whole ``make signoff --record``: SIGNOFF PASS at both grades and the rehearsal, every own check passes
+     - +2.686 (80 MHz), +0.186 (100 MHz)
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 522,627
+     - ``signoff_17``
+   * - 107
+     - 69cc223 on run 106's build
+     - release bars of both grades
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff_17``
+   * - 108
+     - 8025761, clean clone, empty ``HOME``
+     - CI passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff_17``
