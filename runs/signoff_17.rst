@@ -99,7 +99,24 @@ to a flop (11.1 on average over the ``clk`` flops); the pixel input taps at
 Run 107, the release bars
 -------------------------
 
-(below)
+The same clone, moved to 69cc223 (the record file of run 106 and the
+pictures committed), which the locked files stand beside, ran the release
+bars of both base levels on run 106's build (``signoff run
+signoff/sepiolite_enc.toml --release -j 7`` and the same for
+``sepiolite_enc_f100``, side by side, about 35 minutes)::
+
+    SIGNOFF PASS sepiolite_enc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sepiolite_enc_f100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lock check passed in both (3 of 3), and the record check found every
+figure within 2% of ``runs/signoff.csv`` as run 106 wrote it (19 of 19).
+No file that the build reads differs between 5508f50 and 69cc223. The
+release bars count mutants by the design's own bench alone: 26 of 30
+(survivors 3, 12, 18 and 27; 3, 12 and 18 are caught by the clock gating
+bench in run 106) and 17 of 20 in control logic (survivors 95, 104 and
+108). Mutant 28 (``credit_before_negative`` inverted) is caught by the
+locked bench's ``extremes`` run. The rehearsal is no release, and its
+level ran in run 106 only.
 
 Run 108, CI
 -----------
