@@ -123,4 +123,6 @@ Run 108, CI
 
 ``.ci/run`` passed on a clean clone of 8025761 with an empty ``HOME`` in
 9 minutes. No file that the build reads differs between 5508f50 and
-8025761 but the plan's size table, which is a document.
+8025761 but the plan's size table, which is a document. It passed again on
+67c0e50, with the records and the README of runs 106 and 107, in about
+8 minutes.
